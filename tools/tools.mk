@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# tools.mk : tool commands of the flow
+# ----------------------------------------------------------------------
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQUIV    ?= eqcheck
+THREADS  ?= 8
+
+-include tools/synth.mk
+-include tools/pnr.mk
