@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------
+.. index.rst : contents of the seim_asr documents
+.. ----------------------------------------------------------------------
+
+==================
+seim_asr Documents
+==================
+
+The seim_asr block resolves PASIDs and virtual addresses for the chiplet's
+coherent accelerator. Its documents are listed below.
+
+=================================  ==========================================================
+Document                           Contents
+=================================  ==========================================================
+`seim_asr Specification`_          design, pipeline, memories, tracker, invalidation,
+                                   clocking, resets, scan, floorplan, sizes and margins,
+                                   constraints and sign-off
+`seim_asr Interface`_              ports, word layouts, commands, the outcome of every
+                                   transfer and of requests that meet, resets of each domain
+`seim_asr Design Review`_          review findings with their fixes and the tests or runs
+                                   that cover them
+`Reference Model Throughput`_      throughput of the reference model at 95% hits
+`Protocol Models`_                 model-checked ordering of fill, replay, retry and
+                                   invalidation
+=================================  ==========================================================
+
+.. _seim_asr Specification: spec.rst
+.. _seim_asr Interface: interface.rst
+.. _seim_asr Design Review: design_review.rst
+.. _Reference Model Throughput: throughput.rst
+.. _Protocol Models: protocol_models.rst
