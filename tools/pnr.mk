@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# pnr.mk : layout stages on laypnr, picture on openroad
+# ----------------------------------------------------------------------
+
+BUILD    ?= build/layout
+NETLIST  ?=
+SDC      ?=
+DONT_USE ?= $(CELLS_DIR)/dont_use_layout.txt
+PYTHON   ?= python3
+OPENROAD ?= openroad
+TIMER    ?= /usr/bin/time -f "%e s wall, %M kB peak"
+
+LAYOUT_IMAGE ?= doc/layout_placed.png
+
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl \
+               scripts/flow_settings.py scripts/floorplan_geometry.py
+
+# Stages compare their inputs by content, because the checkout is laid
+# anew each session. A stage's .inputs file holds the hashes of what it
+# reads and is rewritten only when one of them changes, so the stage runs
+# again only then.
+define hash_inputs
+	@mkdir -p $(BUILD)/logs
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" -- $(1)
+endef
+
+# $(call run_stage,NAME) runs flow/NAME.tcl and keeps its log and time.
+# A stage that fails loses its database, because a script can stop after
+# writing it, and the stage must then run again.
+define run_stage
+	@echo "== $(1)"
+	@BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE=$(DONT_USE) $(TIMER) -o $(BUILD)/logs/$(1).time \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	  || { tail -n 20 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
+	@cat $(BUILD)/logs/$(1).time
+endef
+
+.PHONY: floorplan pdn scan global place layout-image ir-estimate floorplan-check inputs-always
+
+inputs-always:
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+$(BUILD)/floorplan.inputs: $(NETLIST) inputs-always
+	$(if $(NETLIST),,$(error NETLIST names no netlist))
+	$(call hash_inputs,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl \
+	  scripts/size_outline.py scripts/place_macros.py scripts/place_pins.py)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(PYTHON) scripts/size_outline.py --netlist $(NETLIST) \
+	  --tcl $(BUILD)/outline.tcl --json $(BUILD)/outline.json > $(BUILD)/outline.txt
+	@cat $(BUILD)/outline.txt
+	$(PYTHON) scripts/place_macros.py --netlist $(NETLIST) --outline $(BUILD)/outline.json \
+	  --tcl $(BUILD)/macros.tcl
+	$(PYTHON) scripts/place_pins.py --netlist $(NETLIST) --outline $(BUILD)/outline.json \
+	  --tcl $(BUILD)/pins.tcl --order $(BUILD)/notch_pin_order.csv
+	$(call run_stage,floorplan)
+
+floorplan: $(BUILD)/floorplan.odb
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+$(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb inputs-always
+	$(call hash_inputs,$(BUILD)/floorplan.inputs $(FLOW_COMMON) flow/pdn.tcl)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run_stage,pdn)
+
+pdn: $(BUILD)/pdn.odb
+
+# ----------------------------------------------------------------------
+# Scan flop swap
+# ----------------------------------------------------------------------
+
+$(BUILD)/scan.inputs: $(BUILD)/pdn.odb inputs-always
+	$(call hash_inputs,$(BUILD)/pdn.inputs $(FLOW_COMMON) flow/scan_swap.tcl)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(call run_stage,scan_swap)
+
+scan: $(BUILD)/scan.odb
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+$(BUILD)/global.inputs: $(BUILD)/scan.odb $(DONT_USE) inputs-always
+	$(if $(SDC),,$(error SDC names no constraints file))
+	$(if $(DONT_USE),,$(error DONT_USE names no list of barred cells))
+	$(call hash_inputs,$(BUILD)/scan.inputs $(SDC) $(DONT_USE) $(FLOW_COMMON) flow/global.tcl)
+
+$(BUILD)/global.odb: $(BUILD)/global.inputs
+	$(call run_stage,global)
+
+global: $(BUILD)/global.odb
+
+# The scan chains are stitched by location on global.odb, so their stage
+# goes in between the first global placement and this one.
+$(BUILD)/place.inputs: $(BUILD)/global.odb inputs-always
+	$(call hash_inputs,$(BUILD)/global.inputs $(FLOW_COMMON) flow/place.tcl flow/layout_summary.tcl)
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run_stage,place)
+
+place: $(BUILD)/place.odb
+
+# ----------------------------------------------------------------------
+# Picture, drop estimate and floorplan check
+# ----------------------------------------------------------------------
+
+$(BUILD)/image.inputs: $(BUILD)/place.odb inputs-always
+	$(call hash_inputs,$(BUILD)/place.inputs flow/settings.tcl flow/layout_image.tcl scripts/shrink_image.py)
+
+$(LAYOUT_IMAGE): $(BUILD)/image.inputs
+	@echo "== layout_image"
+	@BUILD=$(BUILD) IMAGE=$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen $(TIMER) -o $(BUILD)/logs/layout_image.time \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/logs/layout_image.log flow/layout_image.tcl > /dev/null
+	@cat $(BUILD)/logs/layout_image.time
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/layout_full.png $@ --factor 2
+
+layout-image: $(LAYOUT_IMAGE)
+
+$(BUILD)/ir.inputs: $(BUILD)/place.odb inputs-always
+	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/ir_estimate.tcl scripts/place_bumps.py)
+
+$(BUILD)/ir.rpt: $(BUILD)/ir.inputs
+	$(PYTHON) scripts/place_bumps.py --outline $(BUILD)/outline.json --out $(BUILD)/bumps
+	$(call run_stage,ir_estimate)
+	@grep -E "PSM-0040|Total power|Supply voltage|Worstcase|Average|Percentage" $(BUILD)/logs/ir_estimate.log | tee $@
+
+ir-estimate: $(BUILD)/ir.rpt
+
+floorplan-check: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl --before-stitch
