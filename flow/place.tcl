@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------
+# place.tcl : design repair and detailed placement
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+
+read_db $build/global.odb
+source [file join [file dirname [info script]] libraries.tcl]
+read_sdc $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -format end
+report_design_area
+
+write_db $build/place.odb
+write_def $build/place.def
+
+set summary_file $build/place.json
+source [file join [file dirname [info script]] layout_summary.tcl]

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# ----------------------------------------------------------------------
+
+set design                seim_asr
+set platform_dir          $::env(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+set tech_lef              $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs             "$platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                           $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                           $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+set macro_masters         {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set macro_lefs            [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
+
+set liberty_dir           $platform_dir/lib/NLDM
+set liberty_groups        {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz \
+                           OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz \
+                           SEQ_%s_SS_nldm_220123.lib}
+set threshold_flavors     {LVT RVT SLVT}
+set liberty_files         {}
+foreach flavor $threshold_flavors {
+  foreach group $liberty_groups {
+    lappend liberty_files $liberty_dir/asap7sc7p5t_[format $group $flavor]
+  }
+}
+foreach master $macro_masters {
+  lappend liberty_files $liberty_dir/$master.lib
+}
+
+set rc_script             $platform_dir/setRC.tcl
+set tracks_script         $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set site                  asap7sc7p5t
+set core_margin           0.54
+set target_utilization    62.0
+set utilization_tolerance 1.5
+set utilization_ceiling   72.0
+set macro_halo            2.0
+set way_channel           6.56
+set context_x             20.0
+set min_row_strip         14.0
+set height_step           2.16
+set width_step            0.108
+
+# Pins on the notch edges stop this far short of the edge, because the
+# checker treats the notch as an obstruction and marks a pin that touches it.
+set notch_pin_inset       0.10
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set pin_pitch_tracks      3
+set pin_edge_clearance    2.0
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set tap_rule_distance     30
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set allowed_signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set power_only_layers     {M8 M9}
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net             VDD
+set ground_net            VSS
+set rail_width            0.018
+set rail_pitch            0.54
+
+# The M5 straps stand twice as close as the platform's, because the drop in
+# the densest logic came mostly from the rails between straps.
+#                         layer width  pitch  offset
+set grid_straps {
+                          {M5   0.120  2.70   0.300}
+                          {M6   0.288  5.40   0.513}
+                          {M7   0.544  10.80  1.200}
+                          {M8   1.600  10.00  2.000}
+                          {M9   1.600  10.00  2.000}
+}
+
+# Cut pitches keep the via arrays of wide straps legal: V6 wants 45 nm
+# between cuts and the V8 arrays fail the stream-out check below 0.114.
+set cut_pitch_M6_M7       0.078
+set cut_pitch_M8_M9       0.114
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+set top_layer_resistance  {M8 0.01 M9 0.01}
+
+# Each rail's bumps stand 40 um apart, in a checkerboard with the other
+# rail's; at 50 um the drop estimate passed 3%.
+set bump_pitch            40.0
+set bump_size             16.0
+set macro_power_mw        {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_128x64 1.5}
+set supply_volts          0.70
+set cell_activity         0.2
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_swap             {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_tie_cell         TIELOx1_ASAP7_75t_R
+set scan_chains_core      16
+set scan_chains_cmd       1
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density         0.70
+set place_seed            1
+set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
