@@ -25,7 +25,10 @@ CELL_LISTS := $(CELLS_DIR)/approved_cells.txt \
               $(CELLS_DIR)/dont_use_synthesis.txt \
               $(CELLS_DIR)/dont_use_layout.txt
 
-$(CELLS_DIR)/dont_use_synthesis.txt: scripts/cell_list.py
+$(CELLS_DIR)/cells.inputs: synth-inputs-always
+	scripts/content_stamp.sh $@ -- scripts/cell_list.py
+
+$(CELLS_DIR)/dont_use_synthesis.txt: $(CELLS_DIR)/cells.inputs
 	$(CELL_LIST) build --out $(CELLS_DIR)
 
 $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_layout.txt: $(CELLS_DIR)/dont_use_synthesis.txt
@@ -36,8 +39,7 @@ $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_layout.txt: $(CELLS_DIR)/d
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_UNITS   := $(SYNTH_DIR)/units/units.tsv
-SYNTH_INPUTS  := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
-                 $(CELLS_DIR)/dont_use_synthesis.txt
+SYNTH_INPUTS  := $(SYNTH_DIR)/synth.inputs $(CELLS_DIR)/dont_use_synthesis.txt
 
 SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) \
             SYNTH_DIR=$(SYNTH_DIR) \
@@ -50,6 +52,15 @@ SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) \
             TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
             RTL_FILES="$(RTL_FILES)" \
             THREADS=$(THREADS)
+
+# The netlist is rebuilt when the content of its inputs changes, not their
+# dates, because the checkout is laid anew for every session.
+$(SYNTH_DIR)/synth.inputs: synth-inputs-always
+	scripts/content_stamp.sh $@ "VERSION=$$($(SYNTH) --version | head -n 1)" \
+	  TRACKER_ENTRIES=$(TRACKER_ENTRIES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
+	  SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_SDC=$(SYNTH_SDC) \
+	  -- $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl scripts/cell_list.py
 
 # The flat netlist, its reports and stages for the equivalence checker, then
 # the audit of banned cells and SLVT share.
@@ -74,7 +85,8 @@ $(SYNTH_UNITS): $(SYNTH_INPUTS) | $(SYNTH_NETLIST)
 	  || { tail -n 20 $(SYNTH_DIR)/units/synth.log; rm -f $@; exit 1; }
 	cat $@
 
-.PHONY: synth synth-units cell-lists
+.PHONY: synth synth-units cell-lists synth-inputs-always
+synth-inputs-always:
 synth: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 synth-units: $(SYNTH_UNITS)
 cell-lists: $(CELL_LISTS)
