@@ -154,13 +154,10 @@ package asr_pkg;
   // Hamming position of data bit j: the (j+1)-th integer above 2 that is no power of two
   function automatic logic [6:0] ecc_position(int j);
     int position;
-    int count;
-    position = 2;
-    count = -1;
-    while (count < j) begin
-      position = position + 1;
-      if ((position & (position - 1)) != 0) begin
-        count = count + 1;
+    position = j + 3;
+    for (int power = 2; power < 7; power++) begin
+      if (position >= (1 << power)) begin
+        position = position + 1;
       end
     end
     return 7'(position);
