@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# seim_asr.toml : sign-off configuration of the seim_asr level
+# ----------------------------------------------------------------------
+
+include = "signoff/seim_asr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/seim_asr.v"
+def   = "build/layout/place.def"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/seim_asr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/seim_asr_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/asr_sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched in the layout, and the RTL ties scan_out low"
