@@ -5,7 +5,7 @@
 module seim_asr
   import asr_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 96
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic               core_clk,
   input  logic               core_rst_n,
