@@ -4,7 +4,7 @@
 
 SYNTH_TOP          ?= seim_asr
 RTL_FILES          ?= $(sort $(wildcard rtl/*.sv))
-TRACKER_ENTRIES    ?= 96
+TRACKER_ENTRIES    ?= 24
 SYNTH_SDC          ?= constraints/seim_asr_flow.sdc
 SYNTH_DIR          ?= build/synth
 CELLS_DIR          ?= build/cells
