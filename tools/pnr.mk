@@ -35,7 +35,7 @@ define run_stage
 	@cat $(BUILD)/logs/$(1).time
 endef
 
-.PHONY: floorplan pdn scan global place layout-image ir-estimate floorplan-check inputs-always
+.PHONY: floorplan pdn scan global stitch place layout-image ir-estimate floorplan-check inputs-always
 
 inputs-always:
 
@@ -98,10 +98,26 @@ $(BUILD)/global.odb: $(BUILD)/global.inputs
 
 global: $(BUILD)/global.odb
 
-# The scan chains are stitched by location on global.odb, so their stage
-# goes in between the first global placement and this one.
-$(BUILD)/place.inputs: $(BUILD)/global.odb inputs-always
-	$(call hash_inputs,$(BUILD)/global.inputs $(FLOW_COMMON) flow/place.tcl flow/layout_summary.tcl)
+# ----------------------------------------------------------------------
+# Scan stitch
+# ----------------------------------------------------------------------
+
+# The chains are stitched by location on global.odb, between the first
+# global placement and the repair and detailed placement below.
+$(BUILD)/stitch.inputs: $(BUILD)/global.odb $(DONT_USE) inputs-always
+	$(call hash_inputs,$(BUILD)/global.inputs $(DONT_USE) $(FLOW_COMMON) flow/scan_stitch.tcl)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
+	$(call run_stage,scan_stitch)
+
+stitch: $(BUILD)/stitch.odb
+
+# ----------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------
+
+$(BUILD)/place.inputs: $(BUILD)/stitch.odb inputs-always
+	$(call hash_inputs,$(BUILD)/stitch.inputs $(FLOW_COMMON) flow/place.tcl flow/layout_summary.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place)
@@ -135,4 +151,5 @@ $(BUILD)/ir.rpt: $(BUILD)/ir.inputs
 ir-estimate: $(BUILD)/ir.rpt
 
 floorplan-check: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl --before-stitch
+	$(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl \
+	  --chains $(BUILD)/scan_chains.txt

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# sim.mk : scan shift simulation on poppy
+# ----------------------------------------------------------------------
+
+SCAN_DIR    ?= $(BUILD)/scan_shift
+SCAN_CUT    ?= 5
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS := tb/models/asr_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
+               tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+SCAN_SIM    := $(SIM) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
+
+.PHONY: scan-shift scan-shift-cut
+
+# ----------------------------------------------------------------------
+# Netlists, models and chain lengths
+# ----------------------------------------------------------------------
+
+$(SCAN_DIR)/seim_asr_placed.v: $(BUILD)/place.odb tests/scan_shift_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	BUILD=$(BUILD) SCAN_NETLIST=$@ $(PNR) -exit -log $(SCAN_DIR)/netlist.log tests/scan_shift_netlist.tcl > /dev/null
+
+$(SCAN_DIR)/cells/cells.f: scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py models --kit $(CELL_MODELS) --out $(SCAN_DIR)/cells
+
+$(SCAN_DIR)/plusargs.txt: $(BUILD)/stitch.odb scripts/scan_shift.py
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py plusargs --chains $(BUILD)/scan_chains.txt --out $@
+
+$(SCAN_DIR)/seim_asr_cut.v: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_DIR)/plusargs.txt
+	$(PYTHON) scripts/scan_shift.py cut --netlist $< --chains $(BUILD)/scan_chains.txt \
+	  --chain $(SCAN_CUT) --out $@
+
+SCAN_INPUTS := $(SCAN_DIR)/cells/cells.f $(SCAN_DIR)/plusargs.txt tests/scan_shift_tb.sv
+
+# $(call scan_shift,NETLIST,NAME) shifts through every chain of NETLIST and
+# keeps the log and time under NAME.
+define scan_shift
+	$(TIMER) -o $(SCAN_DIR)/$(2).time $(SCAN_SIM) -f $(SCAN_DIR)/cells/cells.f $(SRAM_MODELS) $(1) \
+	  tests/scan_shift_tb.sv $$(cat $(SCAN_DIR)/plusargs.txt) > $(SCAN_DIR)/$(2).log 2>&1
+endef
+
+# ----------------------------------------------------------------------
+# Shift runs
+# ----------------------------------------------------------------------
+
+scan-shift: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_INPUTS)
+	@echo "== scan_shift"
+	@$(call scan_shift,$<,scan_shift) || { tail -n 30 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	@cat $(SCAN_DIR)/scan_shift.time
+	@grep '^scan shift:' $(SCAN_DIR)/scan_shift.log
+
+# The run on the cut netlist must exit 1 and fail the cut chain alone.
+scan-shift-cut: $(SCAN_DIR)/seim_asr_cut.v $(SCAN_INPUTS)
+	@echo "== scan_shift_cut"
+	@status=0; $(call scan_shift,$<,scan_shift_cut) || status=$$?; \
+	grep '^scan shift: chain .*FAIL' $(SCAN_DIR)/scan_shift_cut.log; \
+	test $$status -eq 1 \
+	  && grep -q '^scan shift: chain *$(SCAN_CUT) .*FAIL$$' $(SCAN_DIR)/scan_shift_cut.log \
+	  && grep -q 'scan shift: 1 of 17 chains broken' $(SCAN_DIR)/scan_shift_cut.log \
+	  && echo "scan shift fails chain $(SCAN_CUT) alone on the cut netlist, as it must"
