@@ -13,9 +13,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from flow_settings import read_settings
+from scan_shift import read_chains
 
 EXPECTED_MACROS = {"fakeram_256x128": 16, "fakeram_256x64": 4, "fakeram7_128x64": 4}
 EPS = 1e-3
+SCAN_ENABLE_FANOUT = 128
 
 PIN_SIDES = [
     ("west",        r"req\d+_(valid|data|ready)|core_clk|core_rst_n|scan_(en|in|out)|test_mode"),
@@ -329,7 +331,11 @@ def check_layers(summary, settings, report):
                 f"supply on {' '.join(sorted(summary['supply_layers']))}")
 
 
-def check_scan(summary, settings, report, before_stitch):
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def check_scan(summary, settings, report, before_stitch, chains_file):
     flops = summary["scan_flops"]
     plain = [c for c in summary["cells"] if c[0].startswith("DFFHQN")]
     if plain:
@@ -340,34 +346,54 @@ def check_scan(summary, settings, report, before_stitch):
         report.item("scan flops", bool(flops) and len(tied) == len(flops),
                     f"{len(flops)} scan flops, {len(tied)} with SE and SI on one tie net (chains not stitched yet)")
         return
+    if chains_file is None:
+        report.item("scan chains", False, "no chain order file (--chains) to hold the stitched chains to")
+        return
+    try:
+        ordered = read_chains(chains_file)
+    except (OSError, ValueError) as error:
+        report.item("scan chains", False, str(error))
+        return
 
     # Chains run from scan_in[k] through SI to the flop that drives scan_out[k].
-    by_name = {f[0]: f for f in flops}
+    by_name = {plain_name(f[0]): f for f in flops}
     following = {}
     heads = {}
-    for name, clock, _, source, _ in flops:
+    for name, _, _, source, _ in flops:
         if source.startswith("port:"):
-            heads[source[5:]] = name
-        elif source in by_name:
-            following[source] = name
+            heads[source[5:]] = plain_name(name)
+        elif plain_name(source) in by_name:
+            following[plain_name(source)] = plain_name(name)
+    outputs = {port: plain_name(source) for port, source in summary["scan_outputs"]}
+    listed = {flop: clock for clock, chain in ordered.values() for flop in chain}
+
     faults = []
     lengths = {}
     seen = set()
-    for port, head in sorted(heads.items()):
-        chain = [head]
+    for index in range(max(len(ordered), len(heads))):
+        port = f"scan_in[{index}]"
+        if port not in heads:
+            faults.append(f"{port} drives no scan flop")
+            continue
+        chain = [heads[port]]
         while chain[-1] in following and len(chain) <= len(flops):
             chain.append(following[chain[-1]])
         seen.update(chain)
-        clocks = {by_name[f][1] for f in chain}
+
+        # The summary has no clock for flops whose names hold escaped
+        # brackets, so the order file gives those and must agree on the rest.
+        clocks = {by_name[f][1] for f in chain if by_name[f][1]} | {listed.get(f, "") for f in chain}
         if len(clocks) != 1:
-            faults.append(f"chain from {port} crosses clocks {sorted(clocks)}")
-        lengths.setdefault(next(iter(clocks)), []).append(len(chain))
+            faults.append(f"chain {index} crosses clocks {sorted(clocks)}")
+        lengths.setdefault(min(clocks), []).append(len(chain))
+        if outputs.get(f"scan_out[{index}]") != chain[-1]:
+            faults.append(f"scan_out[{index}] is not driven by the end of chain {index}")
+        if ".meta_q[" in chain[-1]:
+            faults.append(f"chain {index} ends on the first stage {chain[-1]}")
+        if index not in ordered or ordered[index][1] != chain:
+            faults.append(f"chain {index} differs from {chains_file}")
     if len(seen) != len(flops):
         faults.append(f"{len(flops) - len(seen)} flops in no chain")
-    outputs = {port: source for port, source in summary["scan_outputs"]}
-    ends = {f for f in by_name if f not in following}
-    if set(outputs.values()) != ends:
-        faults.append("scan outputs are not driven by the chain ends")
     wanted = {"core_clk": settings["scan_chains_core"], "cmd_clk": settings["scan_chains_cmd"]}
     for clock, count in wanted.items():
         found = lengths.get(clock, [])
@@ -378,6 +404,15 @@ def check_scan(summary, settings, report, before_stitch):
     report.item("scan chains", not faults, "; ".join(faults[:4]) or
                 ", ".join(f"{clock} {len(v)} chains of {min(v)} to {max(v)}" for clock, v in sorted(lengths.items())))
 
+    # A net with more SE pins than the limit counts as an unbuffered scan_en.
+    loads = {}
+    for flop in flops:
+        loads[flop[4]] = loads.get(flop[4], 0) + 1
+    faults = [f"{count} SE pins on {net or 'no net'}" for net, count in loads.items()
+              if not net or net == "scan_tie_lo" or count > SCAN_ENABLE_FANOUT]
+    report.item("scan enable", not faults, "; ".join(faults[:4]) or
+                f"{len(loads)} nets, at most {max(loads.values(), default=0)} SE pins a net (limit {SCAN_ENABLE_FANOUT})")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
@@ -385,6 +420,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--before-stitch", action="store_true",
                         help="expect every scan flop tied off, before the chains are stitched")
+    parser.add_argument("--chains", help="chain order file of the stitch, which the chains must follow")
     args = parser.parse_args()
 
     try:
@@ -402,7 +438,7 @@ def main():
     check_taps(summary, settings, report)
     check_pins(summary, settings, die, width, height, corner, channels, report)
     check_layers(summary, settings, report)
-    check_scan(summary, settings, report, args.before_stitch)
+    check_scan(summary, settings, report, args.before_stitch, args.chains)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
