@@ -14,11 +14,18 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# Setup repair at placement, so the placed slack is what the RTL can reach
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format end
+report_tns
+report_wns
 report_design_area
 
 write_db $build/place.odb
