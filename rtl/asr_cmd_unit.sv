@@ -80,6 +80,7 @@ module asr_cmd_unit
   logic [39:0] table_base;
   logic [23:0] seq;
   logic [23:0] command_seq;
+  logic        counted;
   logic        known;
   logic        dropped;
   ctx_word_t   context_word;
@@ -119,12 +120,18 @@ module asr_cmd_unit
     inv_kind <= kind_now;
   end
 
-  // A cmd-side reset drops the completion of the command in hand and restarts the count
+  // A cmd-side reset drops the completion of the command in hand and restarts the count.
+  // The count steps one cycle after the pop, which is early enough because the next pop
+  // comes two cycles later at the soonest.
   always_ff @(posedge clk) begin
     if (!reset_n || command_flush) begin
+      counted <= 1'b0;
       seq <= '0;
-    end else if (command_pop) begin
-      seq <= seq + 24'd1;
+    end else begin
+      counted <= command_pop;
+      if (counted) begin
+        seq <= seq + 24'd1;
+      end
     end
   end
 

@@ -152,6 +152,7 @@ module asr_fill_link
   logic [FILL_BUFFERS-1:0] buf_free;
   logic [FILL_BUFFERS-1:0] buf_install;
   logic [FILL_BUFFERS-1:0] buf_pending;
+  logic [FILL_BUFFERS-1:0] buf_cancel;
   logic [1:0]              buf_bank [FILL_BUFFERS];
   logic [7:0]              buf_set [FILL_BUFFERS];
 
@@ -175,7 +176,7 @@ module asr_fill_link
     key_t       key;
     way_word_t  word;
     logic       error;
-    logic       tag_equal;
+    logic       mapped;
     logic [1:0] bank;
     logic [7:0] set;
 
@@ -222,7 +223,7 @@ module asr_fill_link
         if (buf_free[b]) begin
           buf_used[b] <= 1'b0;
         end
-        if ((inv_valid | inv_late) & inv_match) begin
+        if (buf_cancel[b]) begin
           live <= 1'b0;
         end else if (marker_seen_valid && marker_buf == 2'(b)) begin
           live <= 1'b0;
@@ -232,7 +233,7 @@ module asr_fill_link
         end else if (quiet != 2'd3) begin
           quiet <= quiet + 2'd1;
         end
-        if ((inv_valid | inv_late) & inv_match) begin
+        if (buf_cancel[b]) begin
           buf_install[b] <= 1'b0;
         end else if (installed) begin
           buf_install[b] <= 1'b0;
@@ -253,16 +254,15 @@ module asr_fill_link
       error <= fill.error;
       bank <= key_bank(entry_key);
       set <= key_set(entry_key);
+      mapped <= {fill.word.tag_granule, fill.word.tag_pasid} == key_tag(entry_key);
     end
 
-    // Status from the stored word, in the cycle after the fill register
-    assign tag_equal = {word.tag_granule, word.tag_pasid} == key_tag(key);
-    assign matching = live & tag_equal;
+    assign matching = live & mapped;
 
     always_comb begin
       if (error) begin
         buf_status[b] = ST_FILL_ERROR;
-      end else if (!tag_equal) begin
+      end else if (!mapped) begin
         buf_status[b] = ST_UNMAPPED;
       end else begin
         buf_status[b] = ST_OK;
@@ -277,7 +277,8 @@ module asr_fill_link
     assign buf_key[b] = key;
     assign buf_bank[b] = bank;
     assign buf_set[b] = set;
-    assign buf_pending[b] = buf_install[b] & tag_equal;
+    assign buf_pending[b] = buf_install[b] & mapped;
+    assign buf_cancel[b] = (inv_valid | inv_late) & inv_match;
     assign buf_match_valid[b] = matching;
   end
 
@@ -285,23 +286,58 @@ module asr_fill_link
   // Installs, lowest buffer first in each bank
   // --------------------------------------------------------------------
 
+  // The bank takes an install straight into its SRAM address, so every install output is a
+  // register loaded with the choice for the next cycle. The bank that takes an install gets
+  // none in the next cycle, since that buffer is still the choice there. No install is offered
+  // in the cycle after an invalidation, because a buffer written in the invalidation cycle is
+  // only cancelled one cycle later. The hold acts one cycle after it rises, which the command
+  // unit's quiet cycles cover.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_install
-    // No install starts in the cycle after an invalidation either, because a buffer written
-    // in the invalidation cycle is only cancelled at its end
+    logic       found;
+    logic [1:0] choice;
+    logic       install_clk;
+    logic [1:0] buffer_q;
+    logic [7:0] set_q;
+    key_t       key_q;
+    way_word_t  word_q;
+
     always_comb begin
-      inst_valid[bank] = 1'b0;
-      inst_buf[bank] = 2'd0;
+      found = 1'b0;
+      choice = 2'd0;
       for (int b = FILL_BUFFERS - 1; b >= 0; b--) begin
-        if (buf_pending[b] && buf_bank[b] == 2'(bank)) begin
-          inst_valid[bank] = ~install_hold & ~inv_late;
-          inst_buf[bank] = 2'(b);
+        if (buf_pending[b] && !buf_cancel[b] && buf_bank[b] == 2'(bank)) begin
+          found = 1'b1;
+          choice = 2'(b);
         end
       end
     end
 
-    assign inst_set[bank] = buf_set[inst_buf[bank]];
-    assign inst_key[bank] = buf_key[inst_buf[bank]];
-    assign inst_word[bank] = buf_word[inst_buf[bank]];
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        inst_valid[bank] <= 1'b0;
+      end else begin
+        inst_valid[bank] <= found & ~inst_taken[bank] & ~install_hold & ~inv_valid;
+      end
+    end
+
+    asr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (found),
+      .test_enable (test_enable),
+      .gated_clk   (install_clk)
+    );
+
+    always_ff @(posedge install_clk) begin
+      buffer_q <= choice;
+      set_q <= buf_set[choice];
+      key_q <= buf_key[choice];
+      word_q <= buf_word[choice];
+    end
+
+    assign inst_buf[bank] = buffer_q;
+    assign inst_set[bank] = set_q;
+    assign inst_key[bank] = key_q;
+    assign inst_word[bank] = word_q;
   end
 
   // --------------------------------------------------------------------

@@ -185,13 +185,19 @@ module asr_tracker
   // --------------------------------------------------------------------
 
   logic [QUEUE_W:0]   queue_count [BANKS];
+  logic [QUEUE_W:0]   queue_count_next [BANKS];
   logic [QUEUE_W-1:0] queue_read [BANKS];
   logic [QUEUE_W-1:0] queue_write [BANKS];
   miss_rec_t          queue_head [BANKS];
   logic [BANKS-1:0]   queue_busy;
+  logic [BANKS-1:0]   queue_busy_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     miss_rec_t store [MQ_DEPTH];
+
+    assign queue_count_next[b] = queue_count[b] + (QUEUE_W + 1)'(miss_valid[b])
+                               - (QUEUE_W + 1)'(mq_pop[b]);
+    assign queue_busy_next[b] = queue_count_next[b] != '0;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -199,7 +205,7 @@ module asr_tracker
         queue_read[b] <= '0;
         queue_write[b] <= '0;
       end else begin
-        queue_count[b] <= queue_count[b] + (QUEUE_W + 1)'(miss_valid[b]) - (QUEUE_W + 1)'(mq_pop[b]);
+        queue_count[b] <= queue_count_next[b];
         if (miss_valid[b]) begin
           queue_write[b] <= queue_write[b] + 1'b1;
         end
@@ -237,26 +243,34 @@ module asr_tracker
 
   logic       m1_valid;
   miss_rec_t  m1;
+  miss_rec_t  m1_next;
   logic       m1_advance;
   logic       m1_load;
   logic [1:0] bank_pointer;
+  logic [1:0] pointer_next;
   logic [1:0] bank_pick;
+  logic [1:0] bank_pick_next;
   logic       bank_found;
+  logic       bank_found_next;
   logic       m1_clk;
 
+  // The pick is made a cycle ahead from the next queue counts and pointer, so that the
+  // record mux starts from flops
+  assign pointer_next = m1_load ? bank_pick + 2'd1 : bank_pointer;
+
   always_comb begin
-    bank_found = 1'b0;
-    bank_pick = bank_pointer;
+    bank_found_next = 1'b0;
+    bank_pick_next = pointer_next;
     for (int step = BANKS - 1; step >= 0; step--) begin
-      if (queue_busy[2'(bank_pointer + 2'(step))]) begin
-        bank_found = 1'b1;
-        bank_pick = 2'(bank_pointer + 2'(step));
+      if (queue_busy_next[2'(pointer_next + 2'(step))]) begin
+        bank_found_next = 1'b1;
+        bank_pick_next = 2'(pointer_next + 2'(step));
       end
     end
   end
 
   // The merge port takes nothing while an invalidation is armed, because its CAM then
-  // compares the invalidation key
+  // compares the invalidation key, which is loaded into m1 for that time
   assign m1_load = bank_found & ~inv_armed & (~m1_valid | m1_advance);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pop
@@ -267,32 +281,42 @@ module asr_tracker
     if (!reset_n) begin
       m1_valid <= 1'b0;
       bank_pointer <= 2'd0;
+      bank_pick <= 2'd0;
+      bank_found <= 1'b0;
     end else begin
       if (m1_load) begin
         m1_valid <= 1'b1;
-        bank_pointer <= bank_pick + 2'd1;
       end else if (m1_advance) begin
         m1_valid <= 1'b0;
       end
+      bank_pointer <= pointer_next;
+      bank_pick <= bank_pick_next;
+      bank_found <= bank_found_next;
+    end
+  end
+
+  always_comb begin
+    m1_next = queue_head[bank_pick];
+    if (inv_armed) begin
+      m1_next.key = key_t'({inv_granule, inv_pasid});
     end
   end
 
   asr_clock_gate u_m1_gate (
     .clk         (clk),
-    .enable      (m1_load),
+    .enable      (m1_load | inv_armed),
     .test_enable (test_enable),
     .gated_clk   (m1_clk)
   );
 
   always_ff @(posedge m1_clk) begin
-    m1 <= queue_head[bank_pick];
+    m1 <= m1_next;
   end
 
   // --------------------------------------------------------------------
   // Merge port M1: CAM over entries and fill buffers
   // --------------------------------------------------------------------
 
-  key_t                    cam_key;
   vector_t                 cam_full;
   vector_t                 cam_index;
   vector_t                 wake_owner;
@@ -301,13 +325,12 @@ module asr_tracker
   logic                    m1_buffer_found;
   logic [1:0]              m1_buffer;
 
-  assign cam_key = inv_armed ? key_t'({inv_granule, inv_pasid}) : m1.key;
   assign wake_owner = fill_wake_valid ? onehot(fill_wake_id) : '0;
 
   for (genvar i = 0; i < E; i++) begin : g_cam
-    assign cam_index[i] = key[i].pasid[7:0] == cam_key.pasid[7:0];
-    assign cam_full[i] = cam_index[i] && key[i].pasid[19:8] == cam_key.pasid[19:8]
-                      && key[i].granule == cam_key.granule;
+    assign cam_index[i] = key[i].pasid[7:0] == m1.key.pasid[7:0];
+    assign cam_full[i] = cam_index[i] && key[i].pasid[19:8] == m1.key.pasid[19:8]
+                      && key[i].granule == m1.key.granule;
   end
 
   assign merge_now = cam_full & mergeable;
@@ -490,11 +513,12 @@ module asr_tracker
   // Reservations
   // --------------------------------------------------------------------
 
-  // The free count lags the entries by two cycles, so the last two allocations are
-  // taken off again. Entries freed in that time are only counted later.
+  // The free count lags the entries by three cycles, so the allocations of those cycles are
+  // taken off again as it passes. Entries freed in that time are only counted later.
   logic [3:0]        group_count [GROUPS];
   logic [5:0]        quarter_count [4];
-  logic [7:0]        free_count;
+  logic signed [9:0] free_count;
+  logic signed [9:0] free_count_next;
   logic [7:0]        reserved;
   logic [2:0]        done_new;
   logic              alloc_last;
@@ -524,26 +548,29 @@ module asr_tracker
     end
   end
 
+  assign free_count_next = $signed(10'(quarter_count[0])) + $signed(10'(quarter_count[1]))
+                         + $signed(10'(quarter_count[2])) + $signed(10'(quarter_count[3]))
+                         - $signed({9'd0, alloc_before}) - $signed({9'd0, alloc_last})
+                         - $signed({9'd0, alloc_now});
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       group_count <= '{default: '0};
       quarter_count <= '{default: '0};
+      free_count <= '0;
     end else begin
       group_count <= group_next;
       quarter_count <= quarter_next;
+      free_count <= free_count_next;
     end
   end
 
   always_comb begin
-    free_count = 8'(quarter_count[0]) + 8'(quarter_count[1]) + 8'(quarter_count[2])
-               + 8'(quarter_count[3]);
     done_new = 3'd0;
     for (int b = 0; b < BANKS; b++) begin
       done_new = done_new + 3'(bank_done_valid[b] && !bank_done[b].is_retry && bank_done[b].resolved);
     end
-    available = $signed({2'b00, free_count}) - $signed({2'b00, reserved})
-              + $signed({7'd0, done_new}) - $signed({9'd0, alloc_last})
-              - $signed({9'd0, alloc_before});
+    available = free_count - $signed({2'b00, reserved}) + $signed({7'd0, done_new});
   end
 
   // new_grants comes late from the allocator, so both results are built for each of its
