@@ -1,0 +1,407 @@
+.. ----------------------------------------------------------------------
+.. test_plan.rst : seim_asr testbench runs and what they check
+.. ----------------------------------------------------------------------
+
+====================
+seim_asr Test Plan
+====================
+
+-----------
+1 Testbench
+-----------
+
+The testbench ``asr_tb`` drives the whole ``seim_asr`` block, instanced once
+as ``dut``, at its ports only. It was written from *seim_asr Interface* and
+*seim_asr Specification* and keeps its own reference of the hash, the SEC-DED
+code and the result rules, so a fault in the design's shared package shows
+up as a mismatch rather than passing unseen. It overrides no parameter, uses
+no DPI and writes no file. Every run prints ``BENCH PASS`` as its last line
+when no check has failed, and ``BENCH FAIL`` with the cycle and the request
+otherwise.
+
+The testbench is made of the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``tb/asr_tb.sv``
+     - top with the clocks, resets, the design, port mirrors, checks at
+       reset assertion, the unknown-output check and the watchdog
+   * - ``tb/asr_tb_pkg.sv``
+     - reference functions (hash, SEC-DED, words, result rules), the versioned
+       descriptor and context model, the scoreboard, the shared controls
+   * - ``tb/asr_tb_tests.sv``
+     - the sequences of every run, as static methods of one class
+   * - ``tb/asr_tb_driver.sv``
+     - request driver of one lane, holding valid with its data until the
+       transfer and through a reset
+   * - ``tb/asr_tb_sink.sv``
+     - output sink of one lane with a ready policy (always, a percentage,
+       stalled) and the hold check on ``rspN_valid`` and ``rspN_data``
+   * - ``tb/asr_tb_fabric.sv``
+     - memory fabric on the fetch and fill links, with the descriptor memory,
+       credit counts, fill delay, order, holds and error injection
+   * - ``tb/asr_tb_command.sv``
+     - command driver and completion checker on ``cmd_clk``
+   * - ``tb/models/asr_sram_fault_pkg.sv``
+     - one-shot flips and stuck bits in the SRAM models (unchanged)
+
+The files are compiled in this order: the fault package, the three SRAM
+models (as macro models), the design, then ``asr_tb_pkg.sv``,
+``asr_tb_tests.sv``, the driver, sink, fabric and command units, and
+``asr_tb.sv``. ``core_clk`` takes the period given by ``+period_ns``
+(0.952 ns in the runs), ``cmd_clk`` runs at 1.25 ns with a 0.311 ns offset so
+that its edges drift across the core edges, and ``+seed`` seeds the bench's
+own random generator.
+
+------------------------------
+2 Stimulus and reference model
+------------------------------
+
+2.1 Keys and tables
+~~~~~~~~~~~~~~~~~~~
+
+A key is steered to a chosen bank and set by computing the low ten granule
+bits from the hash, so a run can place keys without bank conflicts or keep
+misses out of the sets that hold its hot keys. Each PASID gets a region table
+at ``{slot[11:0], 28'h0}``, so every (table, granule) pair has its own
+descriptor address. A PASID keeps its table across a reset unless a run
+writes a new one.
+
+2.2 Versions
+~~~~~~~~~~~~
+
+The fabric's descriptor memory and the model of the context table are kept as
+histories. Every change opens a new version, and the command that publishes
+it carries the version that was current when it was queued. The completion
+of that command makes its version the oldest legal one. A change of a
+descriptor address that no fetch has read yet joins the current version
+without a command.
+
+A result taken at an edge is legal when it equals the result computed from
+some context version and some descriptor version, each between the oldest
+legal version and the newest. Context and descriptor versions are chosen
+separately, because the context is read at CX and the region-table base
+again at fetch issue. A fill error is also legal when the fabric sent a fill
+with the error bit for that address after the request was accepted. From
+these rules follow the invalidation checks. A request accepted before a
+command may resolve from either state, and no result of the old state may
+leave after the completion.
+
+2.3 Fabric
+~~~~~~~~~~
+
+The fabric reads the descriptor memory when a fetch arrives and returns the
+word after a delay drawn between a minimum and a maximum. It fills only with
+a credit, at most one fill a cycle, oldest first or in a random order. A run
+can hold the fills of one address or of all addresses, mark one fill of an
+address with the error bit, or give every fill an error with a set
+probability. Each fill carries random epoch and check bits, which the
+design must ignore. The fabric side of both links is reset with
+``core_rst_n`` and leaves reset a set number of cycles after it (5, and 9 in
+the core reset run). It grants 16 fetch credits, the first one 20 cycles
+after release (16 in the core reset run), and returns each credit a set
+number of cycles after its fetch or, in the credit exhaustion case, only with
+its fill.
+
+--------
+3 Checks
+--------
+
+The checks below run in every run. Each one fails the run at its first
+violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - Rule
+     - Interface
+   * - every accepted request resolves exactly once, by requester tag
+     - no result without an open request, and none open at the end of a run
+     - 4.1, 4.3
+   * - result value
+     - section 2.2 of this plan, with reserved bits 0
+     - 3.5, 4.1, 5.2
+   * - completions
+     - one per command, in command order, seq from 0 after either reset,
+       opcode as sent, status 1 for opcodes 0 and 6 to 15
+     - 3.10, 5.1
+   * - valid holds on ``rspN`` and ``cpl``
+     - a result or completion offered is taken unchanged
+     - 1
+   * - ports in reset
+     - 50 ps after ``core_rst_n`` falls, ``reqN_ready``, ``rspN_valid``,
+       ``fet_valid`` and ``fil_credit`` are low, and stay low at every edge
+       in reset. ``cmd_ready`` and ``cpl_valid`` are low 50 ps after
+       ``cmd_rst_n`` falls and from the fourth ``cmd_clk`` edge of a core
+       reset on
+     - 7.1
+   * - fetch link
+     - no fetch without a credit, bits [63:55] zero, no fetch id sent again
+       while its fill is outstanding
+     - 3.7, 7.5
+   * - fill link
+     - no ``fil_credit`` pulse within 16 cycles of ``core_rst_n`` rising,
+       none while the fabric is in reset, never more than 4 credits held,
+       and all 4 held again once the block is idle at the end of a run
+     - 7.5
+   * - control outputs known
+     - no unknown value on a ready, valid or credit output from the fifth
+       cycle after a reset (four-state simulators only)
+     - 7.1
+   * - watchdog
+     - no run goes past 60,000 core cycles, and every wait has its own limit
+     -
+
+------
+4 Runs
+------
+
+The twelve runs, in the order in which they are listed for sign-off, are
+given below with the rules and review cases each one covers. R1 to R12 are
+the findings in *seim_asr Design Review*, S1 to S6 the cases of its second
+review, and F1 and F2 the findings of the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 16 14
+
+   * - Run
+     - Contents
+     - Interface
+     - Covers
+   * - ``+test=workload``
+     - 128 hot keys spread evenly over the banks, then 95% hits and 5% misses
+       to new keys on all four lanes. Prints ``resolutions_per_cycle`` over
+       1,500 cycles of steady traffic, and the window as
+       ``window_start_ns`` and ``window_end_ns`` for the power analysis.
+       Fails below 2.4.
+     - 4.2
+     - R4
+   * - ``+test=peak``
+     - Each lane streams hits to keys of its own bank. Prints
+       ``peak_resolutions_per_cycle`` over 400 cycles. Fails below 4.0.
+     - 4.2
+     - R4
+   * - ``+test=latency``
+     - Single hits on each lane, then four lanes at once on four banks.
+       Prints ``hit_latency_cycles``, the longest count from the accepting
+       edge to the edge where the output is taken. Fails above 9.
+     - 4.2
+     -
+   * - ``+test=miss``
+     - Twelve merged misses of one key (one fetch), four keys in every way
+       of one set in each bank (all hit again), 44 pairs of keys one PASID
+       or granule bit apart missed together (one fetch each, none served
+       from its twin's fill), a key streamed on all lanes across its own
+       fill at four fill delays (one fetch each), a
+       fill error held in memory and a single errored fill (not installed),
+       unmapped fills (no word, or another key's word), two PASID
+       invalidations then miss, fill and hit, a reserved home installed as a
+       cached descriptor fault, bounds and permission at their edges. Every
+       status code must occur.
+     - 4.1, 6
+     - R2, R3
+   * - ``+test=invalidate``
+     - INV_KEY, INV_PASID and INV_ALL against hits held in stalled outputs
+       (no completion while old results wait), ready tracker entries that
+       cannot replay because their output is full, a stale fetch whose stale
+       fill returns first, a stale fetch next to a new fetch with the new
+       fill first and then last, a fill released 0 to 19 cycles after an
+       INV_KEY or INV_PASID, three fill buffers held busy while a fourth
+       serves an invalidated key at 12 offsets, INV_ALL with changed
+       descriptors, unknown opcodes, and a burst of commands with traffic and
+       a slow completion port.
+     - 5.1, 5.2, 6
+     - R6, R7, S1, S2, F1
+   * - ``+test=ecc``
+     - Single flips in tag, epoch, data and check bits, double flips, two
+       tag bits that turn a way into another key of the same set, an epoch
+       flip that would make a stale way current, a stuck bit in every way of
+       a set (one fetch per access, and an invalidation that still
+       completes), and a word encoded with the specification's code forced
+       into a way, which must hit without a fetch.
+     - 3.4, 6
+     - R5, S4
+   * - ``+test=context``
+     - Requests with no context entry or another PASID's entry, CTX_CLEAR,
+       CTX_WRITE with the same and a new table, a PASID written over another
+       at the same index, the epoch wrap after 256 advances with two PASIDs
+       sharing index 0x12, and a context written before a core reset, plus
+       entries set valid in the context SRAMs during reset, that must fault
+       after it.
+     - 5.1, 7.4
+     - S3, S5
+   * - ``+test=pressure``
+     - Tracker full with all fills held and four lanes presenting new keys,
+       then fills released one at a time, with a hit on a word with a
+       double-bit error among them. Invalidate-all with the tracker full and
+       new requests waiting. Two fetch credits, each returned with its fill.
+       Misses to one bank that keep its miss queue near full while a fill
+       for that bank arrives. Backpressure on every output, and all outputs
+       stalled for 100 cycles.
+     - 6
+     - R1, S2, S4, F2
+   * - ``+test=core_reset``
+     - Three core resets in mid-traffic at different phases, with requests
+       and commands waiting at the ports from the first cycle after release,
+       ready low for the 256 cycles of context initialization and no
+       command completed within them, the fabric released 9 cycles late with
+       its first credit at cycle 16, then a one-cycle reset and misses
+       through the restarted credit links.
+     - 7.1, 7.2, 7.4, 7.5
+     - R8, R9, S3, S6
+   * - ``+test=cmd_reset``
+     - Four command resets of 60 ``cmd_clk`` cycles in mid-traffic of
+       commands, with the completion port slow, stalled, or one output
+       stalled. Requests must keep resolving during the reset, lost commands
+       are sent again from the first cycle after release, and seq restarts
+       at 0.
+     - 7.1, 7.3
+     - R8, R9
+   * - ``+test=random +seed=1``
+     - Random lanes, rates and ready policies over 96 keys (descriptor faults,
+       narrow bounds and permissions, unmapped and erroring keys among them),
+       fill delays of 4 to 90 cycles in random order, 2% errored fills, and
+       60 random steps of invalidations with changed descriptors, context
+       writes, a PASID sharing an index, unknown opcodes and SRAM flips.
+     - all
+     - R6, R7
+   * - ``+test=random +seed=2``
+     - As above with another seed.
+     - all
+     - R6, R7
+
+R10, R11 and R12 concern the floorplan, placed timing and the cell count.
+They have no testbench case and are covered by the layout and synthesis runs.
+
+---------------------
+5 Review case mapping
+---------------------
+
+Each case of the reviews and of the protocol models has the directed test
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 36
+
+   * - Case
+     - Failing case
+     - Run
+     - Seen from the ports as
+   * - R1
+     - four same-cycle misses with one free entry
+     - pressure
+     - every request resolves, none is lost
+   * - R2
+     - miss after its own fill
+     - miss
+     - exactly one fetch for a key streamed across its fill
+   * - R3
+     - installed way carries a stale epoch
+     - miss
+     - after two PASID invalidations, the second access makes no fetch and
+       takes at most 9 cycles
+   * - R5
+     - hit decided before the SEC-DED check
+     - ecc
+     - every flipped word is fetched again, the twin key is never served
+       from the flipped way
+   * - R6
+     - drain snapshot taken too early
+     - invalidate
+     - no completion while old results wait, no old result after it
+   * - R7
+     - stale fetch id reused or merged onto
+     - invalidate
+     - no id sent twice while outstanding, both fill orders resolve to the
+       new descriptor
+   * - R8, R9
+     - reset of one domain alone
+     - core_reset, cmd_reset
+     - ports low in reset, seq from 0, first cycle after release
+   * - S1
+     - fill returned but not installed at the invalidation
+     - invalidate
+     - no old descriptor after the completion, swept over the fill time
+   * - S2
+     - retries deadlock with a full tracker
+     - pressure, invalidate
+     - invalidate-all with the tracker full completes and every request
+       resolves
+   * - S3
+     - context valid bits survive a reset
+     - context, core_reset
+     - requests after a core reset fault and fetch nothing
+   * - S4
+     - stuck bit and uncorrectable hit
+     - ecc, pressure
+     - one fetch per access, double-bit hit with the tracker full resolves
+   * - S5
+     - epoch wrap leaves another PASID's descriptor
+     - context
+     - the old table's descriptor is not served after the wrap
+   * - S6
+     - credit pulses lost at start-up
+     - core_reset
+     - first ``fil_credit`` after 16 cycles, fabric released late
+   * - F1
+     - cancelled buffer freed with its marker queued
+     - invalidate
+     - the key filled into the next freed buffer is fetched once
+   * - F2
+     - install marker overflows a miss queue
+     - pressure
+     - the key filled into the busy bank is fetched once and every miss
+       resolves
+
+-----------------
+6 Fault injection
+-----------------
+
+Flips and stuck bits are selected by two parts of a model's instance path.
+The bench selects a bank by ``u_bankB`` and a way first by ``u_wayW``, the
+name in the specification's instance list, and then by ``g_way[W]``, the
+generate-loop form, using a flip with an empty mask to find which one the
+design has. A one-shot flip is offered to the four ways of a set in turn,
+and a lookup of a key in the same bank is sent if a way has not taken it
+within four cycles, since a way whose clock is idle takes its flip only at
+its next access. A stuck bit selects all four ways of the bank.
+
+--------
+7 Limits
+--------
+
+The testbench sees only the ports, so some rules are checked through their
+symptoms only, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - How it is seen
+   * - a set never holds two valid ways with one tag
+     - no second fetch of a key while its fill is live, and no result of an
+       old version after a completion
+   * - a miss queue never holds more than 8 records
+     - every request resolves, and a key filled into a busy bank is not
+       fetched again
+   * - the fill-buffer and install-marker windows (S1, F1)
+     - swept over the fill arrival time, but whether a given offset met the
+       window is not visible
+   * - ready entries retried at the invalidation (R6)
+     - only through the result rule of *seim_asr Interface*, section 5.2. An
+       entry replayed from the old fill must leave before the completion,
+       and the slow output after the stall would expose one that does not
+
+The context and payload SRAMs have no code and get no error injection, and
+the scan ports are held at 0. In a four-state simulator every result that is
+replayed from a fill leaves with an unknown requester tag, so every run fails
+there. The two-state runs pass, also from a random initial state.
