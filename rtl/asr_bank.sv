@@ -76,7 +76,7 @@ module asr_bank
   logic             lookup_start;
   logic             install_start;
   logic             clear_start;
-  logic             op_start;
+  logic [7:0]       start_set;
   issue_rec_t       start_rec;
   logic [WAYS-1:0]  install_way;
 
@@ -90,20 +90,18 @@ module asr_bank
   assign lookup_start = bank_issue_valid;
   assign clear_start = clear_pending_q && !write_op_in_tc;
   assign install_start = inst_valid && !clear_pending_q && !write_op_in_tc && credit_ok;
-  assign op_start = lookup_start || install_start || clear_start;
   assign inst_taken = install_start;
 
-  // The crossbar drives zero to a bank that cannot take a lookup, so the
-  // install and clear fields need no select against it
+  // The crossbar drives every field but the set to zero while the bank
+  // cannot take a lookup, so only the key needs a select
   always_comb begin
     start_rec = bank_issue;
+    start_rec.set = start_set;
     if (install_start) begin
       start_rec.key = inst_key;
-      start_rec.set = inst_set;
     end
     if (clear_start) begin
       start_rec.key = clear_key_q;
-      start_rec.set = clear_set_q;
     end
   end
 
@@ -112,12 +110,24 @@ module asr_bank
   logic                        way_enable;
   logic [WAYS-1:0][WORD_W-1:0] way_data;
 
-  // An install reads its set in IS and writes its way in TC
-  assign way_enable = op_start || is_install_q;
-  assign way_address = bank_issue.set
-                     | ({8{install_start}} & inst_set)
-                     | ({8{clear_start}} & clear_set_q)
-                     | ({8{is_install_q}} & is_rec_q.set);
+  // The memories read on every request, accepted or not, because the
+  // acceptance settles too late for the enable. The set of a lookup comes
+  // from the lanes' registers by the crossbar's grant, before bank_can_take
+  // is known, so the install and clear sets, whose selects come from
+  // registers, take precedence over it. An install reads its set in IS and
+  // writes its way in TC.
+  always_comb begin
+    if (install_start) begin
+      start_set = inst_set;
+    end else if (clear_start) begin
+      start_set = clear_set_q;
+    end else begin
+      start_set = bank_issue.set;
+    end
+  end
+
+  assign way_enable = bank_requested || install_start || clear_start || is_install_q;
+  assign way_address = is_install_q ? is_rec_q.set : start_set;
 
   asr_sram_way u_way0 (
     .clk        (clk),
@@ -216,16 +226,18 @@ module asr_bank
     is_word_q <= inst_word;
   end
 
-  // --------------------------------------------------------------------
-  // Valid bits
-  // --------------------------------------------------------------------
-
+  // Valid bits, and the row of the set in TC, read in IS
   logic [SETS-1:0][WAYS-1:0] valid_q;
-  logic [WAYS-1:0]           way_valid;
   logic                      row_write;
   logic [WAYS-1:0]           row_next;
+  logic                      write_q;
+  logic [7:0]                write_set_q;
+  logic [WAYS-1:0]           write_row_q;
+  logic [WAYS-1:0]           start_row;
+  logic [WAYS-1:0]           is_row_q;
+  logic [WAYS-1:0]           way_valid;
 
-  assign way_valid = valid_q[is_rec_q.set];
+  assign way_valid = is_row_q;
 
   // --------------------------------------------------------------------
   // TC: tag compare, way select, install way
@@ -435,24 +447,35 @@ module asr_bank
     ec_miss_q <= miss_next;
   end
 
+  // The clear pulse follows the valid write, one cycle after XR
+  logic key_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_done_q <= 1'b0;
+    end else begin
+      key_done_q <= ec_key_done_q;
+    end
+  end
+
   assign bank_res_valid = ec_lookup_q;
   assign bank_res = ec_res_q;
   assign bank_done_valid = ec_lookup_q;
   assign bank_done = ec_done_q;
   assign miss_valid = ec_miss_valid_q;
   assign miss = ec_miss_q;
-  assign inv_key_done = ec_key_done_q;
+  assign inv_key_done = key_done_q;
   assign bank_empty = !is_busy && !tc_busy && !ec_busy_q && !clear_pending_q;
 
   // --------------------------------------------------------------------
   // Valid bit update
   // --------------------------------------------------------------------
 
-  // One set is written per cycle, at the end of EC, by the operation that
-  // read it in TC: an install sets its way, a KEY clear or a word with an
-  // error clears ways. The operation behind it reads the set in the same
-  // cycle, so it takes the new row when the sets are equal. ALL and wrap
-  // clears win over the write.
+  // One set is written per cycle by the operation that read it in TC: an
+  // install sets its way, a KEY clear or a word with an error clears ways.
+  // The row is built in EC and written at the end of XR from a register, so
+  // the decode into the valid bits has a whole cycle. ALL and wrap clears win
+  // over the write and drop the one in the register.
   assign row_write = tc_install_q || tc_clear_q || (tc_hit_q && word_error);
 
   always_comb begin
@@ -465,9 +488,45 @@ module asr_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n || all_clear) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= row_write;
+    end
+  end
+
+  always_ff @(posedge ec_clk) begin
+    write_set_q <= tc_rec_q.set;
+    write_row_q <= row_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || all_clear) begin
       valid_q <= '0;
-    end else if (row_write) begin
-      valid_q[tc_rec_q.set] <= row_next;
+    end else if (write_q) begin
+      valid_q[write_set_q] <= write_row_q;
+    end
+  end
+
+  // Row read for the operation in IS. The rows of the two writes not yet in
+  // the valid bits are forwarded, the one built in EC first, because it is
+  // the later. The TC register forwards the next one, so TC sees every write
+  // of the operations ahead but the one just in front, as the install rules
+  // expect.
+  always_comb begin
+    if (row_write && tc_rec_q.set == start_set) begin
+      start_row = row_next;
+    end else if (write_q && write_set_q == start_set) begin
+      start_row = write_row_q;
+    end else begin
+      start_row = valid_q[start_set];
+    end
+  end
+
+  always_ff @(posedge is_clk) begin
+    if (all_clear) begin
+      is_row_q <= '0;
+    end else begin
+      is_row_q <= start_row;
     end
   end
 
@@ -496,7 +555,7 @@ module asr_bank
   always_ff @(posedge clk) begin
     if (rst_n) begin
       issue_taken_when_able: assert (!bank_issue_valid || (bank_can_take && bank_requested));
-      idle_issue_is_zero: assert (bank_can_take || bank_issue == '0);
+      idle_issue_is_zero: assert (bank_can_take || bank_issue.key == '0);
       queue_use_in_range: assert (queue_use_q <= 4'(MQ_DEPTH));
       install_quiet_at_clear: assert (!(inv_valid || wrap_clear)
                                       || !(install_start || is_install_q || tc_install_q));

@@ -299,26 +299,18 @@ module asr_lane
     assign win_q[i] = entry_q;
   end
 
-  // Next state of the window, for the registered request bits. The
-  // acceptance comes late from the allocator, so every figure that it
-  // changes is built both ways and picked by it at the end.
+  // Next state of the window. The acceptance comes late from the allocator,
+  // so every figure that it changes is built both ways and picked by it at
+  // the end.
   logic [WINDOW_DEPTH-1:0]                   valid_early;
   logic [WINDOW_DEPTH-1:0]                   valid_next;
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older_next;
-  logic [WINDOW_DEPTH-1:0]                   fault_next;
-  logic [WINDOW_DEPTH-1:0][1:0]              bank_next;
-  logic [WINDOW_DEPTH-1:0][7:0]              set_next;
-  logic [WINDOW_DEPTH-1:0]                   retry_next;
 
   assign valid_early = (win_valid_q & ~fault_remove) | insert;
   assign valid_next = valid_early & ~issue_remove;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      fault_next[i] = insert[i] ? ck_fault : win_q[i].fault;
-      bank_next[i] = insert[i] ? cx_bank_q : win_q[i].bank;
-      set_next[i] = insert[i] ? cx_set_q : win_q[i].rec.set;
-      retry_next[i] = insert[i] ? cx_retry_q : win_q[i].rec.is_retry;
       for (int j = 0; j < WINDOW_DEPTH; j++) begin
         if (insert[j]) begin
           older_next[i][j] = i != j;
@@ -351,6 +343,7 @@ module asr_lane
 
   logic [OUT_SLOTS-1:0]            busy_q;
   logic [OUT_SLOTS-1:0]            filled_q;
+  logic [OUT_SLOTS-1:0]            queued_q;
   logic [OUT_SLOTS-1:0]            drain_q;
   logic [RSP_W-1:0]                slot_word_q [OUT_SLOTS];
   logic [2:0][2:0]                 free_slot_q;
@@ -358,8 +351,8 @@ module asr_lane
 
   logic                  out_valid_q;
   logic [RSP_W-1:0]      out_word_q;
-  logic [2:0]            out_slot_q;
-  logic [2:0]            out_ptr_q;
+  logic [OUT_SLOTS-1:0]  shown_q;
+  logic [OUT_SLOTS-1:0]  after_q;
 
   logic [2:0]            fault_slot;
   logic [2:0]            issue_slot;
@@ -369,16 +362,13 @@ module asr_lane
   logic [OUT_SLOTS-1:0]  fill_result;
   logic [OUT_SLOTS-1:0]  fill_replay;
   logic [OUT_SLOTS-1:0]  fill_fault;
+  logic [OUT_SLOTS-1:0]  fill_any;
   logic [OUT_SLOTS-1:0]  release_slot;
   logic [OUT_SLOTS-1:0]  release_q;
-  logic [OUT_SLOTS-1:0]  free_slot;
-  logic [OUT_SLOTS-1:0]  busy_early;
+  logic [OUT_SLOTS-1:0]  taken_slot;
+  logic [OUT_SLOTS-1:0]  busy_kept;
   logic [OUT_SLOTS-1:0]  busy_next;
   logic [OUT_SLOTS-1:0]  filled_next;
-  logic [3:0]            free_count;
-  logic [3:0][2:0]       free_early;
-  logic [2:0][2:0]       free_issued;
-  logic [2:0][2:0]       free_slot_next;
   window_entry_t         fault_entry;
   rsp_word_t             fault_result;
 
@@ -418,11 +408,9 @@ module asr_lane
     if (replay_wr_valid) begin
       fill_replay[replay_wr_slot] = 1'b1;
     end
-    free_slot = release_q;
-    if (take) begin
-      free_slot[out_slot_q] = 1'b1;
-    end
   end
+
+  assign fill_any = fill_result | fill_replay | fill_fault;
 
   // A release from a bank frees its slot one cycle late, which keeps the
   // crossing from the far banks out of the slot count
@@ -441,52 +429,22 @@ module asr_lane
     end
   end
 
-  assign busy_early = (busy_q | reserve_early) & ~free_slot;
-  assign busy_next = busy_early | (reserve_issue & {OUT_SLOTS{acc_valid}});
-  assign filled_next = (filled_q | fill_result | fill_replay | fill_fault) & ~free_slot;
-
-  // Free slots before the issue: their count and the first four
-  always_comb begin
-    free_count = '0;
-    free_early = '0;
-    for (int s = 0; s < OUT_SLOTS; s++) begin
-      if (!busy_early[s]) begin
-        if (free_count < 4'd4) begin
-          free_early[free_count[1:0]] = 3'(s);
-        end
-        free_count = free_count + 4'd1;
-      end
-    end
-  end
-
-  // The first three once the issue has taken its slot, one of the first four
-  always_comb begin
-    if (issue_slot == free_early[0]) begin
-      free_issued = {free_early[3], free_early[2], free_early[1]};
-    end else if (issue_slot == free_early[1]) begin
-      free_issued = {free_early[3], free_early[2], free_early[0]};
-    end else if (issue_slot == free_early[2]) begin
-      free_issued = {free_early[3], free_early[1], free_early[0]};
-    end else begin
-      free_issued = {free_early[2], free_early[1], free_early[0]};
-    end
-  end
-
-  assign free_slot_next = acc_valid ? free_issued : free_early[2:0];
+  // The shown slot is freed when the output is taken. rsp_ready comes late,
+  // so it enters each slot register last.
+  assign taken_slot = shown_q & {OUT_SLOTS{rsp_ready}};
+  assign busy_kept = (busy_q | reserve_early) & ~release_q;
+  assign busy_next = (busy_kept & ~taken_slot) | (reserve_issue & {OUT_SLOTS{acc_valid}});
+  assign filled_next = (filled_q | fill_any) & ~release_q & ~taken_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= '0;
       filled_q <= '0;
       drain_q <= '0;
-      free_slot_q <= '0;
-      slot_free_q <= 1'b0;
     end else begin
       busy_q <= busy_next;
       filled_q <= filled_next;
-      drain_q <= (drain_q | ({OUT_SLOTS{drain_mark}} & filled_next)) & ~free_slot;
-      free_slot_q <= free_slot_next;
-      slot_free_q <= free_count > 4'(acc_valid);
+      drain_q <= (drain_q | ({OUT_SLOTS{drain_mark}} & filled_next)) & ~release_q & ~taken_slot;
     end
   end
 
@@ -511,7 +469,7 @@ module asr_lane
 
     asr_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (fill_result[s] || fill_replay[s] || fill_fault[s]),
+      .enable      (fill_any[s]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -531,18 +489,33 @@ module asr_lane
   // Registered request bits and candidates
   // --------------------------------------------------------------------
 
+  // Every pick below is made among the entries already in the window, from
+  // registers alone. The entry written this cycle is the youngest, so it
+  // only wins where the registered entries have nothing better, and its
+  // context check, which comes late from the memory, decides at the end.
+  logic [WINDOW_DEPTH-1:0]            entry_fault;
+  logic [WINDOW_DEPTH-1:0]            entry_retry;
+  logic                               new_fault;
+  logic                               new_retry;
+  logic [WINDOW_DEPTH-1:0]            fault_held;
+  logic [WINDOW_DEPTH-1:0]            fault_pick_next;
+  logic                               fault_any;
   logic [BANKS-1:0][WINDOW_DEPTH-1:0] cand_next;
   logic [BANKS-1:0]                   bank_any;
-  logic [WINDOW_DEPTH-1:0]            fault_mask;
-  logic [WINDOW_DEPTH-1:0]            fault_pick_next;
-  logic                               fault_if_idle;
-  logic                               fault_if_issue;
-  logic                               fault_write_next;
-  logic                               issue_allowed;
-  logic [2:0]                         window_count;
-  logic                               front_space_next;
   logic [BANKS-1:0][7:0]              cand_set_next;
   logic [BANKS-1:0]                   cand_retry_next;
+  logic [2:0]                         window_count;
+  logic                               front_space_next;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      entry_fault[i] = win_q[i].fault;
+      entry_retry[i] = win_q[i].rec.is_retry;
+    end
+  end
+
+  assign new_fault = cx_valid_q && ck_fault;
+  assign new_retry = cx_valid_q && !ck_fault && cx_retry_q;
 
   always_comb begin
     window_count = '0;
@@ -554,61 +527,169 @@ module asr_lane
   // An issue always leaves, so the front has room for one more then
   assign front_space_next = 3'(cx_go) + window_count < (acc_valid ? 3'd5 : 3'd4);
 
-  assign fault_mask = valid_early & fault_next;
-  assign fault_pick_next = oldest(fault_mask, older_next);
+  // Oldest context fault
+  assign fault_held = win_valid_q & ~fault_remove & entry_fault;
+  assign fault_any = fault_held != '0 || new_fault;
+  assign fault_pick_next = fault_held != '0 ? oldest(fault_held, older_q)
+                                            : insert & {WINDOW_DEPTH{ck_fault}};
 
-  // Keep one slot free for a replay in every cycle, and one for a fault
-  assign fault_if_idle = fault_mask != '0 && free_count >= 4'd2;
-  assign fault_if_issue = fault_mask != '0 && free_count >= 4'd3;
-  assign fault_write_next = acc_valid ? fault_if_issue : fault_if_idle;
-
-  always_comb begin
-    if (acc_valid) begin
-      issue_allowed = free_count >= (fault_if_issue ? 4'd4 : 4'd3);
-    end else begin
-      issue_allowed = free_count >= (fault_if_idle ? 4'd3 : 4'd2);
-    end
-  end
-
-  // Per bank: the oldest entry, and the oldest once its candidate has left.
-  // Retries go ahead of new requests, because a new request can wait for a
-  // tracker entry that only a retry behind it would free.
-  function automatic logic [WINDOW_DEPTH-1:0] retry_first(
-      logic [WINDOW_DEPTH-1:0] mask, logic [WINDOW_DEPTH-1:0] retry,
-      logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older);
-    if ((mask & retry) != '0) begin
-      return oldest(mask & retry, older);
-    end
-    return oldest(mask, older);
-  endfunction
-
+  // Per bank: the oldest retry, else the oldest entry, both before and
+  // after the current candidate leaves. Retries go ahead of new requests,
+  // because a new request can wait for a tracker entry that only a retry
+  // behind it would free.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [WINDOW_DEPTH-1:0] mask;
-      logic [WINDOW_DEPTH-1:0] mask_issued;
-      logic [WINDOW_DEPTH-1:0] pick;
-      logic [WINDOW_DEPTH-1:0] pick_issued;
+      logic [1:0][WINDOW_DEPTH-1:0] held;
+      logic [1:0][WINDOW_DEPTH-1:0] pick;
+      logic [1:0][7:0]              set;
+      logic [1:0]                   retry;
+      logic [1:0]                   any;
+      logic                         new_here;
+      logic                         issued;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        mask[i] = valid_early[i] && !fault_next[i] && bank_next[i] == 2'(b);
+        held[0][i] = win_valid_q[i] && !entry_fault[i] && win_q[i].bank == 2'(b);
       end
-      mask_issued = mask & ~cand_q[b];
-      pick = retry_first(mask, retry_next, older_next);
-      pick_issued = retry_first(mask_issued, retry_next, older_next);
-      if (acc_valid && acc_bank == 2'(b)) begin
-        cand_next[b] = pick_issued;
-        bank_any[b] = mask_issued != '0;
-      end else begin
-        cand_next[b] = pick;
-        bank_any[b] = mask != '0;
+      held[1] = held[0] & ~cand_q[b];
+      new_here = cx_valid_q && !ck_fault && cx_bank_q == 2'(b);
+      for (int k = 0; k < 2; k++) begin
+        logic [WINDOW_DEPTH-1:0] oldest_retry;
+        logic [WINDOW_DEPTH-1:0] oldest_any;
+        logic                    take_retry;
+        logic                    take_new_retry;
+        logic                    take_oldest;
+        logic                    take_new;
+        oldest_retry = oldest(held[k] & entry_retry, older_q);
+        oldest_any = oldest(held[k], older_q);
+        take_retry = (held[k] & entry_retry) != '0;
+        take_new_retry = !take_retry && new_here && new_retry;
+        take_oldest = !take_retry && !take_new_retry && held[k] != '0;
+        take_new = !take_retry && !take_new_retry && held[k] == '0 && new_here;
+        pick[k] = ({WINDOW_DEPTH{take_retry}} & oldest_retry)
+                | ({WINDOW_DEPTH{take_oldest}} & oldest_any)
+                | ({WINDOW_DEPTH{take_new_retry || take_new}} & insert);
+        set[k] = {8{take_new_retry || take_new}} & cx_set_q;
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+          set[k] = set[k]
+                 | ({8{take_retry && oldest_retry[i]}} & win_q[i].rec.set)
+                 | ({8{take_oldest && oldest_any[i]}} & win_q[i].rec.set);
+        end
+        retry[k] = take_retry || take_new_retry;
+        any[k] = held[k] != '0 || new_here;
       end
-      cand_set_next[b] = '0;
-      cand_retry_next[b] = 1'b0;
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        cand_set_next[b] = cand_set_next[b] | ({8{cand_next[b][i]}} & set_next[i]);
-        cand_retry_next[b] = cand_retry_next[b] | (cand_next[b][i] && retry_next[i]);
-      end
+      issued = acc_valid && acc_bank == 2'(b);
+      cand_next[b] = issued ? pick[1] : pick[0];
+      cand_set_next[b] = issued ? set[1] : set[0];
+      cand_retry_next[b] = issued ? retry[1] : retry[0];
+      bank_any[b] = issued ? any[1] : any[0];
     end
   end
+
+  // Rank of each free slot among the free ones, counted from slot 0
+  function automatic logic [OUT_SLOTS-1:0][2:0] free_rank(logic [OUT_SLOTS-1:0] free);
+    logic [OUT_SLOTS-1:0][2:0] rank;
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      rank[s] = '0;
+      for (int j = 0; j < s; j++) begin
+        rank[s] = rank[s] + 3'(free[j]);
+      end
+    end
+    return rank;
+  endfunction
+
+  // The first three free slots
+  function automatic logic [2:0][2:0] first_free(logic [OUT_SLOTS-1:0] free);
+    logic [OUT_SLOTS-1:0][2:0] rank;
+    logic [2:0][2:0]           first;
+    rank = free_rank(free);
+    first = '0;
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (free[s] && rank[s] == 3'(k)) begin
+          first[k] = 3'(s);
+        end
+      end
+    end
+    return first;
+  endfunction
+
+  // Bit k set: more than k slots are free, for k up to three
+  function automatic logic [3:0] more_free(logic [OUT_SLOTS-1:0] free);
+    logic [OUT_SLOTS-1:0][2:0] rank;
+    logic [3:0]                more;
+    rank = free_rank(free);
+    more = '0;
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (free[s] && rank[s] == 3'(k)) begin
+          more[k] = 1'b1;
+        end
+      end
+    end
+    return more;
+  endfunction
+
+  // Slot figures for the four outcomes of replay_take and rsp_ready, both
+  // late inputs, which pick among them at the registers. Case v has a
+  // replay when v[1] is set and the shown slot taken when v[0] is set.
+  logic [3:0][2:0][2:0] free_slot_next;
+  logic [3:0]           slot_free_next;
+  logic [3:0]           fault_write_next;
+  logic [3:0]           issue_allowed;
+  logic [1:0]           outcome;
+
+  for (genvar v = 0; v < 4; v++) begin : g_outcome
+    localparam bit REPLAY = v >= 2;
+    localparam bit TAKEN  = v % 2 == 1;
+
+    logic [OUT_SLOTS-1:0] reserved;
+    logic [OUT_SLOTS-1:0] freed;
+    logic [OUT_SLOTS-1:0] free;
+    logic [OUT_SLOTS-1:0] issue_mask;
+    logic [2:0]           fault_at;
+    logic [2:0]           issue_at;
+    logic [3:0]           more;
+    logic                 fault_if_idle;
+    logic                 fault_if_issue;
+
+    assign fault_at = REPLAY ? free_slot_q[1] : free_slot_q[0];
+
+    always_comb begin
+      if (REPLAY && fault_write_q) begin
+        issue_at = free_slot_q[2];
+      end else if (REPLAY || fault_write_q) begin
+        issue_at = free_slot_q[1];
+      end else begin
+        issue_at = free_slot_q[0];
+      end
+    end
+
+    always_comb begin
+      reserved = '0;
+      issue_mask = '0;
+      if (REPLAY) begin
+        reserved[free_slot_q[0]] = 1'b1;
+      end
+      if (fault_write_q) begin
+        reserved[fault_at] = 1'b1;
+      end
+      issue_mask[issue_at] = 1'b1;
+    end
+
+    assign freed = TAKEN ? release_q | shown_q : release_q;
+    assign free = ~((busy_q | reserved) & ~freed);
+    assign more = more_free(free);
+    assign free_slot_next[v] = acc_valid ? first_free(free & ~issue_mask) : first_free(free);
+    assign slot_free_next[v] = acc_valid ? more[1] : more[0];
+
+    // Keep one slot free for a replay in every cycle, and one for a fault
+    assign fault_if_idle = fault_any && more[1];
+    assign fault_if_issue = fault_any && more[2];
+    assign fault_write_next[v] = acc_valid ? fault_if_issue : fault_if_idle;
+    assign issue_allowed[v] = acc_valid ? (fault_if_issue ? more[3] : more[2])
+                                        : (fault_if_idle ? more[2] : more[1]);
+  end
+
+  assign outcome = {replay_take, rsp_ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -621,16 +702,20 @@ module asr_lane
       fault_write_q <= 1'b0;
       fault_pick_q <= '0;
       front_space_q <= 1'b0;
+      free_slot_q <= '0;
+      slot_free_q <= 1'b0;
     end else begin
       win_valid_q <= valid_next;
       older_q <= older_next;
       cand_q <= cand_next;
-      win_bank_req_q <= bank_any & {BANKS{issue_allowed}};
+      win_bank_req_q <= bank_any & {BANKS{issue_allowed[outcome]}};
       win_retry_q <= cand_retry_next;
       win_set_q <= cand_set_next;
-      fault_write_q <= fault_write_next;
+      fault_write_q <= fault_write_next[outcome];
       fault_pick_q <= fault_pick_next;
       front_space_q <= front_space_next;
+      free_slot_q <= free_slot_next[outcome];
+      slot_free_q <= slot_free_next[outcome];
     end
   end
 
@@ -671,32 +756,35 @@ module asr_lane
   // OUT: output register
   // --------------------------------------------------------------------
 
-  logic [OUT_SLOTS-1:0] shown;
-  logic [OUT_SLOTS-1:0] pending;
+  // queued_q holds the filled slots not yet loaded into the output
+  // register, which keeps the slot select on registers alone
+  logic [OUT_SLOTS-1:0] pick;
+  logic [OUT_SLOTS-1:0] pick_after;
   logic                 load;
-  logic [2:0]           pick;
+  logic [RSP_W-1:0]     pick_word;
   logic                 out_clk;
 
-  always_comb begin
-    shown = '0;
-    shown[out_slot_q] = out_valid_q;
-  end
+  assign load = (!out_valid_q || take) && queued_q != '0;
 
-  assign pending = filled_q & ~shown;
-  assign load = (!out_valid_q || take) && pending != '0;
+  // Round robin from the slot after the last one sent. after_q marks the
+  // slots above it, none after slot 7.
+  function automatic logic [OUT_SLOTS-1:0] first_one(logic [OUT_SLOTS-1:0] bits);
+    logic [OUT_SLOTS-1:0] first;
+    logic                 seen;
+    seen = 1'b0;
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      first[s] = bits[s] && !seen;
+      seen = seen || bits[s];
+    end
+    return first;
+  endfunction
 
-  // Round robin from the slot after the last one sent
   always_comb begin
-    logic found;
-    logic [2:0] index;
-    found = 1'b0;
-    pick = out_ptr_q;
-    for (int k = 0; k < OUT_SLOTS; k++) begin
-      index = out_ptr_q + 3'(k);
-      if (!found && pending[index]) begin
-        found = 1'b1;
-        pick = index;
-      end
+    logic [OUT_SLOTS-1:0] upper;
+    upper = queued_q & after_q;
+    pick = upper != '0 ? first_one(upper) : first_one(queued_q);
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      pick_after[s] = (pick & ((OUT_SLOTS'(1) << s) - OUT_SLOTS'(1))) != '0;
     end
   end
 
@@ -710,19 +798,30 @@ module asr_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_slot_q <= 3'd0;
-      out_ptr_q <= 3'd0;
+      shown_q <= '0;
+      queued_q <= '0;
+      after_q <= '0;
     end else begin
       out_valid_q <= load || (out_valid_q && !take);
+      queued_q <= (queued_q & ~(pick & {OUT_SLOTS{load}})) | fill_any;
       if (load) begin
-        out_slot_q <= pick;
-        out_ptr_q <= pick + 3'd1;
+        shown_q <= pick;
+        after_q <= pick_after;
+      end else if (take) begin
+        shown_q <= '0;
       end
     end
   end
 
+  always_comb begin
+    pick_word = '0;
+    for (int s = 0; s < OUT_SLOTS; s++) begin
+      pick_word = pick_word | ({RSP_W{pick[s]}} & slot_word_q[s]);
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_word_q <= slot_word_q[pick];
+    out_word_q <= pick_word;
   end
 
   assign rsp_valid = out_valid_q && rst_n;

@@ -61,6 +61,7 @@ module asr_req_xbar
   logic [LANES-1:0][1:0]          accept_ptr_q;
   logic [1:0]                     limit_ptr_q;
   logic [BANKS-1:0][LANES-1:0]    grant;
+  logic [BANKS-1:0][LANES-1:0]    grant_early;
   logic [LANES-1:0][BANKS-1:0]    accept;
   logic [LANES-1:0]               accepted;
   logic [LANES-1:0]               accepted_new;
@@ -72,12 +73,15 @@ module asr_req_xbar
   // enable the clock gate of a bank request register
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [LANES-1:0] asked;
       logic [LANES-1:0] request;
       for (int l = 0; l < LANES; l++) begin
-        request[l] = win_bank_req[l][b] && bank_can_take[b];
+        asked[l] = win_bank_req[l][b];
+        request[l] = asked[l] && bank_can_take[b];
       end
       bank_requested[b] = request != '0;
       grant[b] = round_robin(request, grant_ptr_q[b]);
+      grant_early[b] = round_robin(asked, grant_ptr_q[b]);
     end
   end
 
@@ -154,8 +158,11 @@ module asr_req_xbar
   // Crossbar
   // --------------------------------------------------------------------
 
-  // The record follows the acceptance before the tracker limit, which is
-  // off the address path. A bank ignores it unless bank_issue_valid is set.
+  // The record follows the acceptance before the tracker limit. The set
+  // follows the grant made from the lanes' registers alone, without
+  // bank_can_take, which picks the same lane whenever the bank issues. A
+  // bank ignores both unless bank_issue_valid is set, and the set is the
+  // only field that is not zero while bank_can_take is low.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_issue_valid[b] = 1'b0;
@@ -169,7 +176,7 @@ module asr_req_xbar
       end
       bank_issue[b].set = '0;
       for (int l = 0; l < LANES; l++) begin
-        bank_issue[b].set = bank_issue[b].set | ({8{accept[l][b]}} & win_set[l][b]);
+        bank_issue[b].set = bank_issue[b].set | ({8{grant_early[b][l]}} & win_set[l][b]);
       end
     end
   end
