@@ -42,6 +42,14 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Scan
 # ----------------------------------------------------------------------
 
+# The specification budgets the scan ports in shift mode only. In func mode
+# they sit on the west edge beside the request lanes and take that budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
