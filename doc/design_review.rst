@@ -66,8 +66,7 @@ findings, their fixes and the test or run that covers each are listed below.
      - Request-grant-accept allocation, one grant per lane per cycle,
        pointers that move only on acceptance, and eight output slots per
        lane.
-     - reference model throughput run (model/asr_throughput.py),
-       test=workload, test=peak
+     - *Throughput and latency*, section 3, test=workload, test=peak
    * - R5
      - The hit was decided before the SEC-DED check. A flipped epoch bit let
        a stale way hit after its invalidation had completed, and a flipped
@@ -75,8 +74,9 @@ findings, their fixes and the test or run that covers each are listed below.
      - serious
      - A result is resolved only from a clean word. The plan corrected a
        single-bit error, wrote it back and retried. The design now clears
-       the way on any error and treats the request as a miss, because
-       correct-and-retry never ends on a stuck bit (second review, case 4).
+       the way at the end of EC on any error and treats the request as a
+       miss, because correct-and-retry never ends on a stuck bit (second
+       review, case 4).
      - test=ecc
    * - R6
      - The drain snapshot was taken when nothing lay between CX and TC, so a
@@ -88,8 +88,7 @@ findings, their fixes and the test or run that covers each are listed below.
        queues, nor in the windows, miss queues, merge port or replay paths.
        It then flags every filled slot and retries every matching parked
        entry, ready ones included.
-     - test=invalidate, protocol models (make model), test=random (seeds 1
-       and 2)
+     - test=invalidate, *Protocol Models*, test=random (seeds 1 and 2)
    * - R7
      - An entry owned an outstanding fetch when its key was invalidated.
        Freeing it let the old fill install a retired descriptor under a
@@ -99,8 +98,8 @@ findings, their fixes and the test or run that covers each are listed below.
      - A stale fetch ID stays reserved and outside merging until its fill
        returns. Merges go only to current fetches, and a retried primary's
        new fetch waits until the stale fill is back.
-     - test=invalidate (stale and new fill in both orders), protocol models
-       (make model)
+     - test=invalidate (stale and new fill in both orders), *Protocol
+       Models*
    * - R8
      - A core reset alone reset one side of a crossing FIFO, so the command
        side delivered stale entries as completions, and a command reset alone
@@ -110,8 +109,8 @@ findings, their fixes and the test or run that covers each are listed below.
      - Each reset is synchronized into the other domain and flushes both
        sides of both FIFOs. ``cmd_ready`` and ``cpl_valid`` stay low until
        both domains are out of reset. Both credit links start empty and
-       grant credits by pulses, the first at least 16 cycles after the reset
-       (second review, case 6).
+       grant credits by pulses, the first after a start-up time counted from
+       the release of the core reset (second review, case 6).
      - test=core_reset, test=cmd_reset
    * - R9
      - With synchronous resets, ``reqN_ready``, ``cmd_ready`` and
@@ -128,21 +127,22 @@ findings, their fixes and the test or run that covers each are listed below.
        not fit, and each channel must carry about 396 nets on 420 vertical
        tracks.
      - serious
-     - Rows of R0 and MY pairs facing 6.56 um channels, read data nearest
+     - Rows of R0 and MY pairs facing routing channels, read data nearest
        the logic strip and routed over the macros on M5 to M7, 2 um halos,
        arm width fixed and the outline sized by its heights, completion pins
        at the mouth of the first channel.
-     - floorplan global route with channel congestion, placed run, not yet
-       made
+     - floorplan global route with channel congestion, and placement of the
+       trial outline (*seim_asr Specification*, section 13)
    * - R11
      - EC with syndrome, correction and checks in series came to about
-       1,080 ps, and IS with the window pick in the same cycle to about
-       1,035 ps, against 952 ps.
+       1,080 ps, and IS with the window pick and 370 um of wire in the same
+       cycle to about 1,035 ps, against 952 ps.
      - minor
      - SEC-DED is off the hit path and there is no correction. The window's
        per-bank request bits are registered, which leaves IS at about
        800 ps.
-     - placed timing run at SS, not yet made
+     - placed timing at SS (*seim_asr Specification*, section 14.10), not
+       yet met
    * - R12
      - Parking four misses a cycle needed four merge ports at about 580
        cells per entry, about 107,000 cells for the block, next to the
@@ -150,13 +150,14 @@ findings, their fixes and the test or run that covers each are listed below.
      - minor
      - Per-bank miss queues feed one allocation and merge port, and each
        bank's grant counts the room in its queue.
-     - first synthesis cell count per unit, then ``TRACKER_ENTRIES`` set
-       from it
+     - *Run synth-01: first synthesis, tracker depth*, which counted the
+       cells per unit and set ``TRACKER_ENTRIES``
 
 The review found the word widths, the 7-bit fetch ID, the 8-cycle hit
 latency, the macro sizes, the pin counts, the TC and broadcast estimates, the
 port budgets and the SLVT share sound. IR drop above M7 could not be judged
-until the bump pitch is stated.
+then, because the plan gave no bump pitch. The pitch is now stated in
+*seim_asr Specification*, section 13.4.
 
 ---------------
 2 Second review
@@ -185,7 +186,7 @@ each is fixed in the specification as listed below.
        cancelled, stops matching, drops its pending install, and is freed
        once its waiters have left.
      - test=invalidate (INV_KEY and INV_PASID against a buffered fill),
-       protocol models (make model)
+       *Protocol Models*
    * - 2
      - With the tracker full, an invalidation of everything retried every
        parked entry while new requests refilled the windows. No entry was
@@ -193,11 +194,12 @@ each is fixed in the specification as listed below.
        waited for the ingress.
      - yes
      - Retries enter the ingress ahead of new requests and use their own
-       entries as reservations. Replays run until the front has drained.
-       The next invalidation starts only when every retry has resolved or
-       parked again.
-     - test=pressure, protocol models (make model), test=random (seeds 1
-       and 2)
+       entries as reservations, and a lane takes no new request while the
+       tracker holds a retry of it. In the window a retry goes ahead of new
+       requests for its bank. Replays run until the front has drained. The
+       next invalidation starts only when every retry has resolved or parked
+       again.
+     - test=pressure, *Protocol Models*, test=random (seeds 1 and 2)
    * - 3
      - The context valid bits are in SRAM, and no reset cleared them. After
        a core reset a PASID configured earlier still resolved, and at power
@@ -228,7 +230,8 @@ each is fixed in the specification as listed below.
        synchronizers. A credit pulse sent while the other side was still in
        reset was lost, and with enough lost no fill ever arrived.
      - yes
-     - Each receiver sends its first credit pulse at least 16 ``core_clk``
-       cycles after ``core_rst_n`` is deasserted, and both sides must be out
-       of reset by then.
+     - Each receiver waits a start-up time after the block's reset
+       synchronizer releases the core reset before its first credit pulse,
+       and both sides must be out of reset by then (*seim_asr Interface*,
+       section 7.5).
      - test=core_reset

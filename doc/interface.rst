@@ -153,7 +153,8 @@ c[6:0]. Check bit c[i] is stored at word bit 120 + i.
 The syndrome s[6:0] is the recomputed c[6:0] XOR the stored c[6:0], and the
 overall parity is the XOR of all 128 stored bits. A word is clean when s = 0
 and the overall parity is 0. Any other value is an error, and the block never
-resolves a request from a word with an error.
+resolves a request from a word with an error. It does not correct either
+(*seim_asr Specification*, section 5).
 
 3.5 Resolved word
 ~~~~~~~~~~~~~~~~~
@@ -322,8 +323,9 @@ The outcome of every transfer is given below.
      - Outcome
    * - request accepted
      - One resolved word on the same lane, as in section 4.1. A lane accepts
-       while it has room, no retry is waiting, no invalidation has stopped it
-       and context initialization is done.
+       while it has room, no invalidation has stopped it, context
+       initialization is done, and no retry of that lane is left after an
+       invalidation (section 5.2).
    * - resolved word taken
      - Its output slot is free for another result.
    * - fetch sent
@@ -339,7 +341,7 @@ The outcome of every transfer is given below.
        nothing and returns its credit.
    * - fil_credit
      - Grants the fabric one fill. The block has four fill buffers and grants
-       one credit for each free buffer.
+       one credit for each free buffer, from start-up as in section 7.5.
    * - command accepted
      - Executed in command order, one at a time, with one completion.
    * - completion taken
@@ -400,8 +402,13 @@ computed from the old state, of an affected request or not, has been taken at
 its output before ``cpl_valid`` rises for the command. Parked requests that
 the command affects are resent with a fresh context read and may fetch again.
 
-While an invalidation drains, the lanes accept no requests, so the request
-ready outputs can stay low for as long as the outputs are stalled.
+Every lane's ``reqN_ready`` is low from the cycle in which the block starts an
+invalidation until one cycle after it acts, or after its key clear for
+INV_KEY. The lanes accept no requests while the invalidation drains, so
+``reqN_ready`` can stay low for as long as the outputs are stalled. After
+that, a lane's ``reqN_ready`` stays low until every request of that lane
+that the command retried has entered the lane again. An unknown opcode does
+not stop the lanes.
 
 --------------------
 6 Requests that meet
@@ -433,6 +440,11 @@ testbench must accept either order.
        and writes the set. A request that read the set before resolves from
        what it read, even when the install then replaces its way. A request
        that reads after sees the installed word.
+   * - requests and an install in one bank
+     - An install offered to a bank goes ahead of any new request there, and
+       the bank takes it only while its miss queue has room for the install's
+       marker. An install is never starved, and a miss queue never holds more
+       than 8 records.
    * - a request and an invalidation of its key
      - Section 5.2. The order is free until the completion, and every old
        result leaves first.
@@ -443,10 +455,11 @@ testbench must accept either order.
    * - a fill and an invalidation of its key
      - The fill's descriptor is never installed or used once the invalidation
        has taken effect. A fill still outstanding is discarded on return. A
-       fill already returned but not installed is cancelled. An installed one
-       is cleared or stops hitting. Requests that waited for it are resent
-       and fetch again. A stale fill and the new fill of the same key may
-       return in either order.
+       fill already returned but not installed is cancelled, and so is one
+       taken into a buffer in the cycle in which the invalidation acts. An
+       installed one is cleared or stops hitting. Requests that waited for it
+       are resent and fetch again. A stale fill and the new fill of the same
+       key may return in either order.
    * - results of one lane
      - They may leave in any order, and the requester tag identifies them.
        The block does not check that tags in flight differ.
@@ -463,14 +476,19 @@ testbench must accept either order.
        fetch went stale is not reused until its stale fill has returned.
    * - a fill buffer
      - At most one buffer serves a key at a time. A buffer's credit returns
-       only after its install is visible and its waiters have resolved.
+       only after its install is visible and its waiters have resolved. Once
+       a bank has taken its install, the buffer is not reused until the
+       install's marker has passed the merge port, even when an invalidation
+       has cancelled the buffer.
    * - an output slot
      - Each result has a slot reserved before it is computed. An output held
        by ``rspN_ready`` low stops only the issue of its own lane, never a
        bank or another lane.
    * - a word with an error and a later access
      - The way is cleared and the request resolves from a fresh fill. A
-       stuck bit costs one fetch per access and never stops a request.
+       request right behind it in the same set can read the same word and
+       misses too, and both resolve from one fetch. A stuck bit costs one
+       fetch per access and never stops a request.
 
 --------
 7 Resets
@@ -570,14 +588,17 @@ completed.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both credit links start empty after ``core_rst_n``, and the receiver of each
-link grants its credits by pulses. The rules below apply to both links.
+link grants its credits by pulses. Start-up is counted from the release, the
+``core_clk`` edge at which the block's reset synchronizer releases the core
+reset, which is the second rising edge after ``core_rst_n`` is deasserted.
+The rules below apply to both links.
 
-* The block sends its first ``fil_credit`` pulse no earlier than 16
-  ``core_clk`` cycles after ``core_rst_n`` is deasserted, then one pulse a
-  cycle until it has granted one credit for each of its four fill buffers.
-  Later it sends one pulse each time a buffer is freed.
+* The block sends its first ``fil_credit`` pulse at least 16 ``core_clk``
+  cycles after the release, then one pulse a cycle until it has granted one
+  credit for each of its four fill buffers. Later it sends one pulse each
+  time a buffer is freed.
 * The fabric must not send its first ``fet_credit`` pulse earlier than 16
-  ``core_clk`` cycles after ``core_rst_n`` is deasserted.
+  ``core_clk`` cycles after the release.
 * The fabric's side of both links must be out of reset by then, so that no
   pulse is lost between two sides that leave reset in different cycles.
 
@@ -588,4 +609,6 @@ link grants its credits by pulses. The rules below apply to both links.
 ``test_mode`` at 1 bypasses the reset synchronizers, so the reset ports drive
 the resets directly, and holds every clock gate open. ``scan_en`` at 1 shifts
 the chains at up to 100 MHz in both domains, with ``test_mode`` also at 1.
-Both must be 0 for functional operation.
+Both must be 0 for functional operation. The chain lengths are given in
+*seim_asr Specification*, section 12. Note that every chain inverts at each
+flop, so a pattern shifted through a chain of odd length leaves inverted.

@@ -26,11 +26,9 @@ context writes arrive in order on the command channel and complete in order,
 each only after every result computed from the old state has left the block.
 
 The planned size is about 85,000 standard-cell instances and 24 SRAM macros.
-The tracker depth ``TRACKER_ENTRIES`` is the sizing parameter, with a default
-of 96 and an accepted range of 24 to 112.
-
-**Open.** The chosen ``TRACKER_ENTRIES`` comes from the first synthesis and is
-not yet set. This specification is written for 96 entries.
+The tracker depth ``TRACKER_ENTRIES`` is the sizing parameter, a parameter of
+the top with an accepted range of 24 to 112. The first synthesis set it to 24
+(section 14.6), and this specification is written for 24 entries.
 
 Ports, word layouts, commands and the outcome of every transfer are given in
 *seim_asr Interface*. Bit ranges are written [msb:lsb], and a cycle is a
@@ -54,40 +52,44 @@ floorplan scripts query.
    * - asr_lane
      - u_lane0 to u_lane3
      - ingress register, context SRAM (u_ctx) and check, bank and set hash,
-       four-entry issue window with registered per-bank request bits,
-       eight-slot output queue with drain flags, retry entry, context
+       four-entry issue window with registered per-bank request bits and
+       candidate sets, eight-slot output queue with drain flags, context
        initialization
    * - asr_req_xbar
      - u_req_xbar
-     - request-grant-accept allocator, 4x4 request crossbar, count of
-       tracker reservations
+     - request-grant-accept allocator held to the tracker's count of
+       unreserved entries, 4x4 request crossbar
    * - asr_bank
      - u_bank0 to u_bank3
      - bank request register, four way SRAMs (u_way0 to u_way3), 1,024 valid
        flops, victim pointer, four tag compares, way select, SEC-DED check,
-       bounds and permission checks, install and clear operations
+       bounds and permission checks, install and clear operations,
+       miss-queue credit
    * - asr_rsp_xbar
      - u_rsp_xbar
      - 4x4 crossbar from the banks to the lanes' output slots
    * - asr_tracker
      - u_tracker
-     - entry keys, epochs and states in flops, payload SRAMs (u_payload0 to
-       u_payload3), four miss queues, one allocation and merge port, fetch
-       queue, replay and retry selection
+     - entry keys, epochs and states in flops, payload SRAMs (u_payload in
+       g_payload[0] to g_payload[3]), four miss queues, one allocation and
+       merge port, count of reservations, fetch queue, replay selection,
+       retry selection with one retry register per lane
    * - asr_fetch_link
      - u_fetch_link
      - fetch credit counter, region-table base read, fetch word
    * - asr_fill_link
      - u_fill_link
      - fill register, four fill buffers, epoch and SEC-DED rewrite, install
-       requests, fill credits
+       registers, fill credits
    * - asr_cmd_unit
      - u_cmd_unit
      - command decode, invalidation sequence, context writes, completions in
        command order
    * - asr_cmd_cdc
      - u_cmd_cdc
-     - command and completion FIFOs between ``cmd_clk`` and ``core_clk``
+     - command and completion FIFOs between ``cmd_clk`` and ``core_clk``,
+       and the synchronizers that carry each reset into the other domain
+       (u_core_reset_cmd_sync, u_cmd_reset_core_sync)
    * - wrappers
      - u_ram, u_core_rst_sync, u_cmd_rst_sync
      - asr_sram_way, asr_sram_ctx and asr_sram_payload (each holding its macro
@@ -111,15 +113,19 @@ Edge  Stage  Work
 ====  =====  =================================================================
 0     RQ     request captured in the lane's ingress register
 1     CX     context SRAM read at pasid[7:0], bank and set hash registered
-2     CK     context valid bit and tag checked and epoch recorded. A context
-             fault goes to an output slot, any other request to the issue
-             window with its bank bit registered.
+2     CK     context valid bit and tag checked and epoch recorded. The
+             request enters the issue window with its bank bit registered. A
+             context fault enters the window too and is written into an
+             output slot from there.
 3     IS     allocator matches lanes to banks. The winner crosses the
-             request crossbar, and the bank's four way SRAMs capture the set.
+             request crossbar, and the bank's four way SRAMs and its valid
+             row capture the set.
 4     TC     four tag compares (valid flop, tag, epoch equal to the
-             request's context epoch), way select, victim choice for a miss
+             request's context epoch) and way select. For an install, the
+             way to replace.
 5     EC     bounds and permission checks and the resolved word, with the
-             SEC-DED check of the selected word in parallel
+             SEC-DED check of the selected word in parallel. A word with an
+             error has its way cleared at the end of EC.
 6     XR     a clean hit crosses the response crossbar into its reserved
              output slot. A miss, or a hit whose word has an error, goes to
              the bank's miss queue.
@@ -131,43 +137,63 @@ Edge  Stage  Work
 
 The allocator is request-grant-accept. Each bank grants one requesting lane in
 round-robin order, each lane accepts one granting bank in round-robin order,
-and a pointer moves only when its grant is accepted. A lane requests only when
-it has a free output slot to reserve.
+and a pointer moves only when its grant is accepted.
 
-A bank grants only when it can take the request. No install or clear may be in
-its IS or TC stage, and its miss queue must have room for every operation
-already between IS and XR plus the new one (occupancy plus operations in IS to
-XR plus 1 must not exceed 8). The bank takes an install under the same rule,
-because the install's marker needs a queue record.
+A bank grants only when it can take the request. No install or KEY clear may
+be in its IS or TC stage, no KEY clear may be pending, no install may be
+offered to it, and its miss queue must have room for the new operation. The
+bank counts every lookup and install from IS until its record leaves the miss
+queue, or until EC for a clean hit, and this count plus 1 must not exceed 8.
+An install's marker is a queue record, so the bank takes an install under the
+same rule and holds its place until the marker is popped. An install offered
+to a bank goes ahead of any grant in that bank, so a steady request stream
+never starves it.
 
 Each new request needs a tracker reservation, so the allocator accepts no more
 new requests in a cycle than the tracker has unreserved entries. The
 reservation is held until XR, where hit or miss and the SEC-DED result are
-final, and a miss always finds its entry. A retried request carries its own
-entry and needs no reservation.
+final, and a miss always finds its entry. The count of unreserved entries
+that the allocator sees is registered and saturates at 4. It lags the tracker
+entries by three cycles, with the reservations of those cycles taken off, so
+an entry that is freed is counted three cycles later. A retried request
+carries its own entry and needs no reservation.
 
 3.2 Output slots
 ~~~~~~~~~~~~~~~~
 
 Each lane has eight output slots. A slot is reserved at the grant in IS, by a
-context fault at CK, or by a replay when it is selected. It is filled later and
-freed when the output is taken. A miss frees its slot at XR. Replays take slots
-ahead of new issues. Because every result has its slot before it is computed,
-a stalled output stops only its own lane's issue, never a bank. Results of one
-lane may leave in any order.
+context fault when it is written from the window, or by a replay when it is
+selected. It is filled later and freed when the output is taken. A miss
+releases its slot one cycle after XR. Because every result has its slot before
+it is computed, a stalled output stops only its own lane's issue, never a
+bank.
+
+A lane requests banks only while at least two of its slots stay free after
+the reservations of the cycle, or three while a context fault waits for a
+slot. A replay selected in the same cycle therefore always finds a slot. A
+replay takes the first free slot, a context fault the next and an issue the
+one after. The output register takes the filled slots in round-robin order,
+so results of one lane may leave in any order.
 
 3.3 Lane front end
 ~~~~~~~~~~~~~~~~~~
 
 RQ, CX and CK advance together. The ingress is ready when the front end can
 take a request without overrunning the window (four entries, counting those
-in CX and CK), no retry is waiting for the lane, the command unit has not
-stopped the lane, and context initialization is done. Retries enter the
-ingress ahead of new requests.
+in CX and CK), the command unit has not stopped the lane, context
+initialization is done, and the tracker holds no retry of the lane. A retry
+enters the ingress ahead of any new request, so after an invalidation every
+retry passes CX before any request accepted later. In the window, each bank's candidate is the oldest retry
+for that bank, else the oldest new request. The order matters after an
+invalidation, because a new request that sat in RQ meanwhile could otherwise
+wait at the head of the window for a tracker entry that only the retries
+behind it would free.
 
-The context SRAM port of each lane serves the command unit, the fetch link and
-CX, in that order of priority. A fetch's read of the region-table base stalls
-that lane's CX for one cycle.
+The context SRAM port of each lane serves, in order of priority, the
+initialization, the command unit's write, the command unit's read, the fetch
+link and CX. Any of these accesses holds the request in RQ. A fetch that asks
+for the port of its primary's lane holds that lane's RQ in every cycle in
+which it asks, granted or not.
 
 ----------
 4 Memories
@@ -227,16 +253,29 @@ equals the context epoch that the request read at CX, and its word is clean.
 The valid bits are flops, so a reset or an invalidation of everything clears
 them in one cycle.
 
-A word with any SEC-DED error is never used. Its valid bit is cleared at XR and
-the request goes to the miss queue, to be resolved from a fresh fill. There is
-no correction and no write-back, so a stuck bit costs one fetch per access but
-never stops a request.
+An operation reads the valid row of its set in IS, beside the way SRAMs. A
+change to the valid bits is decided in EC, where an install sets its way and a
+KEY clear or a word with an error clears ways. It is seen by every operation
+that reads the set in IS from that EC cycle on. A lookup one cycle behind a
+lookup whose word has an error, in the same set, has already read the row, so
+it selects the same word, fails the same check and misses as well.
+
+A word with any SEC-DED error is never used, and the block does not correct.
+Any nonzero syndrome or overall parity clears the way at the end of EC, and
+the request goes to the miss queue at XR and resolves from a fresh fill. This
+replaces the plan's correct, write back and retry, which never ends on a stuck
+bit, because the corrected word reads wrong again and the request retries
+forever. Without correction a stuck bit costs one fetch per access but never
+stops a request.
 
 An install replaces a valid way whose tag equals the key's, whatever its
 epoch, else the first invalid way, else the way at the bank's round-robin
-victim pointer. A set therefore never holds two valid ways with one tag.
-Installs and key clears pass the bank pipeline as operations of their own, and
-the bank grants no request in their IS and TC cycles.
+victim pointer, which moves only when it is used. A set therefore never holds
+two valid ways with one tag. The way is chosen in the install's TC cycle and
+its word is written at the end of TC. Installs and KEY clears pass the bank
+pipeline as operations of their own, and the bank grants no request in their
+IS and TC cycles, so the first request after an install sees its word and its
+valid bit.
 
 The context entry carries an 8-bit epoch. Advancing it makes every descriptor
 of the old epoch stop hitting at once. When an advance wraps from 255 to 0,
@@ -298,18 +337,20 @@ below that applies.
 3. Otherwise the entry becomes a primary, parked waiting on its own index with
    its fetch queued. If its own fetch is stale (a retried primary), the new
    fetch stays queued until the stale fill has returned, so an ID is never
-   outstanding twice.
+   outstanding twice. That queued fetch is current, and later misses of its
+   key merge onto it by rule 2.
 
 A new miss takes a free entry, which its reservation guarantees. A retried
-miss uses its own entry.
+miss uses its own entry. While the command unit arms an invalidation
+(section 9) the merge port takes no record.
 
 7.2 Fetch, replay and retry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One fetch issues per cycle when a fetch credit is held. It reads the
-region-table base again from a context copy at pasid[7:0] and sends the fetch
-word. The credit counter starts at zero after reset and counts ``fet_credit``
-pulses.
+region-table base again, from the context copy of its primary's lane at
+pasid[7:0], and sends the fetch word. The credit counter starts at zero after
+reset and counts ``fet_credit`` pulses.
 
 Each lane has a replay path that selects one ready entry of that lane per
 cycle, reserves an output slot, reads the payload SRAM and builds the resolved
@@ -317,62 +358,83 @@ word from the fill buffer's word by the same rules as a hit. The entry is then
 freed, unless a stale fetch still holds it.
 
 An entry marked retry by an invalidation is resent through its lane's ingress,
-ahead of new requests, with its payload read back and its key taken from the
-entry. It keeps its entry as its reservation. A retried request can hit,
-fault, or miss again and park in its own entry.
+with its payload read back and its key taken from the entry. The tracker picks
+one retry per cycle over all lanes into the lane's retry register, which holds
+it until the ingress takes it. While the tracker holds any retry of a lane,
+that lane accepts no new request (section 3.3). A retry keeps its entry as its
+reservation. A retried request can hit, fault, or miss again and park in its
+own entry.
 
 ---------------------------
 8 Fill buffers and installs
 ---------------------------
 
 A fill is registered at the port in cycle F. Unless its fetch is stale, it
-takes one of the four fill buffers, and in cycle F+1 the buffer holds the key and epoch of the primary that
-owns the fill's ID, the word with its epoch replaced by the primary's epoch and
-its SEC-DED code re-encoded, and a status. Every entry waiting on that ID is
-made ready on the buffer in the same cycle, and the primary's fetch state
-returns to none. The status is fill error when the error bit is set, unmapped
-when the word's tag differs from the key, and ok otherwise.
+takes one of the four fill buffers, and in cycle F+1 the buffer holds the key
+and epoch of the primary that owns the fill's ID, the word with its epoch
+replaced by the primary's epoch and its SEC-DED code re-encoded, and a status.
+Every entry waiting on that ID is made ready on the buffer in the same cycle,
+and the primary's fetch state returns to none. The status is fill error when
+the error bit is set, unmapped when the word's tag differs from the key, and
+ok otherwise.
 
 A fill whose fetch is stale is discarded. No buffer is kept, the ID's fetch
 state returns to none, and a fill credit is returned.
 
-Only an ok fill is installed. The install goes to bank(K) at set(K) as an
-operation of its own, reads the set at IS, chooses the way in TC and writes
-the word with its valid bit set at the edge that ends TC. It then continues
-down the pipeline as a marker into that bank's miss queue. Every request that
-read the set before the write is ahead of the marker in that queue.
+Only an ok fill is installed. The fill link offers each bank the install of
+its lowest pending buffer from registers, and offers none in the cycle after
+an invalidation acts. The install goes to bank(K) at set(K) as an operation of
+its own, under the miss-queue rule of section 3.1, and writes the word with
+its valid bit set as section 5 gives. It then continues down the pipeline as a
+marker into that bank's miss queue. Every request that read the set before the
+write is ahead of the marker in that queue.
 
 A buffer stops matching misses when its marker reaches the merge port, when an
-invalidation cancels it, or at once when it is not installed. It is freed when
-it no longer matches and no entry is ready on it or replaying from it, and a
-fill credit is then returned.
+invalidation cancels it, or at once when it is not installed. Once a bank has
+taken its install, the buffer is held until that install's marker has passed
+the merge port, cancelled or not, and the marker of a cancelled buffer has no
+effect. A buffer is freed, and a fill credit returned, once it has not matched
+for three cycles, no entry is ready on it or replaying from it, and no marker
+of it is due. The fill credits after a reset start as *seim_asr Interface*,
+section 7.5, gives.
 
 -----------------------
 9 Invalidation sequence
 -----------------------
 
-The command unit runs one command at a time, in command order. An invalidation
-passes the steps below.
+The command unit runs one command at a time, in command order, and takes the
+first only after context initialization. An unknown opcode goes straight to
+its completion without stopping the lanes. An invalidation passes the steps
+below. A wait of four cycles needs its condition in four cycles in a row,
+which covers status registered on either side.
 
 1. Stop. No request or retry enters CX in any lane.
-2. Drain. The unit waits until no request lies in CX to XR, in the windows, in
-   the miss queues, in the merge port or in a replay path. Replays keep
-   running until the front is empty, so a full tracker cannot stop the windows
-   from draining, and then replay selection stops and the replay paths empty.
-   No retry of the previous command may still be pending.
-3. Snapshot. The drain flag of every filled output slot of every lane is set.
-4. Act. In one cycle the broadcast goes to every tracker entry and every fill
-   buffer and the context copies are written, and the banks clear ways as
-   the table below gives. Every
-   matching parked entry, ready ones included, is marked retry. A matching
-   queued fetch is dropped and a matching outstanding fetch becomes stale. A
-   matching fill buffer is cancelled, its pending install is dropped, and it
-   is freed once its waiters have left.
-5. Reopen. The context stages open, and each lane takes its retries ahead of
-   new requests.
-6. Complete. Once no output slot has a drain flag and every retry of this
-   command has resolved or parked again, the completion is written to the
-   completion FIFO.
+2. Drain. The unit waits four cycles until CX, the windows, the banks and
+   the miss queues are empty and no retry of the previous command is
+   pending. Replays keep running meanwhile, so a full tracker cannot stop
+   the windows from draining.
+3. Hold. Installs and replay selection stop. The unit waits four cycles until
+   the banks, the miss queues and the replay paths are empty, so no install
+   marker is in a bank or a miss queue when the fill buffers are cancelled.
+4. Arm. For four cycles the merge port takes no record and every tracker
+   entry is compared with the command's key. An INDEX command reads the
+   context entry at pasid[7:0] in the first of these cycles.
+5. Act. In one cycle the broadcast goes to every tracker entry and every fill
+   buffer, the drain flag of every filled output slot of every lane is set,
+   the context copies are written, and the banks clear ways as the table
+   below gives. Every matching parked entry, ready ones included, is marked
+   retry. A matching queued fetch is dropped and a matching outstanding fetch
+   becomes stale. A matching fill buffer is cancelled, its pending install is
+   dropped, and it is freed by the rules of section 8. A buffer written in
+   the act cycle is matched one cycle later.
+6. Clear. An INV_KEY waits for the clear of bank(K), with the lanes still
+   stopped and installs still held.
+7. Reopen. The lanes stay stopped for one cycle after the act, or after the
+   clear, so the tracker shows every retry before they open. Each lane then
+   takes its retries ahead of new requests.
+8. Complete. After four cycles for the retries to start, and once no output
+   slot has a drain flag and no retry has been in flight for four cycles, the
+   completion is written to the completion FIFO.
 
 The broadcast has three kinds, as listed below.
 
@@ -387,9 +449,9 @@ INDEX    CTX_WRITE, CTX_CLEAR,        pasid[7:0] equal     epoch advanced at pas
 ALL      INV_ALL                      everything           every valid bit cleared in one cycle
 =======  ===========================  ===================  ==========================================
 
-The KEY clear reads set(K) at IS and clears at the end of TC, and the command
-waits for it. An epoch wrap during an INDEX command clears every valid bit as
-ALL does.
+The KEY clear reads set(K) at IS and clears its ways in EC like any valid-bit
+change (section 5). An epoch wrap during an INDEX command clears every valid
+bit as ALL does.
 
 -----------
 10 Clocking
@@ -424,29 +486,38 @@ synchronous reset, and the reset synchronizers are the only flops with an
 asynchronous reset. Every ready, valid and credit output is gated by the
 asynchronously asserted reset of its domain, so no port accepts a transfer
 while the logic behind it is in reset. Each reset is also synchronized into
-the other domain, and either reset flushes both sides of both FIFOs, so a
-pointer never moves under the other side. What a reset of one domain alone
-does is given in *seim_asr Interface*, section 7.
+the other domain inside ``asr_cmd_cdc``, and either reset flushes both sides
+of both FIFOs, so a pointer never moves under the other side. What a reset of
+one domain alone does is given in *seim_asr Interface*, section 7.
 
 ----------------
 12 Scan and test
 ----------------
 
-The block has full scan, with 16 chains on ``core_clk`` (``scan_in[15:0]``,
-``scan_out[15:0]``) and one on ``cmd_clk`` (``scan_in[16]``,
-``scan_out[16]``). No chain crosses domains. The flops are swapped for scan
-flops after the floorplan and stitched by location after the first global
-placement, so ``scan_out`` is tied low in the RTL. The reset synchronizers use
-the kit's flop with an asynchronous clear, which has no scan version, and stay
-outside the chains.
+The block has full scan. The flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement, so
+``scan_out`` is tied low in the RTL. No chain crosses domains. The chains at
+24 entries are listed below.
+
+========  =========  =============================  ======================
+Chains    Clock      Ports                          Flops in each chain
+========  =========  =============================  ======================
+0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,489 or 1,490
+16        cmd_clk    scan_in[16], scan_out[16]      313
+========  =========  =============================  ======================
+
+The kit's scan flop (SDFH) has only an inverted output, so a chain inverts at
+every flop. The layout records the flop order of every chain in its chain
+order file. The stages of the ``asr_sync`` synchronizers are scanned like any
+other flop and sit inside the chains, never at the end of one. The reset
+synchronizers use the kit's flop with an asynchronous clear, which has no scan
+version, and stay outside the chains. ``scan_en`` is buffered by the layout's
+repair into a tree of about 800 buffers, with at most 64 pins on a net.
 
 The test enable of every clock gate is ``scan_en`` or ``test_mode``, which
 holds the gates open in shift. ``test_mode`` also bypasses the reset
 synchronizers, so the reset ports drive the resets directly. Shift runs at
 100 MHz in both domains.
-
-**Open.** The chain length comes from the flop count of the first synthesis
-and is not yet measured.
 
 ------------
 13 Floorplan
@@ -456,32 +527,42 @@ and is not yet measured.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is an L. The coherence agent fills a notch at the north-east
-corner that covers a quarter of the bounding box. The first cut is a
-320 x 240 um bounding box with a 160 x 120 um notch, and section 14.12 sizes
-it for 62% utilization. Each arm is 160 um wide, and the south band and the
-west arm keep about equal heights, so the notch stays about a quarter of the
-box.
+corner that covers about a quarter of the bounding box. Each arm is as wide
+as a row of eight way SRAMs with its channels (section 13.2). The heights of
+the south band and of the west arm are sized for 62% utilization
+(section 14.12) and step by 2.16 um, eight cell rows. The trial outline for 24
+entries is given below. It is recomputed from each synthesis and is frozen at
+RTL freeze, which has not yet happened.
 
-**Open.** The outline is recomputed from the cell area of the first synthesis
-and is not yet measured.
+=================================  ===============================================
+Item                               Trial outline
+=================================  ===============================================
+Bounding box                       321.192 x 235.440 um
+Notch                              160.056 x 118.800 um at (161.136, 116.640),
+                                   25.1% of the box
+Arm width                          160.056 um, west arm and south arm alike
+South band height                  116.640 um, south-west corner and south arm
+West arm height above the corner   118.800 um
+Core margin                        0.54 um inside the die on every edge
+=================================  ===============================================
 
 The placement follows the data flow from the west edge into both arms and
-back to the south edge. The regions are listed below, in coordinates of the
-first cut.
+back to the south edge. The regions are listed below, in die coordinates of
+the trial outline, rounded to 1 um.
 
 =====================  ================  =================================================
 Region                 Extent (um)       Contents
 =====================  ================  =================================================
-South-west corner      x 0-160, y 0-120  four lanes along the west edge with their context
+South-west corner      x 0-161, y 0-117  four lanes along the west edge with their context
                                          SRAMs, both crossbars, output queues at the
                                          south edge
-West arm               x 0-160,          banks 0 and 1, a row of eight way SRAMs along
-                       y 120-240         the north edge, logic strip below the row
-South arm              x 160-320,        banks 2 and 3, a row of eight way SRAMs under the
-                       y 0-120           notch, logic strip below the row
-South edge, middle     around x 160      tracker, payload SRAMs, fetch and fill links at
+West arm               x 0-161,          banks 0 and 1, a row of eight way SRAMs along
+                       y 117-235         the north edge, logic strip below the row
+South arm              x 161-321,        banks 2 and 3, a row of eight way SRAMs under the
+                       y 0-117           notch, logic strip below the row
+South edge, middle     around x 161      tracker, payload SRAMs, fetch and fill links at
                                          their pins
-Notch inner corner     near (160, 120)   command unit and both FIFOs of asr_cmd_cdc
+Notch inner corner     near (161, 117)   command unit and both FIFOs of asr_cmd_cdc
 =====================  ================  =================================================
 
 13.2 Macro rows
@@ -489,10 +570,10 @@ Notch inner corner     near (160, 120)   command unit and both FIFOs of asr_cmd_
 
 Each way SRAM has all its pins on its west edge in R0, so the macros of a row
 are placed as pairs, MY on the left and R0 on the right, whose pins face a
-6.56 um routing channel between them. The pairs abut back to back. Eight
-macros and four channels take 8 x 16.72 + 4 x 6.56 = 160.0 um, which fixes
-the width of each arm. Each bank owns two adjacent pairs, so its compare logic
-sits in the 80 um of strip under its own half of the row.
+routing channel between them. The pairs abut back to back. Eight macros and
+four channels take 8 x 16.720 + 4 x 6.574 um, which fixes the width of each
+arm. Each bank owns two adjacent pairs, so its compare logic sits in the half
+of the strip under its own half of the row.
 
 Both rows stand upright with the read data at the lower end, nearest the logic
 strip, where the tag compare, the way select and the TC register are placed.
@@ -527,15 +608,21 @@ Scan                               36     west edge, south of the request lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. M8 and M9 carry only power. The grid has rails on
-M1 and M2 along the cell rows, straps on M5 to M7 that also reach the macros'
-M4 power pins, and a mesh on M8 and M9 fed from the bumps. Static IR drop must
-stay within 3% on each rail. The analysis assumes 4.0 mW for each 256x128
-macro, 2.5 mW for each 256x64 and 1.5 mW for each 128x64, 80 mW in all, with
-the cells' power taken from the activity of the workload run. The level is
-flat, so the whole 3% belongs to it.
+M1 and M2 along the cell rows, straps on M5 at a pitch of 2.7 um and straps on
+M6 and M7, which also reach the macros' M4 power pins, and a mesh on M8 and
+M9. The mesh is fed from bumps at a pitch of 40 um on each rail, with VDD and
+VSS in a checkerboard and 16 um pads on M9.
 
-**Open.** The bump pitch comes from the power grid of the placed run and is
-not yet stated.
+Static IR drop must stay within 3% on each rail. The sign-off analysis assumes
+4.0 mW for each 256x128 macro, 2.5 mW for each 256x64 and 1.5 mW for each
+128x64, 80 mW in all, with the cells' power taken from the activity of the
+workload run, and it needs the routed design. The level is flat, so the whole
+3% belongs to it.
+
+The flow's own estimate on the placed trial outline gave a static drop of
+1.01% on VDD and 1.21% on VSS at 120 mW. It is an estimate only, made with an
+input activity of 0.2 and the layout platform's RC values, and does not
+replace the sign-off check.
 
 --------------------
 14 Sizes and margins
@@ -547,8 +634,9 @@ not yet stated.
 A slot is reserved by the grant that ends at edge 3 and freed when the output
 is taken at edge 8 at the earliest, so it can serve the next grant at edge 9.
 One result per cycle on a lane therefore needs six slots. Eight slots leave
-two for replays, which take slots ahead of issues, and for short output stalls
-that do not close the lane. Eight also fits the 3-bit slot index.
+two more, which the request rule of section 3.2 keeps for a replay and a
+context fault, so a replay never waits for an issue and short output stalls
+do not close the lane. Eight also fits the 3-bit slot index.
 
 14.2 Issue window
 ~~~~~~~~~~~~~~~~~
@@ -557,31 +645,30 @@ Four entries let a lane offer a request to each of the four banks when its
 requests spread evenly, which the allocator needs to approach four matches a
 cycle. The count includes the requests in CX and CK, so the ingress ready is
 computed from registers and never waits for a grant in the same cycle. The
-per-bank request bits of the window are registered, which removes the window
-pick from the IS path (section 14.8).
+per-bank request bits and the set of each bank's candidate are registered in
+the window, which removes the window pick from the IS path (section 14.8).
 
 14.3 Miss queues
 ~~~~~~~~~~~~~~~~
 
 At most four operations lie between IS and XR in a bank, so a bank keeps
-granting while its queue holds three records or fewer. The merge port serves
-each queue at least once in four cycles. At 95% hits and 2.4 resolutions per
-cycle a bank makes about 0.03 misses per cycle against a drain of at least
-0.25, so eight records absorb a run of misses and the install markers beside
-them. A bank that misses on every request is held to one grant in four
-cycles, and no record is lost.
+granting while its queue holds three records or fewer, install markers
+included. The merge port serves each queue at least once in four cycles. At
+95% hits and 2.4 resolutions per cycle a bank makes about 0.03 misses per
+cycle against a drain of at least 0.25, so eight records absorb a run of
+misses and the install markers beside them. A bank that misses on every
+request is held to one grant in four cycles, and no record is lost.
 
 14.4 Fill buffers
 ~~~~~~~~~~~~~~~~~
 
 A buffer is loaded at F+1. Its install reaches IS at F+2 at the earliest and
 writes at the end of TC at F+3, and its marker enters the miss queue at F+5
-and reaches the merge port at F+6. With empty queues the buffer and its
-credit are free again after about seven cycles, so four buffers carry about
-0.57 fills per cycle against at most 0.12 misses per cycle at 95% hits and
-2.4 resolutions per cycle. Full miss queues stretch the life of a buffer, which
-the throughput run of the reference model measures. The buffer index is 2
-bits wide.
+and reaches the merge port at F+6. With empty queues the buffer is freed a few
+cycles later (section 8) and its credit reaches the fabric about twelve cycles
+after the fill, so four buffers carry about 0.33 fills per cycle against at
+most 0.12 misses per cycle at 95% hits and 2.4 resolutions per cycle. Full
+miss queues stretch the life of a buffer. The buffer index is 2 bits wide.
 
 14.5 Fetch ID
 ~~~~~~~~~~~~~
@@ -597,11 +684,24 @@ absorb a miss rate m for a round trip of about E/m cycles before the
 allocator stalls. At 0.12 misses per cycle, 96 entries cover about 800 cycles
 and 24 entries about 200. Only this stall depends on the depth.
 
-Dropping from 96 to 24 entries saves about a third of the block, about 390
-cells per entry. ``TRACKER_ENTRIES`` is set from the count N of the first
-synthesis at 96 entries to the value nearest 96 + (85,000 - N) / 390 within
-24 to 112. The sign-off machine fits about 110,000 synthesized cells in one
-level, so a larger first count may take the depth below its range.
+The plan estimated about 390 cells per entry and set the rule below. With N
+the count of the first synthesis at 96 entries and P the planned size of
+section 1, ``TRACKER_ENTRIES`` is the value nearest 96 + (P - N) / 390 within
+24 to 112. The counts of the first synthesis at three depths, recorded in *Run
+synth-01: first synthesis, tracker depth*, are given below.
+
+===============  ===========
+Tracker entries  Instances
+===============  ===========
+96               118,092
+40               91,789
+24               85,384
+===============  ===========
+
+The rule gives 11 entries, below the range, so ``TRACKER_ENTRIES`` is 24, the
+count nearest the planned size within the range. An entry costs about 400
+instances between 24 and 40 entries. The sign-off machine fits about 110,000
+synthesized cells in one level, which the count at 96 entries exceeds.
 
 14.7 TC stage
 ~~~~~~~~~~~~~
@@ -640,16 +740,19 @@ Margin                                                              152
 ==================================================================  =======
 
 Picking the window entry in the same cycle would add about 235 ps and overrun
-the period, which is why the request bits are registered in the window.
+the period, which is why the request bits are registered in the window. The
+way SRAMs take their address from the registered candidate sets through the
+crossbar's grant, and they read in every cycle in which some lane requests
+the bank, because the acceptance settles too late for their enable.
 
 14.9 EC stage and SEC-DED
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Syndrome, correction, the 9-bit bounds compares and the result select in
-series come to about 1,080 ps, more than a cycle. The block therefore does not
-correct. EC computes the syndrome and overall parity in parallel with the
-bounds and permission checks, and XR only steers a result with an error to
-the miss queue.
+series come to about 1,080 ps, more than a cycle, which is the timing reason
+for leaving out correction (section 5). EC computes the syndrome and overall
+parity in parallel with the bounds and permission checks, and XR only steers
+a result with an error to the miss queue.
 
 14.10 Broadcast
 ~~~~~~~~~~~~~~~
@@ -657,76 +760,114 @@ the miss queue.
 The fill and invalidation keys are compared at every tracker entry, a net
 that crosses the corner of the L. The broadcast is registered at its source
 and buffered as a tree from the middle of the south edge, which comes to 500
-to 740 ps by hand estimate.
+to 740 ps by hand estimate. The invalidation key is loaded while the command
+is armed, so the compare has the four arm cycles (section 9).
 
-**Open.** The placed slack of the TC, IS, EC and broadcast paths comes from
-the placed run and is not yet measured.
+**Open.** The placed slack of the TC, IS, EC and broadcast paths is not yet
+final. The first placed run, at SS before the clock tree, gave a ``core_clk``
+WNS of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
+The RTL was changed after that run, and the figures after the changes are
+recorded in *Runs*.
 
 14.11 Cells per unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The plan's estimate per unit is given below beside the first synthesis.
+The plan's estimate per unit is given below beside the first synthesis at 24
+entries.
 
-===========================================  ========  =================
-Unit                                         Plan      First synthesis
-===========================================  ========  =================
-Four lanes                                   19,000    not yet measured
-Four banks, valid flops included             22,000    not yet measured
-Crossbars                                    4,000     not yet measured
-Tracker at 96 entries, one merge port        35,000    not yet measured
-Links, command unit, CDC, clock gates        6,000     not yet measured
-Total                                        86,000    not yet measured
-===========================================  ========  =================
+=================================================  ==========  =================
+Unit                                               Plan at 96  First synthesis
+                                                   entries     at 24 entries
+=================================================  ==========  =================
+Four lanes                                         19,000      22,245
+Four banks, valid flops included                   22,000      30,616
+Crossbars and top-level logic                      4,000       5,349
+Tracker, one merge port                            35,000      21,184
+Links, command unit, CDC, reset synchronizers      6,000       5,325
+Total                                              86,000      84,719
+=================================================  ==========  =================
 
-**Open.** The count per unit comes from the first synthesis and is not yet
-measured.
+The counts per unit come from a second synthesis of the same RTL that keeps
+the module boundaries. Its total is 665 below the flat netlist's count of
+section 14.6. The response crossbar has no boundary of its own there and is
+counted with the top-level logic. The units beside the tracker are about
+13,000 above the plan, mostly because each bank holds 1,861 flops (the valid
+bits and four pipeline registers of up to 150 bits) and the four miss queues
+hold 32 records. At 96 entries the tracker alone took 52,485 instances.
 
 14.12 Outline for 62% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The area left for cells in the first cut is derived below. A way-SRAM row is
-counted as 160 um by 86 um, which holds its macros, its channels and the 2 um
-halo on the strip side.
+The arm width is fixed by the macro rows. The sizing tries the heights in
+their steps, with the west arm within one step of the south band, and keeps
+the outline whose cells come nearest 62% of the area left after the macros,
+their halos and the channels. The cells are counted after the scan swap,
+which replaces every flop of the chains by the larger scan flop. The figures
+for the trial outline are derived below.
 
 ==================================================================  =========
 Item                                                                um2
 ==================================================================  =========
-Bounding box, 320 x 240                                             76,800
-Notch, 160 x 120                                                    -19,200
-Two way-SRAM rows, 2 x 160 x 86                                     -27,520
-Context SRAMs with halos, 4 x 20.72 x 46.0                          -3,812
-Payload SRAMs with halos, 4 x 20.72 x 25.6                          -2,122
-Left for cells                                                      24,146
+Core area of the L                                                  56,006.8
+Macros with their 2 um halos, and the channels                      -33,752.5
+Left for cells                                                      22,254.3
+Synthesized cells                                                   11,956.6
+Scan swap of 24,140 flops                                           1,759.8
+Cells after the scan swap                                           13,716.4
 ==================================================================  =========
 
-About a quarter of the instances are flops (a scan flop is 0.36 um2) and the
-rest average about 0.08 um2, so 85,000 instances take about 12,750 um2, 53% of
-the first cut. For 62% the area left must be 20,560 um2, and the outline
-54,020 um2. With equal heights h of the south band and the west arm the L
-covers 480 h, so h is about 112.5 um. The bounding box then comes to about
-320 x 225 um with a 160 x 112.5 um notch, and each logic strip is about
-26.5 um high.
+The cells fill 61.63% of the area left for them.
 
 14.13 Throughput
 ~~~~~~~~~~~~~~~~
 
 The peak is one resolution per lane per cycle, four in all, for hits without
-bank conflicts. The sustained figure at 95% hits, spread evenly over banks,
-must be at least 2.4 per cycle.
+bank conflicts. The sustained figure is taken at 95% hits, spread evenly over
+banks. The limits and the measured figures are given below. The reference
+model's figures are those of *Throughput and latency*, section 3. The
+testbench figures were measured at 24 entries, the sustained one by the
+bench's workload run and the others by its peak and latency runs.
 
-**Open.** The measured throughput is given in *Reference Model Throughput*,
-and the testbench figure comes from the workload run, which is not yet made.
+=================================  ============  ===============  ===========
+Figure                             Limit         Reference model  Testbench
+=================================  ============  ===============  ===========
+Sustained resolutions per cycle    at least 2.4  2.482            2.593
+Peak resolutions per cycle         at least 4.0  4.0              4.0
+Hit latency in cycles              at most 9     8                8
+=================================  ============  ===============  ===========
 
 ------------------
 15 Protocol models
 ------------------
 
-The ordering of fill, replay, retry and invalidation is model-checked before
-the tracker and the command unit are written.
+The ordering of fill, replay, retry and invalidation was model-checked,
+message by message and cycle by cycle, before the tracker and the command
+unit were written. The models and what they leave out are described in
+*Protocol Models*. They found the two faults below in the rules as first
+drafted, and each decision is part of this specification. Each finding is also
+a testbench case of *seim_asr Test Plan*, section 5.
 
-**Open.** The findings of the protocol models, and what their writer had to
-decide, are given in *Protocol Models* and are not yet taken into this
-specification.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - No.
+     - Fault
+     - Decision
+   * - F1
+     - An invalidation cancelled a fill buffer whose install marker was still
+       in a miss queue, and the buffer was freed at once. A new fill could
+       then take the buffer, and the old marker would stop it matching before
+       its own install was written, so a miss could fetch the key again.
+     - A buffer whose install a bank has taken is held until its marker has
+       passed the merge port, cancelled or not, and a cancelled buffer's
+       marker has no effect (section 8).
+   * - F2
+     - The bank took an install with no condition on miss-queue space, so
+       its marker could find the queue full.
+     - An install counts as a miss-queue record. The bank takes it only when
+       the queue has room, and it goes ahead of any grant, so it is never
+       starved (section 3.1).
 
 ------------
 16 Cell list
@@ -745,10 +886,25 @@ written as a read-once tree of AND and OR, the pull-down height counts the
 devices in series through the ANDs, the pull-up height those through the ORs,
 and the stack height is the larger of the two. A cell whose tree holds both
 AND and OR is judged as an AOI or OAI, the compound cells (such as A2O1A1I)
-included, and NAND and NOR gates are not.
+included. The non-inverting AO and OA cells are judged by the same rule,
+because their first stage is the AOI or OAI stage with the same stacks. Of
+these families only AOI21, AOI22, OAI21, OAI22, AO21, AO22, OA21 and OA22
+remain.
 
-**Open.** Whether the non-inverting AO and OA cells are held to the same rule
-is decided by the cell-list script and is not yet stated here.
+The rule names AOI and OAI cells only, so NAND3 and NOR3, and the wider NAND
+and NOR gates, keep their stacks of three or more and stay approved. The xp25 and xp2 drives are not xp33 and
+stay approved too. Of the 606 cells of the three libraries, 216 are banned
+and 390 approved.
+
+Synthesis also leaves out some approved cells, as listed below. These are
+flow bars, not yield rules.
+
+* flops without a scan twin (DFFHQx4, DFFLQx4),
+* the scan flops and latches that the layout adds,
+* the HB delay cells, which the layout uses for hold repair.
+
+DFFASRHQNx1 has no scan twin either, and stays allowed for the reset
+synchronizers only.
 
 No netlist may hold a banned instance, through clock tree synthesis, hold
 repair and ECO. SLVT cells may be at most 28% of the instances, and LVT cells
@@ -804,16 +960,17 @@ limits of the level unchanged. The level is flat, so its own timing is its
 flat timing and no budget is shared with another level. CI runs the groups
 lock, design and bench, and the early check on the placed layout.
 
-The goals of the level are listed below. The testbench prints each figure
-without the ``bench_`` prefix (``FIGURE resolutions_per_cycle``).
+The goals of the level are the three figures of section 14.13, each checked
+against its limit by the testbench run given below. The testbench prints each
+figure without the ``bench_`` prefix (``FIGURE resolutions_per_cycle``).
 
-=================================  =========  =============
-Figure                             Bound      Run
-=================================  =========  =============
-bench_resolutions_per_cycle        >= 2.4     test=workload
-bench_peak_resolutions_per_cycle   >= 4.0     test=peak
-bench_hit_latency_cycles           <= 9       test=latency
-=================================  =========  =============
+=================================  =============
+Figure                             Run
+=================================  =============
+bench_resolutions_per_cycle        test=workload
+bench_peak_resolutions_per_cycle   test=peak
+bench_hit_latency_cycles           test=latency
+=================================  =============
 
 The limits set a ceiling of 170,000 cells, twice the planned size, and the
 project measures the planned size itself. The project's own scripts cover the
