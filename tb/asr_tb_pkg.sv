@@ -65,7 +65,7 @@ package asr_tb_pkg;
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $error("BENCH FAIL cycle %0d: %s", cycle, message);
     if (errors >= max_errors) begin
       $display("BENCH FAIL too many errors, stopping");
       $finish;
@@ -406,7 +406,7 @@ package asr_tb_pkg;
   int unsigned open_count [LANES];
   int unsigned accepted [LANES];
   int unsigned resolved [LANES];
-  logic [11:0] next_rtag [LANES];
+  logic [11:0] next_rtag [LANES] = '{default: '0};
 
   // Ready policy of each output: percent of cycles with rspN_ready high
   int unsigned ready_percent [LANES] = '{100, 100, 100, 100};
