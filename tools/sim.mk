@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# sim.mk : scan shift simulation on poppy
+# sim.mk : scan shift and four-state runs on poppy
 # ----------------------------------------------------------------------
 
 SCAN_DIR    ?= $(BUILD)/scan_shift
@@ -58,3 +58,45 @@ scan-shift-cut: $(SCAN_DIR)/seim_asr_cut.v $(SCAN_INPUTS)
 	  && grep -q '^scan shift: chain *$(SCAN_CUT) .*FAIL$$' $(SCAN_DIR)/scan_shift_cut.log \
 	  && grep -q 'scan shift: 1 of 17 chains broken' $(SCAN_DIR)/scan_shift_cut.log \
 	  && echo "scan shift fails chain $(SCAN_CUT) alone on the cut netlist, as it must"
+
+# ----------------------------------------------------------------------
+# Four-state check of the RTL
+# ----------------------------------------------------------------------
+
+X_CHECK_DIR   ?= build/x_check
+X_CHECK_CELLS := $(lastword $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v)))
+X_CHECK_SIM   := $(SIM) sim -nospecify --threads 1 --timescale 1ns/1ps --top x_check_tb
+X_CHECK_BAD   := $(X_CHECK_DIR)/bad/asr_fetch_link.sv
+
+.PHONY: x-check x-check-bad
+
+# $(call x_check,RTL,NAME) runs the check on RTL and keeps the log under NAME.
+define x_check
+	$(X_CHECK_SIM) $(X_CHECK_CELLS) $(1) $(SRAM_MODELS) tests/x_check_tb.sv \
+	  > $(X_CHECK_DIR)/$(2).log 2>&1
+endef
+
+x-check: tests/x_check_tb.sv
+	@test -n "$(X_CHECK_CELLS)" || { echo "no clock gate model in $(CELL_MODELS)"; exit 1; }
+	@mkdir -p $(X_CHECK_DIR)
+	@echo "== x_check"
+	@$(call x_check,$(RTL_FILES),x_check) || { tail -n 30 $(X_CHECK_DIR)/x_check.log; exit 1; }
+	@grep '^x check:' $(X_CHECK_DIR)/x_check.log
+
+# The copy of the fetch link leaves fet_pending without its reset, so
+# fet_valid is unknown for one cycle after the reset is released.
+$(X_CHECK_BAD): rtl/asr_fetch_link.sv
+	@mkdir -p $(@D)
+	sed '/if (!reset_n) begin/,/end else begin/{/fet_pending <= 1.b0;/d}' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "no reset removed from $<"; exit 1; }
+
+x-check-bad: $(X_CHECK_BAD) tests/x_check_tb.sv
+	@test -n "$(X_CHECK_CELLS)" || { echo "no clock gate model in $(CELL_MODELS)"; exit 1; }
+	@echo "== x_check_bad"
+	@status=0; $(call x_check,$(patsubst rtl/asr_fetch_link.sv,$(X_CHECK_BAD),$(RTL_FILES)),x_check_bad) \
+	  || status=$$?; \
+	grep '^ERROR: .*x check:' $(X_CHECK_DIR)/x_check_bad.log; \
+	test $$status -eq 1 \
+	  && grep -q 'x check: cycle [0-9]*: .*fet_valid x' $(X_CHECK_DIR)/x_check_bad.log \
+	  && grep -q 'x check: FAIL' $(X_CHECK_DIR)/x_check_bad.log \
+	  && echo "x check fails on fet_valid with the fetch link reset removed, as it must"
