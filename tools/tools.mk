@@ -10,3 +10,5 @@ THREADS  ?= 8
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/sim.mk
+-include tools/equiv.mk
