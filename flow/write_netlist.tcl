@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# write_netlist.tcl : Verilog netlist of the placed design
+# ----------------------------------------------------------------------
+
+set build $::env(BUILD)
+
+read_db $build/place.odb
+
+# Taps, endcaps and fillers carry no logic and have no timing view, so
+# they are left out. Every other cell stays, even one without a view.
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+    dict set physical [$master getName] 1
+  }
+}
+
+write_verilog -remove_cells [dict keys $physical] $build/place.v
