@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# Makefile : build, layout and checks of seim_asr
+# ----------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 8
+SIGNOFF ?= signoff
+CONFIG  := signoff/seim_asr.toml
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# ----------------------------------------------------------------------
+# Layout settings
+# ----------------------------------------------------------------------
+
+NETLIST    := build/synth/seim_asr.v
+SDC        := constraints/seim_asr_flow.sdc
+BUILD      := build/layout
+
+include tools/tools.mk
+
+
+.PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early \
+        signoff clean
+
+all: layout
+
+# ----------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi
+
+refmodel-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# ----------------------------------------------------------------------
+# RTL and testbench
+# ----------------------------------------------------------------------
+
+# The clock-gate wrapper instantiates the kit's ICG cell, so lint reads the
+# kit's model of the sequential cells.
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seim_asr scripts/lint.vlt \
+	  $(RTL_FILES) $(KIT_SEQ_MODEL) \
+	  tb/models/asr_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
+	  tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
+
+# ----------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------
+
+# The audit must reject a netlist with a banned cell and too many SLVT
+# cells with exit code 1; a crash is no pass.
+cell-list-test: cell-lists
+	status=0; $(PYTHON) scripts/cell_list.py audit tests/cases/bad_netlist.v \
+	  > build/cells/bad_netlist_audit.txt || status=$$?; \
+	test $$status -eq 1 \
+	  && grep -q AOI211xp5_ASAP7_75t_R build/cells/bad_netlist_audit.txt \
+	  && grep -q '^slvt .*FAIL' build/cells/bad_netlist_audit.txt \
+	  && echo "cell-list audit rejects tests/cases/bad_netlist.v as it must"
+
+# ----------------------------------------------------------------------
+# Layout and its checks
+# ----------------------------------------------------------------------
+
+layout: place layout-image
+
+checks: floorplan-check scan-shift scan-shift-cut
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# One step after the other, so that the threads of each stay pinned.
+ci:
+	$(MAKE) refmodel-test
+	$(MAKE) lint
+	$(MAKE) cell-list-test
+	$(MAKE) mutants
+	$(MAKE) x-check x-check-bad
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) checks
+	$(MAKE) early
+	$(MAKE) equiv
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/*
