@@ -22,7 +22,7 @@ include tools/tools.mk
 
 
 .PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early \
-        signoff clean
+        audit-layout signoff clean
 
 all: layout
 
@@ -76,7 +76,12 @@ cell-list-test: cell-lists
 
 layout: place layout-image
 
-checks: floorplan-check scan-shift scan-shift-cut
+checks: floorplan-check audit-layout scan-shift scan-shift-cut
+
+# Every netlist of the flow is held to the approved list and the SLVT cap.
+audit-layout: $(BUILD)/place.v
+	$(PYTHON) scripts/cell_list.py audit $(BUILD)/place.v --top seim_asr --slvt-limit 28 \
+	  --report $(BUILD)/cell_audit.txt
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
