@@ -153,3 +153,53 @@ ir-estimate: $(BUILD)/ir.rpt
 floorplan-check: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl \
 	  --chains $(BUILD)/scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Clock trees and repair after the tree
+# ----------------------------------------------------------------------
+
+.PHONY: cts clock-table clock-table-test groute
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb inputs-always
+	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/cts.tcl)
+
+# The tree builder spends skew on timing unless its option bounds it.
+$(BUILD)/cts.odb: export CTS_SKEW_OPTION := -max_skew
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run_stage,cts)
+	$(PYTHON) scripts/cell_list.py audit $(BUILD)/cts.v --top seim_asr --slvt-limit 28 \
+	  --report $(BUILD)/cts_audit.txt || { rm -f $@; exit 1; }
+
+cts: $(BUILD)/cts.odb
+
+# The clock table fails on a clock without a tree or past its limits. Its
+# test runs it on the placed database, which has no tree, and must see it
+# fail.
+$(BUILD)/clock_table.txt: $(BUILD)/cts.odb flow/clock_table.tcl
+	@BUILD=$(BUILD) STAGE=cts SDC=$(SDC) TABLE=$@.tmp \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/clock_table.log flow/clock_table.tcl > /dev/null \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+clock-table: $(BUILD)/clock_table.txt
+
+clock-table-test: $(BUILD)/place.odb
+	@status=0; BUILD=$(BUILD) STAGE=place SDC=$(SDC) TABLE=$(BUILD)/clock_table_place.txt \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/clock_table_place.log flow/clock_table.tcl \
+	  > /dev/null || status=$$?; \
+	cat $(BUILD)/clock_table_place.txt; \
+	test $$status -eq 1 && grep -q '^FAIL core_clk drives' $(BUILD)/clock_table_place.txt \
+	  && echo "clock table rejects the placed database as it must"
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb inputs-always
+	$(call hash_inputs,$(BUILD)/cts.inputs $(FLOW_COMMON) flow/groute.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.inputs
+	$(call run_stage,groute)
+
+groute: $(BUILD)/groute.odb
