@@ -2,8 +2,20 @@
 # libraries.tcl : timing libraries, parasitics and barred cells
 # ----------------------------------------------------------------------
 
-foreach liberty $liberty_files {
-  read_liberty $liberty
+# Stages after the tree set both_corners, so that hold is timed at FF as
+# well as SS. The earlier stages read the slow corner alone.
+if {[info exists both_corners] && $both_corners} {
+  define_corners $slow_corner $fast_corner
+  foreach liberty $liberty_files {
+    read_liberty -corner $slow_corner $liberty
+  }
+  foreach liberty $fast_liberty_files {
+    read_liberty -corner $fast_corner $liberty
+  }
+} else {
+  foreach liberty $liberty_files {
+    read_liberty $liberty
+  }
 }
 source $rc_script
 set_dont_use $dont_use_cells

@@ -31,6 +31,12 @@ foreach master $macro_masters {
   lappend liberty_files $liberty_dir/$master.lib
 }
 
+# The fast corner reads the same groups at FF. The SRAMs have one view,
+# which serves both corners.
+set fast_liberty_files    [lmap file $liberty_files {string map {_SS_ _FF_} $file}]
+set slow_corner           ss
+set fast_corner           ff
+
 set rc_script             $platform_dir/setRC.tcl
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
@@ -127,3 +133,59 @@ set scan_chains_cmd       1
 set place_density         0.70
 set place_seed            1
 set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The platform's clock wire estimate (51 ohm/um) is that of a thin wire,
+# and the trees run on M5 (19 ohm/um).
+set clock_wire_layer      M5
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer     BUFx24_ASAP7_75t_L
+set clock_max_skew        40
+set clock_cluster_size    24
+set clock_min_registers   10
+
+# The SRAMs' clock pins are taken off the tree and driven by buffers of
+# their own, hung on a buffer of the register tree within reach (um). The
+# lead (ps) clocks them slightly ahead of the registers, because every
+# SRAM input needs 50 ps of hold.
+set sram_clock_pin        clk
+set sram_clock_buffer     BUFx12f_ASAP7_75t_L
+set sram_tap_reach        120.0
+set sram_clock_lead       20
+
+# Limits of the clock table, on late arrivals at each corner (ps)
+set clock_skew_limit      60
+set sram_offset_limit     50
+
+# ----------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------
+
+# The HB delay cells are approved but fall under the *xp* bar above. Hold
+# repair alone may use them, mostly on the scan chains at FF.
+set setup_margin          0
+set hold_margin           3
+set hold_buffer_percent   20
+set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# Each way channel was planned for about 396 nets on the 420 vertical
+# tracks of M3, M5 and M7, so the vertical layers keep all but a tenth of
+# their capacity. The horizontal layers overflowed at the south edge with
+# 0.5, 0.3 and 0.2 on M2, M4 and M6, and keep less in hand since.
+#                         layer adjustment
+set groute_adjustments {
+                          M2    0.30
+                          M3    0.10
+                          M4    0.15
+                          M5    0.10
+                          M6    0.10
+                          M7    0.10
+}
+set groute_iterations     50

@@ -18,6 +18,9 @@ synth-01   85608af  synthesis   -0.41 (est)  n/a         n/a         n/a       n
 place-01   85608af  placement   -0.307       -231.6      n/a         n/a       n/a    13,716 (*)  place_01_timing.rst
 place-02   85608af  placement   -0.114       -4.66       n/a         n/a       n/a    13,716 (*)  place_01_timing.rst
 place-03   d001f05  placement   0.000        0.000       n/a         n/a       n/a    15,263      place_01_timing.rst
+cts-01     df8d311  clock tree  0.002        0.000       0.004       n/a       n/a    16,461      cts_01.rst
+groute-01  df8d311  global rte  -0.095       -1.880      -0.018      1,169     n/a    16,461      groute_01.rst
+groute-02  df8d311  global rte  -0.055       -0.494      -0.029      264       n/a    16,461      groute_01.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

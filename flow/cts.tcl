@@ -1,0 +1,312 @@
+# ----------------------------------------------------------------------
+# cts.tcl : clock trees, SRAM clocks and repair after the tree
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+
+read_db $build/place.odb
+set both_corners 1
+source [file join [file dirname [info script]] libraries.tcl]
+read_sdc $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc manhattan {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc late_arrival {pin} {
+  get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder puts the SRAMs on a macro tree of their own, balanced
+# apart from the registers that feed them, so their pins are disconnected
+# here and hung on the register tree below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend sram_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+# The bound on skew is an option of the tree builder that not every tool
+# has. The make rule names it, and without it the tree is built unbounded.
+set tree_options {}
+if {[info exists ::env(CTS_SKEW_OPTION)] && $::env(CTS_SKEW_OPTION) ne ""} {
+  lappend tree_options $::env(CTS_SKEW_OPTION) $clock_max_skew
+}
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size \
+  {*}$tree_options
+
+# A clock with few registers may be left without a buffer, which sign-off
+# takes for a missing tree.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set registers [llength [all_registers -clock $clock -clock_pins]]
+  set port_net [$block findNet [get_name [lindex [get_property $clock sources] 0]]]
+  set driven_by_buffer 0
+  foreach iterm [$port_net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set driven_by_buffer 1
+    }
+  }
+  if {!$driven_by_buffer && $registers <= $clock_min_registers} {
+    insert_buffer -buffer_cell $clock_root_buffer -net [$port_net getName] \
+      -buffer_name ${name}_root -net_name ${name}_root
+    puts "$name: root buffer added to a tree of $registers registers"
+  }
+}
+
+# ----------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------
+
+# Taps are the tree's buffers with no clock gate between them and the
+# port, so that an SRAM is never clocked through another unit's enable.
+proc ungated_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set port [ungated_port [[$inst findITerm A] getNet]]
+  if {$port ne ""} {
+    dict lappend taps $port $inst
+  }
+}
+
+# Each SRAM gets a buffer of its own just outside its halo, on the row
+# side nearest its clock pin, fed by a second buffer beside a tap of the
+# tree. The feed keeps the long wire off the tap, whose registers would
+# otherwise come late. It first stands at the nearest tap.
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu) + $dbu / 2}]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+foreach entry $sram_clocks {
+  lassign $entry inst clock
+  set macro_box [$inst getBBox]
+  lassign [centre [[$inst findITerm $sram_clock_pin] getBBox]] pin_x pin_y
+  set below [expr {[$macro_box yMin] - $halo}]
+  set above [expr {[$macro_box yMax] + $halo}]
+  if {$above < [$core yMax] && abs($above - $pin_y) < abs($pin_y - $below)} {
+    set spot [list $pin_x $above]
+  } else {
+    set spot [list $pin_x $below]
+  }
+
+  set nearest ""
+  set best 0
+  foreach tap [dict get $taps $clock] {
+    set distance [manhattan [centre [$tap getBBox]] $spot]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $tap
+      set best $distance
+    }
+  }
+
+  set name "sram_clkbuf_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set feed [odb::dbInst_create $block $sram_buffer_master ${name}_feed]
+  set sram_net [odb::dbNet_create $block $name]
+  set feed_net [odb::dbNet_create $block ${name}_feed]
+  $sram_net setSigType CLOCK
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$nearest findITerm Y] getNet]
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm $sram_clock_pin] connect $sram_net
+  $buffer setLocation [expr {[lindex $spot 0] - [$sram_buffer_master getWidth] / 2}] [lindex $spot 1]
+  $buffer setPlacementStatus PLACED
+  $feed setLocation {*}[centre [$nearest getBBox]]
+  $feed setPlacementStatus PLACED
+  lappend sram_buffers [list $inst $feed $clock $spot]
+}
+global_connect
+detailed_placement
+
+# The tap is then chosen again by arrival. The branch delay from the feed
+# to the SRAM pin is measured on the first tap, and the new tap is the one
+# whose arrival plus that delay comes nearest the mean register arrival at
+# SS less the lead, within reach of the buffer. Where no tap is in reach,
+# the reach is doubled until one is.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set reach [expr {round($sram_tap_reach * $dbu)}]
+set target {}
+foreach clock [all_clocks] {
+  dict set target [get_name $clock] [expr {[mean_clock_arrival $clock $slow_corner] - $sram_clock_lead}]
+}
+set tap_arrival {}
+foreach clock [dict keys $taps] {
+  foreach tap [dict get $taps $clock] {
+    dict set tap_arrival [$tap getName] [late_arrival [$tap getName]/Y]
+  }
+}
+
+puts [format "%-42s %-32s %8s %8s %8s" SRAM tap branch target expected]
+foreach entry $sram_buffers {
+  lassign $entry inst feed clock spot
+  set branch [expr {[late_arrival [$inst getName]/$sram_clock_pin] - [late_arrival [$feed getName]/A]}]
+  set goal [dict get $target $clock]
+  set chosen ""
+  set best 0
+  set limit $reach
+  while {$chosen eq ""} {
+    foreach tap [dict get $taps $clock] {
+      set distance [manhattan [centre [$tap getBBox]] $spot]
+      if {$distance > $limit} {
+        continue
+      }
+      set miss [expr {abs([dict get $tap_arrival [$tap getName]] + $branch - $goal)}]
+      if {$chosen eq "" || $miss < $best} {
+        set chosen $tap
+        set best $miss
+      }
+    }
+    set limit [expr {$limit * 2}]
+  }
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect [[$chosen findITerm Y] getNet]
+  $feed setLocation {*}[centre [$chosen getBBox]]
+  puts [format "%-42s %-32s %8.1f %8.1f %8.1f" [$inst getName] [$chosen getName] $branch $goal \
+    [expr {[dict get $tap_arrival [$chosen getName]] + $branch}]]
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Tree as built
+# ----------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+foreach corner [list $slow_corner $fast_corner] {
+  report_clock_skew -corner $corner
+  report_clock_skew -hold -corner $corner
+  report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+
+# ----------------------------------------------------------------------
+# Port budgets from the tree
+# ----------------------------------------------------------------------
+
+# The SDC is read again so that at_mean_arrival gives each port delay the
+# register nearest the mean arrival as its reference pin.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------
+
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+detailed_placement
+
+estimate_parasitics -placement
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner [list $slow_corner $fast_corner] {
+  puts "== corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only
+  report_clock_skew -corner $corner
+  report_clock_skew -hold -corner $corner
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_tns
+report_wns
+report_design_area
+
+write_db $build/cts.odb
+write_def $build/cts.def
+write_sdc $build/cts.sdc
+
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/cts.v

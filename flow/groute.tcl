@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# groute.tcl : global route, channel load and timing on routes
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+
+read_db $build/cts.odb
+set both_corners 1
+source [file join [file dirname [info script]] libraries.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------
+# Capacity
+# ----------------------------------------------------------------------
+
+foreach {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+global_route -verbose \
+  -congestion_iterations $groute_iterations \
+  -congestion_report_file $build/groute_congestion.rpt \
+  -guide_file $build/groute.guide \
+  -allow_congestion
+
+# ----------------------------------------------------------------------
+# Channel load
+# ----------------------------------------------------------------------
+
+# Nets whose guides cross the middle of each channel, by vertical layer,
+# against the tracks inside the channel. A guide is a gcell wide, so a net
+# routed over the macro beside the channel can count too.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set vertical_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL"
+      && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+    lappend vertical_layers $layer
+  }
+}
+
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [[$blockage getBBox] getBox]
+  if {[$box dy] > 4 * [$box dx]} {
+    lappend channels $box
+  }
+}
+
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    set index 0
+    foreach channel $channels {
+      set middle [expr {([$channel yMin] + [$channel yMax]) / 2}]
+      if {[$box xMin] < [$channel xMax] && [$box xMax] > [$channel xMin]
+          && [$box yMin] <= $middle && [$box yMax] >= $middle} {
+        dict set crossing $index,$layer [$net getName] 1
+      }
+      incr index
+    }
+  }
+}
+
+set table [open $build/groute_channels.txt w]
+set header [format "%-7s %-22s" Channel "x (um)"]
+foreach layer $vertical_layers {
+  append header [format " %12s" "[$layer getName] nets/trk"]
+}
+append header [format " %12s" "All nets/trk"]
+puts $table $header
+set index 0
+foreach channel $channels {
+  set line [format "%-7d %9.3f - %9.3f" $index \
+    [expr {double([$channel xMin]) / $dbu}] [expr {double([$channel xMax]) / $dbu}]]
+  set all_nets {}
+  set all_tracks 0
+  foreach layer $vertical_layers {
+    set name [$layer getName]
+    set nets [expr {[dict exists $crossing $index,$name] ? [dict size [dict get $crossing $index,$name]] : 0}]
+    set tracks [expr {[$channel dx] / [$layer getPitchX]}]
+    if {[dict exists $crossing $index,$name]} {
+      set all_nets [dict merge $all_nets [dict get $crossing $index,$name]]
+    }
+    incr all_tracks $tracks
+    append line [format " %5d / %4d" $nets $tracks]
+  }
+  append line [format " %5d / %4d" [dict size $all_nets] $all_tracks]
+  puts $table $line
+  incr index
+}
+close $table
+set handle [open $build/groute_channels.txt]
+puts [read $handle]
+close $handle
+
+# ----------------------------------------------------------------------
+# Timing on the routes
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+foreach corner [list $slow_corner $fast_corner] {
+  puts "== corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_tns
+report_wns
+report_tns -min
+report_worst_slack -min
+report_design_area
+
+write_db $build/groute.odb
