@@ -111,6 +111,9 @@ its fill.
 3 Checks
 --------
 
+3.1 Checks in every run
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The checks below run in every run. Each one fails the run at its first
 violation.
 
@@ -154,9 +157,74 @@ violation.
      - no unknown value on a ready, valid or credit output from the fifth
        cycle after a reset (four-state simulators only)
      - 7.1
+   * - idle links at the end
+     - once every request has resolved, 24 misses of new keys with their
+       fills held are fetched under the 24 distinct ids 0 to 23, then
+       resolve, and all 4 fill credits are back
+     - 3.7, 4.3
    * - watchdog
      - no run goes past 60,000 core cycles, and every wait has its own limit
      -
+
+3.2 Directed checks
+~~~~~~~~~~~~~~~~~~~
+
+The checks below are made inside one run each, at a state that the run sets
+up for them. Section references starting with S are to *seim_asr
+Specification*, the others to *seim_asr Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 14 12
+
+   * - Rule
+     - Check
+     - Run
+     - Section
+   * - fill buffer turnaround
+     - four fills back to back into an idle block (installed, errored,
+       unmapped) have every credit back within 20 cycles of their own fill.
+       The sizing assumes about 12, and the design takes 15.
+     - miss
+     - S8, S14.4
+   * - stale fill and refetch of every fetch id
+     - 24 misses fetched under ids 0 to 23 with their fills held, then a
+       PASID invalidation. The completion comes with every fill still held
+       and no id sent again. The stale fills return in a random order, and
+       each key is fetched once more, under its own id, after its stale
+       fill. With a context clear instead, no key is fetched again and all
+       24 ids serve new misses afterwards.
+     - invalidate
+     - S7.1, 6
+   * - errored fill in the act cycle
+     - the fill sweep of 0 to 19 cycles after an INV_KEY or INV_PASID is
+       repeated with the error bit set on the fill. Every request resolves
+       once, as a fill error only if that fill came after it was accepted,
+       and the key is fetched exactly twice in both sweeps.
+     - invalidate
+     - 6
+   * - ``reqN_ready`` low while retries are pending
+     - a lane with 14 to 21 parked requests and a stalled output gets a
+       context clear. Its slots, window and ingress hold at most 13 of the
+       retried requests, so some stay in the tracker. For 200 cycles the
+       lane's ready stays low and the command does not complete, while the
+       next lane's ready rises.
+     - invalidate
+     - 5.2, S9
+   * - window candidate rule
+     - with the tracker full of retries of three lanes and a new request
+       of the lane left in its ingress by a PASID invalidation, all of the
+       lane's retries going to one bank, the invalidation completes with
+       every fill still held. Every lane and bank.
+     - pressure
+     - S3.3
+   * - command reset release
+     - 16 ``cmd_rst_n`` pulses of one or two ``cmd_clk`` cycles at eight
+       phases. ``cmd_ready`` is low after the first ``cmd_clk`` edge
+       following the release and high after the second, and the next
+       command completes with seq 0.
+     - cmd_reset
+     - 7.1, 7.3, S11
 
 ------
 4 Runs
@@ -195,7 +263,8 @@ review, and F1 and F2 the findings of the protocol models.
      - 4.2
      -
    * - ``+test=miss``
-     - Twelve merged misses of one key (one fetch), four keys in every way
+     - Four fills back to back in four rounds (installed, errored, unmapped),
+       twelve merged misses of one key (one fetch), four keys in every way
        of one set in each bank (all hit again), 44 pairs of keys one PASID
        or granule bit apart missed together (one fetch each, none served
        from its twin's fill), a key streamed on all lanes across its own
@@ -213,7 +282,9 @@ review, and F1 and F2 the findings of the protocol models.
        cannot replay because their output is full, a stale fetch whose stale
        fill returns first, a stale fetch next to a new fetch with the new
        fill first and then last, a fill released 0 to 19 cycles after an
-       INV_KEY or INV_PASID, three fill buffers held busy while a fourth
+       INV_KEY or INV_PASID with and without the error bit, a stale fill of
+       every fetch id, retries held back by a stalled output, three fill
+       buffers held busy while a fourth
        serves an invalidated key at 12 offsets, INV_ALL with changed
        descriptors, unknown opcodes, and a burst of commands with traffic and
        a slow completion port.
@@ -244,8 +315,9 @@ review, and F1 and F2 the findings of the protocol models.
        new requests waiting. Two fetch credits, each returned with its fill.
        Misses to one bank that keep its miss queue near full while a fill
        for that bank arrives. Backpressure on every output, and all outputs
-       stalled for 100 cycles.
-     - 6
+       stalled for 100 cycles. The window candidate rule on every lane and
+       bank with the tracker full.
+     - 3.3, 6
      - R1, S2, S4, F2
    * - ``+test=core_reset``
      - Three core resets in mid-traffic at different phases, with requests
@@ -261,7 +333,7 @@ review, and F1 and F2 the findings of the protocol models.
        commands, with the completion port slow, stalled, or one output
        stalled. Requests must keep resolving during the reset, lost commands
        are sent again from the first cycle after release, and seq restarts
-       at 0.
+       at 0. Then 16 short pulses with the exact release of ``cmd_ready``.
      - 7.1, 7.3
      - R8, R9
    * - ``+test=random +seed=1``
@@ -400,6 +472,20 @@ symptoms only, as listed below.
      - only through the result rule of *seim_asr Interface*, section 5.2. An
        entry replayed from the old fill must leave before the completion,
        and the slow output after the stall would expose one that does not
+   * - a retry picked ahead of an older new request in the window
+     - only through the completion of an invalidation with the tracker
+       full. No sequence was found that places a new request of a lane
+       ahead of that lane's own retries in its window, so a wrong pick
+       changes nothing at the ports
+   * - a retry still in flight when the command completes
+     - only while some entry of the lane is still marked retry. A retry
+       waiting alone between the tracker and the lane is not seen
+   * - a context fault reserving its output slot
+     - only through results. A fault and an issue or replay that want the
+       same slot in one cycle were not produced
+   * - the cycle in which a freed fill buffer returns its credit
+     - bounded at 20 cycles from the fill. A credit returned a cycle late
+       breaks no rule and changes only the timing of later fills
 
 The context and payload SRAMs have no code and get no error injection, and
 the scan ports are held at 0. In a four-state simulator every result that is

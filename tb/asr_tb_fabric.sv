@@ -86,6 +86,7 @@ module asr_tb_fabric (
     fetches_seen++;
     fills_in_flight++;
     fetch_count[fill.address] = fetch_count.exists(fill.address) ? fetch_count[fill.address] + 1 : 1;
+    fetch_ids[fill.address].push_back(fill.id);
     if (credit_return_delay > 0) begin
       credit_due.push_back(cycle + credit_return_delay);
     end
@@ -150,6 +151,10 @@ module asr_tb_fabric (
         end else begin
           fill_credits++;
           fill_credits_held = fill_credits;
+          credit_cycles.push_back(cycle);
+          if (trace) begin
+            note($sformatf("fill credit, %0d held", fill_credits));
+          end
           if (fill_credits > FILL_BUFFERS) begin
             fail($sformatf("block granted %0d fill credits, above its %0d fill buffers",
                            fill_credits, FILL_BUFFERS));
@@ -208,6 +213,7 @@ module asr_tb_fabric (
                            word));
           end
           fill_credits--;
+          fill_cycles.push_back(cycle);
           outstanding[fill.id] = 1'b0;
           fills_sent++;
           fill_credits_held = fill_credits;

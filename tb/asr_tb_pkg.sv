@@ -565,6 +565,11 @@ package asr_tb_pkg;
   int unsigned fetches_seen = 0;
   int unsigned fills_in_flight = 0;
 
+  // Fetch ids by address, and the cycles of fills and fill credits
+  int unsigned     fetch_ids [logic [47:0]][$];
+  longint unsigned fill_cycles [$];
+  longint unsigned credit_cycles [$];
+
   // Command channel
   typedef struct packed {
     logic [63:0] word;

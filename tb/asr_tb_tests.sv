@@ -501,6 +501,56 @@ package asr_tb_tests_pkg;
     // Misses, merges, late misses, fill errors, unmapped fills
     // ====================================================================
 
+    // Four fills back to back into an idle block, installed, errored and
+    // unmapped. With empty queues and ready outputs every credit is back
+    // within 20 cycles of its own fill.
+    static task fill_turnaround(int round);
+      key_t keys [4];
+      int unsigned fills_before;
+      int unsigned credits_before;
+      int waited;
+      longint unsigned worst;
+      longint unsigned span;
+
+      hold_all = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        keys[i] = new_key(pasids[i], 2'(i + round), 8'(200 + 4 * round + i));
+        if (round == 1) begin
+          describe_error(keys[i], plain_descriptor(keys[i]));
+        end else if (round != 2) begin
+          redescribe(keys[i]);
+        end
+        request(i, keys[i]);
+      end
+      for (waited = 0; fills_in_flight < 4 && waited < 300; waited++) begin
+        @(posedge core_clk);
+      end
+      cycles(30);
+      if (fill_credits_held != FILL_BUFFERS) begin
+        fail($sformatf("idle block holds back %0d fill credits", FILL_BUFFERS - fill_credits_held));
+      end
+      fills_before = fill_cycles.size();
+      credits_before = credit_cycles.size();
+      hold_all = 1'b0;
+      wait_requests(300, "back-to-back fills");
+      cycles(40);
+      worst = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (credits_before + i >= credit_cycles.size()) begin
+          fail($sformatf("fill %0d of four back to back got no credit back", i));
+        end else if (credit_cycles[credits_before + i] - fill_cycles[fills_before + i] > worst) begin
+          worst = credit_cycles[credits_before + i] - fill_cycles[fills_before + i];
+        end
+      end
+      span = credit_cycles[credit_cycles.size() - 1] - fill_cycles[fills_before];
+      if (worst > 20) begin
+        fail($sformatf("four fills back to back: a credit came back %0d cycles after its fill, above 20",
+                       worst));
+      end
+      note($sformatf("four fills back to back: credits back within %0d cycles, the last %0d cycles after the first fill",
+                     worst, span));
+    endtask
+
     static task test_miss();
       key_t key;
       key_t other;
@@ -510,6 +560,13 @@ package asr_tb_tests_pkg;
       int delays [4] = '{6, 14, 23, 40};
 
       configure_all(8);
+
+      // Fill buffer turnaround
+      fill_delay_min = 10;
+      fill_delay_max = 10;
+      for (int round = 0; round < 4; round++) begin
+        fill_turnaround(round);
+      end
 
       // Merged misses
       fill_delay_min = 80;
@@ -752,7 +809,7 @@ package asr_tb_tests_pkg;
       end
     endtask
 
-    static task fill_buffer_sweep(int offset, bit by_pasid, logic [19:0] pasid);
+    static task fill_buffer_sweep(int offset, bit by_pasid, logic [19:0] pasid, bit errored = 1'b0);
       key_t key;
       int unsigned sent;
       int lane;
@@ -760,6 +817,7 @@ package asr_tb_tests_pkg;
       key = new_key(pasid, 2'(offset % 4), 8'(100 + offset));
       redescribe(key);
       hold(key, 1'b1);
+      error_once[address_of(key)] = errored;
       request(lane, key);
       wait_fetch(key, 1, 200);
       cycles(4);
@@ -783,6 +841,10 @@ package asr_tb_tests_pkg;
       wait_requests(300, "after fill buffer sweep");
       request((lane + 2) % LANES, key);
       wait_requests(300, "after fill buffer sweep");
+      if (fetches_of(key) != 2) begin
+        fail($sformatf("key whose fill met an invalidation at offset %0d (error %b, by pasid %b) fetched %0d times, expected 2",
+                       offset, errored, by_pasid, fetches_of(key)));
+      end
     endtask
 
     // Three fill buffers stay busy with waiters that cannot replay, so the
@@ -846,6 +908,173 @@ package asr_tb_tests_pkg;
         fail($sformatf("key filled next to a cancelled buffer fetched %0d times (offset %0d)",
                        fetches_of(late), offset));
       end
+    endtask
+
+    // Every fetch id is used once with all fills held, then every fetch goes
+    // stale. With refetch set the retries miss again and must refetch under
+    // their own id once the stale fill is back. Otherwise the context is
+    // cleared, the retries fault, and the ids must be free for new misses.
+    static task stale_every_id(bit refetch);
+      key_t keys [24];
+      logic [19:0] pasid;
+      int unsigned order [$];
+      int unsigned pick;
+      int unsigned first_id;
+
+      pasid = refetch ? 20'hbdd0b : 20'hcee0c;
+      configure(pasid, new_table());
+      wait_commands(500);
+      for (int i = 0; i < 24; i++) begin
+        keys[i] = new_key(pasid, 2'(i % 4), 8'(180 + i));
+        redescribe(keys[i]);
+        hold(keys[i], 1'b1);
+        request(i % LANES, keys[i]);
+      end
+      for (int i = 0; i < 24; i++) begin
+        wait_fetch(keys[i], 1, 400);
+      end
+      check_every_id(keys, "with every fill held");
+
+      void'(open_version());
+      if (refetch) begin
+        foreach (keys[i]) begin
+          redescribe(keys[i]);
+        end
+        invalidate_pasid(pasid);
+      end else begin
+        set_context(pasid[7:0], 1'b0, 12'b0, 40'b0);
+        command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
+      end
+      wait_commands(800, "invalidation with every fetch id stale");
+      cycles(20);
+      foreach (keys[i]) begin
+        if (fetches_of(keys[i]) != 1) begin
+          fail($sformatf("fetch id %0d sent again before its stale fill returned",
+                         fetch_ids[address_of(keys[i])][0]));
+        end
+      end
+
+      for (int i = 0; i < 24; i++) begin
+        order.push_back(i);
+      end
+      while (order.size() > 0) begin
+        pick = random_below(order.size());
+        hold(keys[order[pick]], 1'b0);
+        order.delete(pick);
+        cycles(1 + random_below(3));
+      end
+      wait_requests(1500, "stale fills of every fetch id");
+      cycles(20);
+
+      foreach (keys[i]) begin
+        first_id = fetch_ids[address_of(keys[i])][0];
+        if (!refetch && fetches_of(keys[i]) != 1) begin
+          fail($sformatf("key of fetch id %0d fetched %0d times after its context was cleared", first_id,
+                         fetches_of(keys[i])));
+        end else if (refetch && fetches_of(keys[i]) != 2) begin
+          fail($sformatf("key of fetch id %0d fetched %0d times around its stale fill, expected 2",
+                         first_id, fetches_of(keys[i])));
+        end else if (refetch && fetch_ids[address_of(keys[i])][1] != first_id) begin
+          fail($sformatf("retried primary of fetch id %0d refetched under id %0d", first_id,
+                         fetch_ids[address_of(keys[i])][1]));
+        end
+      end
+
+      if (!refetch) begin
+        configure(pasid, table_of[pasid]);
+        wait_commands(500);
+        reuse_every_id(pasid, 8'd210);
+      end
+    endtask
+
+    // The 24 keys were fetched once each under the 24 distinct ids
+    static function void check_every_id(key_t keys [24], string when);
+      bit used [128];
+      int unsigned id;
+      foreach (keys[i]) begin
+        id = fetch_ids[address_of(keys[i])][fetch_ids[address_of(keys[i])].size() - 1];
+        if (id >= 24 || used[id]) begin
+          fail($sformatf("%s: fetch id %0d out of range or outstanding twice", when, id));
+        end
+        used[id] = 1'b1;
+      end
+    endfunction
+
+    static task reuse_every_id(logic [19:0] pasid, logic [7:0] set_base);
+      key_t keys [24];
+      hold_all = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        keys[i] = new_key(pasid, 2'(i % 4), set_base + 8'(i));
+        redescribe(keys[i]);
+        request(i % LANES, keys[i]);
+      end
+      for (int i = 0; i < 24; i++) begin
+        wait_fetch(keys[i], 1, 600);
+      end
+      check_every_id(keys, "every id in use again");
+      hold_all = 1'b0;
+      wait_requests(800, "every fetch id reused");
+    endtask
+
+    // A lane whose output is stalled cannot take back its retries after a
+    // context clear. Eight slots, four window entries and the ingress hold at
+    // most 13 of them, so with 14 or more one is still waiting. Its
+    // reqN_ready stays low and the command does not complete meanwhile.
+    static task held_retries(int lane, int count);
+      key_t keys [5];
+      logic [19:0] pasid;
+      int unsigned seen;
+      bit others_open;
+
+      pasid = pasids[lane];
+      for (int i = 0; i < 5; i++) begin
+        keys[i] = new_key(pasid, 2'(i % 4), 8'(230 + i));
+        redescribe(keys[i]);
+        hold(keys[i], 1'b1);
+      end
+      for (int j = 0; j < count; j++) begin
+        request(lane, keys[j % 5]);
+      end
+      for (int i = 0; i < 5; i++) begin
+        wait_fetch(keys[i], 1, 300);
+      end
+      settle_accepts(10, 200);
+      ready_percent[lane] = 0;
+      cycles(4);
+
+      void'(open_version());
+      set_context(pasid[7:0], 1'b0, 12'b0, 40'b0);
+      command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
+      seen = completions_seen;
+      wait_handshake(commands_sent + 1, 200);
+      others_open = 1'b0;
+      for (int waited = 0; waited < 200; waited++) begin
+        @(posedge core_clk);
+        if (seen_req_ready[lane] !== 1'b0 && waited > 12) begin
+          fail($sformatf("req%0d_ready high while the lane's retries wait behind its stalled output",
+                         lane));
+          break;
+        end
+        if (seen_req_ready[(lane + 1) % LANES] === 1'b1) begin
+          others_open = 1'b1;
+        end
+      end
+      if (completions_seen != seen) begin
+        fail($sformatf("context clear completed while retries of lane %0d wait behind its stalled output",
+                       lane));
+      end
+      if (!others_open) begin
+        fail($sformatf("req%0d_ready stayed low although the lane has no retries",
+                       (lane + 1) % LANES));
+      end
+      ready_percent[lane] = 100;
+      wait_commands(600, "context clear with held retries");
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
+      wait_requests(600, "held retries");
+      configure(pasid, table_of[pasid]);
+      wait_commands(500);
     endtask
 
     static task test_invalidate();
@@ -972,6 +1201,17 @@ package asr_tb_tests_pkg;
       for (int offset = 0; offset < 20; offset++) begin
         fill_buffer_sweep(offset, 1'b0, pasids[6]);
         fill_buffer_sweep(offset, 1'b1, pasids[7]);
+        fill_buffer_sweep(offset, 1'b0, pasids[6], 1'b1);
+        fill_buffer_sweep(offset, 1'b1, pasids[7], 1'b1);
+      end
+
+      // Stale fill of every fetch id
+      stale_every_id(1'b1);
+      stale_every_id(1'b0);
+
+      // Retries held back by a stalled output
+      for (int count = 14; count <= 21; count++) begin
+        held_retries(count % LANES, count);
       end
 
       // Crowded fill buffers
@@ -1412,6 +1652,102 @@ package asr_tb_tests_pkg;
       hold_all = 1'b0;
     endtask
 
+    // The tracker is full and a new request of the lane, left in its ingress
+    // by the invalidation, waits in its window for an entry. The retries of
+    // the other lanes take turns with this lane's, so its later retries to
+    // the same bank arrive behind the new request. Only they can free an
+    // entry, so they must be the bank's candidate.
+    static task window_rule(int lane, logic [1:0] bank);
+      key_t keepers [4];
+      key_t keys [$];
+      key_t key;
+      logic [19:0] pasid;
+      int keeper_lane;
+      int unsigned base;
+      int unsigned fetched;
+      int unsigned seen;
+      int released;
+
+      pasid = pasids[lane];
+      keeper_lane = (lane + 1) % LANES;
+      for (int i = 0; i < 4; i++) begin
+        keepers[i] = new_key(pasids[4 + lane], 2'(i), 8'(40 + i));
+        redescribe(keepers[i]);
+        hold(keepers[i], 1'b1);
+        request(keeper_lane, keepers[i]);
+        wait_fetch(keepers[i], 1, 300);
+      end
+      for (int other = 2; other < 4; other++) begin
+        for (int i = 0; i < 5; i++) begin
+          key = new_key(pasid, 2'(i), 8'(30 + 5 * other + i));
+          redescribe(key);
+          hold(key, 1'b1);
+          request((lane + other) % LANES, key);
+          wait_fetch(key, 1, 300);
+          keys.push_back(key);
+        end
+      end
+      base = accepted[lane];
+      for (int i = 0; i < 16; i++) begin
+        key = new_key(pasid, bank, 8'(60 + 7 * i));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(lane, key);
+        keys.push_back(key);
+      end
+      settle_accepts(30, 600);
+
+      seen = completions_seen;
+      invalidate_pasid(pasid);
+      wait_handshake(commands_sent + 1, 200);
+      cycles(12);
+
+      // Free keeper entries until only the request in the ingress is left
+      released = 0;
+      for (int i = 0; i < 4; i++) begin
+        fetched = 0;
+        foreach (keys[k]) begin
+          fetched += fetches_of(keys[k]) > 0;
+        end
+        if (accepted[lane] - base + 10 <= fetched + 1) begin
+          break;
+        end
+        hold(keepers[i], 1'b0);
+        released++;
+        for (int waited = 0; waited < 100; waited++) begin
+          int unsigned now_fetched;
+          @(posedge core_clk);
+          now_fetched = 0;
+          foreach (keys[k]) begin
+            now_fetched += fetches_of(keys[k]) > 0;
+          end
+          if (now_fetched > fetched) begin
+            break;
+          end
+        end
+        cycles(4);
+      end
+      if (trace) begin
+        note($sformatf("window rule lane %0d bank %0d: %0d accepted, %0d keepers freed", lane, bank,
+                       accepted[lane] - base, released));
+      end
+
+      for (int waited = 0; waited < 600 && completions_seen == seen; waited++) begin
+        @(posedge core_clk);
+      end
+      if (completions_seen == seen) begin
+        fail($sformatf("PASID invalidation with the tracker full did not complete: lane %0d retries to bank %0d stuck behind a new request",
+                       lane, bank));
+      end
+      foreach (keepers[i]) begin
+        hold(keepers[i], 1'b0);
+      end
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
+      wait_quiet(2000, "window candidate rule");
+    endtask
+
     static task test_pressure();
       key_t hot [$];
       key_t broken;
@@ -1498,6 +1834,15 @@ package asr_tb_tests_pkg;
         wait_requests(200, "miss queue near full");
         if (fetches_of(key) != 1) begin
           fail($sformatf("key filled into a busy bank %0d fetched %0d times", bank, fetches_of(key)));
+        end
+      end
+
+      // Window candidate rule on every lane and bank
+      fill_delay_min = 10;
+      fill_delay_max = 20;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          window_rule(lane, 2'(bank));
         end
       end
 
@@ -1648,6 +1993,26 @@ package asr_tb_tests_pkg;
     // Command reset alone
     // ====================================================================
 
+    // A cmd_rst_n pulse covering one or more cmd_clk edges. The reset
+    // synchronizer releases the command side at the second edge after
+    // cmd_rst_n rises, so cmd_ready is first seen high after that edge.
+    static task short_cmd_reset(int length, real phase, output int rise);
+      @(posedge cmd_clk);
+      #(cmd_period * phase);
+      cmd_rst_n = 1'b0;
+      repeat (length) @(posedge cmd_clk);
+      #(cmd_period * phase);
+      cmd_rst_n = 1'b1;
+      rise = 0;
+      for (int edge_count = 1; edge_count <= 20 && rise == 0; edge_count++) begin
+        @(posedge cmd_clk);
+        @(negedge cmd_clk);
+        if (seen_cmd_ready === 1'b1) begin
+          rise = edge_count;
+        end
+      end
+    endtask
+
     static task test_cmd_reset();
       key_t hot [$];
       key_t key;
@@ -1736,6 +2101,21 @@ package asr_tb_tests_pkg;
         wait_quiet(2000, "after cmd reset");
       end
       warm(hot);
+
+      // Short command resets
+      for (int length = 1; length <= 2; length++) begin
+        for (int step = 0; step < 8; step++) begin
+          int rise;
+          short_cmd_reset(length, 0.1 + 0.1 * step, rise);
+          if (rise != 2) begin
+            fail($sformatf("cmd_rst_n pulse of %0d cmd_clk cycles: cmd_ready rose after edge %0d of the release, expected 2",
+                           length, rise));
+          end
+          configure(pasids[step], table_of[pasids[step]]);
+          wait_commands(300, "after short cmd reset");
+          cycles(random_below(7));
+        end
+      end
     endtask
 
     // ====================================================================
@@ -1862,6 +2242,25 @@ package asr_tb_tests_pkg;
     // Run
     // ====================================================================
 
+    // With the block idle, all 24 fetch ids can be outstanding at once and
+    // every fill credit comes back.
+    static task idle_links();
+      logic [19:0] pasid;
+      hold_all = 1'b0;
+      hold_address.delete();
+      error_percent = 0;
+      fill_delay_min = 10;
+      fill_delay_max = 20;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 100;
+      end
+      pasid = 20'hd110d;
+      configure(pasid, table_of.exists(pasid) ? table_of[pasid] : new_table());
+      wait_commands(1000, "idle check set-up");
+      reuse_every_id(pasid, 8'd0);
+      wait_quiet(1000, "idle check");
+    endtask
+
     static task run(string test);
       start_up();
       case (test)
@@ -1879,6 +2278,7 @@ package asr_tb_tests_pkg;
         default:       fail($sformatf("unknown test %s", test));
       endcase
       wait_quiet(4000, "end of run");
+      idle_links();
       cycles(30);
       if (fills_in_flight != 0) begin
         fail($sformatf("%0d fetches never filled at the end of the run", fills_in_flight));
