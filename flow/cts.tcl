@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------
 
 proc driver_of {net} {
