@@ -63,6 +63,10 @@ resolutions per cycle in the workload run (sign-off bench run
 bench_e24), against 2.607 at 96 entries. Only the miss load that the block
 absorbs before it stalls drops.
 
+The RTL changes for placed timing (runs place-01 to place-03) raised the
+count to 91,131 instances at 24 entries (commit d001f05). A smaller depth
+is outside the accepted range, so 24 stays the depth nearest the plan.
+
 4 Not checked
 =============
 

@@ -1,0 +1,98 @@
+# seim-asr
+
+seim-asr is the PASID address-space resolver of a coherent accelerator
+chiplet. It resolves a PASID and a 57-bit virtual address into a home, a
+target ID and a physical address, four requests per clock, in front of the
+chiplet's memory fabric. Each of four request lanes reads its own copy of
+the PASID context table, hashes PASID and 2 MB granule to one of four
+descriptor banks (4 ways of 256 sets, one 256x128 SRAM per way) and resolves
+a hit in 8 cycles. Misses park in a shared replay tracker that fetches
+descriptors over credit links and replays its requests on fill.
+Invalidations and context writes arrive on an in-order command channel in
+their own clock domain and complete only after every result of the old
+descriptor has left the block. The block is one flat level, `seim_asr`, on
+ASAP7 at 1.05 GHz (core_clk 0.952 ns, cmd_clk 1.25 ns), with 24 SRAM macros
+on an L-shaped outline whose north-east notch holds the coherence agent.
+
+<img src="doc/layout_placed.png" alt="placed seim_asr" width="420">
+
+The picture is the placed block of run place-03 (commit d001f05): way SRAMs
+along the north edge of the west arm and under the notch, context SRAMs
+beside the lanes on the west edge, payload SRAMs on the south edge.
+
+## Targets and results
+
+Each figure names the run that made it. Runs are recorded in
+[runs/runs.rst](runs/runs.rst).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | bench test=workload, c860c49 |
+| Peak throughput | 4.0 per cycle | 4.0 | bench test=peak, c860c49 |
+| Hit latency | at most 9 cycles | 8 | bench test=latency, c860c49 |
+| Standard-cell instances | about 85,000 | 91,131 synthesized, TRACKER_ENTRIES = 24 | synthesis, d001f05 |
+| Banned cells in every netlist | 0 | 0 synthesized, 0 placed | cell audit, d001f05 |
+| SLVT share | at most 28% | 0.37% synthesized, 6.53% placed | cell audit, d001f05 |
+| Placed setup WNS at SS, func | no worse than -0.048 ns | 0.000 (worst endpoint +0.053 ns, ideal clocks) | place-03, d001f05 |
+| Utilization of the L | 62% | 61.81% (cells after scan swap over the free L area) | floorplan check, d001f05 |
+| Setup after the clock tree, SS | met | +0.002 ns (placement parasitics) | cts-01, df8d311 |
+| Hold after repair, SS and FF | met | +0.017 ns SS, +0.004 ns FF (placement parasitics) | cts-01, df8d311 |
+| Global route | no overflow | 264 tracks of overflow | groute-02, df8d311 |
+| Static IR drop | within 3% | 1.01% VDD, 1.21% VSS (flow estimate, not sign-off) | placed drop estimate |
+| Sign-off | SIGNOFF PASS | not signed off | |
+
+## Status
+
+Closed: the specification and interface, the protocol models, the
+reference model, the full RTL at TRACKER_ENTRIES = 24, the self-checking
+testbench (twelve runs; the bench and mutant checks of the sign-off command
+pass), the approved cell list and its audit, constraints for `func` and
+`shift`, synthesis, the L floorplan with its power grid, scan swap and
+stitch (16 core_clk chains, one cmd_clk chain) and placement, with placed
+setup met at SS. The placed netlist is proved equal to the RTL.
+
+Open: the clock trees and hold repair meet timing on placement parasitics
+only, global route still overflows at the south edge, and detailed routing,
+GDS and the full sign-off run have not been made, so the block is not signed
+off. Open items, and the weaknesses of the testbench that are known, are
+listed in [signoff/pending](signoff/pending).
+
+## Building and testing
+
+The test command, which continuous integration runs, is
+
+    make ci
+
+It runs the reference-model tests, the cell-list audit against a banned
+netlist, `signoff run --only lock,design,bench,mutants`, synthesis with the
+cell audit, the layout through detailed placement, the floorplan and scan
+checks, the scan shift simulation (and a cut chain, which must fail), the
+four-state check, `signoff run --early` on the placed DEF and the
+equivalence check of the placed netlist against the RTL. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make model` | the two protocol models (needs the Debian package rumur) |
+| `make lint` | lint of the RTL |
+| `make synth` | netlist, cell counts by unit and cell audit in build/synth |
+| `make place` | floorplan, power grid, scan swap and stitch, placement in build/layout |
+| `make layout-image` | the layout picture in doc/ |
+| `make signoff` | the whole sign-off run |
+
+build/ is a working folder; each stage is redone when the content of its
+inputs changes.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which judges
+every result. The synthesis, layout, simulation and equivalence tools and
+their versions are listed in [tools/README.rst](tools/README.rst); all
+their commands stand in tools/. Open tools (OpenROAD for pictures, Verilator
+for lint and the bench, Rumur for the protocol models) and Python 3 do the
+rest.
+
+## Documents
+
+The specification is in [doc/](doc/index.rst): the design specification,
+the interface, the design review, the protocol models, the throughput
+model and the test plan.
