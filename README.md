@@ -39,6 +39,7 @@ Each figure names the run that made it. Runs are recorded in
 | Hold after repair, SS and FF | met | +0.017 ns SS, +0.004 ns FF (placement parasitics) | cts-01, df8d311 |
 | Global route | no overflow | 264 tracks of overflow | groute-02, df8d311 |
 | Static IR drop | within 3% | 1.01% VDD, 1.21% VSS (flow estimate, not sign-off) | placed drop estimate |
+| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | sign-off coverage check, c860c49 |
 | Sign-off | SIGNOFF PASS | not signed off | |
 
 ## Status
@@ -64,7 +65,7 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference-model tests, the cell-list audit against a banned
-netlist, `signoff run --only lock,design,bench,mutants`, synthesis with the
+netlist, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with the
 cell audit, the layout through detailed placement, the floorplan and scan
 checks, the scan shift simulation (and a cut chain, which must fail), the
 four-state check, `signoff run --early` on the placed DEF and the
