@@ -203,3 +203,20 @@ $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	$(call run_stage,groute)
 
 groute: $(BUILD)/groute.odb
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+.PHONY: route
+
+$(BUILD)/route.inputs: $(BUILD)/groute.odb inputs-always
+	$(call hash_inputs,$(BUILD)/groute.inputs $(FLOW_COMMON) flow/route.tcl)
+
+# The router stops at the stage's time limit with violations left, and the
+# stage still passes, so the count is taken from its log.
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run_stage,route)
+	@grep -E "router violations left" $(BUILD)/logs/route.log
+
+route: $(BUILD)/route.odb
