@@ -33,6 +33,30 @@ global_route -verbose \
   -allow_congestion
 
 # ----------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------
+
+# Nets that cross an SRAM pair come out far longer on the routes than on
+# the placement estimate, so setup and hold are repaired again here and
+# the nets that changed are routed anew.
+estimate_parasitics -global_routing
+puts "== before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
+write_guides $build/groute.guide
+
+# ----------------------------------------------------------------------
 # Channel load
 # ----------------------------------------------------------------------
 

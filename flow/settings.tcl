@@ -38,6 +38,7 @@ set slow_corner           ss
 set fast_corner           ff
 
 set rc_script             $platform_dir/setRC.tcl
+set rcx_rules             $platform_dir/rcx_patterns.rules
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------
@@ -52,6 +53,7 @@ set utilization_ceiling   72.0
 set macro_halo            2.0
 set way_channel           6.56
 set context_x             20.0
+set mouth_depth           8.0
 set min_row_strip         14.0
 set height_step           2.16
 set width_step            0.108
@@ -189,3 +191,13 @@ set groute_adjustments {
                           M7    0.10
 }
 set groute_iterations     50
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+set route_iterations      64
+
+# The router stops after this many seconds of wall time, with any
+# violations left, and the stage still writes its database.
+set route_time_limit      2400

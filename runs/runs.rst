@@ -21,6 +21,17 @@ place-03   d001f05  placement   0.000        0.000       n/a         n/a       n
 cts-01     df8d311  clock tree  0.002        0.000       0.004       n/a       n/a    16,461      cts_01.rst
 groute-01  df8d311  global rte  -0.095       -1.880      -0.018      1,169     n/a    16,461      groute_01.rst
 groute-02  df8d311  global rte  -0.055       -0.494      -0.029      264       n/a    16,461      groute_01.rst
+groute-03  4c2df7b  global rte  -0.247       -3.979      -0.018      61        n/a    16,429      groute_02.rst
+groute-04  4c2df7b  global rte  -0.006       -0.006      0.007       4         n/a    16,709      groute_02.rst
+groute-05  4c2df7b  global rte  0.019        0.000       0.004       1         n/a    16,758      groute_02.rst
+groute-06  4c2df7b  global rte  0.005        0.000       0.006       4         n/a    16,709      groute_02.rst
+groute-07  3c9c1d1  global rte  0.016        0.000       0.003       10        n/a    16,800      groute_02.rst
+groute-08  3c9c1d1  global rte  0.032        0.000       0.003       7         n/a    16,631      groute_02.rst
+groute-09  3c9c1d1  global rte  0.020        0.000       0.006       2         n/a    16,587      groute_02.rst
+groute-10  3c9c1d1  global rte  -0.080       -1.002      0.003       1         n/a    16,722      groute_02.rst
+groute-11  3c9c1d1  global rte  0.015        0.000       0.003       2         n/a    16,724      groute_02.rst
+route-01   4c2df7b  detail rte  0.040        0.000       -0.005      n/a       0      16,758      route_01.rst
+route-02   3c9c1d1  detail rte  0.025        0.000       0.003       n/a       0      16,724      route_01.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

@@ -14,6 +14,19 @@ import floorplan_geometry as geometry
 from flow_settings import read_settings
 
 
+def lift_payload_pair(plan, settings):
+    """Lifts payload pair 2/3 off the south edge, a row strip above pair 0/1."""
+    halo = settings["macro_halo"]
+    x0, y0, _ = plan.slots[("payload", 2)]
+    x1 = plan.slots[("payload", 3)][0]
+    plan.channels = [c for c in plan.channels if not (x0 < c[0] < x1 and abs(c[1] - y0) < 1e-3)]
+    way_x = min(x for (role, _), (x, y, _) in plan.slots.items() if role == "way" and y < plan.notch_y)
+    pair_width = 2 * plan.payload[0] + plan.channel
+    column_x = min(x0, way_x - 2 * halo - pair_width)
+    lifted = geometry.snap_up(y0 + plan.payload[1] + 2 * halo + settings["min_row_strip"], 0.048)
+    plan._add_pairs("payload", [2, 3], column_x, lifted, plan.payload)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the macro placement and channel blockages.")
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -26,6 +39,11 @@ def main():
     outline = json.loads(Path(args.outline).read_text())
     sizes = geometry.lef_sizes([f"{settings['platform_dir']}/lef/{m}.lef" for m in settings["macro_masters"]])
     plan = geometry.Plan(settings, sizes, outline["south_height"], outline["north_height"])
+
+    # On the south edge, pair 2/3 left the wires from the corner into banks
+    # 2 and 3 only the 8 um between its top and the way row on M2 and M4.
+    # Lifted, it leaves the full height of the strip open at the mouth.
+    lift_payload_pair(plan, settings)
 
     faults = plan.strip_faults()
     if faults:
@@ -50,6 +68,20 @@ def main():
         die_top = plan.notch_y if x0 >= plan.notch_x else plan.height
         lines.append(f"create_blockage -region {{{x0:.3f} {max(0.0, y0 - halo):.3f} "
                      f"{x1:.3f} {min(y1 + halo, die_top):.3f}}}")
+
+    # The payload pins leave their channel at its open end and spread
+    # sideways on M2 and M4, where cells at the mouth crowd the same tracks.
+    # A soft blockage across the pair keeps the placer off that band.
+    lines.append("")
+    lines.append("# Payload channel mouths")
+    depth = settings["mouth_depth"]
+    payload_channels = [c for c in plan.channels if c[1] < plan.notch_y and c[2] <= plan.notch_x
+                        and any(abs(c[1] - plan.slots[("payload", k)][1]) < 1e-3 for k in range(4))]
+    for x0, y0, x1, y1 in payload_channels:
+        left, right = x0 - plan.payload[0] - halo, x1 + plan.payload[0] + halo
+        for low, high in ((y1 + halo, y1 + halo + depth), (y0 - halo - depth, y0 - halo)):
+            if low >= plan.margin:
+                lines.append(f"create_blockage -soft -region {{{left:.3f} {low:.3f} {right:.3f} {high:.3f}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     print(f"placed {sum(len(v) for v in found.values())} macros and {len(plan.channels)} channel blockages")
