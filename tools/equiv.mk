@@ -104,6 +104,14 @@ $(BUILD)/netlist.inputs: $(BUILD)/place.odb inputs-always
 $(BUILD)/place.v: $(BUILD)/netlist.inputs
 	$(call run_stage,write_netlist)
 
+# The routed netlist, with the clock trees and the repair buffers
+$(BUILD)/route_netlist.inputs: $(BUILD)/route.odb inputs-always
+	$(call hash_inputs,$(BUILD)/route.inputs flow/write_netlist.tcl)
+
+$(BUILD)/route.v: export NETLIST_STAGE := route
+$(BUILD)/route.v: $(BUILD)/route_netlist.inputs
+	$(call run_stage,write_netlist)
+
 # The layout keeps the register names of the netlist it was given, so the
 # two are compared register by register. The proof against the RTL can
 # spend its whole budget on a fault and end with no answer, while this one
