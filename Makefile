@@ -18,11 +18,14 @@ NETLIST    := build/synth/seim_asr.v
 SDC        := constraints/seim_asr_flow.sdc
 BUILD      := build/layout
 
+# The last netlist of the flow, which the equivalence proof takes
+EQUIV_PLACED := $(BUILD)/route.v
+
 include tools/tools.mk
 
 
 .PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early \
-        audit-layout signoff clean
+        audit-layout audit-route route-check signoff clean
 
 all: layout
 
@@ -79,9 +82,21 @@ layout: place layout-image
 checks: floorplan-check audit-layout scan-shift scan-shift-cut
 
 # Every netlist of the flow is held to the approved list and the SLVT cap.
+# The clock-tree stage audits its own netlist.
 audit-layout: $(BUILD)/place.v
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/place.v --top seim_asr --slvt-limit 28 \
 	  --report $(BUILD)/cell_audit.txt
+
+audit-route: $(BUILD)/route.v
+	$(PYTHON) scripts/cell_list.py audit $(BUILD)/route.v --top seim_asr --slvt-limit 28 \
+	  --report $(BUILD)/route_cell_audit.txt
+
+# Router violations and routed slack, unless the pending list holds them open.
+# The check must reject a log with both.
+route-check: route
+	$(PYTHON) scripts/check_route.py $(BUILD)/logs/route.log
+	! $(PYTHON) scripts/check_route.py tests/cases/route_log_bad.txt --pending /dev/null > /dev/null \
+	  && echo "route check rejects tests/cases/route_log_bad.txt as it must"
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
@@ -101,6 +116,8 @@ ci:
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) early
+	$(MAKE) route-check
+	$(MAKE) audit-route
 	$(MAKE) equiv
 
 signoff:

@@ -4,7 +4,12 @@
 
 set build $::env(BUILD)
 
-read_db $build/place.odb
+# The stage whose database is written, placement unless named
+set stage place
+if {[info exists ::env(NETLIST_STAGE)]} {
+  set stage $::env(NETLIST_STAGE)
+}
+read_db $build/$stage.odb
 
 # Taps, endcaps and fillers carry no logic and have no timing view, so
 # they are left out. Every other cell stays, even one without a view.
@@ -16,4 +21,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-write_verilog -remove_cells [dict keys $physical] $build/place.v
+write_verilog -remove_cells [dict keys $physical] $build/$stage.v
