@@ -6,9 +6,12 @@ include = "signoff/seim_asr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/seim_asr.v"
-def   = "build/layout/place.def"
+def   = "$layout/route.def"
 
 # ----------------------------------------------------------------------
 # Modes
