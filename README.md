@@ -37,7 +37,9 @@ Each figure names the run that made it. Runs are recorded in
 | Utilization of the L | 62% | 61.81% (cells after scan swap over the free L area) | floorplan check, d001f05 |
 | Setup after the clock tree, SS | met | +0.002 ns (placement parasitics) | cts-01, df8d311 |
 | Hold after repair, SS and FF | met | +0.017 ns SS, +0.004 ns FF (placement parasitics) | cts-01, df8d311 |
-| Global route | no overflow | 264 tracks of overflow | groute-02, df8d311 |
+| Global route | no overflow | 2 tracks of overflow, within the layer reserve | groute-11, d77d002 |
+| Detailed route | no violations | 0 router violations; sign-off routing, placement, grid and macro checks pass | route-02, signoff-1, d77d002 |
+| Setup and hold on extracted wires | met | +0.025 ns setup at SS, +0.003 ns hold at FF (flow's own extraction) | route-02, d77d002 |
 | Static IR drop | within 3% | 1.01% VDD, 1.21% VSS (flow estimate, not sign-off) | placed drop estimate |
 | Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | sign-off coverage check, c860c49 |
 | Sign-off | SIGNOFF PASS | not signed off | |
@@ -52,10 +54,14 @@ pass), the approved cell list and its audit, constraints for `func` and
 stitch (16 core_clk chains, one cmd_clk chain) and placement, with placed
 setup met at SS. The placed netlist is proved equal to the RTL.
 
-Open: the clock trees and hold repair meet timing on placement parasitics
-only, global route still overflows at the south edge, and detailed routing,
-GDS and the full sign-off run have not been made, so the block is not signed
-off. Open items, and the weaknesses of the testbench that are known, are
+The flow continues through clock trees, hold repair and routing: the
+routed block has no router violations, meets setup and hold on its own
+extracted wires, passes the sign-off layout checks and is proved equal to
+the RTL.
+
+Open: the way SRAMs' clock slew (77 to 84 ps at SS against a limit of
+60 ps at TT), GDS, DRC, LVS, power, IR drop and the full sign-off run in
+both modes, so the block is not signed off. Open items, and the weaknesses of the testbench that are known, are
 listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
@@ -68,8 +74,10 @@ It runs the reference-model tests, the cell-list audit against a banned
 netlist, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with the
 cell audit, the layout through detailed placement, the floorplan and scan
 checks, the scan shift simulation (and a cut chain, which must fail), the
-four-state check, `signoff run --early` on the placed DEF and the
-equivalence check of the placed netlist against the RTL. Other targets:
+four-state check, `signoff run --early` on the placed DEF, clock trees, global and detailed
+route with a check of router violations and routed slack, the audit of
+the routed netlist and the equivalence check of the synthesized and routed
+netlists against the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
