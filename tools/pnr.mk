@@ -138,6 +138,15 @@ $(LAYOUT_IMAGE): $(BUILD)/image.inputs
 	@cat $(BUILD)/logs/layout_image.time
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/layout_full.png $@ --factor 2
 
+# The routed block, for the README
+ROUTED_IMAGE ?= doc/layout_routed.png
+
+routed-image: $(BUILD)/route.odb
+	@echo "== layout_image route"
+	@BUILD=$(BUILD) IMAGE_STAGE=route IMAGE=$(BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/logs/routed_image.log flow/layout_image.tcl > /dev/null
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/routed_full.png $(ROUTED_IMAGE) --factor 2
+
 layout-image: $(LAYOUT_IMAGE)
 
 $(BUILD)/ir.inputs: $(BUILD)/place.odb inputs-always
@@ -158,7 +167,7 @@ floorplan-check: $(BUILD)/place.odb
 # Clock trees and repair after the tree
 # ----------------------------------------------------------------------
 
-.PHONY: cts clock-table clock-table-test groute
+.PHONY: cts clock-table clock-table-test groute routed-image
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb inputs-always
 	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/cts.tcl)
