@@ -8,7 +8,12 @@ set build $::env(BUILD)
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build/place.def
+# The placed design unless another stage is named
+set stage place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_def $build/$stage.def
 
 # Cells are drawn only where a row is a pixel high or more, so the picture
 # is made at 0.25 um a pixel and scaled down afterwards. The supply mesh is

@@ -14,11 +14,12 @@ descriptor has left the block. The block is one flat level, `seim_asr`, on
 ASAP7 at 1.05 GHz (core_clk 0.952 ns, cmd_clk 1.25 ns), with 24 SRAM macros
 on an L-shaped outline whose north-east notch holds the coherence agent.
 
-<img src="doc/layout_placed.png" alt="placed seim_asr" width="420">
+<img src="doc/layout_routed.png" alt="routed seim_asr" width="420">
 
-The picture is the placed block of run place-03 (commit d001f05): way SRAMs
-along the north edge of the west arm and under the notch, context SRAMs
-beside the lanes on the west edge, payload SRAMs on the south edge.
+The picture is the routed block of the CI run on commit e84fd29 (made by
+`make routed-image`): way SRAMs along the north edge of the west arm and
+under the notch, context SRAMs beside the lanes on the west edge, payload
+SRAMs at the south edge and the mouth of the south arm.
 
 ## Targets and results
 
@@ -31,10 +32,10 @@ Each figure names the run that made it. Runs are recorded in
 | Peak throughput | 4.0 per cycle | 4.0 | bench test=peak, c860c49 |
 | Hit latency | at most 9 cycles | 8 | bench test=latency, c860c49 |
 | Standard-cell instances | about 85,000 | 91,131 synthesized, TRACKER_ENTRIES = 24 | synthesis, d001f05 |
-| Banned cells in every netlist | 0 | 0 synthesized, 0 placed | cell audit, d001f05 |
-| SLVT share | at most 28% | 0.37% synthesized, 6.53% placed | cell audit, d001f05 |
-| Placed setup WNS at SS, func | no worse than -0.048 ns | 0.000 (worst endpoint +0.053 ns, ideal clocks) | place-03, d001f05 |
-| Utilization of the L | 62% | 61.81% (cells after scan swap over the free L area) | floorplan check, d001f05 |
+| Banned cells in every netlist | 0 | 0 in the synthesized, placed, clock-tree and routed netlists | cell audit, CI run on e84fd29 |
+| SLVT share | at most 28% | 0.37% synthesized, 5.90% placed, 3.29% routed (117,119 instances) | cell audit, CI run on e84fd29 |
+| Placed setup WNS at SS, func | no worse than -0.048 ns | 0.000 (worst endpoint +0.022 ns, ideal clocks) | CI run on e84fd29; place-03 on d001f05 gave +0.053 ns |
+| Utilization of the L | 62% | 62.30% (cells after scan swap over the free L area) | floorplan check, CI run on e84fd29 |
 | Setup after the clock tree, SS | met | +0.002 ns (placement parasitics) | cts-01, df8d311 |
 | Hold after repair, SS and FF | met | +0.017 ns SS, +0.004 ns FF (placement parasitics) | cts-01, df8d311 |
 | Global route | no overflow | 2 tracks of overflow, within the layer reserve | groute-11, d77d002 |
