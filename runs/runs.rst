@@ -33,6 +33,7 @@ groute-11  3c9c1d1  global rte  0.015        0.000       0.003       2         n
 route-01   4c2df7b  detail rte  0.040        0.000       -0.005      n/a       0      16,758      route_01.rst
 route-02   3c9c1d1  detail rte  0.025        0.000       0.003       n/a       0      16,724      route_01.rst
 signoff-1  d77d002  layout chk  n/a          n/a         n/a         n/a       0      16,622      signoff_layout_01.rst
+signoff-2  e84fd29  timing chk  met          met         met         n/a       n/a    16,622      signoff_timing_01.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
