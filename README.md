@@ -41,6 +41,8 @@ Each figure names the run that made it. Runs are recorded in
 | Global route | no overflow | 2 tracks of overflow, within the layer reserve | groute-11, d77d002 |
 | Detailed route | no violations | 0 router violations; sign-off routing, placement, grid and macro checks pass | route-02, signoff-1, d77d002 |
 | Setup and hold on extracted wires | met | +0.025 ns setup at SS, +0.003 ns hold at FF (flow's own extraction) | route-02, d77d002 |
+| Sign-off slack, func and shift, SS and FF | not negative | all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-timing-01, e84fd29 |
+| Sign-off slew, capacitance, port buffers | met | 15 hold-buffer outputs over slew, 12 ports without a buffer | signoff-timing-01, e84fd29 |
 | Static IR drop | within 3% | 1.01% VDD, 1.21% VSS (flow estimate, not sign-off) | placed drop estimate |
 | Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | sign-off coverage check, c860c49 |
 | Sign-off | SIGNOFF PASS | not signed off | |
@@ -60,9 +62,13 @@ routed block has no router violations, meets setup and hold on its own
 extracted wires, passes the sign-off layout checks and is proved equal to
 the RTL.
 
+The sign-off command's slack check passes in both modes at SS and FF on
+the routed layout.
+
 Open: the way SRAMs' clock slew (77 to 84 ps at SS against a limit of
-60 ps at TT), GDS, DRC, LVS, power, IR drop and the full sign-off run in
-both modes, so the block is not signed off. Open items, and the weaknesses of the testbench that are known, are
+60 ps at TT), parasitics missing on the SRAM clock branch nets, slew on
+fifteen hold buffers and twelve unbuffered ports, GDS, DRC, LVS, power, IR
+drop and the whole sign-off run, so the block is not signed off. Open items, and the weaknesses of the testbench that are known, are
 listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
