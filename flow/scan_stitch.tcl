@@ -12,7 +12,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------
 
 proc driver_of {net} {
