@@ -6,92 +6,300 @@
 Protocol Models
 ===============
 
-1 Models
-========
+--------
+1 Design
+--------
 
-The ordering of misses, merges, fetches, fills, replays, retries,
-invalidations and completions is checked by two Murphi models in
-``model/murphi``, run by ``make model`` outside continuous integration. Idle
-fields of free entries and empty slots are undefined, so that equal states
-are found equal. Each run has a limit of 300 seconds, and a run that reaches
-it fails like a run that finds an error.
+The rules of the replay tracker, the fill buffers, the bank installs and the
+invalidation sequence (*seim_asr Specification*, sections 7 to 9) are checked
+by two Murphi models in ``model/murphi``. The message model
+(``asr_messages.m``) takes every step of the protocol as one atomic rule and
+explores every interleaving of them. The pipeline model (``asr_pipeline.m``)
+has one rule per core_clk cycle, holds every table that the rules read and
+write, and has only the stalls and bypasses of the specification. Both are
+run by ``make model``, outside continuous integration.
 
-The sizes of the two models are given below.
+Both models follow descriptor data by age, the number of memory writes to a
+key since a copy was read. Software writes the descriptor before it sends the
+command, and a fill may carry memory as it was when its fetch left, the oldest
+data the fabric can return. Each request takes a limit at CX, the age of the
+version that was current then. A result built from a copy older than that
+limit is an error, so a request that passes CX after an invalidation has
+acted must see the new descriptor. This is stronger than the requirement,
+which counts from the completion. At the act every result still in the block
+is marked old, and a completion while an old result remains is an error.
 
-==================  =============================  ============================
-Size                Message model                  Pipeline model
-==================  =============================  ============================
-File                asr_messages.m                 asr_pipeline.m
-Lanes               2                              2
-Tracker entries     3                              2
-Fill buffers        2                              2
-Keys                1                              1
-Ways                2                              2
-Miss queue depth    2                              2
-Fetch credits       2, fills return in any order   2
-Epochs              2, with wrap                   2, with wrap
-Commands            INV_KEY, INV_INDEX             INV_KEY, INV_INDEX, INV_ALL
-==================  =============================  ============================
+Fields of a free entry, an empty buffer, a free slot or an invalid way are
+undefined, so that equal states are found equal and a read of a stale field
+stops the run.
 
-The message model exchanges the protocol's messages between lanes,
-tracker, fill buffers, banks, fabric and command unit, and a message that a
-state does not expect is an error. The pipeline model steps the tracker,
-the fill buffers, one bank set, the miss queue, the reservation count and
-the output slots cycle by cycle, with only the stalls and bypasses of the
-design specification.
+----------------
+2 Message model
+----------------
 
-Both check ownership (a fetch id outstanding at most once, an entry owned
-by one request), data (no result from a descriptor older than a completed
-invalidation of its key, none from a cancelled buffer), order (completions
-in command order, each after its drain) and deadlock. The pipeline model
-also checks that no set holds two valid ways with one tag, that a miss
-which read its set before an install is neither stranded nor fetched
-twice, and that a stale fetch id is not reused before its fill returns.
+The message model exchanges the protocol's messages between the lanes, the
+tracker, the fill buffers, one bank set, the fabric and the command unit. A
+lookup reads the set and either fills the lane's slot or queues its miss in
+one step. A fill takes a buffer and wakes its waiters in one step, and the key
+clear is done at the act. Every receive rule checks the state it finds, and a
+message that state does not expect stops the run with an error. The sizes are
+listed below.
 
-2 Findings
-==========
+=============================  ==============================================
+Size                           Message model
+=============================  ==============================================
+Lanes, front end               2, one request between ingress and bank each
+Output slots                   1 per lane
+Tracker entries                3
+Fill buffers                   2
+Fetch credits                  2, fills return in any order
+Keys, ways                     1 key, 2 ways of one set
+Miss queue                     2 records
+Epochs                         2, the second advance wraps
+Commands                       INV_KEY and INV_INDEX, one queued behind the
+                               running one
+=============================  ==============================================
 
-Each counterexample below changed the specification and is a case of the
-testbench.
+With one key INV_ALL acts exactly as INV_KEY, so it is not sent. Software
+sends a command once the one running has acted, so a key has at most one
+memory write that no invalidation has covered. The act waits only for the
+front, the misses in the queue and the retries, as first drafted, so markers
+and installs may still be under way. The specification waits for more, so
+every order it allows is explored here too.
 
-====  =====================================================  ==================================================
-Case  Counterexample                                         Decision
-====  =====================================================  ==================================================
-F1    A cancelled fill buffer was freed while its install    A buffer whose install was taken is held until its
-      marker was still in the miss queue, so a new fill      marker passes the merge port, cancelled or not.
-      in that buffer could stop matching too early.
-F2    An install marker found its miss queue full, since     An install counts against the miss-queue credit
-      the bank took installs without a credit.               like a lookup, and has priority over a grant.
-F3    An invalidation acting at the edge that wrote a fill   The broadcast also acts on what is written at its
-      buffer left a live buffer of the old descriptor and    own edge; in the design no fill is written in the
-      a stale id with no fill outstanding.                   act cycle, since installs and replays are held and
-                                                             a new buffer is matched again a cycle later.
-F4    An install already in IS at INV_ALL wrote the old      No install may be in IS or TC when the command
-      word back after the clear.                             acts; the command unit holds installs first.
-F5    Retries sat behind new requests that had waited in     Each bank's window candidate is the lane's oldest
-      the lane's ingress during the invalidation, with no    retry, and new requests wait while retries are
-      tracker entry free, and the block stopped.             pending; the design already did both.
-====  =====================================================  ==================================================
+-----------------
+3 Pipeline model
+-----------------
 
-Every check of the message model was seen to fail on a rule taken out
-(live-buffer match, stale id freed at the act, merge onto a stale fetch,
-buffer cancel, retry of ready entries, drain flags, reservation check, F1
-and F2 reverted, retries first).
+The pipeline model holds, per lane, the ingress register, a two-entry issue
+window, one output slot with its drain flag and a replay path; the bank's TC,
+EC and XR registers, its valid ways, tags and epochs and its miss queue; the
+tracker entries with their park and fetch states, the reservation count, the
+fill buffers with their match, install and marker state, the fill port
+register, the fetch and fill credits and the command unit. In one cycle the
+parts below act on the registered state and their results are written at the
+edge, in the order listed, so that a later part can see what an earlier one
+writes at the same edge.
 
-3 Runs
-======
+==============  ===============================================================
+Part            Work in one cycle
+==============  ===============================================================
+Output          the slot is taken if the event says so
+Merge port      one record from the miss queue: a marker retires its buffer, a
+                miss parks by the three rules of *seim_asr Specification*,
+                section 7.1
+XR, EC          a clean hit fills its slot and returns its reservation or frees
+                its retried entry; a miss or an ECC error frees the slot and
+                joins the miss queue; a marker joins the miss queue
+TC              a lookup compares the word read at IS with the valid flops; an
+                install chooses its way and writes it; a key clear clears
+                its ways
+Fetch           the lowest queued fetch issues when a credit is held, and
+                takes that lane's CX cycle
+Fill port       a stale fill is dropped, an outstanding one takes a buffer and
+                wakes its waiters, a merge of this edge included
+Replay          one write and one selection per lane
+IS              key clear, else install, else one lane in round robin
+Front end       ingress register to window through CX, then a retry or a new
+                request into the ingress register
+Command unit    stop, hold, act, clear, reopen and complete
+==============  ===============================================================
 
-In the last run made for this document (``make model`` with three threads),
-the message model explored 9,389,416 states in 229 seconds and found no
-error. The pipeline model had explored 17.25 million states when it reached
-the 300-second limit, so that run failed. It must be cut down further, and
-its result is listed as open.
+The environment gives at most one event per cycle: a request arriving in a
+lane, an output taken, a fill returned for any outstanding fetch, a command,
+an ECC error on the hit in EC, or a cycle in which the merge port serves
+another bank. The sizes are listed below.
 
-4 Left out
-==========
+=============================  ==============================================
+Size                           Pipeline model
+=============================  ==============================================
+Lanes, window                  2, two entries each
+Output slots                   1 per lane
+Tracker entries                2
+Fill buffers                   2
+Fetch credits                  2, fills return in any order
+Keys, ways                     1 key, 2 ways of one set in one bank
+Miss queue                     2 records
+Epochs                         2, the second advance wraps
+Commands                       INV_KEY, INV_INDEX and INV_ALL, one at a time
+=============================  ==============================================
 
-Fill errors are not in the message model, since they multiply its states
-by about four. Both models have one key, so INV_ALL acts as INV_KEY in the
-message model, and collisions of two keys in one set are not modelled.
-Context writes are modelled as INDEX invalidations, and the context table's
-own contents are not.
+With three tracker entries the state space passed 20 million states before the
+time limit, so the pipeline model has two. The message model keeps three.
+
+----------
+4 Checks
+----------
+
+The checks of both models are listed below. An invariant holds in every
+state, an assertion at the step named.
+
+=====================  ==========================================================
+Property               Check
+=====================  ==========================================================
+Ownership              a fetch is issued only on an idle id, and an id is out in
+                       the fabric or the fill port exactly while its fetch is
+                       outstanding or stale; a new miss finds a free entry and a
+                       reservation; a retried miss or hit finds its entry in
+                       flight; reservations never exceed free entries; fetch and
+                       fill credits are conserved
+Data                   no hit and no replay from a copy older than the request's
+                       limit; no replay from a cancelled buffer or one of
+                       another key
+R2                     no current fetch of a key beside a live fill buffer of it;
+                       one current fetch per key; no new primary for a key whose
+                       valid way of the current epoch is in the set; no set with
+                       two valid ways of one tag
+R7                     a waiting entry always waits on a current fetch
+Order and drain        a completion only when no drain flag is left and no retry
+                       is in flight, with no old result in a slot, a replay path
+                       or the bank pipeline; completions in command order
+                       (message model)
+Deadlock               see below
+=====================  ==========================================================
+
+Deadlock is checked by letting the environment stop sending at any state.
+From then on outputs are taken and the fabric answers. In the message model
+every step must then lower a measure of the work left, and a state with no
+step that is not quiescent is an error, so every accepted request resolves and
+every command completes. In the pipeline model outputs are taken in every
+cycle and the fabric answers one outstanding fetch per cycle, and a cycle that
+changes nothing is an error. A livelock through several states is not caught
+there. The checker's own liveness property was tried on an earlier message
+model: its 23.8 million states were explored in 375 seconds, and the liveness
+pass that followed proved about ten thousand of them a second.
+
+Each model also has cover points on the situations the rules are there for,
+and a cover point never reached fails the run. They are listed below with the
+count of the final runs (a dash where the point is not in that model).
+
+=================================================  ==========  ==========
+Situation                                          Message     Pipeline
+=================================================  ==========  ==========
+miss parked on a live fill (after its install)     831,584     241,568
+merge woken in its fill cycle                      \-          38,470
+retried primary queued behind its stale fetch      227,136     544,268
+stale fill after the new fill of its key           4,578,864   1,162,596
+stale fill ahead of the new fetch of its key       737,664     239,460
+marker of a cancelled buffer                       362,600     \-
+fill written at the act edge                       \-          31,656
+retry granted past a new request                   \-          109,898
+ECC error turns a hit into a miss                  \-          253,776
+old result queued at the snapshot                  43,808      48,192
+epoch wrap clears the set                          14,288      12,466
+=================================================  ==========  ==========
+
+Every check was seen to fail with the rule it guards taken out of a copy of
+the model: the live-buffer match, the stale mark, the stale-queued hold, the
+buffer cancel, the retry of ready entries, the drain flags, the reservation
+check and the reservation held to XR, the IS stall after an install, the
+retries-first rule and each of the decisions F1 to F5. Two rules could not be
+seen to matter in the pipeline model. With two entries its miss queue never
+fills, so the install credit (F2) rests on the message model. The agreed act
+condition (bank pipeline and miss queues empty) also keeps any marker of a
+cancelled buffer and any lookup out of the bank at the act, so F1 and the
+drain of the bank pipeline show only in the message model or with that
+condition removed.
+
+-----------
+5 Results
+-----------
+
+The final runs were made with ``make model`` on four threads, the C compiled
+with ``-O2 -mcx16``, on a machine shared with other jobs. Their figures are
+listed below. Neither run found an error.
+
+==================  ============  ==============  ===========  ==========  ========
+Model               States        Rules fired     Time (s)     State bits  Memory
+==================  ============  ==============  ===========  ==========  ========
+Message model       9,389,416     46,904,432      163          203         0.45 GB
+Pipeline model      5,928,932     16,156,814      66           315         0.44 GB
+==================  ============  ==============  ===========  ==========  ========
+
+-----------
+6 Findings
+-----------
+
+The runs found the five faults below in the draft rules. Each decision is
+part of *seim_asr Specification* (F3 to F5 in the form the specification
+gives, which the pipeline model checks) and each counterexample is a case of
+*seim_asr Test Plan*.
+
+====  ======================================================  ======================================================
+No.   Counterexample                                          Decision
+====  ======================================================  ======================================================
+F1    An invalidation cancelled a buffer whose install        A buffer whose install a bank has taken is held until
+      marker was still in the miss queue, and the buffer was  its marker has passed the merge port, cancelled or
+      freed at once. A new fill could then take it, and the   not, and the marker of a cancelled buffer has no
+      old marker would stop it matching before its own        effect.
+      install was written, so a miss would fetch again.
+F2    The bank took an install with no condition on the miss  An install is a miss-queue record for the credit and
+      queue, and its marker found the queue full.             goes ahead of a grant in IS. A key clear goes first.
+F3    The act came in the cycle in which a fill was           The broadcast acts on what its own edge writes: a
+      registered. The fill wrote a live buffer and woke its   buffer written then is cancelled if it matches, the
+      waiters while the broadcast, working on the values of   waiters woken then go to retry, the primary's fetch
+      the cycle, retried them and marked the consumed fetch   state goes to none and a fetch issued then is stale.
+      stale, leaving a stale id with no fill out and a live   The specification matches such a buffer one cycle
+      buffer of the old epoch.                                later and starts no install in that cycle.
+F4    An install took IS in the act cycle of INV_ALL and      No install may be in a bank at the act: installs are
+      wrote the old word, valid, one cycle after the clear.   held from the hold step, and the act waits until the
+      An epoch wrap has the same race.                        bank pipelines and miss queues are empty.
+F5    Requests held in the ingress registers during the stop  A lane offers for each bank its oldest retry, else its
+      entered the windows ahead of the retries. With every    oldest new request, and accepts no new request while
+      entry in retry none could get a reservation, and the    it has retries.
+      head of each window blocked the retries behind it.
+====  ======================================================  ======================================================
+
+For F4 a TC write enabled only while its buffer is not cancelled was checked
+first and closed the race as well. For F5 offering the oldest entry that can
+be granted was checked first and passed as well.
+
+---------------------
+7 Modelling choices
+---------------------
+
+Where the specification leaves a choice, the models take the one below. The
+RTL must agree with each, or the models must change with it.
+
+* In one edge the merge port comes before the fill wake-up, and the
+  invalidation broadcast after the fill, fetch and merge updates.
+* The fetch states are none, queued, outstanding, stale and stale-queued. A
+  broadcast turns stale-queued into stale, and a stale fill wakes nobody.
+* An entry that only holds a stale fetch keeps no key and ignores later
+  broadcasts.
+* A lookup takes the word at the IS edge and the valid flops in TC. An
+  install write and an ECC clear of one way at one edge leave the installed
+  word.
+* The drain's front is the windows, the bank pipeline's lookups and the miss
+  queue's misses. A request held in the ingress register is outside it and
+  passes CX after the reopen. The act comes one cycle after the front is seen
+  empty at the earliest, and the snapshot and the broadcast share its edge.
+* Lowest index first wherever the specification leaves the pick open (free
+  entry, queued fetch, ready entry, retry, empty buffer, pending install).
+* A stale fill holds a fill credit until it is dropped at the end of its
+  port cycle, and a fetch credit returns when the fabric answers.
+
+-------------
+8 Left out
+-------------
+
+The message model leaves out fill errors and unmapped fills, which multiply
+its states by about four, ECC errors, context faults, a second key and
+INV_ALL. The pipeline model leaves out fill errors, unmapped fills, context
+faults, a second key and so the victim choice, a third tracker entry, a
+second command in the queue, and the settling cycles of the command unit's
+waits. Its CX and CK are one step from the ingress register into the window,
+its ECC clear is at the end of XR rather than EC, and two events never share
+a cycle. Both models leave out the payload, the words themselves, resets and
+the clock-domain crossing, and model CTX_WRITE and CTX_CLEAR as the INDEX
+invalidation they run.
+
+-----------
+9 Running
+-----------
+
+``make model`` calls ``make -C model/murphi``. The checker comes from the
+Debian package ``rumur``. The generated C and the verifiers are written to
+``build/model``, and each run's report is kept there as ``<model>.log``. A run
+has a limit of 300 seconds, and a run that reaches it fails like a run that
+finds an error.

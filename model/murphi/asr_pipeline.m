@@ -193,11 +193,6 @@ begin
   return n;
 end;
 
-function has_request(e : entry_t) : boolean;
-begin
-  return s.entries[e].park != IDLE;
-end;
-
 function current_fetch(e : entry_t) : boolean;
 begin
   return s.entries[e].fetch = QUEUED | s.entries[e].fetch = OUTSTANDING
@@ -524,7 +519,6 @@ var
   found      : boolean;
   k          : key_t;
   taken      : array [lane_t] of boolean;
-  merged     : boolean;
   steal      : array [lane_t] of boolean;
   is_busy    : boolean;
   credit_ok  : boolean;
@@ -532,7 +526,6 @@ var
   c          : window_t;
 begin
   n := s;
-  merged := false;
 
   -- output
   for i : lane_t do
@@ -555,7 +548,7 @@ begin
       if s.buffers[r.buffer].phase != FLIGHT then
         error "install marker for a buffer that awaits none";
       endif;
-      cover "marker of a cancelled buffer" s.buffers[r.buffer].cancelled;
+      assert !s.buffers[r.buffer].cancelled "marker of a cancelled buffer";
       n.buffers[r.buffer].phase := PASSED;
 
     case MISS:
@@ -604,7 +597,6 @@ begin
             n.entries[e].park := WAITING;
             n.entries[e].wait := p;
             found := true;
-            merged := true;
           endif;
         endif;
       endfor;
@@ -693,37 +685,32 @@ begin
       endif;
       n.ec := op;
 
-    -- An install whose buffer was cancelled after it left the fill link
-    -- writes nothing, because an INV_ALL or an epoch wrap may have cleared the
-    -- set while it was in IS.
     case INSTALL:
       b := op.buffer;
-      cover "install dropped after it left the fill link" s.buffers[b].cancelled;
-      if !s.buffers[b].cancelled then
-        found := false;
-        for i : way_t do
-          if !found & s.ways[i].valid then
-            if s.ways[i].tag = s.buffers[b].key then
-              w := i;
-              found := true;
-            endif;
-          endif;
-        endfor;
-        for i : way_t do
-          if !found & !s.ways[i].valid then
+      assert !s.buffers[b].cancelled "install of a cancelled buffer";
+      found := false;
+      for i : way_t do
+        if !found & s.ways[i].valid then
+          if s.ways[i].tag = s.buffers[b].key then
             w := i;
             found := true;
           endif;
-        endfor;
-        if !found then
-          w := s.victim;
-          n.victim := (s.victim + 1) % WAYS;
         endif;
-        n.ways[w].valid := true;
-        n.ways[w].tag := s.buffers[b].key;
-        n.ways[w].epoch := s.buffers[b].epoch;
-        n.ways[w].age := s.buffers[b].age;
+      endfor;
+      for i : way_t do
+        if !found & !s.ways[i].valid then
+          w := i;
+          found := true;
+        endif;
+      endfor;
+      if !found then
+        w := s.victim;
+        n.victim := (s.victim + 1) % WAYS;
       endif;
+      n.ways[w].valid := true;
+      n.ways[w].tag := s.buffers[b].key;
+      n.ways[w].epoch := s.buffers[b].epoch;
+      n.ways[w].age := s.buffers[b].age;
       n.ec := op;
 
     case KEY_CLEAR:
@@ -872,8 +859,9 @@ begin
       n.tc.kind := KEY_CLEAR;
       n.clear_pending := false;
     else
+      -- installs held from the hold step to the act
       found := false;
-      if credit_ok then
+      if credit_ok & s.unit != UNIT_HOLD then
         for i : buffer_t do
           if !found & s.buffers[i].phase = PENDING & !s.buffers[i].cancelled then
             b := i;
@@ -887,19 +875,19 @@ begin
         n.tc.buffer := b;
         n.buffers[b].phase := FLIGHT;
       elsif credit_ok then
-        -- A lane offers its oldest window entry that can be granted, so a new
+        -- A lane offers its oldest retry, else its oldest new request, so a new
         -- request waiting for a reservation never blocks a retry behind it.
         for j : lane_t do
           l := (s.grant_pointer + j) % LANES;
-          if !found & s.lanes[l].slot = FREE & !taken[l] then
+          if !found & s.lanes[l].slot = FREE & !taken[l]
+             & s.lanes[l].window_count > 0 then
+            c := 0;
             for i : window_t do
-              if !found & i < s.lanes[l].window_count then
-                if s.lanes[l].window[i].retried | free_entries() > s.reserved then
-                  found := true;
-                  c := i;
-                endif;
+              if i < s.lanes[l].window_count & !s.lanes[l].window[c].retried then
+                if s.lanes[l].window[i].retried then c := i; endif;
               endif;
             endfor;
+            found := s.lanes[l].window[c].retried | free_entries() > s.reserved;
             if found then
               cover "retry granted past a new request" c > 0;
               n.tc.valid := true;
@@ -1008,10 +996,12 @@ begin
   case UNIT_STOP:
     if front_empty() then n.unit := UNIT_HOLD; endif;
 
+  -- act once the replay paths, the bank pipeline and the miss queue are empty
   case UNIT_HOLD:
-    if front_empty() & replay_empty() then
+    if front_empty() & replay_empty() & !s.tc.valid & !s.ec.valid & !s.xr.valid
+       & s.mq_count = 0 then
       cover "fill written at the act edge" s.fill.valid;
-      cover "install in IS at the act edge" n.tc.valid & n.tc.kind = INSTALL;
+      assert !n.tc.valid "install in the bank at the act";
 
       -- snapshot (old also marks results still on their way to a slot)
       for i : lane_t do

@@ -49,9 +49,8 @@ Each figure names the run that made it. Runs are recorded in
 
 ## Status
 
-Closed: the specification and interface, the protocol message model (the
-cycle-level pipeline model still runs past its time limit), the reference
-model, the full RTL at TRACKER_ENTRIES = 24, the self-checking
+Closed: the specification and interface, the two protocol models (both
+within their five-minute limit), the reference model, the full RTL at TRACKER_ENTRIES = 24, the self-checking
 testbench (twelve runs; the bench and mutant checks of the sign-off command
 pass), the approved cell list and its audit, constraints for `func` and
 `shift`, synthesis, the L floorplan with its power grid, scan swap and
