@@ -19,14 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Procedures
 # ----------------------------------------------------------------------
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] database.tcl]
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -15,14 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Procedures
 # ----------------------------------------------------------------------
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] database.tcl]
 
 # The clock port behind a clock pin, through clock gates, buffers and
 # inverters.

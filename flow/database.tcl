@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# database.tcl : database queries shared by the stages
+# ----------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
