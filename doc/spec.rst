@@ -843,9 +843,9 @@ Hit latency in cycles              at most 9     8                8
 The ordering of fill, replay, retry and invalidation was model-checked,
 message by message and cycle by cycle, before the tracker and the command
 unit were written. The models and what they leave out are described in
-*Protocol Models*. They found the two faults below in the rules as first
-drafted, and each decision is part of this specification. Each finding is also
-a testbench case of *seim_asr Test Plan*, section 5.
+*Protocol Models*. They found the five faults below in the rules as first
+drafted, and each decision is part of this specification. Each finding is
+listed in *seim_asr Test Plan*, section 5, with the run that exercises it.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +868,33 @@ a testbench case of *seim_asr Test Plan*, section 5.
      - An install counts as a miss-queue record. The bank takes it only when
        the queue has room, and it goes ahead of any grant, so it is never
        starved (section 3.1).
+   * - F3
+     - The act came in the cycle in which a fill was registered. The fill
+       wrote a live buffer and woke its waiters at the act edge, while the
+       broadcast, working on the values held in that cycle, sent the waiters
+       to retry and marked the consumed fetch stale. A stale ID was left with
+       no fill outstanding, beside a live buffer of the old epoch.
+     - The broadcast acts on what is written at its own edge. Waiters woken
+       at that edge go to retry, the primary's fetch state returns to none,
+       and a fetch issued at that edge becomes stale. A buffer written in the
+       act cycle is matched in the next cycle, in which no install is
+       offered (sections 8 and 9).
+   * - F4
+     - An install entered IS in the act cycle of INV_ALL and wrote the old
+       word, valid, one cycle after the clear. The clear of an epoch wrap had
+       the same race.
+     - No install may be in a bank at the act. Installs are held from the
+       hold step, and the act waits until the banks and the miss queues are
+       empty (section 9).
+   * - F5
+     - Requests held in the ingress registers through the stop entered the
+       windows ahead of the retries. With every tracker entry held by a
+       retry, the new request at the head of each window waited for a
+       reservation that only the retries behind it could free, and the
+       command never completed.
+     - For each bank a lane offers its oldest retry, else its oldest new
+       request, and it accepts no new request while the tracker holds a
+       retry of it (section 3.3).
 
 ------------
 16 Cell list

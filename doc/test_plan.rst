@@ -233,7 +233,7 @@ Specification*, the others to *seim_asr Interface*.
 The twelve runs, in the order in which they are listed for sign-off, are
 given below with the rules and review cases each one covers. R1 to R12 are
 the findings in *seim_asr Design Review*, S1 to S6 the cases of its second
-review, and F1 and F2 the findings of the protocol models.
+review, and F1 to F5 the findings of the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ review, and F1 and F2 the findings of the protocol models.
        descriptors, unknown opcodes, and a burst of commands with traffic and
        a slow completion port.
      - 5.1, 5.2, 6
-     - R6, R7, S1, S2, F1
+     - R6, R7, S1, S2, F1, F3, F5
    * - ``+test=ecc``
      - Single flips in tag, epoch, data and check bits, double flips, two
        tag bits that turn a way into another key of the same set, an epoch
@@ -318,7 +318,7 @@ review, and F1 and F2 the findings of the protocol models.
        stalled for 100 cycles. The window candidate rule on every lane and
        bank with the tracker full.
      - 3.3, 6
-     - R1, S2, S4, F2
+     - R1, S2, S4, F2, F5
    * - ``+test=core_reset``
      - Three core resets in mid-traffic at different phases, with requests
        and commands waiting at the ports from the first cycle after release,
@@ -351,13 +351,14 @@ review, and F1 and F2 the findings of the protocol models.
 
 R10, R11 and R12 concern the floorplan, placed timing and the cell count.
 They have no testbench case and are covered by the layout and synthesis runs.
+F4 has no directed case, and section 7 gives how it can be seen.
 
 ---------------------
 5 Review case mapping
 ---------------------
 
-Each case of the reviews and of the protocol models has the directed test
-given below.
+Each case of the reviews and of the protocol models is given below with the
+run that exercises it.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +433,20 @@ given below.
      - pressure
      - the key filled into the busy bank is fetched once and every miss
        resolves
+   * - F3
+     - fill registered in the act cycle
+     - invalidate
+     - every request resolves, the key is fetched exactly twice and no old
+       result follows the completion, swept over the fill time
+   * - F4
+     - install written after an INV_ALL or epoch-wrap clear
+     - invalidate, random
+     - only by chance, as an old result after the completion
+   * - F5
+     - retries blocked behind a new request in the window
+     - pressure, invalidate
+     - the PASID invalidation with the tracker full completes on every lane
+       and bank, and ``reqN_ready`` stays low while the lane has retries
 
 -----------------
 6 Fault injection
@@ -465,14 +480,22 @@ symptoms only, as listed below.
    * - a miss queue never holds more than 8 records
      - every request resolves, and a key filled into a busy bank is not
        fetched again
-   * - the fill-buffer and install-marker windows (S1, F1)
+   * - the fill-buffer and install-marker windows (S1, F1) and the fill in
+       the act cycle (F3)
      - swept over the fill arrival time, but whether a given offset met the
-       window is not visible
+       window is not visible. The sweep parks one miss of its key and sends
+       INV_KEY or INV_PASID, never INV_ALL
+   * - no install in a bank at the act of INV_ALL or of an epoch wrap (F4)
+     - only through the result rule after a completion. INV_ALL follows a
+       descriptor change while fills return only in the command burst of
+       ``+test=invalidate`` and in the random runs, and no run times a fill
+       of the changed key against the act. The epoch wrap of
+       ``+test=context`` has no fill in flight
    * - ready entries retried at the invalidation (R6)
      - only through the result rule of *seim_asr Interface*, section 5.2. An
        entry replayed from the old fill must leave before the completion,
        and the slow output after the stall would expose one that does not
-   * - a retry picked ahead of an older new request in the window
+   * - a retry picked ahead of an older new request in the window (F5)
      - only through the completion of an invalidation with the tracker
        full. No sequence was found that places a new request of a lane
        ahead of that lane's own retries in its window, so a wrong pick
