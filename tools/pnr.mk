@@ -229,3 +229,18 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	@grep -E "router violations left" $(BUILD)/logs/route.log
 
 route: $(BUILD)/route.odb
+
+# ----------------------------------------------------------------------
+# Fill and the final database
+# ----------------------------------------------------------------------
+
+.PHONY: finish
+
+$(BUILD)/final.inputs: $(BUILD)/route.odb inputs-always
+	$(call hash_inputs,$(BUILD)/route.inputs $(FLOW_COMMON) flow/finish.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_stage,finish)
+	@grep -E "fill instances" $(BUILD)/logs/finish.log
+
+finish: $(BUILD)/final.odb
