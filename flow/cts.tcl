@@ -157,11 +157,13 @@ foreach entry $sram_clocks {
     }
   }
 
-  set name "sram_clkbuf_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  set feed [odb::dbInst_create $block $sram_buffer_master ${name}_feed]
-  set sram_net [odb::dbNet_create $block $name]
-  set feed_net [odb::dbNet_create $block ${name}_feed]
+  # Instances and nets take different names, because the sign-off netlist
+  # reader refuses a cell and a wire of one name.
+  set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$name]
+  set feed [odb::dbInst_create $block $sram_buffer_master sram_clkfeed_$name]
+  set sram_net [odb::dbNet_create $block sram_clk_$name]
+  set feed_net [odb::dbNet_create $block sram_clkfeed_net_$name]
   $sram_net setSigType CLOCK
   $feed_net setSigType CLOCK
   [$feed findITerm A] connect [[$nearest findITerm Y] getNet]
