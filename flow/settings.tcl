@@ -55,6 +55,7 @@ set way_channel           6.56
 set context_x             20.0
 set mouth_depth           8.0
 set min_row_strip         14.0
+set clock_strip           3.24
 set height_step           2.16
 set width_step            0.108
 
@@ -201,3 +202,18 @@ set route_iterations      64
 # The router stops after this many seconds of wall time, with any
 # violations left, and the stage still writes its database.
 set route_time_limit      2400
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Every gap in the rows is filled after routing, the widest cells first.
+# Decap cells take most of it, which keeps the count of fill instances
+# low and puts charge beside the logic. Each Vt has its own fill, because
+# a gap beside an LVT or SLVT cell takes that cell's implant.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

@@ -129,6 +129,7 @@ class Plan:
 
     def __init__(self, settings, sizes, south_height, north_height):
         self.halo = settings["macro_halo"]
+        self.clock_strip = settings["clock_strip"]
         self.strip = settings["min_row_strip"]
         self.margin = settings["core_margin"]
         self.way = sizes["fakeram_256x128"]
@@ -145,6 +146,7 @@ class Plan:
         self.height = round(south_height + north_height, 3)
         self.slots = {}
         self.channels = []
+        self.clock_strips = []
         self._place_ways()
         self._place_contexts(settings["context_x"])
         self._place_payloads()
@@ -189,17 +191,25 @@ class Plan:
 
     # Macro pins sit on M4 tracks, so every macro stands on the 0.048 um
     # grid; a row top may then fall short of the core edge by a sliver.
+    # The ways' clock pins sit at their top corners, against the north edge
+    # and the notch. Each way row stands a clock strip below that edge, so
+    # that a row above the halo takes the buffers of those pins.
     def _place_ways(self):
         m = self.margin
         north_keys = [(bank, way) for bank in (0, 1) for way in range(4)]
         south_keys = [(bank, way) for bank in (2, 3) for way in range(4)]
-        north_y = snap_down(self.height - m - self.way[1], 0.048)
-        south_y = snap_down(self.notch_y - m - self.way[1], 0.048)
-        self._add_pairs("way", north_keys, m, north_y, self.way)
+        north_top = self.height - m
+        south_top = self.notch_y - m
+        self.north_way_y = snap_down(north_top - self.way[1] - self.clock_strip, 0.048)
+        south_y = snap_down(south_top - self.way[1] - self.clock_strip, 0.048)
+        self._add_pairs("way", north_keys, m, self.north_way_y, self.way)
         self._add_pairs("way", south_keys, self.notch_x - m, south_y, self.way)
+        for x0, y, top in ((m, self.north_way_y, north_top), (self.notch_x - m, south_y, south_top)):
+            self.clock_strips.append((round(x0, 4), round(y + self.way[1] + self.halo, 4),
+                                      round(x0 + self.row_width, 4), round(top, 4)))
 
     def _place_contexts(self, x0):
-        column_top = self.height - self.margin - self.way[1] - self.halo
+        column_top = self.north_way_y - self.halo
         lower = snap_up(self.margin + self.strip + self.halo, 0.048)
         upper = snap_down(column_top - self.strip - self.halo - self.context[1], 0.048)
         self._add_pairs("context", [0, 1], x0, lower, self.context)
@@ -226,6 +236,7 @@ class Plan:
             boxes.append((x0 - h, y0 - h, x1 + h, y1 + h))
         for x0, y0, x1, y1 in self.channels:
             boxes.append((x0, y0 - h, x1, y1 + h))
+        boxes.extend(self.clock_strips)
         return boxes
 
     def free_area(self):

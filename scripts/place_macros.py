@@ -65,9 +65,15 @@ def main():
     lines.append("# Channel blockages")
     halo = settings["macro_halo"]
     for x0, y0, x1, y1 in plan.channels:
-        die_top = plan.notch_y if x0 >= plan.notch_x else plan.height
         lines.append(f"create_blockage -region {{{x0:.3f} {max(0.0, y0 - halo):.3f} "
-                     f"{x1:.3f} {min(y1 + halo, die_top):.3f}}}")
+                     f"{x1:.3f} {y1 + halo:.3f}}}")
+
+    # The strips above the way rows hold the SRAM clock buffers, which the
+    # clock-tree stage places there; the placer keeps logic out.
+    lines.append("")
+    lines.append("# Clock strips")
+    for x0, y0, x1, y1 in plan.clock_strips:
+        lines.append(f"create_blockage -soft -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}")
 
     # The payload pins leave their channel at its open end and spread
     # sideways on M2 and M4, where cells at the mouth crowd the same tracks.
