@@ -51,6 +51,14 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
+
+# The delay cells are weak, and one that hold repair puts ahead of a wide
+# net breaks the slew limit. The net is buffered again, and hold repaired
+# once more on what that changed.
+repair_design
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt

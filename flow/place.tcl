@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Each port meets a buffer of its own, so that the driver and load of the
+# specification see one small pin and the logic behind it can be sized.
+# Clock ports are left to the tree.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 
