@@ -24,10 +24,10 @@ EQUIV_PLACED := $(BUILD)/route.v
 include tools/tools.mk
 
 
-.PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early \
+.PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early gds bumps bumps-check \
         audit-layout audit-route route-check signoff clean
 
-all: layout
+all: layout gds
 
 # ----------------------------------------------------------------------
 # Models
@@ -79,7 +79,7 @@ cell-list-test: cell-lists
 
 layout: place layout-image
 
-checks: floorplan-check audit-layout scan-shift scan-shift-cut
+checks: floorplan-check bumps-check audit-layout scan-shift scan-shift-cut
 
 # Every netlist of the flow is held to the approved list and the SLVT cap.
 # The clock-tree stage audits its own netlist.
@@ -97,6 +97,48 @@ route-check: route
 	$(PYTHON) scripts/check_route.py $(BUILD)/logs/route.log
 	! $(PYTHON) scripts/check_route.py tests/cases/route_log_bad.txt --pending /dev/null > /dev/null \
 	  && echo "route check rejects tests/cases/route_log_bad.txt as it must"
+
+# The GDS: the final DEF with the kit's cell layouts, streamed by the
+# layout viewer's Python module. The SRAMs have abstracts only and stay
+# black boxes.
+KIT          := $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+GDS          := $(BUILD)/seim_asr.gds
+MACRO_NAMES  := fakeram_256x128 fakeram_256x64 fakeram7_128x64
+VT_NAMES     := R L SL
+
+$(BUILD)/gds.inputs: $(BUILD)/final.odb inputs-always
+	@scripts/content_stamp.sh $@ -- $(BUILD)/final.inputs $(BUILD)/final.def scripts/stream_gds.py
+
+$(GDS): $(BUILD)/gds.inputs
+	$(TIMER) -o $(BUILD)/logs/gds.time $(GDS_PYTHON) scripts/stream_gds.py \
+	  --def $(BUILD)/final.def --tech $(KIT)/KLayout/asap7.lyt --top seim_asr \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(VT_NAMES),--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach m,$(MACRO_NAMES),--lef $(KIT)/lef/$(m).lef --black-box $(m)) \
+	  $(foreach vt,$(VT_NAMES),--gds $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --out $@ || { rm -f $@; exit 1; }
+	@cat $(BUILD)/logs/gds.time
+
+gds: $(GDS)
+
+# Supply bumps, which sign-off takes as the grid's power sources. The
+# committed file must equal the one written from the current outline, and
+# the comparison must reject a file written at another pitch.
+BUMPS_TOML := signoff/seim_asr_bumps.toml
+
+bumps: $(BUILD)/floorplan.odb
+	$(PYTHON) scripts/place_bumps.py --outline $(BUILD)/outline.json --out $(BUILD)/bumps --signoff $(BUMPS_TOML)
+
+bumps-check: $(BUILD)/floorplan.odb
+	$(PYTHON) scripts/place_bumps.py --outline $(BUILD)/outline.json --out $(BUILD)/bumps \
+	  --signoff $(BUILD)/bumps/seim_asr_bumps.toml
+	cmp $(BUILD)/bumps/seim_asr_bumps.toml $(BUMPS_TOML) \
+	  || { echo "$(BUMPS_TOML) is not the outline's: run make bumps"; exit 1; }
+	$(PYTHON) scripts/place_bumps.py --outline $(BUILD)/outline.json --out $(BUILD)/bumps_bad \
+	  --pitch 50 --signoff $(BUILD)/bumps_bad/seim_asr_bumps.toml > /dev/null
+	! cmp -s $(BUILD)/bumps_bad/seim_asr_bumps.toml $(BUMPS_TOML) \
+	  && echo "bump check rejects bumps at another pitch as it must"
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
@@ -120,8 +162,8 @@ ci:
 	$(MAKE) audit-route
 	$(MAKE) equiv
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full
 
 clean:
 	rm -rf build/*

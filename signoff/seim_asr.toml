@@ -2,7 +2,7 @@
 # seim_asr.toml : sign-off configuration of the seim_asr level
 # ----------------------------------------------------------------------
 
-include = "signoff/seim_asr.limits.toml"
+include = ["signoff/seim_asr.limits.toml", "signoff/seim_asr_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -11,7 +11,8 @@ layout = "build/layout"
 
 [files]
 synth = "build/synth/seim_asr.v"
-def   = "$layout/route.def"
+def   = "$layout/final.def"
+gds   = "$layout/seim_asr.gds"
 
 # ----------------------------------------------------------------------
 # Modes
