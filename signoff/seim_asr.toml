@@ -59,3 +59,66 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched in the layout, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# The block writes its own epoch and check bits into every installed way
+# (seim_asr Interface, section 3.8), so the fill word's epoch field
+# [53:46] and ecc field [127:120] are never read.
+[[allow]]
+what   = "unread_input"
+names  = ["fil_data[46]", "fil_data[47]", "fil_data[48]", "fil_data[49]",
+          "fil_data[50]", "fil_data[51]", "fil_data[52]", "fil_data[53]",
+          "fil_data[120]", "fil_data[121]", "fil_data[122]", "fil_data[123]",
+          "fil_data[124]", "fil_data[125]", "fil_data[126]", "fil_data[127]"]
+reason = "the fill word's epoch and ecc fields are ignored by specification; the block writes both itself"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# Only the command and completion FIFOs cross between core_clk and
+# cmd_clk (seim_asr Specification, sections 10 and 11).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_cdc.command_read_gray", "u_cmd_cdc.command_write_gray",
+          "u_cmd_cdc.completion_read_gray", "u_cmd_cdc.completion_write_gray"]
+reason = "Gray-coded FIFO pointers, each bit through an asr_sync synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_cdc.g_command_word[*].stored", "u_cmd_cdc.g_completion_word[*].stored"]
+reason = "FIFO words, written before the write pointer moves and read through the read pointer, which follows the synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage_q", "u_cmd_cdc.u_core_reset_cmd_sync.stage_q"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous and is released through its own synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cmd_rst_n"]
+to     = ["u_cmd_rst_sync.stage_q", "u_cmd_cdc.u_cmd_reset_core_sync.stage_q"]
+modes  = ["func"]
+reason = "cmd_rst_n is asynchronous and is released through its own synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_rst_sync.stage_q[1]", "u_cmd_rst_sync.stage_q[1]"]
+modes  = ["func"]
+reason = "each domain's synchronised reset is carried into the other domain through a reset synchroniser of that domain"
+
+# The functional flops have synchronous resets, so each reset's
+# asynchronous assert reaches their reset logic through the synchronisers'
+# clear. The synchronised reset then stays asserted for at least the two
+# edges that its release takes, so a flop that samples the asserting edge
+# late is reset at the next one.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cmd_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset assert into synchronous resets, held for at least two edges of each clock by the synchronisers' release"
