@@ -112,6 +112,14 @@ $(BUILD)/route.v: export NETLIST_STAGE := route
 $(BUILD)/route.v: $(BUILD)/route_netlist.inputs
 	$(call run_stage,write_netlist)
 
+# The netlist after the ECO on the routed block, the last of the flow
+$(BUILD)/eco_netlist.inputs: $(BUILD)/eco.odb inputs-always
+	$(call hash_inputs,$(BUILD)/eco.inputs flow/write_netlist.tcl)
+
+$(BUILD)/eco.v: export NETLIST_STAGE := eco
+$(BUILD)/eco.v: $(BUILD)/eco_netlist.inputs
+	$(call run_stage,write_netlist)
+
 # The layout keeps the register names of the netlist it was given, so the
 # two are compared register by register. The proof against the RTL can
 # spend its whole budget on a fault and end with no answer, while this one

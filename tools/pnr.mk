@@ -231,13 +231,26 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 route: $(BUILD)/route.odb
 
 # ----------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------
+
+.PHONY: eco finish
+
+$(BUILD)/eco.inputs: $(BUILD)/route.odb inputs-always
+	$(call hash_inputs,$(BUILD)/route.inputs $(FLOW_COMMON) flow/eco.tcl)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run_stage,eco)
+	@grep -E "^ECO:|router violations left" $(BUILD)/logs/eco.log
+
+eco: $(BUILD)/eco.odb
+
+# ----------------------------------------------------------------------
 # Fill and the final database
 # ----------------------------------------------------------------------
 
-.PHONY: finish
-
-$(BUILD)/final.inputs: $(BUILD)/route.odb inputs-always
-	$(call hash_inputs,$(BUILD)/route.inputs $(FLOW_COMMON) flow/finish.tcl)
+$(BUILD)/final.inputs: $(BUILD)/eco.odb inputs-always
+	$(call hash_inputs,$(BUILD)/eco.inputs $(FLOW_COMMON) flow/finish.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,finish)
