@@ -19,7 +19,7 @@ SDC        := constraints/seim_asr_flow.sdc
 BUILD      := build/layout
 
 # The last netlist of the flow, which the equivalence proof takes
-EQUIV_PLACED := $(BUILD)/route.v
+EQUIV_PLACED := $(BUILD)/eco.v
 
 include tools/tools.mk
 
@@ -87,14 +87,15 @@ audit-layout: $(BUILD)/place.v
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/place.v --top seim_asr --slvt-limit 28 \
 	  --report $(BUILD)/cell_audit.txt
 
-audit-route: $(BUILD)/route.v
-	$(PYTHON) scripts/cell_list.py audit $(BUILD)/route.v --top seim_asr --slvt-limit 28 \
+audit-route: $(BUILD)/eco.v
+	$(PYTHON) scripts/cell_list.py audit $(BUILD)/eco.v --top seim_asr --slvt-limit 28 \
 	  --report $(BUILD)/route_cell_audit.txt
 
-# Router violations and routed slack, unless the pending list holds them open.
+# Router violations and routed slack after the ECO, unless the pending list
+# holds them open.
 # The check must reject a log with both.
-route-check: route
-	$(PYTHON) scripts/check_route.py $(BUILD)/logs/route.log
+route-check: eco
+	$(PYTHON) scripts/check_route.py $(BUILD)/logs/eco.log
 	! $(PYTHON) scripts/check_route.py tests/cases/route_log_bad.txt --pending /dev/null > /dev/null \
 	  && echo "route check rejects tests/cases/route_log_bad.txt as it must"
 

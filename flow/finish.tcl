@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Fill cells carry no signal pin, so no wire moves. Their rails join the
 # grid's nets by the global connections of the floorplan.

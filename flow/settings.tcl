@@ -204,6 +204,15 @@ set route_iterations      64
 set route_time_limit      2400
 
 # ----------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------
+
+# Sign-off extracts its own parasitics, and read hold 4 ps worse at FF and
+# slew 8% higher than the router's extraction on the same wires.
+set eco_hold_margin       8
+set eco_slew_margin       10
+
+# ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
 
