@@ -502,7 +502,7 @@ floorplan and stitched by location after the first global placement, so
 ========  =========  =============================  ======================
 Chains    Clock      Ports                          Flops in each chain
 ========  =========  =============================  ======================
-0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,489 or 1,490
+0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,548 or 1,549
 16        cmd_clk    scan_in[16], scan_out[16]      313
 ========  =========  =============================  ======================
 
@@ -530,25 +530,32 @@ The outline is an L. The coherence agent fills a notch at the north-east
 corner that covers about a quarter of the bounding box. Each arm is as wide
 as a row of eight way SRAMs with its channels (section 13.2). The heights of
 the south band and of the west arm are sized for 62% utilization
-(section 14.12) and step by 2.16 um, eight cell rows. The trial outline for 24
-entries is given below. It is recomputed from each synthesis and is frozen at
-RTL freeze, which has not yet happened.
+(section 14.12) and step by 2.16 um, eight cell rows. The RTL is frozen at
+commit d001f05 (section 19), and the outline of that netlist, given below, is
+frozen with it. Its die area follows from the 62% utilization target and can
+be added to the limits as die_area_um2.
 
 =================================  ===============================================
-Item                               Trial outline
+Item                               Frozen outline
 =================================  ===============================================
-Bounding box                       321.192 x 235.440 um
-Notch                              160.056 x 118.800 um at (161.136, 116.640),
+Bounding box                       321.192 x 244.080 um
+Notch                              160.056 x 123.120 um at (161.136, 120.960),
                                    25.1% of the box
+Die area (the L)                   58,690.4 um2 (die_area_um2)
+Core area (the L less the margin)  58,081.1 um2
+Area left for cells                23,299.1 um2, after macros, 2 um halos,
+                                   channels and clock strips
+Cells after the scan swap          14,408.4 um2, 61.84% of the area left
 Arm width                          160.056 um, west arm and south arm alike
-South band height                  116.640 um, south-west corner and south arm
-West arm height above the corner   118.800 um
+South band height                  120.960 um, south-west corner and south arm
+West arm height above the corner   123.120 um
 Core margin                        0.54 um inside the die on every edge
 =================================  ===============================================
 
 The placement follows the data flow from the west edge into both arms and
 back to the south edge. The regions are listed below, in die coordinates of
-the trial outline, rounded to 1 um.
+the trial outline of 235.440 um height, rounded to 1 um. The frozen outline
+is 8.64 um taller, 4.32 um in each band.
 
 =====================  ================  =================================================
 Region                 Extent (um)       Contents
@@ -583,6 +590,13 @@ straps, which the floorplan's global route checks. Halos are 2 um, on the strip
 side of each row and around each context and payload SRAM, and the channels
 hold no cells. The context SRAMs and payload SRAMs are placed as R0 and MY
 pairs in the same manner near their units.
+
+The clock pin of each way SRAM is at the top end of its west edge, against the
+north edge or the notch. Its 25 fF at the end of an 85 um wire from the strip
+below gave a clock slew of 77 to 84 ps at SS, above the 60 ps limit. Each way
+row therefore stands 3.24 um below its edge, and the clock strip of four rows
+above its halo holds one clock buffer beside each clock pin. A soft blockage
+keeps other logic out of the strips.
 
 13.3 Pins
 ~~~~~~~~~
@@ -985,7 +999,10 @@ Sign-off is the installed ``signoff`` command, run as
 ``signoff run signoff/seim_asr.toml``. That configuration includes the locked
 limits of the level unchanged. The level is flat, so its own timing is its
 flat timing and no budget is shared with another level. CI runs the groups
-lock, design and bench, and the early check on the placed layout.
+lock, design, bench, coverage and mutants, and the early check on the placed
+layout. The whole run reads the filled DEF and the GDS that the flow streams
+with the kit's cell layouts, and takes the supply bumps as the grid's power
+sources.
 
 The goals of the level are the three figures of section 14.13, each checked
 against its limit by the testbench run given below. The testbench prints each
@@ -1007,3 +1024,16 @@ control output is unknown after reset, the cell-list audit of every netlist
 (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers). Every target not yet met is listed in ``signoff/pending`` with its
 figure.
+
+--------------
+19 RTL freeze
+--------------
+
+The RTL is frozen at commit d001f05, the last change under ``rtl/``. The
+routed timing and the sign-off checks that followed called for no further
+RTL change. The constraints and the sign-off configuration list
+what the layout needed instead, such as the crossings and the unread fields
+of the fill word. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit, and the outline of section 13.1 is
+then sized again only if the cell area moves the utilization out of its
+tolerance.
