@@ -32,7 +32,7 @@ proc chain_source {net} {
       return $source
     }
     set source [$driver getName]
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       return $source
     }
     set net [[$driver findITerm A] getNet]

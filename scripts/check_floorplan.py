@@ -295,7 +295,9 @@ def check_pins(summary, settings, die, width, height, corner, channels, report):
         box = pins.get(name)
         if box and max(abs(box[0] - corner[0]), abs(box[1] - corner[1])) > 2 * settings["pin_edge_clearance"] + 1:
             faults.append(f"{name} is not at the notch corner")
-    south_channels = [c for c in channels if c[0] >= corner[0] and 0 <= corner[1] - c[3] < settings["macro_halo"]]
+    # The south ways stand a clock strip below the notch edge.
+    reach = settings["clock_strip"] + settings["macro_halo"]
+    south_channels = [c for c in channels if c[0] >= corner[0] and 0 <= corner[1] - c[3] < reach]
     if south_channels:
         mouth = min(south_channels)
         for name, box in pins.items():
