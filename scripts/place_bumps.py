@@ -34,6 +34,8 @@ def main():
     volts = settings["supply_volts"]
     straps = {strap[0]: [float(v) for v in strap[1:]] for strap in settings["grid_straps"]}
     _, strap_pitch, strap_offset = straps["M9"]
+    _, cross_pitch, cross_offset = straps["M8"]
+    margin = settings["core_margin"]
 
     # A part of the L narrower than a pad can hold no bump, so its parts
     # are taken one by one and the pad must lie wholly inside one.
@@ -43,7 +45,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # VDD and VSS bumps form a checkerboard, each rail at the full pitch.
-    # Each bump is moved onto the nearest M9 strap of its own net.
+    # Each bump is fed at the crossing of its own net's M9 and M8 straps
+    # nearest its centre, which lies under its pad. A feed point between
+    # two crossings was seen to reach the grid only through the farther
+    # via array in the drop analysis, which read 3.85% on VSS for 1.55% on
+    # VDD.
     sources = {}
     for net, shift, strap_shift, voltage in ((settings["power_net"], 0.25, 0.0, volts),
                                              (settings["ground_net"], 0.75, 0.5, 0.0)):
@@ -54,8 +60,10 @@ def main():
             for i in range(columns):
                 x = (i + shift) * pitch
                 y = (j + shift) * pitch
-                k = round((x - strap_offset - strap_shift * strap_pitch) / strap_pitch)
-                x = strap_offset + strap_shift * strap_pitch + k * strap_pitch
+                origin = margin + strap_offset + strap_shift * strap_pitch
+                x = origin + round((x - origin) / strap_pitch) * strap_pitch
+                origin = margin + cross_offset + strap_shift * cross_pitch
+                y = origin + round((y - origin) / cross_pitch) * cross_pitch
                 if inside(x, y, size / 2, boxes):
                     points.append((round(x, 3), round(y, 3)))
         (out / f"{net}.vsrc").write_text("".join(f"{x}, {y}, {size}, {voltage}\n" for x, y in points))
