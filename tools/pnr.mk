@@ -138,12 +138,12 @@ $(LAYOUT_IMAGE): $(BUILD)/image.inputs
 	@cat $(BUILD)/logs/layout_image.time
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/layout_full.png $@ --factor 2
 
-# The routed block, for the README
+# The routed block after the ECO, for the README
 ROUTED_IMAGE ?= doc/layout_routed.png
 
-routed-image: $(BUILD)/route.odb
-	@echo "== layout_image route"
-	@BUILD=$(BUILD) IMAGE_STAGE=route IMAGE=$(BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+routed-image: $(BUILD)/eco.odb
+	@echo "== layout_image eco"
+	@BUILD=$(BUILD) IMAGE_STAGE=eco IMAGE=$(BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit -log $(BUILD)/logs/routed_image.log flow/layout_image.tcl > /dev/null
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/routed_full.png $(ROUTED_IMAGE) --factor 2
 
