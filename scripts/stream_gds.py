@@ -2,13 +2,8 @@
 # ----------------------------------------------------------------------
 # stream_gds.py : GDS of the finished layout with the kit's cell layouts
 # ----------------------------------------------------------------------
-#
-# Reads the final DEF with the layer map of the kit's technology file,
-# taking every cell's geometry from its LEF first, and then puts each
-# standard cell's layout from the kit's GDS in place of its abstract. Cells
-# with no layout in those files (the SRAM macros, which the kit ships as
-# abstracts only) keep their LEF pins and stay black boxes. Cells remain
-# instances of the top cell. Runs in a Python with the klayout module.
+
+# Runs in a Python that has the klayout module.
 
 import argparse
 import sys
@@ -86,7 +81,13 @@ def main():
             target.copy_tree(source.cell(name))
             replaced.add(name)
 
+    # The kit ships no layout for the SRAMs, so their cells stay empty, as
+    # in the stock flow. Their LEF pins would put the supply bars 24 nm from
+    # the signal pins on M4, which breaks the deck's spacing and width rules
+    # inside the abstract.
     black = set(args.black_box)
+    for name in black & set(used):
+        layout.cell(name).clear()
     missing = sorted(n for n in used if n not in replaced and n not in black)
     if missing:
         sys.exit("stream_gds: no layout for " + ", ".join(missing[:10]))
