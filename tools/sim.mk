@@ -9,7 +9,7 @@ SRAM_MODELS := tb/models/asr_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
                tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 SCAN_SIM    := $(SIM) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
 
-.PHONY: scan-shift scan-shift-cut
+.PHONY: scan-shift scan-shift-cut scan-shift-routed
 
 # ----------------------------------------------------------------------
 # Netlists, models and chain lengths
@@ -18,6 +18,12 @@ SCAN_SIM    := $(SIM) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
 $(SCAN_DIR)/seim_asr_placed.v: $(BUILD)/place.odb tests/scan_shift_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
 	BUILD=$(BUILD) SCAN_NETLIST=$@ $(PNR) -exit -log $(SCAN_DIR)/netlist.log tests/scan_shift_netlist.tcl > /dev/null
+
+# The routed netlist after the ECO, with its clock trees and hold buffers
+$(SCAN_DIR)/seim_asr_routed.v: $(BUILD)/eco.odb tests/scan_shift_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	BUILD=$(BUILD) SCAN_STAGE=eco SCAN_NETLIST=$@ $(PNR) -exit -log $(SCAN_DIR)/netlist_routed.log \
+	  tests/scan_shift_netlist.tcl > /dev/null
 
 $(SCAN_DIR)/cells/cells.f: scripts/scan_shift.py
 	$(PYTHON) scripts/scan_shift.py models --kit $(CELL_MODELS) --out $(SCAN_DIR)/cells
@@ -48,6 +54,12 @@ scan-shift: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_INPUTS)
 	@$(call scan_shift,$<,scan_shift) || { tail -n 30 $(SCAN_DIR)/scan_shift.log; exit 1; }
 	@cat $(SCAN_DIR)/scan_shift.time
 	@grep '^scan shift:' $(SCAN_DIR)/scan_shift.log
+
+scan-shift-routed: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_INPUTS)
+	@echo "== scan_shift_routed"
+	@$(call scan_shift,$<,scan_shift_routed) || { tail -n 30 $(SCAN_DIR)/scan_shift_routed.log; exit 1; }
+	@cat $(SCAN_DIR)/scan_shift_routed.time
+	@grep '^scan shift:' $(SCAN_DIR)/scan_shift_routed.log
 
 # The run on the cut netlist must exit 1 and fail the cut chain alone.
 scan-shift-cut: $(SCAN_DIR)/seim_asr_cut.v $(SCAN_INPUTS)
