@@ -160,6 +160,7 @@ ci:
 	$(MAKE) checks
 	$(MAKE) early
 	$(MAKE) route-check
+	$(MAKE) scan-shift-routed
 	$(MAKE) audit-route
 	$(MAKE) equiv
 
