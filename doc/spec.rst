@@ -532,8 +532,9 @@ as a row of eight way SRAMs with its channels (section 13.2). The heights of
 the south band and of the west arm are sized for 62% utilization
 (section 14.12) and step by 2.16 um, eight cell rows. The RTL is frozen at
 commit d001f05 (section 19), and the outline of that netlist, given below, is
-frozen with it. Its die area follows from the 62% utilization target and can
-be added to the limits as die_area_um2.
+frozen with it. Its size follows from the 62% utilization target. Sign-off
+reports die_area_um2 as the bounding box of the die, so the figure to add to
+the limits is 78,397 um2, while the L itself covers 58,690 um2.
 
 =================================  ===============================================
 Item                               Frozen outline
@@ -541,7 +542,8 @@ Item                               Frozen outline
 Bounding box                       321.192 x 244.080 um
 Notch                              160.056 x 123.120 um at (161.136, 120.960),
                                    25.1% of the box
-Die area (the L)                   58,690.4 um2 (die_area_um2)
+Die area (the L)                   58,690.4 um2
+die_area_um2 (bounding box)        78,396.5 um2, as sign-off reports it
 Core area (the L less the margin)  58,081.1 um2
 Area left for cells                23,299.1 um2, after macros, 2 um halos,
                                    channels and clock strips

@@ -34,6 +34,10 @@ route-01   4c2df7b  detail rte  0.040        0.000       -0.005      n/a       0
 route-02   3c9c1d1  detail rte  0.025        0.000       0.003       n/a       0      16,724      route_01.rst
 signoff-1  d77d002  layout chk  n/a          n/a         n/a         n/a       0      16,622      signoff_layout_01.rst
 signoff-2  e84fd29  timing chk  met          met         met         n/a       n/a    16,622      signoff_timing_01.rst
+place-04   94ec59d  placement   0.000        0.000       n/a         n/a       n/a    15,327      route_03.rst
+groute-12  94ec59d  global rte  0.001        0.000       0.007       2         n/a    16,896      route_03.rst
+route-03   94ec59d  detail rte  0.027        0.000       0.004       n/a       0      16,896      route_03.rst
+eco-01     101eb63  ECO         0.027        0.000       0.009       n/a       0      17,162      route_03.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
