@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# sim.mk : scan shift and four-state runs on poppy
+# sim.mk : scan shift, four-state and assertion runs on poppy
 # ----------------------------------------------------------------------
 
 SCAN_DIR    ?= $(BUILD)/scan_shift
@@ -112,3 +112,100 @@ x-check-bad: $(X_CHECK_BAD) tests/x_check_tb.sv
 	  && grep -q 'x check: cycle [0-9]*: .*fet_valid x' $(X_CHECK_DIR)/x_check_bad.log \
 	  && grep -q 'x check: FAIL' $(X_CHECK_DIR)/x_check_bad.log \
 	  && echo "x check fails on fet_valid with the fetch link reset removed, as it must"
+
+# ----------------------------------------------------------------------
+# Testbench with the RTL assertions
+# ----------------------------------------------------------------------
+
+BENCH_ASSERT_DIR   ?= build/bench_assert
+BENCH_ASSERT_RUNS  := $(BENCH_ASSERT_DIR)/runs.txt
+BENCH_ASSERT_CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_ASSERT_JOBS  ?= 4
+BENCH_ASSERT_LIMIT ?= 60
+BENCH_ASSERT_WALL  ?= 900
+BENCH_FILES        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_ASSERT_SIM   := $(SIM) batch --plain -j $(BENCH_ASSERT_JOBS) --build-threads $(BENCH_ASSERT_JOBS) \
+                      --timeout $(BENCH_ASSERT_LIMIT) --compile-timeout 120 \
+                      -nospecify --threads 1 --timescale 1ns/1ps --top asr_tb
+
+.PHONY: bench-assert bench-assert-bad
+
+# One line a run, with the first clock's period added last as sign-off does
+$(BENCH_ASSERT_RUNS): design.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); period = d['clocks'][0]['period_ns']; \
+	  print('\n'.join('%s +period_ns=%s' % (run, period) for run in d['bench']['plusargs']))" > $@
+	@test -s $@ || { rm -f $@; echo "no bench runs in design.json"; exit 1; }
+
+# The compile threads of a batch can overlap its first runs, so the batch
+# is pinned to BENCH_ASSERT_JOBS processors to stay within that many.
+BENCH_ASSERT_CPUS ?= $(shell $(PYTHON) -c "import os; \
+  print(','.join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))[-$(BENCH_ASSERT_JOBS):]))")
+
+# $(call bench_assert_batch,RTL,RUNS,OUT) compiles the bench on RTL once and
+# runs every line of RUNS.
+define bench_assert_batch
+	rm -rf $(3); $(TIMER) -o $(3).time timeout $(BENCH_ASSERT_WALL) taskset -c $(BENCH_ASSERT_CPUS) \
+	  $(BENCH_ASSERT_SIM) --lanes $(2) --out $(3) \
+	  $(BENCH_ASSERT_CELLS) $(SRAM_MODELS) $(1) $(BENCH_FILES) > $(3).log 2>&1
+endef
+
+# $(call bench_assert_check,RUNS,OUT) prints a line a run and keeps its log
+# as OUT/logs/NAME.log. A run passes when it exited 0 with BENCH PASS last
+# and no failed assertion. A run with no record fails.
+define bench_assert_check
+	( failed=0; row=0; mkdir -p $(2)/logs; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g'); \
+	  log="$(2)/logs/$$name.log"; \
+	  cat $(2)/rows/$$row/stdout $(2)/rows/$$row/stderr > "$$log" 2> /dev/null; \
+	  record=$$(sed -n "s/^$$row V //p" $(2)/records.txt 2> /dev/null); \
+	  asserts=$$(grep -c 'assertion failed' "$$log"); \
+	  first=$$(grep -A1 'assertion failed' "$$log" \
+	    | sed -n '2s/.*Time: *\([0-9]*\) *Scope: *\([^ ]*\).*/\2 at \1 ps/p'); \
+	  why=""; \
+	  test "$$record" = "EXIT status=0" || why="$$why, $${record:-no record}"; \
+	  test "$$asserts" -eq 0 || why="$$why, $$asserts assertions failed, first $$first"; \
+	  ! grep -q 'BENCH FAIL' "$$log" || why="$$why, BENCH FAIL"; \
+	  test "$$(tail -n 1 $(2)/rows/$$row/stdout 2> /dev/null)" = "BENCH PASS" || why="$$why, no BENCH PASS"; \
+	  if [ -z "$$why" ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-22s %s%s\n' "$$name" "$$verdict" "$${why:+ ($${why#, })}"; \
+	  row=$$((row + 1)); \
+	done < $(1); \
+	echo "bench assert: $$failed of $$row runs failed"; \
+	test $$row -gt 0 && test $$failed -eq 0 )
+endef
+
+bench-assert: $(BENCH_ASSERT_RUNS)
+	@test -f $(BENCH_ASSERT_CELLS) || { echo "no clock gate model $(BENCH_ASSERT_CELLS)"; exit 1; }
+	@echo "== bench_assert"
+	@status=0; $(call bench_assert_batch,$(RTL_FILES),$(BENCH_ASSERT_RUNS),$(BENCH_ASSERT_DIR)/rtl) || status=$$?; \
+	checked=0; $(call bench_assert_check,$(BENCH_ASSERT_RUNS),$(BENCH_ASSERT_DIR)/rtl) || checked=$$?; \
+	cat $(BENCH_ASSERT_DIR)/rtl.time; \
+	test $$status -eq 0 || { tail -n 5 $(BENCH_ASSERT_DIR)/rtl.log; echo "bench assert: batch exited $$status"; }; \
+	test $$status -eq 0 && test $$checked -eq 0
+
+# The copy of the tracker replays into a lane without asking for a free
+# slot, which replay_only_with_slot in the lane must catch.
+BENCH_BAD      := $(BENCH_ASSERT_DIR)/planted/asr_tracker.sv
+BENCH_BAD_RUN  := +test=random +seed=2
+BENCH_BAD_RUNS := $(BENCH_ASSERT_DIR)/bad_runs.txt
+
+$(BENCH_BAD): rtl/asr_tracker.sv
+	@mkdir -p $(@D)
+	sed 's/pick_valid && slot_free\[l\] && /pick_valid \&\& /' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "no slot check removed from $<"; exit 1; }
+
+bench-assert-bad: $(BENCH_BAD) $(BENCH_ASSERT_RUNS)
+	@test -f $(BENCH_ASSERT_CELLS) || { echo "no clock gate model $(BENCH_ASSERT_CELLS)"; exit 1; }
+	@echo "== bench_assert_bad"
+	@grep -e '^$(BENCH_BAD_RUN) ' $(BENCH_ASSERT_RUNS) > $(BENCH_BAD_RUNS) \
+	  || { echo "no run '$(BENCH_BAD_RUN)' in design.json"; exit 1; }
+	@status=0; \
+	$(call bench_assert_batch,$(patsubst rtl/asr_tracker.sv,$(BENCH_BAD),$(RTL_FILES)),$(BENCH_BAD_RUNS),$(BENCH_ASSERT_DIR)/bad) \
+	  || status=$$?; \
+	checked=0; $(call bench_assert_check,$(BENCH_BAD_RUNS),$(BENCH_ASSERT_DIR)/bad) || checked=$$?; \
+	test $$status -eq 1 && test $$checked -ne 0 \
+	  && grep -A1 'assertion failed' $(BENCH_ASSERT_DIR)/bad/logs/*.log \
+	     | grep -q 'Scope: .*\.replay_only_with_slot$$' \
+	  && echo "bench assert fails on replay_only_with_slot with the tracker's slot check removed, as it must"
