@@ -155,6 +155,7 @@ ci:
 	$(MAKE) cell-list-test
 	$(MAKE) mutants
 	$(MAKE) x-check x-check-bad
+	$(MAKE) bench-assert bench-assert-bad
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks
