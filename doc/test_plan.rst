@@ -57,6 +57,13 @@ models (as macro models), the design, then ``asr_tb_pkg.sv``,
 that its edges drift across the core edges, and ``+seed`` seeds the bench's
 own random generator.
 
+The sign-off command compiles the testbench without the immediate
+assertions of the RTL, so the twelve runs are also made by ``make
+bench-assert`` with every assertion evaluated. A run fails there if an
+assertion fires, and CI runs both. A copy of the tracker that replays
+without a free output slot must fail on the lane's ``replay_only_with_slot``
+(``make bench-assert-bad``).
+
 ------------------------------
 2 Stimulus and reference model
 ------------------------------
