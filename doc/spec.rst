@@ -635,10 +635,11 @@ Static IR drop must stay within 3% on each rail. The sign-off analysis assumes
 workload run, and it needs the routed design. The level is flat, so the whole
 3% belongs to it.
 
-The flow's own estimate on the placed trial outline gave a static drop of
-1.01% on VDD and 1.21% on VSS at 120 mW. It is an estimate only, made with an
-input activity of 0.2 and the layout platform's RC values, and does not
-replace the sign-off check.
+The sign-off analysis of the routed layout (run signoff-5) gave a static
+drop of 1.30% on VDD and 1.65% on VSS at 177.5 mW, with each bump fed at the
+crossing of its own net's M8 and M9 straps under its pad. The flow's own
+estimate on the placed trial outline had given 1.01% and 1.21% at 120 mW,
+with an input activity of 0.2 and the layout platform's RC values.
 
 --------------------
 14 Sizes and margins
@@ -779,11 +780,11 @@ and buffered as a tree from the middle of the south edge, which comes to 500
 to 740 ps by hand estimate. The invalidation key is loaded while the command
 is armed, so the compare has the four arm cycles (section 9).
 
-**Open.** The placed slack of the TC, IS, EC and broadcast paths is not yet
-final. The first placed run, at SS before the clock tree, gave a ``core_clk``
-WNS of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
-The RTL was changed after that run, and the figures after the changes are
-recorded in *Runs*.
+The first placed run, at SS before the clock tree, gave a ``core_clk`` WNS
+of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
+After the RTL changes that followed, placement met setup, and the routed
+block meets setup with +0.026 ns and hold with +0.003 ns in sign-off (run
+signoff-5 in *Runs*).
 
 14.11 Cells per unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -1022,10 +1023,12 @@ The limits set a ceiling of 170,000 cells, twice the planned size, and the
 project measures the planned size itself. The project's own scripts cover the
 scan shift simulation through every chain, a four-state simulation in which no
 control output is unknown after reset, the cell-list audit of every netlist
-(no banned instance, SLVT at most 28%), and the floorplan targets
+(no banned instance, SLVT at most 28%), the floorplan targets
 (utilization, keep-outs, pin sides, macro orientation, chains and routing
-layers). Every target not yet met is listed in ``signoff/pending`` with its
-figure.
+layers), the clock table of insertion delay and skew, and the testbench runs
+with the RTL assertions evaluated. Every target not met is listed in
+``signoff/pending`` with its figure. The whole run on the routed layout ends
+in SIGNOFF PASS (run signoff-5).
 
 --------------
 19 RTL freeze

@@ -38,6 +38,9 @@ place-04   94ec59d  placement   0.000        0.000       n/a         n/a       n
 groute-12  94ec59d  global rte  0.001        0.000       0.007       2         n/a    16,896      route_03.rst
 route-03   94ec59d  detail rte  0.027        0.000       0.004       n/a       0      16,896      route_03.rst
 eco-01     101eb63  ECO         0.027        0.000       0.009       n/a       0      17,162      route_03.rst
+signoff-3  db0e4b9  full run    0.031        0.000       -0.000      n/a       136    16,793      signoff_full_01.rst
+signoff-4  f94a2cf  full run    0.026        0.000       0.003       n/a       0      17,059      signoff_full_02.rst
+signoff-5  6b3d7c2  full run    0.026        0.000       0.003       n/a       0      17,059      signoff_full_02.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

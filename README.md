@@ -16,60 +16,68 @@ on an L-shaped outline whose north-east notch holds the coherence agent.
 
 <img src="doc/layout_routed.png" alt="routed seim_asr" width="420">
 
-The picture is the routed block of the CI run on commit e84fd29 (made by
-`make routed-image`): way SRAMs along the north edge of the west arm and
-under the notch, context SRAMs beside the lanes on the west edge, payload
-SRAMs at the south edge and the mouth of the south arm.
+The picture is the routed block after the ECO stage, built from commit
+f94a2cf (`make routed-image`): way SRAMs along the north edge of the west
+arm and under the notch, each row with its clock strip above it, context
+SRAMs beside the lanes on the west edge, payload SRAMs at the south edge
+and the mouth of the south arm.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst). Signoff-5 is the whole `signoff run` on the
+layout of commit f94a2cf, made at commit 6b3d7c2 with `--record`; its
+figures are kept in [runs/signoff.csv](runs/signoff.csv) and its report is
+excerpted in [runs/signoff_full_02.rst](runs/signoff_full_02.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | bench test=workload, c860c49 |
-| Peak throughput | 4.0 per cycle | 4.0 | bench test=peak, c860c49 |
-| Hit latency | at most 9 cycles | 8 | bench test=latency, c860c49 |
-| Standard-cell instances | about 85,000 | 91,131 synthesized, TRACKER_ENTRIES = 24 | synthesis, d001f05 |
-| Banned cells in every netlist | 0 | 0 in the synthesized, placed, clock-tree and routed netlists | cell audit, CI run on e84fd29 |
-| SLVT share | at most 28% | 0.37% synthesized, 5.90% placed, 3.29% routed (117,119 instances) | cell audit, CI run on e84fd29 |
-| Placed setup WNS at SS, func | no worse than -0.048 ns | 0.000 (worst endpoint +0.022 ns, ideal clocks) | CI run on e84fd29; place-03 on d001f05 gave +0.053 ns |
-| Utilization of the L | 62% | 62.30% (cells after scan swap over the free L area) | floorplan check, CI run on e84fd29 |
-| Setup after the clock tree, SS | met | +0.002 ns (placement parasitics) | cts-01, df8d311 |
-| Hold after repair, SS and FF | met | +0.017 ns SS, +0.004 ns FF (placement parasitics) | cts-01, df8d311 |
-| Global route | no overflow | 2 tracks of overflow, within the layer reserve | groute-11, d77d002 |
-| Detailed route | no violations | 0 router violations; sign-off routing, placement, grid and macro checks pass | route-02, signoff-1, d77d002 |
-| Setup and hold on extracted wires | met | +0.025 ns setup at SS, +0.003 ns hold at FF (flow's own extraction) | route-02, d77d002 |
-| Sign-off slack, func and shift, SS and FF | not negative | all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-timing-01, e84fd29 |
-| Sign-off slew, capacitance, port buffers | met | 15 hold-buffer outputs over slew, 12 ports without a buffer | signoff-timing-01, e84fd29 |
-| Static IR drop | within 3% | 1.01% VDD, 1.21% VSS (flow estimate, not sign-off) | placed drop estimate |
-| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | sign-off coverage check, c860c49 |
-| Sign-off | SIGNOFF PASS | not signed off | |
+| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | signoff-5 bench (test=workload), 6b3d7c2 |
+| Peak throughput | 4.0 per cycle | 4.0 | signoff-5 bench (test=peak), 6b3d7c2 |
+| Hit latency | at most 9 cycles | 8 | signoff-5 bench (test=latency), 6b3d7c2 |
+| Standard-cell instances | about 85,000 | 91,131 synthesized (TRACKER_ENTRIES = 24), 125,734 in the final netlist | synthesis, d001f05; cell audit of eco-01, f94a2cf |
+| Banned cells in every netlist | 0 | 0 in the synthesized, placed, clock-tree and final netlists | cell audit, eco-01, f94a2cf |
+| SLVT share | at most 28% | 2.56% of the final netlist | cell audit, eco-01, f94a2cf |
+| Utilization of the L | 62% | 61.84% of the area left for cells by the outline, 60.99% of the rows that the floorplan check counts | floorplan check, place-04, f94a2cf |
+| Placed setup WNS at SS, func | no worse than -0.048 ns | 0.000 (ideal clocks) | place-04, 94ec59d |
+| Global route | no overflow | 2 tracks of overflow, within the layer reserve | groute-12, 94ec59d |
+| Detailed route and ECO | no violations | 0 router violations | route-03, eco-01, f94a2cf |
+| Sign-off slack, func and shift, SS and FF | not negative | setup +0.026 ns (func, SS), hold +0.003 ns (FF); all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-5, f94a2cf |
+| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 31.7 ps, skew 45.4 ps, port skew 24.5 ps, insertion 0.356 ns at SS; 16 of 16 items pass | signoff-5, f94a2cf |
+| Slew, capacitance, port buffers | met | met | signoff-5, f94a2cf |
+| Workload power | none | 177.5 mW at TT, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-5, f94a2cf |
+| Static IR drop | within 3% | 1.30% VDD, 1.65% VSS (11.5 mV), fed at the 72 bumps | signoff-5, f94a2cf |
+| DRC, LVS | clean | 0 judged markers on 165 of 825 windows; LVS traced clean, SRAMs as black boxes | signoff-5, f94a2cf |
+| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-5 coverage, 6b3d7c2 |
+| Mutants | caught | 26 of 30, 19 of 20 control (survivors listed in signoff/pending) | signoff-5, 6b3d7c2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | signoff-5, f94a2cf layout at 6b3d7c2 |
 
 ## Status
 
-Closed: the specification and interface, the two protocol models (both
-within their five-minute limit), the reference model, the full RTL at TRACKER_ENTRIES = 24, the self-checking
-testbench (twelve runs; the bench and mutant checks of the sign-off command
-pass), the approved cell list and its audit, constraints for `func` and
-`shift`, synthesis, the L floorplan with its power grid, scan swap and
-stitch (16 core_clk chains, one cmd_clk chain) and placement, with placed
-setup met at SS. The placed netlist is proved equal to the RTL.
+The RTL is frozen at commit d001f05 (see the specification, section 19),
+with the outline of section 13.1: a bounding box of 321.192 x 244.080 um
+with a notch of 160.056 x 123.120 um, an L of 58,690 um2, and
+die_area_um2 = 78,397 as sign-off reports it.
 
-The flow continues through clock trees, hold repair and routing: the
-routed block has no router violations, meets setup and hold on its own
-extracted wires, passes the sign-off layout checks and is proved equal to
-the RTL.
+Closed: the specification and interface, the two protocol models, the
+reference model, the full RTL, the self-checking testbench (twelve runs),
+the approved cell list and its audit, constraints for `func` and `shift`,
+synthesis, the L floorplan with its power grid and clock strips, scan swap
+and stitch (16 core_clk chains, one cmd_clk chain), placement, clock trees,
+global and detailed route, the ECO on the routed block, fill and the GDS.
+The final netlist is proved equal to the RTL, and the whole sign-off run
+ends in SIGNOFF PASS in both modes at SS and FF. The level is flat, so its
+own timing is its flat timing.
 
-The sign-off command's slack check passes in both modes at SS and FF on
-the routed layout.
-
-Open: the way SRAMs' clock slew (77 to 84 ps at SS against a limit of
-60 ps at TT), parasitics missing on the SRAM clock branch nets, slew on
-fifteen hold buffers and twelve unbuffered ports, GDS, DRC, LVS, power, IR
-drop and the whole sign-off run, so the block is not signed off. Open items, and the weaknesses of the testbench that are known, are
-listed in [signoff/pending](signoff/pending).
+Open: no sign-off item. The rows left in [signoff/pending](signoff/pending)
+are the project's own and list the known weaknesses of the testbench (mutant
+survivors and windows that the ports cannot show). What sign-off leaves out
+is written in its notes, of which these matter most: the SRAM timing views
+are typical only, so paths through the SRAMs are estimates; DRC runs on 165
+of the die's 825 windows; 73 of 78,602 compare points of the RTL check rest
+on random simulation; the crossing of the asynchronous reset assert into the
+synchronous resets is listed with a reason and not verified. The
+release run (`signoff run --release`) has not been made.
 
 ## Building and testing
 
@@ -78,13 +86,14 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference-model tests, the cell-list audit against a banned
-netlist, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with the
-cell audit, the layout through detailed placement, the floorplan and scan
-checks, the scan shift simulation (and a cut chain, which must fail), the
-four-state check, `signoff run --early` on the placed DEF, clock trees, global and detailed
-route with a check of router violations and routed slack, the audit of
-the routed netlist and the equivalence check of the synthesized and routed
-netlists against the RTL. Other targets:
+netlist, `signoff run --only lock,design,bench,coverage,mutants`, the
+four-state check, synthesis with the cell audit, the layout through
+detailed placement, the floorplan, bump and scan checks, the scan shift
+simulation (and a cut chain, which must fail), `signoff run --early` on the
+placed DEF, clock trees, global and detailed route and the ECO with a check
+of router violations and routed slack, the scan shift simulation of the
+routed netlist, the audit of the final netlist and the equivalence check
+of the synthesized and final netlists against the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -92,8 +101,11 @@ netlists against the RTL. Other targets:
 | `make lint` | lint of the RTL |
 | `make synth` | netlist, cell counts by unit and cell audit in build/synth |
 | `make place` | floorplan, power grid, scan swap and stitch, placement in build/layout |
-| `make layout-image` | the layout picture in doc/ |
-| `make signoff` | the whole sign-off run |
+| `make eco` | clock trees, global and detailed route and the ECO |
+| `make gds` | fill, the final DEF and the GDS |
+| `make bumps` | the supply bumps that sign-off takes as power sources |
+| `make layout-image`, `make routed-image` | the layout pictures in doc/ |
+| `make signoff` | the whole sign-off run (about 90 minutes on 8 threads) |
 
 build/ is a working folder; each stage is redone when the content of its
 inputs changes.
@@ -103,9 +115,9 @@ inputs changes.
 The project needs the installed sign-off command `signoff`, which judges
 every result. The synthesis, layout, simulation and equivalence tools and
 their versions are listed in [tools/README.rst](tools/README.rst); all
-their commands stand in tools/. Open tools (OpenROAD for pictures, Verilator
-for lint and the bench, Rumur for the protocol models) and Python 3 do the
-rest.
+their commands stand in tools/. Open tools (OpenROAD for pictures, KLayout's
+Python module for the GDS stream, Verilator for lint and the bench, Rumur
+for the protocol models) and Python 3 do the rest.
 
 ## Documents
 
