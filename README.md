@@ -87,7 +87,8 @@ The test command, which continuous integration runs, is
 
 It runs the reference-model tests, the cell-list audit against a banned
 netlist, `signoff run --only lock,design,bench,coverage,mutants`, the
-four-state check, synthesis with the cell audit, the layout through
+four-state check, the testbench runs with the RTL assertions evaluated (and
+a planted fault, which must fail), synthesis with the cell audit, the layout through
 detailed placement, the floorplan, bump and scan checks, the scan shift
 simulation (and a cut chain, which must fail), `signoff run --early` on the
 placed DEF, clock trees, global and detailed route and the ECO with a check
