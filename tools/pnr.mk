@@ -13,6 +13,7 @@ TIMER    ?= /usr/bin/time -f "%e s wall, %M kB peak"
 LAYOUT_IMAGE ?= doc/layout_placed.png
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timing_report.tcl \
+               flow/detail_route.tcl \
                scripts/flow_settings.py scripts/floorplan_geometry.py
 
 # Stages compare their inputs by content, because the checkout is laid
