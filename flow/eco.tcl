@@ -79,35 +79,6 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells add
 
 global_route -end_incremental
 
-# ----------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------
-
-detailed_route \
-  -output_drc $build/eco_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -droute_time_limit $route_time_limit \
-  -verbose 1
-
-write_db $build/eco.odb
-write_def $build/eco.def
-
-set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-  set handle [open $build/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "router violations left: $violations"
-
-# ----------------------------------------------------------------------
-# Timing on the wires
-# ----------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build/eco.spef
-}
-source [file join [file dirname [info script]] timing_report.tcl]
+set stage eco
+source [file join [file dirname [info script]] detail_route.tcl]
 report_check_types -max_slew -violators

@@ -13,34 +13,5 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ----------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------
-
-detailed_route \
-  -output_drc $build/route_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -droute_time_limit $route_time_limit \
-  -verbose 1
-
-write_db $build/route.odb
-write_def $build/route.def
-
-set violations 0
-if {[file exists $build/route_drc.rpt]} {
-  set handle [open $build/route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "router violations left: $violations"
-
-# ----------------------------------------------------------------------
-# Timing on the wires
-# ----------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/route.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build/route.spef
-}
-source [file join [file dirname [info script]] timing_report.tcl]
+set stage route
+source [file join [file dirname [info script]] detail_route.tcl]
