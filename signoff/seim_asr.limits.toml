@@ -133,3 +133,9 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Frozen outline: the bounding box of the L whose cell area is 62% of the
+# area left after macros, halos and the notch (321.192 x 244.080 um)
+[[goal]]
+figure = "die_area_um2"
+max = 78400
