@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import csv
 import json
 import re
 import sys
@@ -309,6 +310,68 @@ def check_pins(summary, settings, die, width, height, corner, channels, report):
                 "scan south of the lanes, command clock at the corner, completions in the first channel mouth")
 
 
+def read_pin_order(path):
+    """Rows of the committed notch pin order, without its comment lines."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    wanted = {"edge", "order", "pin", "direction", "layer", "offset_um", "width_um"}
+    if not rows or not wanted <= set(rows[0]):
+        raise ValueError(f"{path} has no rows with the columns {', '.join(sorted(wanted))}")
+    return rows
+
+
+def check_pin_order(summary, settings, corner, order_file, report):
+    """Command and completion pins on the notch edges, as the committed order file lists them."""
+    if order_file is None:
+        report.item("notch pin order", False, "no pin order file (--pin-order) to hold the notch pins to")
+        return
+    try:
+        committed = read_pin_order(order_file)
+    except (OSError, ValueError) as error:
+        report.item("notch pin order", False, str(error))
+        return
+
+    # Each edge counts outwards from the inner corner, by the pin's centre.
+    reach = settings["notch_pin_inset"] + 0.05
+    edges = {"notch_west": [], "notch_south": []}
+    faults = []
+    for pin in summary["pins"]:
+        if not re.match(r"(cmd|cpl)_", pin["name"]):
+            continue
+        x0, y0, x1, y1 = pin["box"]
+        if corner[0] - reach <= x1 <= corner[0] + EPS and y0 >= corner[1] - EPS:
+            edges["notch_west"].append(((y0 + y1) / 2 - corner[1], y1 - y0, pin))
+        elif corner[1] - reach <= y1 <= corner[1] + EPS and x0 >= corner[0] - EPS:
+            edges["notch_south"].append(((x0 + x1) / 2 - corner[0], x1 - x0, pin))
+        else:
+            faults.append(f"{pin['name']} is on neither notch edge")
+    placed = {}
+    for edge, pins in edges.items():
+        for order, (offset, width, pin) in enumerate(sorted(pins, key=lambda item: item[0])):
+            placed[pin["name"]] = (edge, order, pin["direction"].lower(), pin["layer"], offset, width)
+
+    listed = {row["pin"]: row for row in committed}
+    for name in sorted(set(placed) - set(listed)):
+        faults.append(f"{name} is placed on {placed[name][0]} but not listed")
+    for name in sorted(set(listed) - set(placed)):
+        faults.append(f"{name} is listed but not placed on a notch edge")
+    for name in sorted(set(placed) & set(listed), key=lambda n: (placed[n][0], placed[n][1])):
+        edge, order, direction, layer, offset, width = placed[name]
+        row = listed[name]
+        try:
+            wanted = (row["edge"], int(row["order"]), row["direction"], row["layer"],
+                      float(row["offset_um"]), float(row["width_um"]))
+        except ValueError:
+            faults.append(f"{name} has an unreadable row")
+            continue
+        if (edge, order, direction, layer) != wanted[:4] or abs(offset - wanted[4]) > EPS or abs(width - wanted[5]) > EPS:
+            faults.append(f"{name} is {edge} {order} {layer} at {offset:.3f} um, listed {wanted[0]} {wanted[1]} "
+                          f"{wanted[3]} at {wanted[4]:.3f} um")
+    report.item("notch pin order", not faults, "; ".join(faults[:4]) if faults else
+                f"{len(edges['notch_west'])} west-facing and {len(edges['notch_south'])} south-facing pins "
+                f"as {Path(order_file).name} lists them")
+
+
 def check_layers(summary, settings, report):
     allowed = settings["allowed_signal_layers"]
     power_only = settings["power_only_layers"]
@@ -423,6 +486,7 @@ def main():
     parser.add_argument("--before-stitch", action="store_true",
                         help="expect every scan flop tied off, before the chains are stitched")
     parser.add_argument("--chains", help="chain order file of the stitch, which the chains must follow")
+    parser.add_argument("--pin-order", help="committed notch pin order, which the command and completion pins must follow")
     args = parser.parse_args()
 
     try:
@@ -439,6 +503,7 @@ def main():
     check_keepouts(summary, settings, report)
     check_taps(summary, settings, report)
     check_pins(summary, settings, die, width, height, corner, channels, report)
+    check_pin_order(summary, settings, corner, args.pin_order, report)
     check_layers(summary, settings, report)
     check_scan(summary, settings, report, args.before_stitch, args.chains)
     print(f"{report.passed} passed, {report.failed} failed")
