@@ -12,3 +12,4 @@ THREADS  ?= 8
 -include tools/pnr.mk
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/views.mk

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------
+# views.mk : hard-macro views of the final layout on laypnr
+# ----------------------------------------------------------------------
+
+VIEWS        ?= $(BUILD)/views
+VIEWS_WORK   ?= $(BUILD)/views-work
+VIEWS_SDC    := constraints/seim_asr_views.sdc
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+BUMPS        := signoff/seim_asr_bumps.toml
+
+VIEW_TCL     := flow/settings.tcl flow/views.tcl flow/port_slacks.tcl
+MODEL_SDCS   := $(VIEWS_SDC) constraints/clocks_func.sdc constraints/ports_core.sdc \
+                constraints/ports_cmd.sdc constraints/ports_scan.sdc
+VIEW_WRITERS := flow/views.tcl flow/port_slacks.tcl scripts/write_abstract_lef.py $(VIEWS_SDC) tools/views.mk
+
+# Committed views name the last commit of the scripts that write them, not
+# that of the checkout, because the rebuilt check compares a LEF or a CSV
+# line by line and every later commit would change the line. A change of
+# the writers must be committed ahead of the views that it writes.
+VIEW_COMMIT   = $(or $(shell git log -1 --format=%h -- $(VIEW_WRITERS) 2>/dev/null),none)
+VIEW_DIRTY    = $(if $(shell git status --porcelain -- $(VIEW_WRITERS) 2>/dev/null), with uncommitted changes)
+view_header   = seim_asr $(1), written by $(2) from the final layout, writers at commit $(VIEW_COMMIT)$(VIEW_DIRTY)
+
+# $(call run_view,STEP,LOG,SETTINGS) runs one step of flow/views.tcl.
+define run_view
+	@echo "== views $(1)"
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)/logs
+	@BUILD=$(BUILD) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_STEP=$(1) $(3) \
+	  $(TIMER) -o $(VIEWS_WORK)/logs/$(2).time \
+	  $(PNR) -threads $(THREADS) -exit -log $(VIEWS_WORK)/logs/$(2).log flow/views.tcl > /dev/null \
+	  || { tail -n 20 $(VIEWS_WORK)/logs/$(2).log; rm -f $@; exit 1; }
+	@cat $(VIEWS_WORK)/logs/$(2).time
+endef
+
+# $(call time_ports,LOG,SETTINGS) writes a port slack table by
+# flow/model_timing.tcl.
+define time_ports
+	@mkdir -p $(VIEWS_WORK)/logs $(dir $@)
+	@TABLE=$@ $(2) $(PNR) -threads $(THREADS) -exit -log $(VIEWS_WORK)/logs/$(1).log flow/model_timing.tcl \
+	  > /dev/null || { tail -n 20 $(VIEWS_WORK)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+.PHONY: views views-update model-check model-check-bad floorplan-check-bad
+
+# The stamps are made by pattern rules, and make would delete them as
+# intermediate files after each run.
+.PRECIOUS: $(VIEWS_WORK)/model_%.inputs $(VIEWS_WORK)/sdc_%.inputs
+
+views: $(VIEWS)/seim_asr.gds $(VIEWS)/seim_asr.lef $(VIEWS)/seim_asr.v $(VIEWS)/notch_pin_order.csv \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/seim_asr_$(corner).lib $(VIEWS)/seim_asr_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/seim_asr_$(mode)_$(corner).sdc))
+
+# ----------------------------------------------------------------------
+# Netlist, parasitics and pins
+# ----------------------------------------------------------------------
+
+$(VIEWS_WORK)/extract.inputs: $(BUILD)/final.odb inputs-always
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" \
+	  "header=$(call view_header,notch pins,flow/views.tcl)" \
+	  -- $(BUILD)/final.odb $(BUILD)/outline.json $(VIEW_TCL)
+
+$(VIEWS_WORK)/seim_asr.spef: $(VIEWS_WORK)/extract.inputs
+	$(call run_view,extract,extract,VIEWS_HEADER="$(call view_header,notch pins,flow/views.tcl)")
+
+$(VIEWS)/seim_asr.v $(VIEWS)/notch_pin_order.csv $(VIEWS_WORK)/pins.csv: $(VIEWS_WORK)/seim_asr.spef
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# The flow extracts one set of parasitics, which serves every corner.
+$(VIEWS)/seim_asr_%.spef: $(VIEWS_WORK)/seim_asr.spef
+	@mkdir -p $(VIEWS)
+	ln -f $< $@
+
+# ----------------------------------------------------------------------
+# Abstract and stream
+# ----------------------------------------------------------------------
+
+$(VIEWS)/seim_asr.lef: $(VIEWS_WORK)/pins.csv $(BUILD)/outline.json $(BUMPS) flow/settings.tcl \
+                       scripts/write_abstract_lef.py
+	$(PYTHON) scripts/write_abstract_lef.py --pins $(VIEWS_WORK)/pins.csv --outline $(BUILD)/outline.json \
+	  --bumps $(BUMPS) --header "$(call view_header,abstract,scripts/write_abstract_lef.py)" --out $@ \
+	  || { rm -f $@; exit 1; }
+
+$(VIEWS)/seim_asr.gds: $(BUILD)/seim_asr.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Timing models, one session a corner
+# ----------------------------------------------------------------------
+
+# Each corner's model is written with that corner's libraries alone,
+# because with several loaded the fast view got the slow clock-to-output.
+$(VIEWS_WORK)/model_%.inputs: $(VIEWS_WORK)/extract.inputs inputs-always
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "corner=$*" \
+	  "header=$(call view_header,$* timing model,flow/views.tcl)" \
+	  -- $(VIEWS_WORK)/extract.inputs $(VIEW_TCL) $(MODEL_SDCS)
+
+$(VIEWS)/seim_asr_%.lib: $(VIEWS_WORK)/model_%.inputs $(VIEWS_WORK)/seim_asr.spef
+	$(call run_view,model,model_$*,CORNER=$* VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_HEADER="$(call view_header,$* timing model,flow/views.tcl)")
+	@grep -E "^ports on SRAM paths" $(VIEWS_WORK)/logs/model_$*.log
+
+# ----------------------------------------------------------------------
+# Mode SDCs with plain numbers, one for each mode and corner
+# ----------------------------------------------------------------------
+
+# The stem is MODE_CORNER, as in func_ff.
+sdc_mode   = $(word 1,$(subst _, ,$*))
+sdc_corner = $(word 2,$(subst _, ,$*))
+sdc_header = $(call view_header,$(sdc_mode) mode SDC at $(sdc_corner),flow/views.tcl)
+
+# Each mode SDC is read on the final database with one corner's libraries
+# alone and written out, because the reference register of each port
+# budget is chosen at the corner that is loaded. The written SDC must then
+# give every port the same slacks in a fresh session at that corner, on
+# the netlist and parasitics of the views, without the sign-off procs.
+$(VIEWS_WORK)/sdc_%.inputs: $(VIEWS_WORK)/extract.inputs inputs-always
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "mode=$(sdc_mode)" "corner=$(sdc_corner)" \
+	  "header=$(sdc_header)" \
+	  -- $(VIEWS_WORK)/extract.inputs $(VIEW_TCL) flow/model_timing.tcl scripts/compare_models.py \
+	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+$(VIEWS)/seim_asr_%.sdc: $(VIEWS_WORK)/sdc_%.inputs $(VIEWS)/seim_asr.v $(VIEWS_WORK)/seim_asr.spef
+	$(call run_view,sdc,sdc_$*,MODE=$(sdc_mode) CORNER=$(sdc_corner) VIEWS_HEADER="$(sdc_header)")
+	@echo "== views $(sdc_mode) SDC at $(sdc_corner) in a fresh session"
+	@CORNER=$(sdc_corner) TIMING_SDC=$@ NETLIST=$(VIEWS)/seim_asr.v SPEF=$(VIEWS_WORK)/seim_asr.spef \
+	  TABLE=$(VIEWS_WORK)/$(sdc_mode)_written_$(sdc_corner).csv \
+	  $(PNR) -threads $(THREADS) -exit -log $(VIEWS_WORK)/logs/sdc_$*_check.log flow/model_timing.tcl > /dev/null \
+	  || { tail -n 20 $(VIEWS_WORK)/logs/sdc_$*_check.log; rm -f $@; exit 1; }
+	@$(PYTHON) scripts/compare_models.py --flat $(VIEWS_WORK)/$(sdc_mode)_source_$(sdc_corner).csv \
+	  --view $(VIEWS_WORK)/$(sdc_mode)_written_$(sdc_corner).csv --tolerance-ps 0.01 --with-clocks \
+	  --label "$(sdc_mode) SDC at $(sdc_corner)" --names "source SDC,written SDC" \
+	  || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+COMMITTED_VIEWS := seim_asr.lef $(foreach corner,$(VIEW_CORNERS),seim_asr_$(corner).lib) notch_pin_order.csv
+
+views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+	@echo "views/ now holds the views of $(BUILD)"
+
+# ----------------------------------------------------------------------
+# Models against flat timing
+# ----------------------------------------------------------------------
+
+# Every port's setup, hold and clock-to-output slack through each model,
+# less the flat netlist's on its parasitics under the port budgets of the
+# views SDC, must lie between -MODEL_TOLERANCE_PS (the model more
+# pessimistic) and +MODEL_OPTIMISM_PS.
+MODEL_TOLERANCE_PS ?= 6
+MODEL_OPTIMISM_PS  ?= 1
+MODEL_CHECK        := $(VIEWS_WORK)/model_check
+
+$(MODEL_CHECK)/flat_%.csv: $(VIEWS)/seim_asr.v $(VIEWS_WORK)/seim_asr.spef $(VIEWS_SDC) flow/model_timing.tcl \
+                           flow/port_slacks.tcl
+	$(call time_ports,flat_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v \
+	  SPEF=$(VIEWS_WORK)/seim_asr.spef)
+
+$(MODEL_CHECK)/model_%.csv: $(VIEWS)/seim_asr_%.lib $(VIEWS)/seim_asr.v $(VIEWS_SDC) flow/model_timing.tcl \
+                            flow/port_slacks.tcl
+	$(call time_ports,model_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v MODEL=$<)
+
+model-check: $(foreach corner,ss ff,$(MODEL_CHECK)/flat_$(corner).csv $(MODEL_CHECK)/model_$(corner).csv)
+	@status=0; for corner in ss ff; do \
+	  $(PYTHON) scripts/compare_models.py --flat $(MODEL_CHECK)/flat_$$corner.csv \
+	    --view $(MODEL_CHECK)/model_$$corner.csv --tolerance-ps $(MODEL_TOLERANCE_PS) \
+	    --optimism-ps $(MODEL_OPTIMISM_PS) --label "$$corner model" \
+	    --report $(MODEL_CHECK)/differences_$$corner.csv || status=1; \
+	done; exit $$status
+
+# The SS model timed against the flat block at FF must fail.
+model-check-bad: $(MODEL_CHECK)/flat_ff.csv $(MODEL_CHECK)/model_ss.csv
+	@status=0; $(PYTHON) scripts/compare_models.py --flat $(MODEL_CHECK)/flat_ff.csv \
+	  --view $(MODEL_CHECK)/model_ss.csv --tolerance-ps $(MODEL_TOLERANCE_PS) \
+	  --optimism-ps $(MODEL_OPTIMISM_PS) --label "ss model as ff" \
+	  > $(MODEL_CHECK)/wrong_corner.txt || status=$$?; \
+	cat $(MODEL_CHECK)/wrong_corner.txt; \
+	test $$status -eq 1 && grep -q '^FAIL  ss model as ff' $(MODEL_CHECK)/wrong_corner.txt \
+	  && echo "model check rejects the SS model taken as FF as it must"
+
+# ----------------------------------------------------------------------
+# Notch pin order
+# ----------------------------------------------------------------------
+
+# The floorplan check must reject an order file with one pair swapped.
+floorplan-check-bad: $(BUILD)/place.odb
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; $(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl \
+	  --chains $(BUILD)/scan_chains.txt --pin-order tests/cases/notch_pin_order_swapped.csv \
+	  > $(VIEWS_WORK)/floorplan_check_bad.txt || status=$$?; \
+	grep -E '^FAIL' $(VIEWS_WORK)/floorplan_check_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL  notch pin order .*cmd_data\[7\]' $(VIEWS_WORK)/floorplan_check_bad.txt \
+	  && echo "floorplan check rejects tests/cases/notch_pin_order_swapped.csv as it must"
