@@ -60,11 +60,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peak",
-      "+test=latency",
+      "+test=peak,install_clear",
+      "+test=latency,output_slot",
       "+test=miss",
       "+test=invalidate",
-      "+test=ecc",
+      "+test=ecc,retry_window",
       "+test=context",
       "+test=pressure",
       "+test=core_reset",

@@ -19,6 +19,11 @@ no DPI and writes no file. Every run prints ``BENCH PASS`` as its last line
 when no check has failed, and ``BENCH FAIL`` with the cycle and the request
 otherwise.
 
+Sign-off allows twelve runs, so ``+test`` can name several tests separated by
+commas (``+test=ecc,retry_window``). They follow each other on the same block
+after one start-up, each once the block is quiet, and the checks at the end
+of a run are made once, after the last.
+
 The testbench is made of the units below.
 
 .. list-table::
@@ -177,7 +182,8 @@ violation.
 ~~~~~~~~~~~~~~~~~~~
 
 The checks below are made inside one run each, at a state that the run sets
-up for them. Section references starting with S are to *seim_asr
+up for them. A test named after a comma runs in the run that lists it in
+section 4. Section references starting with S are to *seim_asr
 Specification*, the others to *seim_asr Interface*.
 
 .. list-table::
@@ -225,6 +231,44 @@ Specification*, the others to *seim_asr Interface*.
        every fill still held. Every lane and bank.
      - pressure
      - S3.3
+   * - retries in the window by bank order
+     - on each lane, 12 rounds of five misses parked with their fills held,
+       so that the window fills with retries to banks B, B, C, B, for every
+       pair of banks. Seven hits fill the stalled output and leave the
+       lane's acceptance pointer on C, and a PASID invalidation turns the
+       misses into retries. The output then drains at 10% or 20% ready, so
+       the retry to C leaves first and the next retry takes its entry while
+       the last retry to B waits. Every request resolves once. A retry
+       taken as a new request keeps a tracker reservation, which the 24
+       misses of the idle check at the end then find missing.
+     - retry_window
+     - S3.3, S7.2
+   * - install at the act of INV_ALL
+     - a parked miss of a key whose descriptor changes, with its fill
+       released 0 to 27 cycles after the INV_ALL handshake. After the
+       completion the key resolves on the three other lanes from its new
+       descriptor and has been fetched exactly twice. A copy of the fill
+       link whose installs ignore ``install_hold`` fails at 11 and 12
+       cycles.
+     - install_clear
+     - S9, 5.2
+   * - install at the act of an epoch wrap
+     - the same with the CTX_CLEAR that takes an index from epoch 0xff to 0,
+       for a key of that index, released 11 cycles after the handshake. The
+       key's retry faults. The index is written again and advanced to 0xff,
+       where the key must miss and resolve from its new descriptor. The copy
+       of the fill link above fails here too.
+     - install_clear
+     - S9, 5.1
+   * - context fault beside an issue or replay
+     - on each lane, a context fault and a hit sent back to back, in both
+       orders, with the output stalled, ready at 50% and always ready, so
+       that the hit is issued in the cycle after the fault takes its slot.
+       Then a parked miss whose fill is released 0 to 11 cycles before such
+       a pair, so that its replay meets the fault. Every result comes out
+       once.
+     - output_slot
+     - S3.2, 4.3
    * - command reset release
      - 16 ``cmd_rst_n`` pulses of one or two ``cmd_clk`` cycles at eight
        phases. ``cmd_ready`` is low after the first ``cmd_clk`` edge
@@ -258,16 +302,19 @@ review, and F1 to F5 the findings of the protocol models.
        Fails below 2.4.
      - 4.2
      - R4
-   * - ``+test=peak``
+   * - ``+test=peak,install_clear``
      - Each lane streams hits to keys of its own bank. Prints
        ``peak_resolutions_per_cycle`` over 400 cycles. Fails below 4.0.
-     - 4.2
-     - R4
-   * - ``+test=latency``
+       Then a fill of a changed key released 0 to 27 cycles after an INV_ALL
+       handshake, and once at the act of an epoch wrap.
+     - 4.2, 5.1, 5.2
+     - R4, F4
+   * - ``+test=latency,output_slot``
      - Single hits on each lane, then four lanes at once on four banks.
        Prints ``hit_latency_cycles``, the longest count from the accepting
-       edge to the edge where the output is taken. Fails above 9.
-     - 4.2
+       edge to the edge where the output is taken. Fails above 9. Then
+       context faults next to issues and replays on every lane.
+     - 4.2, 4.3
      -
    * - ``+test=miss``
      - Four fills back to back in four rounds (installed, errored, unmapped),
@@ -297,15 +344,16 @@ review, and F1 to F5 the findings of the protocol models.
        a slow completion port.
      - 5.1, 5.2, 6
      - R6, R7, S1, S2, F1, F3, F5
-   * - ``+test=ecc``
+   * - ``+test=ecc,retry_window``
      - Single flips in tag, epoch, data and check bits, double flips, two
        tag bits that turn a way into another key of the same set, an epoch
        flip that would make a stale way current, a stuck bit in every way of
        a set (one fetch per access, and an invalidation that still
        completes), and a word encoded with the specification's code forced
-       into a way, which must hit without a fetch.
-     - 3.4, 6
-     - R5, S4
+       into a way, which must hit without a fetch. Then retries of each
+       lane held in its window behind a stalled output, 12 rounds a lane.
+     - 3.4, 5.2, 6
+     - R5, S4, F5
    * - ``+test=context``
      - Requests with no context entry or another PASID's entry, CTX_CLEAR,
        CTX_WRITE with the same and a new table, a PASID written over another
@@ -358,7 +406,7 @@ review, and F1 to F5 the findings of the protocol models.
 
 R10, R11 and R12 concern the floorplan, placed timing and the cell count.
 They have no testbench case and are covered by the layout and synthesis runs.
-F4 has no directed case, and section 7 gives how it can be seen.
+F4 is covered by the install runs of ``+test=peak,install_clear``.
 
 ---------------------
 5 Review case mapping
@@ -447,13 +495,17 @@ run that exercises it.
        result follows the completion, swept over the fill time
    * - F4
      - install written after an INV_ALL or epoch-wrap clear
-     - invalidate, random
-     - only by chance, as an old result after the completion
+     - install_clear
+     - the key's lookup after the completion resolves from its new
+       descriptor and fetches again, with the fill swept over the act of
+       INV_ALL and timed once at the act of an epoch wrap
    * - F5
      - retries blocked behind a new request in the window
-     - pressure, invalidate
+     - pressure, invalidate, retry_window
      - the PASID invalidation with the tracker full completes on every lane
-       and bank, and ``reqN_ready`` stays low while the lane has retries
+       and bank, ``reqN_ready`` stays low while the lane has retries, and
+       retries of every lane pass a window held full by a stalled output
+       without losing a request or a tracker reservation
 
 -----------------
 6 Fault injection
@@ -492,27 +544,26 @@ symptoms only, as listed below.
      - swept over the fill arrival time, but whether a given offset met the
        window is not visible. The sweep parks one miss of its key and sends
        INV_KEY or INV_PASID, never INV_ALL
-   * - no install in a bank at the act of INV_ALL or of an epoch wrap (F4)
-     - only through the result rule after a completion. INV_ALL follows a
-       descriptor change while fills return only in the command burst of
-       ``+test=invalidate`` and in the random runs, and no run times a fill
-       of the changed key against the act. The epoch wrap of
-       ``+test=context`` has no fill in flight
+   * - no install in a bank at the act of an epoch wrap (F4)
+     - through the key's lookup once its index is back at epoch 0xff, at
+       one fill time only, since each wrap takes 255 commands before it and
+       255 after it. The INV_ALL case is swept over 28 fill times
    * - ready entries retried at the invalidation (R6)
      - only through the result rule of *seim_asr Interface*, section 5.2. An
        entry replayed from the old fill must leave before the completion,
        and the slow output after the stall would expose one that does not
    * - a retry picked ahead of an older new request in the window (F5)
-     - only through the completion of an invalidation with the tracker
-       full. No sequence was found that places a new request of a lane
-       ahead of that lane's own retries in its window, so a wrong pick
-       changes nothing at the ports
+     - through the completion of an invalidation with the tracker full, and
+       through the reservation that a retry sent as a new request keeps. A
+       new request of a lane enters its window ahead of the lane's retries
+       only from the ingress register at the stop, as in the window
+       candidate rule
    * - a retry still in flight when the command completes
-     - only while some entry of the lane is still marked retry. A retry
-       waiting alone between the tracker and the lane is not seen
-   * - a context fault reserving its output slot
-     - only through results. A fault and an issue or replay that want the
-       same slot in one cycle were not produced
+     - only while some entry of the lane is marked retry or in flight. The
+       retry issue that loads a lane's retry stage marks its entry in
+       flight at the same edge, and the entry stays so until the retry
+       resolves or parks again, so the stage never holds ``retry_busy``
+       alone and its own term there cannot be seen
    * - the cycle in which a freed fill buffer returns its credit
      - bounded at 20 cycles from the fill. A credit returned a cycle late
        breaks no rule and changes only the timing of later fills

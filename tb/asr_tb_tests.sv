@@ -2239,6 +2239,287 @@ package asr_tb_tests_pkg;
     endtask
 
     // ====================================================================
+    // Directed runs: controls, hot keys
+    // ====================================================================
+
+    static function void quiet_controls();
+      hold_all = 1'b0;
+      hold_address.delete();
+      error_once.delete();
+      error_percent = 0;
+      reorder_percent = 0;
+      fill_delay_min = 10;
+      fill_delay_max = 20;
+      cpl_ready_percent = 100;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 100;
+      end
+    endfunction
+
+    // One warm key in each bank, in sets below 64
+    static task hot_keys(output key_t hits [4], input logic [7:0] set);
+      key_t keys [$];
+      for (int bank = 0; bank < 4; bank++) begin
+        hits[bank] = new_key(pasids[bank], 2'(bank), set);
+        redescribe(hits[bank]);
+        keys.push_back(hits[bank]);
+      end
+      warm(keys);
+    endtask
+
+    // ====================================================================
+    // Install at the act of INV_ALL and of an epoch wrap
+    // ====================================================================
+
+    // A miss of K waits with its fill held. K's descriptor changes, the
+    // command is sent, and the fill is released a set number of cycles after
+    // the command handshake, so that it arrives before, inside and after the
+    // hold of the installs. Once the command has completed, K must resolve
+    // from its new descriptor on another lane. An install that wrote the old
+    // word after the clear would hit there.
+    static task install_at_clear(int offset, logic [19:0] pasid);
+      key_t key;
+      int unsigned sent;
+      int lane;
+      lane = offset % LANES;
+      key = new_key(pasid, 2'(offset % 4), 8'(64 + offset));
+      redescribe(key);
+      hold(key, 1'b1);
+      request(lane, key);
+      wait_fetch(key, 1, 200);
+      cycles(4);
+      void'(open_version());
+      redescribe(key);
+      sent = commands_sent;
+      invalidate_all();
+      wait_handshake(sent + 1, 200);
+      cycles(offset);
+      hold(key, 1'b0);
+      wait_commands(500, "install at the clear");
+      wait_requests(300, "install at the clear");
+      for (int i = 1; i < LANES; i++) begin
+        request((lane + i) % LANES, key);
+      end
+      wait_requests(300, "after install at the clear");
+      if (fetches_of(key) != 2) begin
+        fail($sformatf("key whose fill met INV_ALL %0d cycles after the handshake fetched %0d times, expected 2",
+                       offset, fetches_of(key)));
+      end
+    endtask
+
+    static task advance_epoch(logic [19:0] pasid, int unsigned target);
+      while ((epoch_count[pasid[7:0]] % 256) != target) begin
+        invalidate_pasid(pasid);
+        if (command_queue.size() > 6) begin
+          wait_commands(2000, "epoch advances");
+        end
+      end
+      wait_commands(2000, "epoch advances");
+    endtask
+
+    // The fill of K, a key of the wrapping PASID, meets the act of the
+    // CTX_CLEAR that takes the index from epoch 0xff to 0. K's retry then
+    // faults and fetches nothing, so an install that outlived the clear
+    // would keep K's old word valid at epoch 0xff, and the lookup after the
+    // next 255 advances would hit it.
+    static task wrap_at_clear(int offset, logic [19:0] pasid);
+      key_t key;
+      int unsigned sent;
+      int lane;
+      lane = offset % LANES;
+      advance_epoch(pasid, 255);
+      key = new_key(pasid, 2'(offset % 4), 8'(96 + offset));
+      redescribe(key);
+      hold(key, 1'b1);
+      request(lane, key);
+      wait_fetch(key, 1, 200);
+      cycles(4);
+      void'(open_version());
+      redescribe(key);
+      set_context(pasid[7:0], 1'b0, 12'b0, 40'b0);
+      sent = commands_sent;
+      command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
+      wait_handshake(sent + 1, 200);
+      cycles(offset);
+      hold(key, 1'b0);
+      wait_commands(500, "fill at the epoch wrap");
+      wait_requests(300, "fill at the epoch wrap");
+      configure(pasid, table_of[pasid]);
+      advance_epoch(pasid, 255);
+      for (int i = 1; i < LANES; i++) begin
+        request((lane + i) % LANES, key);
+      end
+      wait_requests(300, "after the epoch wrap");
+      if (fetches_of(key) != 2) begin
+        fail($sformatf("key whose fill met the epoch wrap %0d cycles after the handshake fetched %0d times, expected 2",
+                       offset, fetches_of(key)));
+      end
+    endtask
+
+    static task test_install_clear();
+      logic [19:0] wrap_pasid;
+
+      configure_all(8);
+      fill_delay_min = 6;
+      fill_delay_max = 6;
+
+      // INV_ALL
+      for (int offset = 0; offset < 28; offset++) begin
+        install_at_clear(offset, pasids[offset % 8]);
+      end
+
+      // Epoch wrap. Each wrap costs 255 commands on either side, so only one
+      // is timed, at the offset where an install that is not held reaches the
+      // act in the INV_ALL sweep.
+      wrap_pasid = 20'h3a1c1;
+      configure(wrap_pasid, new_table());
+      wait_commands(500);
+      wrap_at_clear(11, wrap_pasid);
+    endtask
+
+    // ====================================================================
+    // Context faults beside issues and replays for one output slot
+    // ====================================================================
+
+    // Faults and hits of one lane alternate back to back, so that every hit
+    // is issued in the cycle after the fault ahead of it takes its slot.
+    // The first hit holds the output register. Each result must come out
+    // exactly once, which fails if the hit is given the fault's slot.
+    static task slot_pairs(int lane, key_t hits [4], bit fault_first, int unsigned ready);
+      ready_percent[lane] = ready;
+      request(lane, hits[lane]);
+      for (int i = 0; i < 3; i++) begin
+        if (fault_first) begin
+          send(lane, 20'h99977, 36'(i + 1), 21'h0, 7'h01);
+        end
+        request(lane, hits[(lane + i + 1) % 4]);
+        if (!fault_first) begin
+          send(lane, 20'h99977, 36'(i + 1), 21'h0, 7'h01);
+        end
+      end
+      cycles(40);
+      ready_percent[lane] = 100;
+      wait_requests(400, "faults beside hits");
+    endtask
+
+    // A replay of a parked miss meets the fault and hit pair at an offset
+    static task slot_replay(int lane, key_t hits [4], int offset);
+      key_t key;
+      key = new_key(pasids[lane + 4], 2'(offset % 4), 8'(200 + 8 * lane + offset));
+      redescribe(key);
+      hold(key, 1'b1);
+      request(lane, key);
+      wait_fetch(key, 1, 200);
+      cycles(20);
+      ready_percent[lane] = 0;
+      request(lane, hits[lane]);
+      cycles(12);
+      hold(key, 1'b0);
+      cycles(offset);
+      send(lane, 20'h99977, 36'(offset), 21'h0, 7'h01);
+      request(lane, hits[(lane + 1) % 4]);
+      send(lane, 20'h99977, 36'(offset + 1), 21'h0, 7'h01);
+      cycles(40);
+      ready_percent[lane] = 100;
+      wait_requests(400, "replay beside a fault");
+    endtask
+
+    static task test_output_slot();
+      key_t hits [4];
+      configure_all(8);
+      hot_keys(hits, 8'd12);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_pairs(lane, hits, 1'b1, 0);
+        slot_pairs(lane, hits, 1'b0, 0);
+        slot_pairs(lane, hits, 1'b1, 100);
+        slot_pairs(lane, hits, 1'b1, 50);
+        for (int offset = 0; offset < 12; offset++) begin
+          slot_replay(lane, hits, offset);
+        end
+      end
+      if (status_count[ST_CTX_FAULT] < 16 * LANES) begin
+        fail($sformatf("only %0d context faults resolved in the output slot run",
+                       status_count[ST_CTX_FAULT]));
+      end
+    endtask
+
+    // ====================================================================
+    // Retries of one lane in its window, by bank order
+    // ====================================================================
+
+    // Misses of one lane to the banks of the list are parked one by one with
+    // their fills held, and the tracker retries them in the order of their
+    // entries. Hits fill the lane's stalled output, the PASID invalidation
+    // turns the misses into retries, and the retries wait in the window until
+    // the output drains at drain_percent. Every request resolves, and a retry
+    // taken as a new request would keep a reservation, which the 24 misses
+    // of the idle check at the end of the run then find missing.
+    static task retry_round(int lane, logic [19:0] pasid, logic [1:0] banks [$], key_t hits [4],
+                            int hit_count, logic [1:0] last_hit, int unsigned drain_percent);
+      key_t keys [$];
+      key_t key;
+      int unsigned sent;
+      foreach (banks[i]) begin
+        key = new_key(pasid, banks[i], 8'(128 + random_below(128)));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(lane, key);
+        wait_fetch(key, 1, 300);
+        keys.push_back(key);
+      end
+      cycles(8);
+      ready_percent[lane] = 0;
+      for (int i = 0; i < hit_count; i++) begin
+        request(lane, hits[last_hit - 2'(hit_count - 1 - i)]);
+      end
+      cycles(30);
+      void'(open_version());
+      foreach (keys[i]) begin
+        if (chance(50)) begin
+          redescribe(keys[i]);
+        end
+      end
+      sent = commands_sent;
+      invalidate_pasid(pasid);
+      wait_handshake(sent + 1, 200);
+      cycles(40);
+      ready_percent[lane] = drain_percent;
+      cycles(60);
+      ready_percent[lane] = 100;
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
+      wait_quiet(1500, "retries in the window");
+    endtask
+
+    // The first miss of a round takes the entry that the tracker holds ready,
+    // the others the lowest free ones, so the window fills with retries to
+    // banks B, B, C, B. The last hit leaves the lane's acceptance pointer on
+    // C, so the retry to C leaves first, and the slow output lets the next
+    // retry take its entry before the first retry to B issues, with the last
+    // one to B waiting behind it. Every pair of banks is used on every lane.
+    static task test_retry_window();
+      key_t hits [4];
+      logic [19:0] pasid;
+      logic [1:0] banks [$];
+      logic [1:0] first;
+      logic [1:0] other;
+      configure_all(8);
+      hot_keys(hits, 8'd20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        pasid = {12'h5e0 + 12'(lane), 8'h60 + 8'(lane)};
+        configure(pasid, new_table());
+        wait_commands(500);
+        for (int round = 0; round < 12; round++) begin
+          first = 2'(round / 3);
+          other = first + 2'(1 + round % 3);
+          banks = '{other, first, first, other, first};
+          retry_round(lane, pasid, banks, hits, 7, other - 2'd1, 10 + 10 * (round % 2));
+        end
+      end
+    endtask
+
+    // ====================================================================
     // Run
     // ====================================================================
 
@@ -2261,22 +2542,46 @@ package asr_tb_tests_pkg;
       wait_quiet(1000, "idle check");
     endtask
 
-    static task run(string test);
-      start_up();
+    static task run_one(string test);
       case (test)
-        "workload":    test_workload();
-        "peak":        test_peak();
-        "latency":     test_latency();
-        "miss":        test_miss();
-        "invalidate":  test_invalidate();
-        "ecc":         test_ecc();
-        "context":     test_context();
-        "pressure":    test_pressure();
-        "core_reset":  test_core_reset();
-        "cmd_reset":   test_cmd_reset();
-        "random":      test_random();
-        default:       fail($sformatf("unknown test %s", test));
+        "workload":      test_workload();
+        "peak":          test_peak();
+        "latency":       test_latency();
+        "miss":          test_miss();
+        "invalidate":    test_invalidate();
+        "ecc":           test_ecc();
+        "context":       test_context();
+        "pressure":      test_pressure();
+        "core_reset":    test_core_reset();
+        "cmd_reset":     test_cmd_reset();
+        "random":        test_random();
+        "install_clear": test_install_clear();
+        "output_slot":   test_output_slot();
+        "retry_window":  test_retry_window();
+        default:         fail($sformatf("unknown test %s", test));
       endcase
+    endtask
+
+    // The sign-off bench allows twelve runs, so one run can name several
+    // tests, separated by commas, which follow each other on the same block.
+    static task run(string test);
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      start_up();
+      foreach (names[i]) begin
+        if (i > 0) begin
+          wait_quiet(4000, $sformatf("end of %s", names[i - 1]));
+          quiet_controls();
+        end
+        run_one(names[i]);
+      end
       wait_quiet(4000, "end of run");
       idle_links();
       cycles(30);
