@@ -25,7 +25,7 @@ include tools/tools.mk
 
 
 .PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early gds bumps bumps-check \
-        audit-layout audit-route route-check signoff clean
+        audit-layout audit-route audit-netlists route-check rebuilt-check signoff-run signoff clean
 
 all: layout gds
 
@@ -63,14 +63,15 @@ mutants:
 # Cell list
 # ----------------------------------------------------------------------
 
-# The audit must reject a netlist with a banned cell and too many SLVT
-# cells with exit code 1; a crash is no pass.
+# The audit must reject a netlist with a banned cell, a cell barred by the
+# flow and too many SLVT cells with exit code 1; a crash is no pass.
 cell-list-test: cell-lists
 	status=0; $(PYTHON) scripts/cell_list.py audit tests/cases/bad_netlist.v \
 	  > build/cells/bad_netlist_audit.txt || status=$$?; \
 	test $$status -eq 1 \
 	  && grep -q AOI211xp5_ASAP7_75t_R build/cells/bad_netlist_audit.txt \
 	  && grep -q '^slvt .*FAIL' build/cells/bad_netlist_audit.txt \
+	  && grep -q '^flow bar .*FAIL' build/cells/bad_netlist_audit.txt \
 	  && echo "cell-list audit rejects tests/cases/bad_netlist.v as it must"
 
 # ----------------------------------------------------------------------
@@ -163,10 +164,50 @@ ci:
 	$(MAKE) route-check
 	$(MAKE) scan-shift-routed
 	$(MAKE) audit-route
+	$(MAKE) clock-table-routed
 	$(MAKE) equiv
+	$(MAKE) floorplan-check-bad
+	$(MAKE) rebuilt-check
+	$(MAKE) model-check model-check-bad
 
-signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full
+# ----------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------
+
+# Every netlist of the flow against the approved list, the flow's bars and
+# the SLVT cap
+audit-netlists: $(NETLIST) $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/eco.v
+	@rm -f $(BUILD)/release_cell_audit.txt
+	$(PYTHON) scripts/cell_list.py audit $^ --top seim_asr --slvt-limit 28 \
+	  --report $(BUILD)/release_cell_audit.txt
+
+# The committed views against those just built, by sign-off's own check
+rebuilt-check: views
+	$(SIGNOFF) run $(CONFIG) --only lock,rebuilt -j $(THREADS) --out build/signoff/rebuilt
+
+SIGNOFF_FLAGS ?= --record
+RELEASE_DIR   := $(BUILD)/release
+RELEASE_STEPS := signoff-run scan-shift-routed x-check audit-netlists floorplan-check clock-table-routed \
+                 bumps-check model-check
+
+signoff-run: gds views
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# The whole sign-off and the project's own checks on one build. Each step
+# runs even when an earlier one failed, and the summary names them all.
+signoff: gds views
+	@mkdir -p $(RELEASE_DIR)
+	@rm -f $(RELEASE_DIR)/summary.txt
+	@status=0; for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  printf "%-5s %-20s %s\n" $$verdict $$step $(RELEASE_DIR)/$$step.log >> $(RELEASE_DIR)/summary.txt; \
+	done; \
+	echo "== release run of $$(git rev-parse --short HEAD)"; \
+	cat $(RELEASE_DIR)/summary.txt; \
+	tail -n 1 $(RELEASE_DIR)/signoff-run.log; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -853,6 +853,59 @@ Peak resolutions per cycle         at least 4.0  4.0              4.0
 Hit latency in cycles              at most 9     8                8
 =================================  ============  ===============  ===========
 
+14.14 SRAM clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin must arrive 20 ps before the mean register arrival of
+``core_clk`` at SS, within 15 ps either way, on the routed extraction. The
+tolerance is half a pad step (9 ps, see below) and the scatter of the
+global-route estimate against the routes. The lead follows from the SRAM slacks of the whole run signoff-5, given below.
+Every SRAM input needs 50 ps of hold at every corner, and the write inputs
+had the least hold slack of the block at FF, while reads and writes kept
+over 80 ps of setup at SS. A lead of 20 ps at SS, about 12 ps at FF, goes to
+the hold side and leaves the writes at least 60 ps of setup.
+
+==========================================  =====================  =========
+Path class (signoff-5)                      Worst SRAM             Slack ps
+==========================================  =====================  =========
+Read, SRAM output to register, setup at SS  u_bank1.u_way1         +102.2
+Write, register to SRAM input, setup at SS  u_bank3.u_way1         +81.5
+Write, register to SRAM input, hold at FF   u_bank3.u_way0         +3.1
+==========================================  =====================  =========
+
+The branch of each SRAM is built in three steps. The clock-tree stage hangs
+the branch on the tree buffer whose arrival plus the measured branch delay
+comes nearest the target less an early margin of 35 ps, searching within
+120 um of the SRAM's clock buffer and then within 240 um. The margin covers
+the placement estimate of the long branch wire, which differed from the
+routes by up to 50 ps. The global-route stage then puts pad buffers between
+the SRAM's clock buffer and its pin, in the clock strip, as many as bring
+the pin nearest its target on the global-route estimate (a pad adds about
+18 ps on the routes). The ECO adds pads to a branch that is still early on
+the routed extraction. Pads cannot correct a branch that lands late. The
+routed clock table holds every SRAM clock to the target.
+
+14.15 Hold margin of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO repairs hold on the router's extraction, and sign-off extracts the
+same wires again. Sign-off keeps each routed wire segment as one resistor
+with its capacitance at the ends, where the router's extraction splits it
+into pieces of about 50 ohm, so long wires, above all the SRAM clock
+branches, come out slower in sign-off. Over the 19,801 hold endpoints
+within 60 ps of a violation at FF in the layout of eco-01, sign-off read
+hold 0.7 ps worse on average, 3.8 ps at the SRAM inputs, and 10.0 ps at
+most. The ECO's hold margin is derived below. The hold uncertainty of 8 ps
+is in the constraints of both and is not counted again.
+
+==============================================================  ======
+Item                                                            ps
+==============================================================  ======
+Largest hold difference, router's extraction over sign-off's    10
+Hold slack that sign-off must keep above zero at FF             5
+ECO hold margin                                                 15
+==============================================================  ======
+
 ------------------
 15 Protocol models
 ------------------
@@ -949,6 +1002,15 @@ flow bars, not yield rules.
 
 DFFASRHQNx1 has no scan twin either, and stays allowed for the reset
 synchronizers only.
+
+Synthesis, repair and the ECO also leave out the six RVT cells XOR2xp5,
+XOR2x1, XOR2x2, XNOR2xp5, XNOR2x1 and XNOR2x2. Their FF view holds an
+unconditional A-to-Y timing group that their SS view lacks, and a timing
+session with both corners loaded drops that group at FF, so hold through
+pin A was not timed there as the FF view gives it. The bar stands in the
+flow settings beside the approved list, which it leaves unchanged, and the
+audit fails a netlist that holds any of the six. The LVT and SLVT views of
+these cells agree between corners and stay in use.
 
 No netlist may hold a banned instance, through clock tree synthesis, hold
 repair and ECO. SLVT cells may be at most 28% of the instances, and LVT cells

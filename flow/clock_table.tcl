@@ -15,7 +15,16 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed stage is timed on its extraction, an earlier one on estimates.
+set routed [file exists $build/$stage.spef]
+if {$routed} {
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build/$stage.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Late arrival of the rising clock edge at a pin, at one corner
 proc rise_arrival {pin clock corner} {
@@ -97,6 +106,17 @@ foreach name [dict keys $direct_sinks] {
           if {abs($time - $register_mean) > $sram_offset_limit} {
             lappend failures [format "%s SRAM clock %s at %s is %.1f ps from the register mean, over %.1f" \
               $name $pin $corner [expr {$time - $register_mean}] $sram_offset_limit]
+          }
+        }
+
+        # On the routes, each SRAM clock must meet its target at SS.
+        if {$routed && $corner eq $slow_corner} {
+          set goal [expr {$register_mean - $sram_clock_lead}]
+          foreach time $times pin $pins {
+            if {abs($time - $goal) > $sram_clock_tolerance} {
+              lappend failures [format "%s SRAM clock %s at %s is %.1f ps from its target, over %.1f" \
+                $name $pin $corner [expr {$time - $goal}] $sram_clock_tolerance]
+            }
           }
         }
       }

@@ -182,16 +182,20 @@ detailed_placement
 
 # The tap is then chosen again by arrival. The branch delay from the feed
 # to the SRAM pin is measured on the first tap, and the new tap is the one
-# whose arrival plus that delay comes nearest the mean register arrival at
-# SS less the lead, within reach of the buffer. Where no tap is in reach,
-# the reach is doubled until one is.
+# whose arrival plus that branch comes nearest the SRAM target less the
+# early margin, so that the branch lands early on the routes too. The
+# search starts within the reach of the buffer and widens until a tap lies
+# within the tap tolerance or the widest reach is searched. The global-route
+# stage pads each branch up to its target.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set reach [expr {round($sram_tap_reach * $dbu)}]
+set widest [expr {round($sram_tap_reach_max * $dbu)}]
 set target {}
 foreach clock [all_clocks] {
-  dict set target [get_name $clock] [expr {[mean_clock_arrival $clock $slow_corner] - $sram_clock_lead}]
+  dict set target [get_name $clock] \
+    [expr {[register_mean_arrival $clock] - $sram_clock_lead - $sram_clock_early}]
 }
 set tap_arrival {}
 foreach clock [dict keys $taps] {
@@ -200,7 +204,7 @@ foreach clock [dict keys $taps] {
   }
 }
 
-puts [format "%-42s %-32s %8s %8s %8s" SRAM tap branch target expected]
+puts [format "%-42s %-32s %8s %8s %8s %8s" SRAM tap branch target expected "reach um"]
 foreach entry $sram_buffers {
   lassign $entry inst feed clock spot
   set branch [expr {[late_arrival [$inst getName]/$sram_clock_pin] - [late_arrival [$feed getName]/A]}]
@@ -208,7 +212,7 @@ foreach entry $sram_buffers {
   set chosen ""
   set best 0
   set limit $reach
-  while {$chosen eq ""} {
+  while {1} {
     foreach tap [dict get $taps $clock] {
       set distance [manhattan [centre [$tap getBBox]] $spot]
       if {$distance > $limit} {
@@ -220,14 +224,17 @@ foreach entry $sram_buffers {
         set best $miss
       }
     }
-    set limit [expr {$limit * 2}]
+    if {$chosen ne "" && ($best <= $sram_tap_tolerance || $limit >= $widest)} {
+      break
+    }
+    set limit [expr {2 * $limit}]
   }
   set input [$feed findITerm A]
   $input disconnect
   $input connect [[$chosen findITerm Y] getNet]
   $feed setLocation {*}[centre [$chosen getBBox]]
-  puts [format "%-42s %-32s %8.1f %8.1f %8.1f" [$inst getName] [$chosen getName] $branch $goal \
-    [expr {[dict get $tap_arrival [$chosen getName]] + $branch}]]
+  puts [format "%-42s %-32s %8.1f %8.1f %8.1f %8.0f" [$inst getName] [$chosen getName] $branch $goal \
+    [expr {[dict get $tap_arrival [$chosen getName]] + $branch}] [expr {double($limit) / $dbu}]]
 }
 global_connect
 detailed_placement

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] database.tcl]
 set build $::env(BUILD)
 
 read_db $build/route.odb
@@ -27,58 +28,86 @@ report_check_types -max_slew -violators
 # Edits
 # ----------------------------------------------------------------------
 
-# Cells of the routed block stay where they are; only new and resized
-# cells are legalised around them.
-set masters {}
-set placed {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-global_route -start_incremental
-
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
-
-# Slew is repaired after hold, because a weak delay cell can land on a wide
-# net. The sign-off extraction reads slews a little above the router's, so
-# the limit is kept with a margin.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-
-# A net whose pins were added, removed or moved by a resize loses its
-# wires, so that the router takes it anew.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# One round of edits. Cells of the routed block stay where they are; only
+# new and resized cells are legalised around them. A net whose pins were
+# added, removed or moved by a resize loses its wires, so that the router
+# takes it anew.
+proc repair_round {round} {
+  global eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells
+  global sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
+  set block [ord::get_db_block]
+  set masters {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed [$inst getName]
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+  global_route -start_incremental
+
+  # The global-route stage padded each SRAM branch on its estimates. The
+  # routed extraction trims what is still early.
+  if {$round == 1} {
+    pad_sram_clocks eco $sram_clock_pin $sram_clock_buffer $sram_clock_lead $sram_pad_delay $sram_pad_limit
+    global_connect
   }
+
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_delay_cells
+
+  # Slew is repaired after hold, because a weak delay cell can land on a
+  # wide net. The sign-off extraction reads slews a little above the
+  # router's, so the limit is kept with a margin.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+  detailed_placement
+  # Pads that the round took out are gone from the block.
+  foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added,\
+    [dict size $touched] nets rerouted"
+
+  global_route -end_incremental
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-
+# The new wires of a round are repaired on estimates, and once routed the
+# hold buffers read up to 7 ps less. A second round repairs on the
+# extraction of the first when hold has fallen more than the slack below
+# the margin.
 set stage eco
+repair_round 1
 source [file join [file dirname [info script]] detail_route.tcl]
+set worst_hold [sta::worst_slack -min]
+puts [format "hold after round 1: %.2f ps" $worst_hold]
+if {$worst_hold < $eco_hold_margin - $eco_hold_slack} {
+  repair_round 2
+  source [file join [file dirname [info script]] detail_route.tcl]
+}
 report_check_types -max_slew -violators

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] database.tcl]
 set build $::env(BUILD)
 
 read_db $build/cts.odb
@@ -46,6 +47,17 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# SRAM clock pads
+# ----------------------------------------------------------------------
+
+# The tree stage brings each SRAM clock early, and each branch is padded
+# here up to its target on the global routes.
+pad_sram_clocks groute $sram_clock_pin $sram_clock_buffer $sram_clock_lead $sram_pad_delay $sram_pad_limit
+global_connect
+detailed_placement
+
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells

@@ -41,6 +41,14 @@ set rc_script             $platform_dir/setRC.tcl
 set rcx_rules             $platform_dir/rcx_patterns.rules
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
+# The FF view of these six RVT cells holds an A-to-Y timing group that the
+# SS view lacks. With both corners loaded, the timer drops that group at
+# FF, so hold through pin A is not timed there as the FF view has it.
+# Synthesis, repair and the ECO leave them out, beside the approved list,
+# whose cell choice stays as the specification defines it.
+set flow_barred_cells     {XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
+                           XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
@@ -48,6 +56,11 @@ set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 set site                  asap7sc7p5t
 set core_margin           0.54
 set target_utilization    62.0
+
+# The outline is frozen at the heights (um) that the netlist of the frozen
+# RTL gave for the target: the south band, and the west arm above the
+# corner. A later netlist moves the utilization, not the outline.
+set frozen_heights        {120.960 123.120}
 set utilization_tolerance 1.5
 set utilization_ceiling   72.0
 set macro_halo            2.0
@@ -66,6 +79,10 @@ set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
 set pin_pitch_tracks      3
 set pin_edge_clearance    2.0
+
+# The abstract's obstruction on a pin layer leaves a way from the edge to
+# each pin, this much (um) wider than the pin on each side, one M4 track.
+set pin_access_clearance  0.048
 
 # ----------------------------------------------------------------------
 # Taps
@@ -151,13 +168,25 @@ set clock_cluster_size    24
 set clock_min_registers   10
 
 # The SRAMs' clock pins are taken off the tree and driven by buffers of
-# their own, hung on a buffer of the register tree within reach (um). The
-# lead (ps) clocks them slightly ahead of the registers, because every
-# SRAM input needs 50 ps of hold.
+# their own, hung on a buffer of the register tree. Each SRAM clock is built
+# to arrive the lead (ps) before the mean register arrival at SS, within the
+# tolerance on the routes, because every SRAM input needs 50 ps of hold and
+# the SRAM read and write paths have over 80 ps of setup slack. The tree
+# stage aims the early margin further ahead, since estimates of the long
+# branch wires ran up to 50 ps off the routes, and takes a tap within the
+# tap tolerance of that aim, searching from the first reach (um) out to the
+# second. The global-route stage and the ECO pad each branch up to its
+# target with buffers of about the pad delay on the routes.
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx12f_ASAP7_75t_L
 set sram_tap_reach        120.0
+set sram_tap_reach_max    240.0
+set sram_tap_tolerance    10
 set sram_clock_lead       20
+set sram_clock_early      35
+set sram_clock_tolerance  15
+set sram_pad_delay        18
+set sram_pad_limit        8
 
 # Limits of the clock table, on late arrivals at each corner (ps)
 set clock_skew_limit      60
@@ -207,9 +236,12 @@ set route_time_limit      2400
 # ECO on the routed block
 # ----------------------------------------------------------------------
 
-# Sign-off extracts its own parasitics, and read hold 4 ps worse at FF and
-# slew 8% higher than the router's extraction on the same wires.
-set eco_hold_margin       8
+# Sign-off extracts its own parasitics. On the same wires it read hold at FF
+# up to 10 ps worse than the router's extraction (long clock branches most),
+# and slew about 8% higher. The hold margin is that difference and the 5 ps
+# that sign-off must keep above zero.
+set eco_hold_margin       15
+set eco_hold_slack        1
 set eco_slew_margin       10
 
 # ----------------------------------------------------------------------

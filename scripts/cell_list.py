@@ -12,6 +12,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import read_settings  # noqa: E402
+
 # ------------------------------------------------------------------------------
 # Library selection
 # ------------------------------------------------------------------------------
@@ -390,7 +393,7 @@ def untwinned_flops(cells):
     return missing
 
 
-def derive(lib_dir, corner):
+def derive(lib_dir, corner, flow_barred=()):
     cells = {}
     for path in liberty_files(lib_dir, corner):
         for name, cell in read_liberty(path).items():
@@ -426,8 +429,26 @@ def derive(lib_dir, corner):
                            if CELL_NAME.match(name).group("base") not in SYNTH_KEEP_UNTWINNED}
                         | {name for name in cells if CELL_NAME.match(name).group("base") in SYNTH_BAR_BASES})
     layout_bars = sorted(set(banned) | set(untwinned))
+
+    # Cells that the flow leaves out beside the approved list
+    unknown = sorted(set(flow_barred) - set(cells))
+    if unknown:
+        raise Failure("flow-barred cells not in the libraries: %s" % ", ".join(unknown))
+    synth_bars = sorted(set(synth_bars) | set(flow_barred))
+    layout_bars = sorted(set(layout_bars) | set(flow_barred))
     return {"cells": cells, "approved": approved, "banned": banned, "complex": complex_gates,
-            "untwinned": untwinned, "synth": synth_bars, "layout": layout_bars}
+            "untwinned": untwinned, "synth": synth_bars, "layout": layout_bars,
+            "flow_barred": sorted(flow_barred)}
+
+
+def flow_barred_cells(settings_path):
+    if not os.path.isfile(settings_path):
+        raise Failure("no flow settings file %s" % settings_path)
+    values = read_settings(settings_path)
+    if "flow_barred_cells" not in values:
+        raise Failure("%s sets no flow_barred_cells" % settings_path)
+    barred = values["flow_barred_cells"]
+    return [barred] if isinstance(barred, str) else list(barred)
 
 
 # ------------------------------------------------------------------------------
@@ -534,13 +555,20 @@ def find_top(modules, requested):
 # Commands
 # ------------------------------------------------------------------------------
 
+# A list is written only when its content changes, because synthesis and the
+# layout stages follow the lists' dates.
 def write_lines(path, lines):
+    text = "".join(line + "\n" for line in lines)
+    if os.path.isfile(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                return
     with open(path, "w") as handle:
-        handle.write("".join(line + "\n" for line in lines))
+        handle.write(text)
 
 
 def command_build(arguments):
-    result = derive(arguments.lib_dir, arguments.corner)
+    result = derive(arguments.lib_dir, arguments.corner, flow_barred_cells(arguments.flow_settings))
     os.makedirs(arguments.out, exist_ok=True)
 
     write_lines(os.path.join(arguments.out, "approved_cells.txt"), result["approved"])
@@ -553,6 +581,7 @@ def command_build(arguments):
                                            "banned" if max(nmos, pmos) >= STACK_LIMIT else "approved")
                    for stem, (kind, nmos, pmos) in sorted(result["complex"].items())])
     write_lines(os.path.join(arguments.out, "untwinned_flops.txt"), result["untwinned"])
+    write_lines(os.path.join(arguments.out, "flow_barred_cells.txt"), result["flow_barred"])
     write_lines(os.path.join(arguments.out, "dont_use_synthesis.txt"), result["synth"])
     write_lines(os.path.join(arguments.out, "dont_use_layout.txt"), result["layout"])
 
@@ -560,13 +589,15 @@ def command_build(arguments):
     print("banned    %5d cells" % len(result["banned"]))
     print("synthesis %5d cells barred" % len(result["synth"]))
     print("layout    %5d cells barred" % len(result["layout"]))
+    print("flow bar  %5d cells barred beside the approved list" % len(result["flow_barred"]))
     return 0
 
 
 def command_audit(arguments):
-    result = derive(arguments.lib_dir, arguments.corner)
+    result = derive(arguments.lib_dir, arguments.corner, flow_barred_cells(arguments.flow_settings))
     classes = read_lef_classes(arguments.lef_dir)
     approved = set(result["approved"])
+    flow_barred = set(result["flow_barred"])
     failed = False
 
     for path in arguments.netlists:
@@ -575,6 +606,7 @@ def command_audit(arguments):
         counted = {}
         excluded = {}
         offenders = {}
+        barred_here = {}
         unknown = {}
         # Kit cells outside the three Vts' libraries, such as the SRAM-Vt
         # flavour, count as cells that are not approved.
@@ -587,6 +619,8 @@ def command_audit(arguments):
                 counted[named.group("vt")] = counted.get(named.group("vt"), 0) + 1
                 if cell_type not in approved:
                     offenders.setdefault(cell_type, []).append(instance)
+                elif cell_type in flow_barred:
+                    barred_here.setdefault(cell_type, []).append(instance)
             else:
                 unknown.setdefault(cell_type, []).append(instance)
 
@@ -601,6 +635,7 @@ def command_audit(arguments):
         share = 100.0 * slvt / total
         slvt_ok = slvt * 100 <= arguments.slvt_limit * total
         banned_count = sum(len(instances) for instances in offenders.values())
+        barred_count = sum(len(instances) for instances in barred_here.values())
 
         lines = ["netlist    %s" % path,
                  "top        %s" % top,
@@ -619,7 +654,12 @@ def command_audit(arguments):
             reason = result["banned"].get(cell_type, "not on the approved list")
             shown = ", ".join(instances[:5]) + (", ..." if len(instances) > 5 else "")
             lines.append("  %-28s %6d  %s  %s" % (cell_type, len(instances), reason, shown))
-        passed = slvt_ok and banned_count == 0
+        lines.append("flow bar   %d instance%s of %d cells barred by the flow  %s"
+                     % (barred_count, "" if barred_count == 1 else "s", len(flow_barred),
+                        "pass" if barred_count == 0 else "FAIL"))
+        for cell_type in sorted(barred_here):
+            lines.append("  %-28s %6d" % (cell_type, len(barred_here[cell_type])))
+        passed = slvt_ok and banned_count == 0 and barred_count == 0
         lines.append("result     %s" % ("PASS" if passed else "FAIL"))
         print("\n".join(lines))
         if arguments.report:
@@ -635,6 +675,9 @@ def main():
     parser.add_argument("--lib-dir", default=os.path.join(flow_home, "platforms/asap7/lib/NLDM"))
     parser.add_argument("--lef-dir", default=os.path.join(flow_home, "platforms/asap7/lef"))
     parser.add_argument("--corner", default="SS", help="Liberty corner read for the cell set (SS, TT or FF)")
+    parser.add_argument("--flow-settings",
+                        default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"),
+                        help="layout settings whose flow_barred_cells the flow leaves out")
     commands = parser.add_subparsers(dest="command", required=True)
 
     build = commands.add_parser("build", help="write the approved list and the don't-use lists")

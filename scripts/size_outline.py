@@ -45,6 +45,15 @@ def cell_area(settings, netlist):
 def choose(settings, sizes, cells):
     step = settings["height_step"]
     target = settings["target_utilization"]
+
+    # A frozen outline keeps its heights whatever the netlist.
+    if "frozen_heights" in settings:
+        south, north = (float(value) for value in settings["frozen_heights"])
+        plan = geometry.Plan(settings, sizes, south, north)
+        if plan.strip_faults():
+            raise SystemExit("the frozen outline leaves illegal row strips: %s" % plan.strip_faults())
+        return plan, 100.0 * cells / plan.free_area()
+
     best = None
     for south_steps in range(40, 120):
         for north_steps in (south_steps - 1, south_steps, south_steps + 1):

@@ -11,12 +11,69 @@ import sys
 import tomllib
 from pathlib import Path
 
+import klayout.db as kdb
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from floorplan_geometry import polygon_boxes
 from flow_settings import read_settings
 
 EPS = 1e-6
+DBU = 0.001
+
+
+def to_box(box):
+    return kdb.Box(*(round(value / DBU) for value in box))
+
+
+def access_cut(box, region, clearance):
+    """The pin's shape, widened by the clearance along its edge, stretched out
+    to the nearest point of the outline, so that a wire can reach it."""
+    x0, y0, x1, y1 = box
+    width, height = region.bbox().width() * DBU, region.bbox().height() * DBU
+    best = None
+    for axis, sign in ((0, -1), (0, 1), (1, -1), (1, 1)):
+        if axis == 0:
+            ray = (0.0, y0, x0, y1) if sign < 0 else (x1, y0, width, y1)
+        else:
+            ray = (x0, 0.0, x1, y0) if sign < 0 else (x0, y1, x1, height)
+        if ray[2] - ray[0] <= EPS or ray[3] - ray[1] <= EPS:
+            distance = 0.0
+        else:
+            outside = kdb.Region(to_box(ray)) - region
+            if outside.is_empty():
+                continue
+            reach = outside.bbox()
+            if axis == 0:
+                distance = x0 - reach.right * DBU if sign < 0 else reach.left * DBU - x1
+            else:
+                distance = y0 - reach.top * DBU if sign < 0 else reach.bottom * DBU - y1
+        if best is None or distance < best[0]:
+            best = (distance, axis, sign)
+    if best is None:
+        raise ValueError(f"the pin at {box} has no way out of the outline")
+    distance, axis, sign = best
+    if axis == 0:
+        cut = (x0 - distance if sign < 0 else x0, y0 - clearance,
+               x1 if sign < 0 else x1 + distance, y1 + clearance)
+    else:
+        cut = (x0 - clearance, y0 - distance if sign < 0 else y0,
+               x1 + clearance, y1 if sign < 0 else y1 + distance)
+    return to_box(cut)
+
+
+def obstruction_boxes(parts, cuts):
+    region = kdb.Region()
+    for box in parts:
+        region.insert(to_box(box))
+    region -= cuts
+    boxes = []
+    for polygon in region.decompose_trapezoids_to_region(kdb.Polygon.TD_htrapezoids).each():
+        if not polygon.is_box():
+            raise ValueError(f"the obstruction piece {polygon} is not a rectangle")
+        box = polygon.bbox()
+        boxes.append((box.left * DBU, box.bottom * DBU, box.right * DBU, box.top * DBU))
+    return sorted(boxes, key=lambda b: (b[1], b[0]))
 
 
 def natural(name):
@@ -135,10 +192,36 @@ def main():
     # stays free. The kit's technology LEF defines no OVERLAP layer, and a
     # reader that meets it ahead of the metal drops the shapes after it, so
     # it comes last.
+    # On a pin's layer, the obstruction leaves a way from the outline's
+    # edge to the pin, a track wider on each side than the pin, because the
+    # pins stand a little inside the edge.
+    outline_region = kdb.Region()
+    for box in parts:
+        outline_region.insert(to_box(box))
+    outline_region.merge()
+    cuts = {}
+    try:
+        for name, pin in pins.items():
+            if name in supplies:
+                continue
+            for layer, box in pin["shapes"]:
+                clearance = settings["pin_access_clearance"]
+                cuts.setdefault(layer, kdb.Region()).insert(access_cut(box, outline_region, clearance))
+    except ValueError as error:
+        print(f"write_abstract_lef: {error}", file=sys.stderr)
+        return 1
+
     lines.append("  OBS")
-    for layer in obstructed + ["OVERLAP"]:
+    for layer in obstructed:
         lines.append(f"    LAYER {layer} ;")
-        lines += [f"      {rect(box)}" for box in parts]
+        try:
+            boxes = obstruction_boxes(parts, cuts[layer]) if layer in cuts else parts
+        except ValueError as error:
+            print(f"write_abstract_lef: {error}", file=sys.stderr)
+            return 1
+        lines += [f"      {rect(box)}" for box in boxes]
+    lines.append("    LAYER OVERLAP ;")
+    lines += [f"      {rect(box)}" for box in parts]
     lines += ["  END", f"END {args.design}", "", "END LIBRARY"]
 
     Path(args.out).write_text("\n".join(lines) + "\n")
