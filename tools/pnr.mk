@@ -162,13 +162,13 @@ ir-estimate: $(BUILD)/ir.rpt
 
 floorplan-check: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --summary $(BUILD)/place.json --settings flow/settings.tcl \
-	  --chains $(BUILD)/scan_chains.txt
+	  --chains $(BUILD)/scan_chains.txt --pin-order views/notch_pin_order.csv
 
 # ----------------------------------------------------------------------
 # Clock trees and repair after the tree
 # ----------------------------------------------------------------------
 
-.PHONY: cts clock-table clock-table-test groute routed-image
+.PHONY: cts clock-table clock-table-routed clock-table-test groute routed-image
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb inputs-always
 	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/cts.tcl)
@@ -193,6 +193,17 @@ $(BUILD)/clock_table.txt: $(BUILD)/cts.odb flow/clock_table.tcl
 	@cat $@
 
 clock-table: $(BUILD)/clock_table.txt
+
+# The same table on the routed extraction after the ECO, which also holds
+# each SRAM clock to its target at SS.
+$(BUILD)/clock_table_routed.txt: $(BUILD)/eco.odb flow/clock_table.tcl
+	@BUILD=$(BUILD) STAGE=eco SDC=$(SDC) TABLE=$@.tmp \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/clock_table_routed.log flow/clock_table.tcl > /dev/null \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+clock-table-routed: $(BUILD)/clock_table_routed.txt
 
 clock-table-test: $(BUILD)/place.odb
 	@status=0; BUILD=$(BUILD) STAGE=place SDC=$(SDC) TABLE=$(BUILD)/clock_table_place.txt \

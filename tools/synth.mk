@@ -26,7 +26,7 @@ CELL_LISTS := $(CELLS_DIR)/approved_cells.txt \
               $(CELLS_DIR)/dont_use_layout.txt
 
 $(CELLS_DIR)/cells.inputs: synth-inputs-always
-	scripts/content_stamp.sh $@ -- scripts/cell_list.py
+	scripts/content_stamp.sh $@ -- scripts/cell_list.py scripts/flow_settings.py flow/settings.tcl
 
 $(CELLS_DIR)/dont_use_synthesis.txt: $(CELLS_DIR)/cells.inputs
 	$(CELL_LIST) build --out $(CELLS_DIR)
