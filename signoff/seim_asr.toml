@@ -122,3 +122,21 @@ scheme = "other"
 from   = ["core_rst_n", "cmd_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset assert into synchronous resets, held for at least two edges of each clock by the synchronisers' release"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+# The hard-macro views of the block, copied from the final layout's views
+# by make views-update.
+[[rebuilt]]
+committed = "views/seim_asr.lef"
+built     = "$layout/views/seim_asr.lef"
+
+[[rebuilt]]
+committed = "views/seim_asr_*.lib"
+built     = "$layout/views/seim_asr_*.lib"
+
+[[rebuilt]]
+committed = "views/notch_pin_order.csv"
+built     = "$layout/views/notch_pin_order.csv"
