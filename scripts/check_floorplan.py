@@ -16,6 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from flow_settings import read_settings
 from scan_shift import read_chains
 
+WAY_MASTER = "fakeram_256x128"
 EXPECTED_MACROS = {"fakeram_256x128": 16, "fakeram_256x64": 4, "fakeram7_128x64": 4}
 EPS = 1e-3
 SCAN_ENABLE_FANOUT = 128
@@ -128,9 +129,15 @@ def free_area(summary, halo):
     blocked = []
     for macro in summary["macros"]:
         blocked.extend(clip(grow(macro["box"], halo), parts))
+    # Hard blockages hold no cells. Of the soft ones, the clock strips on top
+    # of each way row's halo hold only the SRAM clock buffers, and the
+    # specification sizes the outline without them.
+    tops = [grow(macro["box"], halo) for macro in summary["macros"] if macro["master"] == WAY_MASTER]
     for blockage in summary["blockages"]:
-        if not blockage["soft"]:
-            blocked.extend(clip(tuple(blockage["box"]), parts))
+        box = tuple(blockage["box"])
+        strip = any(abs(box[1] - top[3]) < 0.01 and box[0] < top[2] and top[0] < box[2] for top in tops)
+        if not blockage["soft"] or strip:
+            blocked.extend(clip(box, parts))
     return polygon_area(core) - union_area(blocked)
 
 
