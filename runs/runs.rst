@@ -41,7 +41,19 @@ eco-01     101eb63  ECO         0.027        0.000       0.009       n/a       0
 signoff-3  db0e4b9  full run    0.031        0.000       -0.000      n/a       136    16,793      signoff_full_01.rst
 signoff-4  f94a2cf  full run    0.026        0.000       0.003       n/a       0      17,059      signoff_full_02.rst
 signoff-5  6b3d7c2  full run    0.026        0.000       0.003       n/a       0      17,059      signoff_full_02.rst
+sram-1     37d0bf8  ECO (w)     -0.022       n/a         0.011       n/a       0      16,782      closure_01.rst
+sram-2     37d0bf8  ECO (w)     n/k          n/a         0.008       n/a       0      n/k         closure_01.rst
+sram-3     37d0bf8  ECO (w)     0.025        n/a         0.009       n/a       0      17,020      closure_01.rst
+sram-4     37d0bf8  ECO (w)     -0.019       n/a         0.008       n/a       0      17,001      closure_01.rst
+sram-5     37d0bf8  ECO (w)     0.017        n/a         -0.002      n/a       0      17,002      closure_01.rst
+sram-6     37d0bf8  timing chk  0.039        0.000       0.005       n/a       n/a    n/k         closure_01.rst
+sram-7     f394c24  timing chk  0.039        0.000       0.013       n/a       n/a    17,266      closure_01.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
 area of these runs was not kept.
+
+(w) Run from the working tree on top of the commit named, while the flow
+changes of commit 1a5638e were made; sram-7's flow is that of f394c24 and
+gives the same ECO database. Slack of the ECO rows is the flow's own, of
+the timing-check rows sign-off's (``--only timing``). n/k: not kept.
