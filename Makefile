@@ -25,7 +25,7 @@ include tools/tools.mk
 
 
 .PHONY: all ci model refmodel-test lint cell-list-test bench mutants layout checks early gds bumps bumps-check \
-        audit-layout audit-route audit-netlists route-check rebuilt-check signoff-run signoff clean
+        audit-layout audit-route audit-netlists route-check rebuilt-check pin-table-check signoff-run signoff clean
 
 all: layout gds
 
@@ -168,6 +168,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) floorplan-check-bad
 	$(MAKE) rebuilt-check
+	$(MAKE) pin-table-check
 	$(MAKE) model-check model-check-bad
 
 # ----------------------------------------------------------------------
@@ -180,6 +181,12 @@ audit-netlists: $(NETLIST) $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/eco.v
 	@rm -f $(BUILD)/release_cell_audit.txt
 	$(PYTHON) scripts/cell_list.py audit $^ --top seim_asr --slvt-limit 28 \
 	  --report $(BUILD)/release_cell_audit.txt
+
+# The notch pin table of the integration notes against the committed pin
+# order and the final layout
+pin-table-check: $(BUILD)/final.odb views/notch_pin_order.csv
+	$(PYTHON) scripts/pin_order_table.py --order views/notch_pin_order.csv --def $(BUILD)/final.def \
+	  --check doc/integration.rst
 
 # The committed views against those just built, by sign-off's own check
 rebuilt-check: views

@@ -18,6 +18,9 @@ Document                           Contents
                                    sign-off
 `seim_asr Interface`_              ports, word layouts, commands, the outcome of every
                                    transfer and of requests that meet, resets of each domain
+`seim_asr Integration`_            views, port budgets, resets, scan, supply bumps and IR
+                                   drop, routing layers, notch pin order, cell list and
+                                   estimates, for the chiplet
 `seim_asr Design Review`_          review findings with their fixes and the tests or runs
                                    that cover them
 `seim_asr Test Plan`_              testbench runs, their checks and the review cases they
@@ -32,6 +35,7 @@ Document                           Contents
 
 .. _seim_asr Specification: spec.rst
 .. _seim_asr Interface: interface.rst
+.. _seim_asr Integration: integration.rst
 .. _seim_asr Design Review: design_review.rst
 .. _seim_asr Test Plan: test_plan.rst
 .. _Throughput and latency: throughput.rst

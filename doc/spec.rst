@@ -532,7 +532,8 @@ as a row of eight way SRAMs with its channels (section 13.2). The heights of
 the south band and of the west arm are sized for 62% utilization
 (section 14.12) and step by 2.16 um, eight cell rows. The RTL is frozen at
 commit d001f05 (section 19), and the outline of that netlist, given below, is
-frozen with it. Its size follows from the 62% utilization target. Sign-off
+frozen with it. The flow settings hold its two heights, so a later netlist
+moves the utilization and not the outline. Its size follows from the 62% utilization target. Sign-off
 reports die_area_um2 as the bounding box of the die, so the figure to add to
 the limits is 78,397 um2, while the L itself covers 58,690 um2.
 
@@ -547,7 +548,10 @@ die_area_um2 (bounding box)        78,396.5 um2, as sign-off reports it
 Core area (the L less the margin)  58,081.1 um2
 Area left for cells                23,299.1 um2, after macros, 2 um halos,
                                    channels and clock strips
-Cells after the scan swap          14,408.4 um2, 61.84% of the area left
+Cells after the scan swap          14,408.4 um2, 61.84% of the area left,
+                                   for the netlist that sized the outline
+Cells of the current netlist       14,289.4 um2, 61.33%, with the six
+                                   cells of section 16 barred
 Arm width                          160.056 um, west arm and south arm alike
 South band height                  120.960 um, south-west corner and south arm
 West arm height above the corner   123.120 um
@@ -597,8 +601,9 @@ The clock pin of each way SRAM is at the top end of its west edge, against the
 north edge or the notch. Its 25 fF at the end of an 85 um wire from the strip
 below gave a clock slew of 77 to 84 ps at SS, above the 60 ps limit. Each way
 row therefore stands 3.24 um below its edge, and the clock strip of four rows
-above its halo holds one clock buffer beside each clock pin. A soft blockage
-keeps other logic out of the strips.
+above its halo holds one clock buffer beside each clock pin, with the pad
+buffers of section 14.14. A soft blockage keeps other logic out of the
+strips.
 
 13.3 Pins
 ~~~~~~~~~
