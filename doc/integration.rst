@@ -32,17 +32,17 @@ Notch inner corner                 (161.136, 120.960)
 Die area of the L                  58,690.4 um2
 SRAM macros                        16 fakeram_256x128, 4 fakeram_256x64,
                                    4 fakeram7_128x64
-Standard-cell instances            125,734 in the final netlist (cell audit of
-                                   eco-01)
+Standard-cell instances            126,698 in the final netlist (cell audit of
+                                   the release build, signoff-6)
 Supply                             0.70 V, VDD and VSS
-Power at TT                        177.5 mW with the workload run's activity, of
-                                   which 151.4 mW is in the SRAMs (signoff-5)
+Power at TT                        177.8 mW with the workload run's activity, of
+                                   which 151.4 mW is in the SRAMs (signoff-6)
 =================================  ===============================================
 
-The block is signed off flat in two modes, ``func`` and ``shift``, at SS and
-FF. The whole sign-off run signoff-5 ends in SIGNOFF PASS with a setup slack
-of +26 ps (``func``, SS) and a hold slack of +3 ps (FF), as recorded in
-*Runs signoff-4 and signoff-5: after the ECO*, section 3.
+The block is signed off flat in two modes, ``func`` and ``shift``, at SS, TT
+and FF. The release run signoff-6 ends in SIGNOFF PASS with a setup slack of
++39 ps (``func``, SS) and a hold slack of +13 ps (FF), as recorded in *Run
+signoff-6: release 1.0*.
 
 -------
 2 Views
@@ -153,10 +153,21 @@ setup, hold and clock-to-output slack of each port. ``scripts/compare_models.py`
 compares these tables port by port, for the SS and FF models each against
 the flat block at its corner (``make model-check``). A model's slack may lie
 at most 6 ps below the flat block's, where the model is more pessimistic,
-and at most 1 ps above it. The worst differences are listed below (release
-build).
+and at most 1 ps above it. The worst differences of the release build
+(signoff-6) are listed below, in ps, model less flat.
 
-.. model check: figures of the release build
+==============================  =======  =======
+Check                           SS       FF
+==============================  =======  =======
+Clock-to-output                 -0.73    -0.41
+Early clock-to-output           -0.47    -0.28
+Setup                           -0.18    -0.22
+Hold                            -0.00    +0.00
+==============================  =======  =======
+
+The port slacks of these tables count from the clock edge at the port, so
+they include the block's insertion delay and are not the block's own port
+slacks, which sign-off reports from the mean clock arrival.
 
 The same comparison of the SS model against the flat block at FF must fail
 (``make model-check-bad``), and does, on over 2,000 port checks.
@@ -208,28 +219,27 @@ mean at all corners, so the block's own insertion delay is not part of the
 budget.
 
 The mean arrivals, and the largest offset of a port register from the mean,
-as the clock check of signoff-5 measured them in ``func``, are listed below.
+as the clock check of signoff-6 measured them in ``func``, are listed below.
 Sign-off holds that offset to 5% of the period.
 
 =========  ======  ============  =======================
 Clock      Corner  Mean arrival  Largest offset
 =========  ======  ============  =======================
-core_clk   SS      356 ps        24.5 ps
-core_clk   TT      264 ps        15.7 ps
-core_clk   FF      211 ps        10.9 ps
-cmd_clk    SS      169 ps        3.8 ps
-cmd_clk    TT      118 ps        4.2 ps
-cmd_clk    FF      90 ps         4.2 ps
+core_clk   SS      366 ps        12.8 ps
+core_clk   TT      271 ps        9.4 ps
+core_clk   FF      218 ps        8.1 ps
+cmd_clk    SS      196 ps        3.2 ps
+cmd_clk    TT      141 ps        4.2 ps
+cmd_clk    FF      110 ps        4.4 ps
 =========  ======  ============  =======================
 
 A register of the chiplet on a port path must see its clock edge at the
 mean arrival of the block, or the difference must be taken off the budget.
-Note that hold at the ports is thin. The worst hold endpoint of signoff-4,
-at +3.1 ps at FF, is a command data input (``cmd_data[49]`` into
-``u_cmd_cdc.g_command_word[1]``) with its minimum input delay of zero
-(*Runs signoff-4 and signoff-5: after the ECO*, section 2). The agent's
-command launch must therefore not arrive ahead of the mean ``cmd_clk``
-arrival of the block.
+The minimum port delays of zero count from that mean as well. In signoff-6
+the worst output hold at FF is +50.2 ps (``rsp1_data[9]``), and the block's
+thinnest hold, +12.7 ps at FF, lies inside it at an SRAM write input. A
+launch of the chiplet into an input must still not arrive ahead of the
+block's mean clock arrival.
 
 The views' constraints count the same budgets from the clock edge at the
 port, so a top timed through the models and the flat block see the same port
@@ -409,7 +419,7 @@ M9     vertical    1.600       10.00       2.000
 ~~~~~~~~~~~
 
 Sign-off limits the static drop to 3% on each rail. The block's own drop,
-measured in signoff-5 with ideal supplies at the 72 bump points and 177.5 mW
+measured in signoff-6 with ideal supplies at the 72 bump points and 177.8 mW
 at TT, is listed below with what is left of 3% for the chiplet's grid and
 package up to the bumps.
 
@@ -417,7 +427,7 @@ package up to the bumps.
 Rail   Worst drop   Share    Left of 3% (21 mV)
 =====  ===========  =======  ====================
 VDD    9.1 mV       1.30%    1.70% (11.9 mV)
-VSS    11.5 mV      1.65%    1.35% (9.5 mV)
+VSS    11.5 mV      1.64%    1.36% (9.5 mV)
 =====  ===========  =======  ====================
 
 The block's drop rests on the stated SRAM power (section 10), so the margin
@@ -646,8 +656,9 @@ is neither a kit cell nor a macro or physical cell of a LEF in the
 audit with exit code 2, which is never a pass. A chiplet netlist that holds
 ``seim_asr`` as a macro is therefore audited with a ``--lef-dir`` folder that
 holds the kit's LEFs and the block's abstract, and the block's own netlist is
-audited on its own. The audit of the final netlist (cell audit of eco-01)
-counts 125,734 instances, 2.56% of them SLVT, with no banned instance.
+audited on its own. The audit of the final netlist of the release build
+counts 126,698 instances, 2.87% of them SLVT, with no banned or barred
+instance.
 
 9.3 Use in the flow
 ~~~~~~~~~~~~~~~~~~~
@@ -685,17 +696,18 @@ Item               Estimate                                             Figures 
 SRAM timing        typical Liberty views only, derated by 10% early     sign-off slack, and the
                    and late (``constraints/environment.sdc``), the      model arcs through an SRAM
                    same view at all corners                             at SS, TT and FF
-SRAM power         the stated macro power (``macro_power_mw`` in        power (177.5 mW), IR drop
+SRAM power         the stated macro power (``macro_power_mw`` in        power (177.8 mW), IR drop
                    ``flow/settings.tcl``) of 4.0 mW for each            and the margin of
                    fakeram_256x128, 2.5 mW for each fakeram_256x64      section 6.3
                    and 1.5 mW for each fakeram7_128x64, 80 mW in all
-DRC                165 of the die's 825 windows of 10 um in             DRC clean
-                   signoff-5, with the SRAMs taken as their LEF pins
+DRC                165 of the die's 825 windows in signoff-6, about     DRC clean
+                   257 over three draws, with the SRAMs as their LEF
+                   pins
 LVS                SRAMs as black boxes                                 LVS clean
 =================  ===================================================  ============================
 
 The SRAMs' typical views give a clock-to-output of 218 ps and an address
-setup of 50 ps. DRC did not judge 177,321 markers in 16 rules that stock
-blocks break too, and windows drawn with another seed may hold markers that
-signoff-5 did not see. The cells' power comes from the activity of the
+setup of 50 ps. DRC did not judge 175,784 markers in 16 rules that stock
+blocks break too (signoff-6), and the windows that no draw reached may hold
+markers that none saw. The cells' power comes from the activity of the
 workload run without cell delays, so glitch power is left out.

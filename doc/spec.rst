@@ -640,8 +640,9 @@ Static IR drop must stay within 3% on each rail. The sign-off analysis assumes
 workload run, and it needs the routed design. The level is flat, so the whole
 3% belongs to it.
 
-The sign-off analysis of the routed layout (run signoff-5) gave a static
-drop of 1.30% on VDD and 1.65% on VSS at 177.5 mW, with each bump fed at the
+The sign-off analysis of the routed layout (run signoff-6, release 1.0)
+gave a static drop of 1.30% on VDD and 1.64% on VSS at 177.8 mW, with each
+bump fed at the
 crossing of its own net's M8 and M9 straps under its pad. The flow's own
 estimate on the placed trial outline had given 1.01% and 1.21% at 120 mW,
 with an input activity of 0.2 and the layout platform's RC values.
@@ -788,8 +789,8 @@ is armed, so the compare has the four arm cycles (section 9).
 The first placed run, at SS before the clock tree, gave a ``core_clk`` WNS
 of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
 After the RTL changes that followed, placement met setup, and the routed
-block meets setup with +0.026 ns and hold with +0.003 ns in sign-off (run
-signoff-5 in *Runs*).
+block meets setup with +0.039 ns and hold with +0.013 ns in sign-off (run
+signoff-6 in *Runs*).
 
 14.11 Cells per unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -864,11 +865,12 @@ Hit latency in cycles              at most 9     8                8
 Each SRAM clock pin must arrive 20 ps before the mean register arrival of
 ``core_clk`` at SS, within 15 ps either way, on the routed extraction. The
 tolerance is half a pad step (9 ps, see below) and the scatter of the
-global-route estimate against the routes. The lead follows from the SRAM slacks of the whole run signoff-5, given below.
-Every SRAM input needs 50 ps of hold at every corner, and the write inputs
-had the least hold slack of the block at FF, while reads and writes kept
-over 80 ps of setup at SS. A lead of 20 ps at SS, about 12 ps at FF, goes to
-the hold side and leaves the writes at least 60 ps of setup.
+global-route estimate against the routes. The lead follows from the SRAM
+slacks of the whole run signoff-5, given below. Every SRAM input needs
+50 ps of hold at every corner, and the write inputs had the least hold slack
+of the block at FF, while reads and writes kept over 80 ps of setup at SS.
+A lead of 20 ps at SS, about 12 ps at FF, goes to the hold side and costs
+the writes 20 ps of their setup.
 
 ==========================================  =====================  =========
 Path class (signoff-5)                      Worst SRAM             Slack ps
@@ -910,6 +912,11 @@ Largest hold difference, router's extraction over sign-off's    10
 Hold slack that sign-off must keep above zero at FF             5
 ECO hold margin                                                 15
 ==============================================================  ======
+
+The ECO repairs a second time on the extraction of its first round when
+hold has fallen more than 1 ps below the margin, because the new wires of a
+round are repaired on estimates. On the release layout the flow ended at
++15.2 ps and sign-off read +12.7 ps at FF (run signoff-6).
 
 ------------------
 15 Protocol models
@@ -1078,13 +1085,13 @@ The goals of the level are the three figures of section 14.13, each checked
 against its limit by the testbench run given below. The testbench prints each
 figure without the ``bench_`` prefix (``FIGURE resolutions_per_cycle``).
 
-=================================  =============
+=================================  =========================
 Figure                             Run
-=================================  =============
+=================================  =========================
 bench_resolutions_per_cycle        test=workload
-bench_peak_resolutions_per_cycle   test=peak
-bench_hit_latency_cycles           test=latency
-=================================  =============
+bench_peak_resolutions_per_cycle   test=peak,install_clear
+bench_hit_latency_cycles           test=latency,output_slot
+=================================  =========================
 
 The limits set a ceiling of 170,000 cells, twice the planned size, and the
 project measures the planned size itself. The project's own scripts cover the
@@ -1094,8 +1101,10 @@ control output is unknown after reset, the cell-list audit of every netlist
 (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers), the clock table of insertion delay and skew, and the testbench runs
 with the RTL assertions evaluated. Every target not met is listed in
-``signoff/pending`` with its figure. The whole run on the routed layout ends
-in SIGNOFF PASS (run signoff-5).
+``signoff/pending`` with its figure. ``make signoff`` runs the whole
+sign-off and these scripts on one build, and on a clean checkout of
+release 1.0 it ends in SIGNOFF PASS with every script passing (run
+signoff-6).
 
 --------------
 19 RTL freeze

@@ -405,8 +405,10 @@ review, and F1 to F5 the findings of the protocol models.
      - R6, R7
 
 R10, R11 and R12 concern the floorplan, placed timing and the cell count.
-They have no testbench case and are covered by the layout and synthesis runs.
-F4 is covered by the install runs of ``+test=peak,install_clear``.
+They have no testbench case. The floorplan check, the layout's timing reports
+and the synthesis cell counts judge them. F4 is reached by the install runs of
+``+test=peak,install_clear``. A copy of the fill link whose installs ignore
+the install hold failed them once, by hand, and is not part of CI.
 
 ---------------------
 5 Review case mapping
