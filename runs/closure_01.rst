@@ -159,15 +159,35 @@ after (the layout of sram-7), both with sign-off's parasitics and the
 runs from the SRAM output through the tag compare and way select into the
 TC register or a way write enable.
 
-==========================================  =======================  =======================
+==========================================  =======================  ===================================
 Path                                        Before                   After
-==========================================  =======================  =======================
+==========================================  =======================  ===================================
 SRAM read, setup at SS                      +102.2 (u_bank1.u_way1)  +126.5 (u_lane0.u_ctx)
+SRAM read, setup at FF                      +356.3 (u_bank1.u_way3)  +331.3 (u_tracker payload 1)
+SRAM read, hold at FF                       +156.9 (u_bank2.u_way3)  +154.3 (u_tracker payload 1)
 SRAM write, setup at SS                     +81.5 (u_bank3.u_way1)   +56.3 (u_lane1.u_ctx)
+SRAM write, setup at FF                     +356.3 (u_bank1.u_way1)  +388.1 (u_bank0.u_way1)
+SRAM write, hold at SS                      +66.5 (u_bank3.u_way0)   +91.8 (u_bank2.u_way1)
 SRAM write, hold at FF                      +3.1 (u_bank3.u_way0)    +12.6 (u_bank3.u_way3)
 Block, setup at SS (sign-off timing)        +26.3                    +39.2
 Block, hold at FF (sign-off timing)         +3.1                     +12.7
-==========================================  =======================  =======================
+==========================================  =======================  ===================================
+
+The routed clock table of the layout of eco-01, made by the same script on
+the flow's extraction, is given below for comparison.
+
+.. code-block:: text
+
+   Clock      Corner Sinks      Count   Min ps  Mean ps   Max ps  Skew ps Offset ps
+   core_clk   ss     register   24773    364.9    386.6    416.9     52.0       0.0
+   core_clk   ss     sram          24    333.9    374.2    418.6     84.7     -12.4
+   core_clk   ff     register   24773    209.1    227.3    243.8     34.8       0.0
+   core_clk   ff     sram          24    199.8    226.3    252.7     52.8      -1.0
+
+The table's SRAM check, which holds each SRAM clock within 15 ps of its
+target on the routes, fails on it for 8 of the 24 SRAMs, two of which are
+also over 50 ps from the register mean. On sram-1 it fails for 13, six of
+them over 50 ps from the mean. It passes on sram-7.
 
 The write into ``u_lane1.u_ctx`` lost 114 ps of setup against its
 +170.0 ps of signoff-5 and is now the worst write. It still keeps 56 ps.
