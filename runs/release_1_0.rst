@@ -106,9 +106,23 @@ project's own estimate, since the report names no window.
 ==============
 
 ``signoff run signoff/seim_asr.toml --release`` was then run on the same
-build folder, with its own output folder.
+build folder, with its own output folder, from 04:48 to 06:21. It ran every
+check, compared the figures with the runs/signoff.csv that signoff-6 had
+just written, and ended in SIGNOFF PASS. The project's own rows of
+signoff/pending (the testbench weaknesses) did not keep it from passing.
+Its last lines follow.
 
-.. release: result of the release run
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5536 s
+   PASS  constrained  19 of 19 items passed, 5537 s
+   PASS  clocks       16 of 16 items passed, 5537 s
+   PASS  sdc          21 of 21 items passed, 5538 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS seim_asr: 30 passed; not applicable: frozen, antenna, levels, faults
 
 6 Not checked
 =============

@@ -49,6 +49,7 @@ sram-5     37d0bf8  ECO (w)     0.017        n/a         -0.002      n/a       0
 sram-6     37d0bf8  timing chk  0.039        0.000       0.005       n/a       n/a    n/k         closure_01.rst
 sram-7     f394c24  timing chk  0.039        0.000       0.013       n/a       n/a    17,266      closure_01.rst
 signoff-6  f394c24  full run    0.039        0.000       0.013       n/a       0      17,163      release_1_0.rst
+release-1  f394c24  --release   0.039        0.000       0.013       n/a       0      17,163      release_1_0.rst
 drc-seed2  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
 drc-seed3  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================

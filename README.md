@@ -31,7 +31,8 @@ rebuilt every stage to the GDS, the ECO included, built the views, ran
 project's own checks, all of which passed. The figures below come from that
 run and are kept in [runs/signoff.csv](runs/signoff.csv); the record is
 [runs/release_1_0.rst](runs/release_1_0.rst). The release run with the
-release bars (`signoff run --release`) is recorded there too.
+release bars (`signoff run --release`) on the same build also ended in
+SIGNOFF PASS (30 passed, the record compared), and is recorded there too.
 
 The hand-off views are built by `make views` into `build/layout/views`:
 the GDS, the abstract LEF of the L, timing models at SS, TT and FF, the
@@ -98,8 +99,7 @@ timing views are typical only, so paths through the SRAMs are estimates;
 DRC runs on sampled windows (about 257 of the die's 825 over three draws);
 72 of 78,602 compare points of the RTL check rest on random simulation; the
 crossing of the asynchronous reset assert into the synchronous resets is
-listed with a reason and not verified. The outcome of the release run with
-the release bars is given in [runs/release_1_0.rst](runs/release_1_0.rst).
+listed with a reason and not verified.
 
 ## Building and testing
 
