@@ -185,23 +185,24 @@ cts: $(BUILD)/cts.odb
 # The clock table fails on a clock without a tree or past its limits. Its
 # test runs it on the placed database, which has no tree, and must see it
 # fail.
-$(BUILD)/clock_table.txt: $(BUILD)/cts.odb flow/clock_table.tcl
-	@BUILD=$(BUILD) STAGE=cts SDC=$(SDC) TABLE=$@.tmp \
-	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/clock_table.log flow/clock_table.tcl > /dev/null \
+# $(call clock_table,STAGE,LOG) writes the table of a stage's database.
+define clock_table
+	@BUILD=$(BUILD) STAGE=$(1) SDC=$(SDC) TABLE=$@.tmp \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/$(2).log flow/clock_table.tcl > /dev/null \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
+endef
+
+$(BUILD)/clock_table.txt: $(BUILD)/cts.odb flow/clock_table.tcl
+	$(call clock_table,cts,clock_table)
 
 clock-table: $(BUILD)/clock_table.txt
 
 # The same table on the routed extraction after the ECO, which also holds
 # each SRAM clock to its target at SS.
 $(BUILD)/clock_table_routed.txt: $(BUILD)/eco.odb flow/clock_table.tcl
-	@BUILD=$(BUILD) STAGE=eco SDC=$(SDC) TABLE=$@.tmp \
-	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/clock_table_routed.log flow/clock_table.tcl > /dev/null \
-	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
-	@mv $@.tmp $@
-	@cat $@
+	$(call clock_table,eco,clock_table_routed)
 
 clock-table-routed: $(BUILD)/clock_table_routed.txt
 
