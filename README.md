@@ -24,7 +24,8 @@ and the mouth of the south arm.
 
 ## Release 1.0
 
-Release 1.0 is commit f394c24, tagged `v1.0`. `make signoff` was run once
+Release 1.0 is commit f394c24; the repository holds no tag for it, so
+the commit names it. `make signoff` was run once
 on a clean checkout of it in an empty build folder (run signoff-6): it
 rebuilt every stage to the GDS, the ECO included, built the views, ran
 `signoff run signoff/seim_asr.toml --record` to SIGNOFF PASS and ran the
