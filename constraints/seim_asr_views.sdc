@@ -54,10 +54,32 @@ source $constraints_dir/ports_core.sdc
 source $constraints_dir/ports_cmd.sdc
 source $constraints_dir/ports_scan.sdc
 
-# The resets and test controls are timed as plain inputs of core_clk or
-# cmd_clk, without the bounds of the mode SDCs, so that the model keeps
-# their checks.
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The resets are timed as plain inputs of their own clock, without the bound
+# of the mode SDCs, so that the models keep their checks.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cmd_clk  [get_ports cmd_rst_n]
-set_input_delay {*}$core_arrival -max $budget_ps(scan) [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival -min 0                [get_ports {scan_en test_mode}]
+
+# ------------------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------------------
+
+set test_ports [get_ports {scan_en test_mode}]
+set bound_ps   952
+
+# Sign-off holds scan_en and test_mode by case analysis in each mode. The
+# views leave them free like the flow's constraints, so that one model
+# serves both modes. The zero input delay only gives them a clock.
+set_input_delay 0 -clock core_clk $test_ports
+
+# Both are static while a mode runs and reach both domains, so they are
+# bounded by one period of the faster clock instead of being timed to one
+# clock. The bound keeps the capture clock's latency, unlike the flow's,
+# because a model's setup arc holds the insertion delay and cannot drop it.
+set_max_delay $bound_ps -from $test_ports
+
+# Same ports as above, static during each mode, so no hold relation.
+set_false_path -hold -from $test_ports

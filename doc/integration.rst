@@ -116,18 +116,45 @@ are written from ``constraints/seim_asr_views.sdc``, which holds the ``func``
 clocks with their uncertainties, the 5 fF output loads, the derates and the
 port budgets of section 3. It sets no driving cell, because the model writer
 would count the driver of the clock port into each arc, and the top times its
-own drivers. The resets and test controls are timed as plain inputs of
-``core_clk`` or ``cmd_clk``, so the models keep their checks.
+own drivers. The resets are timed as plain inputs of ``core_clk`` and
+``cmd_clk``, so the models keep their checks. ``scan_en`` and ``test_mode``
+are bounded as in the flow's constraints, from a zero input delay on
+``core_clk`` to at most 952 ps, with no hold check. The bound counts the
+capture clock's insertion delay, because a model's setup arc holds that
+delay and the flat block must be timed alike.
 
 Each model holds both clocks, and setup, hold and clock-to-output arcs for
-every port but the 16 bits of ``fil_data`` that the block leaves unread. Each
-output has two clock-to-output groups, the early one marked by ``sdf_cond``.
-The setup and hold arcs include the block's derates. The clock-to-output arcs
-do not, so the top derates the ``seim_asr`` cell's delays like those of any
-other cell, and applies no derate to its checks. No port's arc passes an
-SRAM, as the comment of each model states. The minimum period of the clock
-pins covers the paths inside the block, and those through an SRAM rest on
-its typical view at every corner (section 10).
+every port but the 16 bits of ``fil_data`` that the block leaves unread. The
+test controls have setup arcs to both clocks and no hold arc. Each output has
+two clock-to-output groups, the early one marked by ``sdf_cond``. The setup
+and hold arcs include the block's derates. The clock-to-output arcs do not,
+so the top derates the ``seim_asr`` cell's delays like those of any other
+cell, and applies no derate to its checks. No port's arc passes an SRAM, as
+the comment of each model states. The minimum period of the clock pins
+covers the paths inside the block, and those through an SRAM rest on its
+typical view at every corner (section 10).
+
+The models hold neither test control at a value, and one model serves both
+modes. Its arcs are written with ``scan_en`` and ``test_mode`` free, and
+each arc covers both settings of the scan muxes and clock gates.
+``test_mode`` also has combinational arcs to the twelve ready, valid and
+credit outputs that the resets gate, because at 1 it bypasses the reset
+synchronizers. The models assume only that both controls are static while a
+mode runs, and a top that holds them by case analysis drops their arcs. The
+values that the mode SDCs and the models take in each mode are listed below.
+
+==============  ==========================================  ===================================
+Mode            Mode SDCs                                   Liberty models
+==============  ==========================================  ===================================
+``func``        ``scan_en`` and ``test_mode`` held at 0 by  both free, under the 952 ps bound
+                case analysis (``case_func.sdc``)
+``shift``       ``scan_en`` and ``test_mode`` held at 1 by  the same model as in ``func``
+                case analysis (``case_shift.sdc``)
+==============  ==========================================  ===================================
+
+With both at 0 the scan muxes select the functional data and the clock gates
+follow their functional enables. With both at 1 the scan muxes select the
+chains and the clock gates are held open.
 
 The final netlist, the SPEF and the mode SDCs are handed over beside the
 models. The wires are extracted once, with the kit's one set of extraction
@@ -150,20 +177,20 @@ within 0.01 ps.
 model's cell, or the flat block from the final netlist on its SPEF, under the
 port constraints of ``constraints/seim_asr_views.sdc``, and writes the worst
 setup, hold and clock-to-output slack of each port. ``scripts/compare_models.py``
-compares these tables port by port, for the SS and FF models each against
-the flat block at its corner (``make model-check``). A model's slack may lie
-at most 6 ps below the flat block's, where the model is more pessimistic,
-and at most 1 ps above it. The worst differences of the release build
-(signoff-6) are listed below, in ps, model less flat.
+compares these tables port by port, for the SS, TT and FF models each
+against the flat block at its corner (``make model-check``). A model's slack
+may lie at most 6 ps below the flat block's, where the model is more
+pessimistic, and at most 1 ps above it. The worst differences on the layout
+of the release build (signoff-6) are listed below, in ps, model less flat.
 
-==============================  =======  =======
-Check                           SS       FF
-==============================  =======  =======
-Clock-to-output                 -0.73    -0.41
-Early clock-to-output           -0.47    -0.28
-Setup                           -0.18    -0.22
-Hold                            -0.00    +0.00
-==============================  =======  =======
+==============================  =======  =======  =======
+Check                           SS       TT       FF
+==============================  =======  =======  =======
+Clock-to-output                 -0.63    -0.87    -0.37
+Early clock-to-output           -0.47    -0.35    -0.28
+Setup                           -0.18    -0.28    -0.27
+Hold                            -0.00    +0.01    +0.00
+==============================  =======  =======  =======
 
 The port slacks of these tables count from the clock edge at the port, so
 they include the block's insertion delay and are not the block's own port
