@@ -165,8 +165,8 @@ $(MODEL_CHECK)/model_%.csv: $(VIEWS)/seim_asr_%.lib $(VIEWS)/seim_asr.v $(VIEWS_
                             flow/port_slacks.tcl
 	$(call time_ports,model_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v MODEL=$<)
 
-model-check: $(foreach corner,ss ff,$(MODEL_CHECK)/flat_$(corner).csv $(MODEL_CHECK)/model_$(corner).csv)
-	@status=0; for corner in ss ff; do \
+model-check: $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK)/flat_$(corner).csv $(MODEL_CHECK)/model_$(corner).csv)
+	@status=0; for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/compare_models.py --flat $(MODEL_CHECK)/flat_$$corner.csv \
 	    --view $(MODEL_CHECK)/model_$$corner.csv --tolerance-ps $(MODEL_TOLERANCE_PS) \
 	    --optimism-ps $(MODEL_OPTIMISM_PS) --label "$$corner model" \
