@@ -162,7 +162,9 @@ ci:
 	$(MAKE) checks
 	$(MAKE) early
 	$(MAKE) route-check
-	$(MAKE) scan-shift-routed
+	$(MAKE) scan-chains-routed scan-chains-routed-bad
+	$(MAKE) scan-shift-routed scan-shift-routed-bad
+	$(MAKE) scan-shift-cut-routed scan-shift-cut-routed-bad
 	$(MAKE) audit-route
 	$(MAKE) clock-table-routed
 	$(MAKE) equiv
@@ -194,8 +196,8 @@ rebuilt-check: views
 
 SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   := $(BUILD)/release
-RELEASE_STEPS := signoff-run scan-shift-routed x-check audit-netlists floorplan-check clock-table-routed \
-                 bumps-check model-check
+RELEASE_STEPS := signoff-run scan-shift-routed scan-chains-routed x-check audit-netlists floorplan-check \
+                 clock-table-routed bumps-check model-check
 
 signoff-run: gds views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full

@@ -379,7 +379,10 @@ block and the fabric.
 
 The block has full scan, stitched by location in the layout. No chain crosses
 domains. The chains are listed below with their flop counts in the current
-stitch, which the layout records in its chain order file.
+stitch, which the layout records in its chain order file. Once the clock tree
+is built, each chain is re-ordered within itself so that consecutive flops
+hang on the same leaf clock buffer where they can, and the order file of the
+final layout is this tree order (``scan_chains_tree.txt``).
 
 ========  =========  =============================  ======================
 Chains    Clock      Ports                          Flops in each chain
@@ -403,8 +406,10 @@ inside the chains, never at the end of one. The reset synchronizers have no
 scan version and stay outside the chains.
 
 Shift timing is signed off at SS and FF in ``shift``, and CI shifts a pattern
-through all 17 chains of the routed netlist. Capture with ``test_mode`` at 1
-and ``scan_en`` at 0 is not constrained as a mode of its own.
+through all 17 chains of the routed netlist. The equivalence check holds
+``scan_en`` at 0 and shows nothing of the order, which only the shift
+simulation checks. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
+constrained as a mode of its own.
 
 --------
 6 Supply

@@ -20,6 +20,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] database.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -241,6 +243,12 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------
+
+order_scan_chains $build/scan_chains.txt $build/scan_chains_tree.txt $scan_leaf_penalty $fast_corner
+
+# ----------------------------------------------------------------------
 # Tree as built
 # ----------------------------------------------------------------------
 
@@ -276,9 +284,15 @@ report_tns
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 
+# Hold is repaired here only where an end misses the ECO's margin by more
+# than the placement estimate can read worse than the routes. The database
+# before it serves the census of the delay cells.
 estimate_parasitics -placement
+write_db $build/cts_prehold.odb
+set tree_hold_margin [expr {$eco_hold_margin - $placement_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $tree_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+merge_delay_chains $hold_delay_cells $tree_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,7 @@ puts "router violations left: $violations"
 # Timing on the wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -context_depth $rcx_context_depth
 write_spef $build/$stage.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build/$stage.spef

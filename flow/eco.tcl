@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] database.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set build $::env(BUILD)
 
 read_db $build/route.odb
@@ -19,6 +20,14 @@ foreach corner [list $slow_corner $fast_corner] {
 
 set block [ord::get_db_block]
 
+# SRAM inputs are repaired to the margin of their class
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_clock_uncertainty -hold $sram_hold_uncertainty \
+      [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$sram_clock_pin]
+  }
+}
+
 puts "== before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -33,7 +42,7 @@ report_check_types -max_slew -violators
 # added, removed or moved by a resize loses its wires, so that the router
 # takes it anew.
 proc repair_round {round} {
-  global eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells
+  global eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells delay_chain_guard
   global sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
   set block [ord::get_db_block]
   set masters {}
@@ -56,7 +65,8 @@ proc repair_round {round} {
   }
 
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+  merge_delay_chains $hold_delay_cells $eco_hold_margin $delay_chain_guard
   set_dont_use $hold_delay_cells
 
   # Slew is repaired after hold, because a weak delay cell can land on a
@@ -98,16 +108,22 @@ proc repair_round {round} {
 }
 
 # The new wires of a round are repaired on estimates, and once routed the
-# hold buffers read up to 7 ps less. A second round repairs on the
-# extraction of the first when hold has fallen more than the slack below
-# the margin.
+# delay cells read up to 7 ps less. Rounds repeat on the extraction of the
+# last one until routed hold meets the margin, less the slack, or the
+# rounds run out.
 set stage eco
-repair_round 1
-source [file join [file dirname [info script]] detail_route.tcl]
-set worst_hold [sta::worst_slack -min]
-puts [format "hold after round 1: %.2f ps" $worst_hold]
-if {$worst_hold < $eco_hold_margin - $eco_hold_slack} {
-  repair_round 2
+for {set round 1} {1} {incr round} {
+  repair_round $round
   source [file join [file dirname [info script]] detail_route.tcl]
+  file copy -force $build/eco.odb $build/eco_round$round.odb
+  file copy -force $build/eco.spef $build/eco_round$round.spef
+  set worst_hold [sta::worst_slack -min]
+  puts [format "hold after round %d: %.2f ps" $round $worst_hold]
+  if {$worst_hold >= $eco_hold_margin - $eco_hold_slack || $round >= $eco_rounds} {
+    break
+  }
+}
+if {$worst_hold < $eco_hold_margin - $eco_hold_slack} {
+  puts [format "ECO: hold %.2f ps is below the margin of %.1f ps after %d rounds" $worst_hold $eco_hold_margin $round]
 }
 report_check_types -max_slew -violators

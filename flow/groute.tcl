@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] database.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set build $::env(BUILD)
 
 read_db $build/cts.odb
@@ -59,18 +60,27 @@ global_connect
 detailed_placement
 
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Setup repair takes back every change that costs hold slack at an end
+# that misses hold, and the test_mode paths to the outputs then stay up to
+# 100 ps short. Ends that miss on these estimates are repaired to 0 first.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Hold is repaired here only where it misses the ECO's margin by more than
+# global-route estimates can differ from the routes, so that the routes
+# find no delay cell of this stage unneeded.
+set groute_hold_margin [expr {$eco_hold_margin - $groute_hold_error}]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $groute_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+merge_delay_chains $hold_delay_cells $groute_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 
-# The delay cells are weak, and one that hold repair puts ahead of a wide
-# net breaks the slew limit. The net is buffered again, and hold repaired
-# once more on what that changed.
+# A weak delay cell ahead of a wide net breaks the slew limit, so the
+# design is repaired once more after hold.
 repair_design
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt

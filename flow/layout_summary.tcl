@@ -134,8 +134,13 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "  \"pins\": \[\n    [join $pins ",\n    "]\n  \],"
 
+# Signal wires are read with the wire decoder, whose layer after a via is
+# the layer the path goes on with.
 set supply_layers {}
 set signal_layers_used {}
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -148,11 +153,13 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {![$shape isVia]} {
-        dict set signal_layers_used [[$shape getTechLayer] getName] 1
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_opcodes} {
+      dict set signal_layers_used [[$decoder getLayer] getName] 1
     }
   }
 }

@@ -39,6 +39,11 @@ set fast_corner           ff
 
 set rc_script             $platform_dir/setRC.tcl
 set rcx_rules             $platform_dir/rcx_patterns.rules
+
+# Sign-off's extractor reads 9% less wire capacitance than the flow's at
+# the default context. Neighbours one layer away, and no further, brought
+# the flow within 2.7% of it and halved the hold difference at registers.
+set rcx_context_depth     1
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
 # The FF view of these six RVT cells holds an A-to-Y timing group that the
@@ -146,6 +151,12 @@ set scan_tie_cell         TIELOx1_ASAP7_75t_R
 set scan_chains_core      16
 set scan_chains_cmd       1
 
+# On the clock tree each chain is re-ordered within itself, and a link
+# between flops on two leaf buffers counts this much (um) above its
+# length. At 2 um the order's estimated wire equals the stitch's, with
+# twice as many links inside one leaf.
+set scan_leaf_penalty     2.0
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -199,9 +210,17 @@ set sram_offset_limit     50
 # The HB delay cells are approved but fall under the *xp* bar above. Hold
 # repair alone may use them, mostly on the scan chains at FF.
 set setup_margin          0
-set hold_margin           3
 set hold_buffer_percent   20
 set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold is repaired in full only on the routes, by the ECO. The tree stage
+# and global route repair only where an end misses the ECO's margin by
+# more than their estimates can read worse than the routes (ps, largest
+# difference at a register end of hold-0). A repaired chain of delay cells
+# is then replaced by fewer, larger ones, keeping this guard (ps).
+set placement_hold_error  15
+set groute_hold_error     19
+set delay_chain_guard     1.0
 
 # ----------------------------------------------------------------------
 # Global route
@@ -236,12 +255,19 @@ set route_time_limit      2400
 # ECO on the routed block
 # ----------------------------------------------------------------------
 
-# Sign-off extracts its own parasitics. On the same wires it read hold at FF
-# up to 10 ps worse than the router's extraction (long clock branches most),
-# and slew about 8% higher. The hold margin is that difference and the 5 ps
-# that sign-off must keep above zero.
-set eco_hold_margin       15
+# Sign-off extracts its own parasitics and reads hold at FF worse than the
+# flow: at registers by up to 7.5 ps, through the capacitance of the data
+# cells' loads, and at SRAM inputs by up to 14.1 ps, through the coupling
+# that it lumps at the far end of the long SRAM clock feeds. The margin of
+# each class is its difference and the 5 ps that sign-off must keep. The
+# SRAM class gets its own by a hold uncertainty on the SRAM clock pins in
+# the ECO alone, which stands in place of the clocks' 8 ps there. Rounds
+# repeat until routed hold meets the margin less the slack. Slew reads
+# about 8% higher in sign-off.
+set eco_hold_margin       13
+set sram_hold_uncertainty 15
 set eco_hold_slack        1
+set eco_rounds            4
 set eco_slew_margin       10
 
 # ----------------------------------------------------------------------

@@ -120,7 +120,7 @@ if {$step eq "extract"} {
     [$tech findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules -context_depth $rcx_context_depth
   write_spef $work/seim_asr.spef
 
   # Every pin shape, for the abstract

@@ -20,6 +20,7 @@ WAY_MASTER = "fakeram_256x128"
 EXPECTED_MACROS = {"fakeram_256x128": 16, "fakeram_256x64": 4, "fakeram7_128x64": 4}
 EPS = 1e-3
 SCAN_ENABLE_FANOUT = 128
+SYNCHRONIZER = re.compile(r"^(.*)\.(meta_q|stage_q)\[")
 
 PIN_SIDES = [
     ("west",        r"req\d+_(valid|data|ready)|core_clk|core_rst_n|scan_(en|in|out)|test_mode"),
@@ -407,6 +408,26 @@ def plain_name(name):
     return name.replace("\\", "")
 
 
+def synchronizer_faults(chains, label):
+    """Each synchronizer in one run of one chain, first stages ahead, and no chain ending on a first stage."""
+    faults = []
+    places = {}
+    for index, chain in sorted(chains.items()):
+        for position, flop in enumerate(chain):
+            match = SYNCHRONIZER.match(flop)
+            if match:
+                places.setdefault(match.group(1), []).append((index, position, match.group(2)))
+        if chain and ".meta_q[" in chain[-1]:
+            faults.append(f"chain {index}{label} ends on the first stage {chain[-1]}")
+    for prefix, members in sorted(places.items()):
+        index, first, _ = members[0]
+        if [(i, p) for i, p, _ in members] != [(index, first + k) for k in range(len(members))]:
+            faults.append(f"synchronizer {prefix} is split in chain {index}{label}")
+        elif [stage for _, _, stage in members] != sorted(stage for _, _, stage in members):
+            faults.append(f"synchronizer {prefix} has a later stage ahead of a first one in chain {index}{label}")
+    return faults
+
+
 def check_scan(summary, settings, report, before_stitch, chains_file):
     flops = summary["scan_flops"]
     plain = [c for c in summary["cells"] if c[0].startswith("DFFHQN")]
@@ -442,6 +463,7 @@ def check_scan(summary, settings, report, before_stitch, chains_file):
     faults = []
     lengths = {}
     seen = set()
+    found = {}
     for index in range(max(len(ordered), len(heads))):
         port = f"scan_in[{index}]"
         if port not in heads:
@@ -460,10 +482,16 @@ def check_scan(summary, settings, report, before_stitch, chains_file):
         lengths.setdefault(min(clocks), []).append(len(chain))
         if outputs.get(f"scan_out[{index}]") != chain[-1]:
             faults.append(f"scan_out[{index}] is not driven by the end of chain {index}")
-        if ".meta_q[" in chain[-1]:
-            faults.append(f"chain {index} ends on the first stage {chain[-1]}")
         if index not in ordered or ordered[index][1] != chain:
             faults.append(f"chain {index} differs from {chains_file}")
+        found[index] = chain
+
+    # The order file is held to the synchronizer rules too, so a file that
+    # breaks them fails for that and not only for differing.
+    faults += synchronizer_faults(found, "")
+    if {index: chain for index, (_, chain) in ordered.items()} != found:
+        faults += synchronizer_faults({index: chain for index, (_, chain) in ordered.items()},
+                                      f" of {Path(chains_file).name}")
     if len(seen) != len(flops):
         faults.append(f"{len(flops) - len(seen)} flops in no chain")
     wanted = {"core_clk": settings["scan_chains_core"], "cmd_clk": settings["scan_chains_cmd"]}
@@ -494,6 +522,8 @@ def main():
                         help="expect every scan flop tied off, before the chains are stitched")
     parser.add_argument("--chains", help="chain order file of the stitch, which the chains must follow")
     parser.add_argument("--pin-order", help="committed notch pin order, which the command and completion pins must follow")
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check the scan chains and scan enable alone, as on a routed design")
     args = parser.parse_args()
 
     try:
@@ -504,6 +534,10 @@ def main():
         return 1
 
     report = Report()
+    if args.scan_only:
+        check_scan(summary, settings, report, args.before_stitch, args.chains)
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1 if report.failed else 0
     die, width, height, corner = check_outline(summary, report)
     check_utilization(summary, settings, die, report)
     channels = check_macros(summary, settings, die, report)

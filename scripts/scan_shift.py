@@ -38,6 +38,13 @@ def read_chains(path):
     return chains
 
 
+def write_chains(chains, path):
+    lines = ["chain\tclock\tposition\tflop"]
+    for chain, (clock, flops) in sorted(chains.items()):
+        lines += [f"{chain}\t{clock}\t{position}\t{flop}" for position, flop in enumerate(flops)]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 # ----------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------
@@ -96,6 +103,49 @@ def cut_chain(netlist, chains_file, chain, out):
     print(f"chain {chain} cut at position {len(flops) // 2} of {len(flops)}: SI of {flop} tied low")
 
 
+# ----------------------------------------------------------------------
+# Order files of the test cases
+# ----------------------------------------------------------------------
+
+def place_of(chains, chain, word):
+    """Position in a chain: a number, middle (where the cut falls), end, or meta_q for its first such flop."""
+    flops = chains[chain][1]
+    if word == "middle":
+        return len(flops) // 2
+    if word == "end":
+        return len(flops)
+    if word == "meta_q":
+        for position, flop in enumerate(flops):
+            if ".meta_q[" in flop:
+                return position
+        raise ValueError(f"chain {chain} holds no meta_q flop")
+    return int(word)
+
+
+def edit_chains(chains_file, case, out):
+    """Copy of an order file with the swaps and moves that a test case lists, one a line:
+    swap CHAIN PLACE CHAIN PLACE, or move CHAIN PLACE CHAIN PLACE."""
+    chains = read_chains(chains_file)
+    for number, line in enumerate(Path(case).read_text().splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5 or words[0] not in ("swap", "move"):
+            raise ValueError(f"{case}:{number} is no swap or move between two places")
+        source, target = int(words[1]), int(words[3])
+        first = place_of(chains, source, words[2])
+        flops = chains[source][1]
+        if words[0] == "swap":
+            second = place_of(chains, target, words[4])
+            flops[first], chains[target][1][second] = chains[target][1][second], flops[first]
+            print(f"{flops[first]} and {chains[target][1][second]} swapped between chains {source} and {target}")
+        else:
+            flop = flops.pop(first)
+            chains[target][1].insert(place_of(chains, target, words[4]), flop)
+            print(f"{flop} moved from chain {source} to chain {target}")
+    write_chains(chains, out)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the inputs of the scan shift simulation.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -103,13 +153,17 @@ def main():
     models.add_argument("--kit", required=True, type=Path, help="folder of the kit's RVT cell models")
     models.add_argument("--out", required=True, type=Path)
     plusargs = commands.add_parser("plusargs", help="chain count and lengths as plusargs")
-    plusargs.add_argument("--chains", required=True, help="chain order file of the stitch")
+    plusargs.add_argument("--chains", required=True, help="chain order file")
     plusargs.add_argument("--out", required=True)
     cut = commands.add_parser("cut", help="netlist copy with one chain cut")
     cut.add_argument("--netlist", required=True)
     cut.add_argument("--chains", required=True)
     cut.add_argument("--chain", type=int, default=5)
     cut.add_argument("--out", required=True)
+    edit = commands.add_parser("edit", help="order file with the swaps and moves of a test case")
+    edit.add_argument("--chains", required=True)
+    edit.add_argument("--case", required=True, help="test case listing the swaps and moves")
+    edit.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
@@ -117,9 +171,11 @@ def main():
             write_models(args.kit, args.out)
         elif args.command == "plusargs":
             write_plusargs(args.chains, args.out)
+        elif args.command == "edit":
+            edit_chains(args.chains, args.case, args.out)
         else:
             cut_chain(args.netlist, args.chains, args.chain, args.out)
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"scan_shift: {error}", file=sys.stderr)
         return 1
     return 0

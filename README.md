@@ -116,8 +116,10 @@ fail), synthesis with the cell audit, the layout through detailed
 placement, the floorplan, bump and scan checks, the scan shift simulation
 (and a cut chain, which must fail), `signoff run --early` on the placed DEF,
 clock trees, global and detailed route and the ECO with a check of router
-violations and routed slack, the scan shift simulation of the routed
-netlist, the audit of the final netlist, the routed clock table, the
+violations and routed slack, the routed scan chains against their order
+on the clock tree, the scan shift simulation of the routed netlist (and
+orders with flops swapped across chains or a first stage last, a cut chain
+and wrong lengths, which must fail), the audit of the final netlist, the routed clock table, the
 equivalence check of the synthesized and final netlists against the RTL,
 the floorplan check against a swapped notch pin pair (which must fail), the
 views with sign-off's rebuilt check, the notch pin table of the integration
@@ -130,12 +132,13 @@ FF, which must fail). Other targets:
 | `make lint` | lint of the RTL |
 | `make synth` | netlist, cell counts by unit and cell audit in build/synth |
 | `make place` | floorplan, power grid, scan swap and stitch, placement in build/layout |
-| `make eco` | clock trees, global and detailed route and the ECO |
+| `make eco` | clock trees with the scan chains re-ordered on them, global and detailed route and the ECO |
+| `make scan-links` | routed wire and repair cells of every scan link after the ECO |
 | `make gds` | fill, the final DEF and the GDS |
 | `make views` | the hand-off views in build/layout/views; `make views-update` copies the committed ones into views/ |
 | `make bumps` | the supply bumps that sign-off takes as power sources |
 | `make layout-image`, `make routed-image` | the layout pictures in doc/ |
-| `make signoff` | the release run: every stage to the GDS, the views, the whole `signoff run --record`, and the scan shift, four-state, cell audit, floorplan, routed clock table, bump and model checks on that build, with one summary (about two hours on 8 threads) |
+| `make signoff` | the release run: every stage to the GDS, the views, the whole `signoff run --record`, and the scan shift, routed scan chain, four-state, cell audit, floorplan, routed clock table, bump and model checks on that build, with one summary (about two hours on 8 threads) |
 
 build/ is a working folder; each stage is redone when the content of its
 inputs changes.
