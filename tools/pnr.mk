@@ -13,7 +13,7 @@ TIMER    ?= /usr/bin/time -f "%e s wall, %M kB peak"
 LAYOUT_IMAGE ?= doc/layout_placed.png
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timing_report.tcl \
-               flow/detail_route.tcl \
+               flow/detail_route.tcl flow/hold_repair.tcl \
                scripts/flow_settings.py scripts/floorplan_geometry.py
 
 # Stages compare their inputs by content, because the checkout is laid
@@ -171,7 +171,7 @@ floorplan-check: $(BUILD)/place.odb
 .PHONY: cts clock-table clock-table-routed clock-table-test groute routed-image
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb inputs-always
-	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/cts.tcl)
+	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl)
 
 # The tree builder spends skew on timing unless its option bounds it.
 $(BUILD)/cts.odb: export CTS_SKEW_OPTION := -max_skew
@@ -270,3 +270,120 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 	@grep -E "fill instances" $(BUILD)/logs/finish.log
 
 finish: $(BUILD)/final.odb
+
+# ----------------------------------------------------------------------
+# Scan chains of the routed block
+# ----------------------------------------------------------------------
+
+.PHONY: scan-links scan-chains-routed scan-chains-routed-bad
+
+SCAN_BAD_DIR ?= $(BUILD)/scan_bad
+
+# The routed block as the floorplan check reads it, and the wire and
+# cells of each scan link
+$(BUILD)/eco_scan.json: $(BUILD)/eco.odb flow/scan_routed.tcl flow/scan_order.tcl flow/layout_summary.tcl
+	@BUILD=$(BUILD) STAGE=eco SDC=$(SDC) CHAINS=$(BUILD)/scan_chains_tree.txt SUMMARY=$@.tmp \
+	  LINKS=$(BUILD)/scan_links.txt $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/scan_routed.log \
+	  flow/scan_routed.tcl > /dev/null || { tail -n 20 $(BUILD)/logs/scan_routed.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+scan-links: $(BUILD)/eco_scan.json
+	@cat $(BUILD)/scan_links.txt
+
+# The routed chains follow the tree order of the clock-tree stage, not the
+# stitch's.
+scan-chains-routed: $(BUILD)/eco_scan.json
+	$(PYTHON) scripts/check_floorplan.py --summary $< --settings flow/settings.tcl --scan-only \
+	  --chains $(BUILD)/scan_chains_tree.txt
+
+# The check must reject a tree order with two flops swapped across the
+# clocks, and one with a chain that ends on a first stage.
+$(SCAN_BAD_DIR)/%.txt: $(BUILD)/cts.odb tests/cases/scan_order_%.txt scripts/scan_shift.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_shift.py edit --chains $(BUILD)/scan_chains_tree.txt \
+	  --case tests/cases/scan_order_$*.txt --out $@
+
+scan-chains-routed-bad: $(BUILD)/eco_scan.json $(SCAN_BAD_DIR)/swapped.txt $(SCAN_BAD_DIR)/meta_last.txt
+	@status=0; $(PYTHON) scripts/check_floorplan.py --summary $< --settings flow/settings.tcl --scan-only \
+	  --chains $(SCAN_BAD_DIR)/swapped.txt > $(SCAN_BAD_DIR)/swapped_check.txt || status=$$?; \
+	grep '^FAIL' $(SCAN_BAD_DIR)/swapped_check.txt; \
+	test $$status -eq 1 && grep -q '^FAIL  scan chains .*chain 5 crosses clocks' $(SCAN_BAD_DIR)/swapped_check.txt \
+	  && echo "routed chain check rejects tests/cases/scan_order_swapped.txt as it must"
+	@status=0; $(PYTHON) scripts/check_floorplan.py --summary $< --settings flow/settings.tcl --scan-only \
+	  --chains $(SCAN_BAD_DIR)/meta_last.txt > $(SCAN_BAD_DIR)/meta_last_check.txt || status=$$?; \
+	grep '^FAIL' $(SCAN_BAD_DIR)/meta_last_check.txt; \
+	test $$status -eq 1 && grep -q '^FAIL  scan chains .*chain 16 of meta_last.txt ends on the first stage' \
+	  $(SCAN_BAD_DIR)/meta_last_check.txt \
+	  && echo "routed chain check rejects tests/cases/scan_order_meta_last.txt as it must"
+
+# ----------------------------------------------------------------------
+# Hold of the flow's extraction against sign-off's
+# ----------------------------------------------------------------------
+
+.PHONY: hold-correlation hold-correlation-test hold-census
+
+# The measurement times the built layout as it stands, so it has no
+# prerequisites that would run a stage again.
+SIGNOFF_SPEF ?= build/signoff/slack/parasitics/FF.spef
+CORRELATION  ?= $(BUILD)/correlation
+
+# $(call hold_table,NAME,SPEF) times every hold endpoint of final.odb on a SPEF.
+define hold_table
+	@mkdir -p $(CORRELATION)
+	@BUILD=$(BUILD) STAGE=final SDC=$(SDC) DONT_USE=$(DONT_USE) SPEF=$(2) TABLE=$(CORRELATION)/$(1).tsv \
+	  NETS='sram_clkfeed_net_*' $(PNR) -threads $(THREADS) -exit -log $(CORRELATION)/$(1).log \
+	  flow/hold_correlation.tcl > /dev/null || { tail -n 3 $(CORRELATION)/$(1).log; exit 1; }
+	@grep '^hold endpoints' $(CORRELATION)/$(1).log
+endef
+
+hold-correlation:
+	$(if $(wildcard $(BUILD)/final.odb),,$(error no $(BUILD)/final.odb))
+	$(if $(wildcard $(SIGNOFF_SPEF)),,$(error no $(SIGNOFF_SPEF), which signoff run --only slack writes))
+	$(call hold_table,flow,$(BUILD)/eco.spef)
+	$(call hold_table,signoff,$(SIGNOFF_SPEF))
+	$(PYTHON) scripts/spef_compare.py $(SIGNOFF_SPEF) $(BUILD)/eco.spef --nets '^sram_clkfeed_net_' \
+	  --csv $(CORRELATION)/nets.csv > $(CORRELATION)/spef_compare.txt
+	$(PYTHON) scripts/hold_correlation.py $(CORRELATION)/flow.tsv $(CORRELATION)/signoff.tsv \
+	  --csv $(CORRELATION)/hold_difference.csv | tee $(CORRELATION)/hold_difference.txt
+
+# Both must refuse a SPEF or a table of another layout.
+hold-correlation-test:
+	@mkdir -p $(CORRELATION)
+	@! BUILD=$(BUILD) STAGE=final SDC=$(SDC) DONT_USE=$(DONT_USE) SPEF=$(BUILD)/route.spef \
+	  TABLE=$(CORRELATION)/route.tsv $(PNR) -threads $(THREADS) -exit -log $(CORRELATION)/route.log \
+	  flow/hold_correlation.tcl > /dev/null
+	@grep -q 'of another layout' $(CORRELATION)/route.log
+	@! $(PYTHON) scripts/hold_correlation.py tests/cases/hold_table_cut.tsv $(CORRELATION)/flow.tsv > /dev/null
+	@echo "hold correlation rejects route.spef on final.odb and tests/cases/hold_table_cut.tsv as it must"
+
+# Census of the delay cells that repair put in, by stage, master and
+# endpoint class, from the databases of each stage and ECO round.
+HOLD_CENSUS ?= $(BUILD)/census
+KIT_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF     := $(FLOW_HOME)/platforms/asap7/lef
+CENSUS_MARGINS = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); \
+  from flow_settings import read_settings; s = read_settings('flow/settings.tcl'); m = s['eco_hold_margin']; \
+  print(f\"tree={m - s['placement_hold_error']} groute={m - s['groute_hold_error']} eco={m}\")")
+
+hold-census: $(BUILD)/final.odb
+	@mkdir -p $(HOLD_CENSUS)
+	@rounds=$$(cd $(BUILD) && ls eco_round*.odb | sed 's/\.odb$$//' | sort -V); \
+	for entry in place: cts_prehold:placement cts:placement groute: route:$(BUILD)/route.spef \
+	    $$(for round in $$rounds; do echo $$round:$(BUILD)/$$round.spef; done) final:$(BUILD)/eco.spef; do \
+	  stage=$${entry%%:*}; parasitics=$${entry#*:}; \
+	  BUILD=$(BUILD) STAGE=$$stage CENSUS=$(HOLD_CENSUS) PARASITICS=$$parasitics SDC=$(SDC) DONT_USE=$(DONT_USE) \
+	    $(PNR) -threads $(THREADS) -exit -log $(HOLD_CENSUS)/$$stage.log flow/hold_census.tcl > /dev/null \
+	    || { tail -n 3 $(HOLD_CENSUS)/$$stage.log; exit 1; }; \
+	done; \
+	margins="$(CENSUS_MARGINS)"; \
+	$(PYTHON) scripts/hold_census.py --census $(HOLD_CENSUS) \
+	  --snapshot placed/placed=place --snapshot tree/setup=cts_prehold --snapshot tree/hold=cts \
+	  --snapshot groute/all=groute --snapshot route/route=route \
+	  $$(for round in $$rounds; do echo --snapshot $${round/eco_round/eco}/all=$$round; done) \
+	  $$(for item in $$margins; do stage=$${item%%=*}; value=$${item#*=}; \
+	     if [ $$stage = eco ]; then for round in $$rounds; do echo --margin $${round/eco_round/eco}=$$value; done; \
+	     else echo --margin $$item; fi; done) \
+	  --final final --before cts_prehold --chains $(BUILD)/scan_chains_tree.txt \
+	  --liberty "$(KIT_LIB)/*_FF_*.lib*" --liberty "$(KIT_LIB)/fakeram*.lib" \
+	  $(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --links $(HOLD_CENSUS)/links.csv --report $(HOLD_CENSUS)/hold_census.txt

@@ -7,9 +7,11 @@ SCAN_CUT    ?= 5
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := tb/models/asr_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
                tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
-SCAN_SIM    := $(SIM) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
+SCAN_SIM    := $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+               --top scan_shift_tb
 
-.PHONY: scan-shift scan-shift-cut scan-shift-routed
+.PHONY: scan-shift scan-shift-cut scan-shift-routed scan-shift-routed-bad scan-shift-cut-routed \
+        scan-shift-cut-routed-bad
 
 # ----------------------------------------------------------------------
 # Netlists, models and chain lengths
@@ -36,40 +38,93 @@ $(SCAN_DIR)/seim_asr_cut.v: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_DIR)/plusargs.t
 	$(PYTHON) scripts/scan_shift.py cut --netlist $< --chains $(BUILD)/scan_chains.txt \
 	  --chain $(SCAN_CUT) --out $@
 
-SCAN_INPUTS := $(SCAN_DIR)/cells/cells.f $(SCAN_DIR)/plusargs.txt tests/scan_shift_tb.sv
+# The routed netlist follows the tree order of the clock-tree stage.
+$(SCAN_DIR)/plusargs_tree.txt: $(BUILD)/cts.odb scripts/scan_shift.py
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py plusargs --chains $(BUILD)/scan_chains_tree.txt --out $@
 
-# $(call scan_shift,NETLIST,NAME) shifts through every chain of NETLIST and
-# keeps the log and time under NAME.
+$(SCAN_DIR)/seim_asr_routed_cut.v: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_DIR)/plusargs_tree.txt
+	$(PYTHON) scripts/scan_shift.py cut --netlist $< --chains $(BUILD)/scan_chains_tree.txt \
+	  --chain $(SCAN_CUT) --out $@
+
+# Inputs of the failure tests, from the tree order and the cases of
+# scan-chains-routed-bad
+$(SCAN_DIR)/plusargs_moved.txt: $(SCAN_BAD_DIR)/moved.txt
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py plusargs --chains $< --out $@
+
+$(SCAN_DIR)/seim_asr_routed_cut_swapped.v: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_BAD_DIR)/swapped.txt
+	$(PYTHON) scripts/scan_shift.py cut --netlist $< --chains $(SCAN_BAD_DIR)/swapped.txt \
+	  --chain $(SCAN_CUT) --out $@
+
+SCAN_INPUTS := $(SCAN_DIR)/cells/cells.f tests/scan_shift_tb.sv
+
+# $(call scan_shift,NETLIST,NAME,PLUSARGS) shifts through every chain of
+# NETLIST with the lengths of PLUSARGS and keeps the log and time under NAME.
 define scan_shift
 	$(TIMER) -o $(SCAN_DIR)/$(2).time $(SCAN_SIM) -f $(SCAN_DIR)/cells/cells.f $(SRAM_MODELS) $(1) \
-	  tests/scan_shift_tb.sv $$(cat $(SCAN_DIR)/plusargs.txt) > $(SCAN_DIR)/$(2).log 2>&1
+	  tests/scan_shift_tb.sv $$(cat $(3)) > $(SCAN_DIR)/$(2).log 2>&1
+endef
+
+# $(call cut_alone,NAME) holds when the run NAME exited 1 with chain
+# SCAN_CUT broken and no other.
+define cut_alone
+test $$status -eq 1 \
+  && grep -q '^scan shift: chain *$(SCAN_CUT) .*FAIL$$' $(SCAN_DIR)/$(1).log \
+  && grep -q 'scan shift: 1 of 17 chains broken' $(SCAN_DIR)/$(1).log
 endef
 
 # ----------------------------------------------------------------------
 # Shift runs
 # ----------------------------------------------------------------------
 
-scan-shift: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_INPUTS)
+scan-shift: $(SCAN_DIR)/seim_asr_placed.v $(SCAN_DIR)/plusargs.txt $(SCAN_INPUTS)
 	@echo "== scan_shift"
-	@$(call scan_shift,$<,scan_shift) || { tail -n 30 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	@$(call scan_shift,$<,scan_shift,$(SCAN_DIR)/plusargs.txt) || { tail -n 30 $(SCAN_DIR)/scan_shift.log; exit 1; }
 	@cat $(SCAN_DIR)/scan_shift.time
 	@grep '^scan shift:' $(SCAN_DIR)/scan_shift.log
 
-scan-shift-routed: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_INPUTS)
+scan-shift-routed: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_DIR)/plusargs_tree.txt $(SCAN_INPUTS)
 	@echo "== scan_shift_routed"
-	@$(call scan_shift,$<,scan_shift_routed) || { tail -n 30 $(SCAN_DIR)/scan_shift_routed.log; exit 1; }
+	@$(call scan_shift,$<,scan_shift_routed,$(SCAN_DIR)/plusargs_tree.txt) \
+	  || { tail -n 30 $(SCAN_DIR)/scan_shift_routed.log; exit 1; }
 	@cat $(SCAN_DIR)/scan_shift_routed.time
 	@grep '^scan shift:' $(SCAN_DIR)/scan_shift_routed.log
 
 # The run on the cut netlist must exit 1 and fail the cut chain alone.
-scan-shift-cut: $(SCAN_DIR)/seim_asr_cut.v $(SCAN_INPUTS)
+scan-shift-cut: $(SCAN_DIR)/seim_asr_cut.v $(SCAN_DIR)/plusargs.txt $(SCAN_INPUTS)
 	@echo "== scan_shift_cut"
-	@status=0; $(call scan_shift,$<,scan_shift_cut) || status=$$?; \
+	@status=0; $(call scan_shift,$<,scan_shift_cut,$(SCAN_DIR)/plusargs.txt) || status=$$?; \
 	grep '^scan shift: chain .*FAIL' $(SCAN_DIR)/scan_shift_cut.log; \
-	test $$status -eq 1 \
-	  && grep -q '^scan shift: chain *$(SCAN_CUT) .*FAIL$$' $(SCAN_DIR)/scan_shift_cut.log \
-	  && grep -q 'scan shift: 1 of 17 chains broken' $(SCAN_DIR)/scan_shift_cut.log \
+	$(call cut_alone,scan_shift_cut) \
 	  && echo "scan shift fails chain $(SCAN_CUT) alone on the cut netlist, as it must"
+
+scan-shift-cut-routed: $(SCAN_DIR)/seim_asr_routed_cut.v $(SCAN_DIR)/plusargs_tree.txt $(SCAN_INPUTS)
+	@echo "== scan_shift_cut_routed"
+	@status=0; $(call scan_shift,$<,scan_shift_cut_routed,$(SCAN_DIR)/plusargs_tree.txt) || status=$$?; \
+	grep '^scan shift: chain .*FAIL' $(SCAN_DIR)/scan_shift_cut_routed.log; \
+	$(call cut_alone,scan_shift_cut_routed) \
+	  && echo "scan shift fails chain $(SCAN_CUT) alone on the cut routed netlist, as it must"
+
+# Lengths one flop off in chains 3 and 4 must fail both.
+scan-shift-routed-bad: $(SCAN_DIR)/seim_asr_routed.v $(SCAN_DIR)/plusargs_moved.txt $(SCAN_INPUTS)
+	@echo "== scan_shift_routed_bad"
+	@status=0; $(call scan_shift,$<,scan_shift_routed_bad,$(SCAN_DIR)/plusargs_moved.txt) || status=$$?; \
+	grep '^scan shift: chain .*FAIL' $(SCAN_DIR)/scan_shift_routed_bad.log; \
+	test $$status -eq 1 \
+	  && grep -q '^scan shift: chain  3 .*FAIL$$' $(SCAN_DIR)/scan_shift_routed_bad.log \
+	  && grep -q '^scan shift: chain  4 .*FAIL$$' $(SCAN_DIR)/scan_shift_routed_bad.log \
+	  && echo "scan shift rejects the lengths of tests/cases/scan_order_moved.txt as it must"
+
+# A cut taken from an order with flops swapped across chains lands in
+# chain 16, which the cut test must not pass.
+scan-shift-cut-routed-bad: $(SCAN_DIR)/seim_asr_routed_cut_swapped.v $(SCAN_DIR)/plusargs_tree.txt $(SCAN_INPUTS)
+	@echo "== scan_shift_cut_routed_bad"
+	@status=0; $(call scan_shift,$<,scan_shift_cut_routed_bad,$(SCAN_DIR)/plusargs_tree.txt) || status=$$?; \
+	grep '^scan shift: chain .*FAIL' $(SCAN_DIR)/scan_shift_cut_routed_bad.log; \
+	! { $(call cut_alone,scan_shift_cut_routed_bad); } \
+	  && grep -q '^scan shift: chain 16 .*FAIL$$' $(SCAN_DIR)/scan_shift_cut_routed_bad.log \
+	  && echo "cut test rejects the cut of tests/cases/scan_order_swapped.txt as it must"
 
 # ----------------------------------------------------------------------
 # Four-state check of the RTL
