@@ -507,8 +507,13 @@ Chains    Clock      Ports                          Flops in each chain
 ========  =========  =============================  ======================
 
 The kit's scan flop (SDFH) has only an inverted output, so a chain inverts at
-every flop. The layout records the flop order of every chain in its chain
-order file. The stages of the ``asr_sync`` synchronizers are scanned like any
+every flop. Once the clock trees are built, each chain is re-ordered within
+itself so that consecutive flops hang on the same leaf clock buffer wherever
+they can, and by location between leaves, because a link between two leaves
+carries their skew into its hold check. A link between leaves counts 2 um
+above its length in that order, which keeps the chain wire of the stitch.
+The layout records the stitch's order for the placed checks and the tree's
+order for the routed ones, each in a chain order file. The stages of the ``asr_sync`` synchronizers are scanned like any
 other flop and sit inside the chains, never at the end of one. The reset
 synchronizers use the kit's flop with an asynchronous clear, which has no scan
 version, and stay outside the chains. ``scan_en`` is buffered by the layout's
@@ -888,35 +893,76 @@ the placement estimate of the long branch wire, which differed from the
 routes by up to 50 ps. The global-route stage then puts pad buffers between
 the SRAM's clock buffer and its pin, in the clock strip, as many as bring
 the pin nearest its target on the global-route estimate (a pad adds about
-18 ps on the routes). The ECO adds pads to a branch that is still early on
+17 ps on the routes). The ECO adds pads to a branch that is still early on
 the routed extraction. Pads cannot correct a branch that lands late. The
 routed clock table holds every SRAM clock to the target.
+
+These figures were measured again on the release 1.1 layout, with the
+router's extraction at context depth 1 (section 14.15). A pad moves its
+SRAM clock by 16.6 to 17.6 ps on the routes. After the global-route
+stage, the branches landed 24.6 ps early to 13.1 ps late of their target
+on the routed extraction, and after the ECO's trim the SRAM clocks arrive
+at 364.7 to 384.8 ps at SS, against a register mean of 392.2 ps and a
+target of 372.2 ps, so the latest keeps 2.4 ps to the late limit. The lead
+and the tolerance stand. Sign-off reads the longest feeds up to 10.7 ps
+slower than the router's extraction, which delays those SRAM clocks, takes
+hold slack from their inputs and gives it to their write setup. The ECO's
+margin for SRAM inputs covers that (section 14.15).
 
 14.15 Hold margin of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO repairs hold on the router's extraction, and sign-off extracts the
-same wires again. Sign-off keeps each routed wire segment as one resistor
-with its capacitance at the ends, where the router's extraction splits it
-into pieces of about 50 ohm, so long wires, above all the SRAM clock
-branches, come out slower in sign-off. Over the 19,801 hold endpoints
-within 60 ps of a violation at FF in the layout of eco-01, sign-off read
-hold 0.7 ps worse on average, 3.8 ps at the SRAM inputs, and 10.0 ps at
-most. The ECO's hold margin is derived below. The hold uncertainty of 8 ps
-is in the constraints of both and is not counted again.
+Hold is repaired in full only on the routes, by the ECO, which repairs on
+the router's extraction. Sign-off extracts the same wires again with
+another extractor, which reads less wire capacitance and lumps the coupling
+of each long routed segment at its far end. The router's extraction counts
+neighbours one layer away only (context depth 1), which brought its total
+wire capacitance to within 2.7% of sign-off's on the release 1.0 layout.
+The flow's hold at FF less sign-off's, over all 53,422 hold endpoints of
+that layout (run hold-0), is given below in ps.
 
-==============================================================  ======
-Item                                                            ps
-==============================================================  ======
-Largest hold difference, router's extraction over sign-off's    10
-Hold slack that sign-off must keep above zero at FF             5
-ECO hold margin                                                 15
-==============================================================  ======
+====================  ======  =====================  =====================
+Endpoints             Count   Default depth          Context depth 1
+                              mean / P99 / max       mean / P99 / max
+====================  ======  =====================  =====================
+Scan SI               25,082  0.83 / 3.32 / 11.56    0.45 / 2.76 / 5.69
+Register D            24,933  1.39 / 6.03 / 16.82    0.49 / 3.08 / 7.51
+SRAM inputs           2,688   5.27 / 14.68 / 18.47   3.25 / 12.75 / 14.13
+Other                 719     2.07 / 6.56 / 9.78     0.40 / 2.03 / 3.31
+====================  ======  =====================  =====================
 
-The ECO repairs a second time on the extraction of its first round when
-hold has fallen more than 1 ps below the margin, because the new wires of a
-round are repaired on estimates. On the release layout the flow ended at
-+15.2 ps and sign-off read +12.7 ps at FF (run signoff-6).
+No setting of the router's extraction closes the difference. What is left
+has two causes, so the margin is set for two classes. At the SRAM inputs
+the capture clock runs through a long clock feed, whose far-end coupling
+sign-off reads up to 10.7 ps slower. Everywhere else the remaining
+difference comes from the load capacitance of the data cells. The hold
+uncertainty of 8 ps is in the constraints of both and is not counted again.
+
+===========================================================  =========  =====
+Item                                                         Registers  SRAM
+===========================================================  =========  =====
+Largest hold difference, router's extraction over sign-off   7.5        14.1
+Hold slack that sign-off must keep above zero at FF          5          5
+ECO hold margin (rounded up)                                 13         20
+===========================================================  =========  =====
+
+The ECO repairs to 13 ps, and a hold uncertainty of 15 ps on the SRAM clock
+pins, set in the ECO alone, stands in for the clocks' 8 ps there and brings
+the SRAM inputs to 20 ps. The new wires of a round are repaired on
+estimates and read up to 7 ps less once routed, so rounds repeat on the
+extraction of the last, at most four, until routed hold is within 1 ps of
+the margin. Repair keeps nothing in hand above the margin.
+
+The tree stage and global route repair hold only where an end misses the
+ECO's margin by more than their estimates can read worse than the routes.
+On the routed netlist of release 1.0, the routes read hold at a register
+end up to 15 ps better than the placement estimate and up to 19 ps better
+than the global-route estimate, so the tree stage repairs to -2 ps and
+global route to -6 ps. Global route also repairs to 0 ps once ahead of its
+setup repair, because that repair takes back every change that costs hold
+at an end that misses hold. After each repair, a series chain of delay
+cells is replaced by the one or two delay cells of least area that keep its
+ends at the margin.
 
 ------------------
 15 Protocol models
