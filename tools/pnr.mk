@@ -320,7 +320,7 @@ scan-chains-routed-bad: $(BUILD)/eco_scan.json $(SCAN_BAD_DIR)/swapped.txt $(SCA
 # Hold of the flow's extraction against sign-off's
 # ----------------------------------------------------------------------
 
-.PHONY: hold-correlation hold-correlation-test hold-census
+.PHONY: hold-correlation hold-correlation-test hold-census hold-estimates hold-estimates-test
 
 # The measurement times the built layout as it stands, so it has no
 # prerequisites that would run a stage again.
@@ -378,8 +378,8 @@ hold-census: $(BUILD)/final.odb
 	margins="$(CENSUS_MARGINS)"; \
 	$(PYTHON) scripts/hold_census.py --census $(HOLD_CENSUS) \
 	  --snapshot placed/placed=place --snapshot tree/setup=cts_prehold --snapshot tree/hold=cts \
-	  --snapshot groute/all=groute --snapshot route/route=route \
-	  $$(for round in $$rounds; do echo --snapshot $${round/eco_round/eco}/all=$$round; done) \
+	  --snapshot groute/hold=groute --snapshot route/route=route \
+	  $$(for round in $$rounds; do echo --snapshot $${round/eco_round/eco}/hold=$$round; done) \
 	  $$(for item in $$margins; do stage=$${item%%=*}; value=$${item#*=}; \
 	     if [ $$stage = eco ]; then for round in $$rounds; do echo --margin $${round/eco_round/eco}=$$value; done; \
 	     else echo --margin $$item; fi; done) \
@@ -387,3 +387,21 @@ hold-census: $(BUILD)/final.odb
 	  --liberty "$(KIT_LIB)/*_FF_*.lib*" --liberty "$(KIT_LIB)/fakeram*.lib" \
 	  $(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --links $(HOLD_CENSUS)/links.csv --report $(HOLD_CENSUS)/hold_census.txt
+
+# Routed hold against placement and global-route estimates of the routed
+# netlist, which sets how far the earlier stages repair
+ESTIMATES ?= $(BUILD)/estimates
+
+hold-estimates: $(BUILD)/eco.odb
+	@mkdir -p $(ESTIMATES)
+	@BUILD=$(BUILD) ESTIMATES=$(ESTIMATES) SDC=$(SDC) DONT_USE=$(DONT_USE) $(PNR) -threads $(THREADS) -exit \
+	  -log $(ESTIMATES)/estimates.log flow/hold_estimates.tcl > /dev/null \
+	  || { tail -n 3 $(ESTIMATES)/estimates.log; exit 1; }
+	$(PYTHON) scripts/hold_estimates.py --routed $(ESTIMATES)/routed.txt \
+	  --estimate placement=$(ESTIMATES)/placement.txt --estimate groute=$(ESTIMATES)/groute.txt
+
+# The comparison must refuse estimates of other endpoints.
+hold-estimates-test:
+	@! $(PYTHON) scripts/hold_estimates.py --routed $(ESTIMATES)/routed.txt \
+	  --estimate placement=tests/cases/hold_slacks_cut.txt > /dev/null
+	@echo "hold estimates reject tests/cases/hold_slacks_cut.txt as it must"
