@@ -32,17 +32,17 @@ Notch inner corner                 (161.136, 120.960)
 Die area of the L                  58,690.4 um2
 SRAM macros                        16 fakeram_256x128, 4 fakeram_256x64,
                                    4 fakeram7_128x64
-Standard-cell instances            126,698 in the final netlist (cell audit of
-                                   the release build, signoff-6)
+Standard-cell instances            109,196 in the final netlist (cell audit of
+                                   the release build, signoff-7)
 Supply                             0.70 V, VDD and VSS
-Power at TT                        177.8 mW with the workload run's activity, of
-                                   which 151.4 mW is in the SRAMs (signoff-6)
+Power at TT                        177.6 mW with the workload run's activity, of
+                                   which 151.4 mW is in the SRAMs (signoff-7)
 =================================  ===============================================
 
 The block is signed off flat in two modes, ``func`` and ``shift``, at SS, TT
-and FF. The release run signoff-6 ends in SIGNOFF PASS with a setup slack of
-+39 ps (``func``, SS) and a hold slack of +13 ps (FF), as recorded in *Run
-signoff-6: release 1.0*.
+and FF. The release run signoff-7 ends in SIGNOFF PASS with a setup slack of
++21 ps (``func``, SS) and a hold slack of +8.5 ps (FF), as recorded in *Run
+signoff-7: release 1.1*.
 
 -------
 2 Views
@@ -181,15 +181,15 @@ compares these tables port by port, for the SS, TT and FF models each
 against the flat block at its corner (``make model-check``). A model's slack
 may lie at most 6 ps below the flat block's, where the model is more
 pessimistic, and at most 1 ps above it. The worst differences on the layout
-of the release build (signoff-6) are listed below, in ps, model less flat.
+of the release build (signoff-7) are listed below, in ps, model less flat.
 
 ==============================  =======  =======  =======
 Check                           SS       TT       FF
 ==============================  =======  =======  =======
-Clock-to-output                 -0.63    -0.87    -0.37
-Early clock-to-output           -0.47    -0.35    -0.28
-Setup                           -0.18    -0.28    -0.27
-Hold                            -0.00    +0.01    +0.00
+Clock-to-output                 -0.52    -0.48    -0.33
+Early clock-to-output           -0.46    -0.35    -0.27
+Setup                           -0.20    -0.32    -0.30
+Hold                            +0.00    -0.01    +0.00
 ==============================  =======  =======  =======
 
 The port slacks of these tables count from the clock edge at the port, so
@@ -246,25 +246,25 @@ mean at all corners, so the block's own insertion delay is not part of the
 budget.
 
 The mean arrivals, and the largest offset of a port register from the mean,
-as the clock check of signoff-6 measured them in ``func``, are listed below.
+as the clock check of signoff-7 measured them in ``func``, are listed below.
 Sign-off holds that offset to 5% of the period.
 
 =========  ======  ============  =======================
 Clock      Corner  Mean arrival  Largest offset
 =========  ======  ============  =======================
-core_clk   SS      366 ps        12.8 ps
-core_clk   TT      271 ps        9.4 ps
-core_clk   FF      218 ps        8.1 ps
-cmd_clk    SS      196 ps        3.2 ps
-cmd_clk    TT      141 ps        4.2 ps
-cmd_clk    FF      110 ps        4.4 ps
+core_clk   SS      367 ps        12.9 ps
+core_clk   TT      272 ps        9.8 ps
+core_clk   FF      218 ps        9.3 ps
+cmd_clk    SS      197 ps        2.8 ps
+cmd_clk    TT      141 ps        3.7 ps
+cmd_clk    FF      110 ps        4.1 ps
 =========  ======  ============  =======================
 
 A register of the chiplet on a port path must see its clock edge at the
 mean arrival of the block, or the difference must be taken off the budget.
-The minimum port delays of zero count from that mean as well. In signoff-6
-the worst output hold at FF is +50.2 ps (``rsp1_data[9]``), and the block's
-thinnest hold, +12.7 ps at FF, lies inside it at an SRAM write input. A
+The minimum port delays of zero count from that mean as well. In signoff-7
+the worst output hold at FF is +45.0 ps (``rsp0_data[93]``), and the block's
+thinnest hold, +8.5 ps at FF, lies inside it at a scan input. A
 launch of the chiplet into an input must still not arrive ahead of the
 block's mean clock arrival.
 
@@ -407,8 +407,9 @@ scan version and stay outside the chains.
 
 Shift timing is signed off at SS and FF in ``shift``, and CI shifts a pattern
 through all 17 chains of the routed netlist. The equivalence check holds
-``scan_en`` at 0 and shows nothing of the order, which only the shift
-simulation checks. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
+``scan_en`` at 0 and shows nothing of the order. The routed chain check
+holds the final netlist to the tree order file, and the shift simulation
+shows that every chain shifts at its length. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
 constrained as a mode of its own.
 
 --------
@@ -451,7 +452,7 @@ M9     vertical    1.600       10.00       2.000
 ~~~~~~~~~~~
 
 Sign-off limits the static drop to 3% on each rail. The block's own drop,
-measured in signoff-6 with ideal supplies at the 72 bump points and 177.8 mW
+measured in signoff-7 with ideal supplies at the 72 bump points and 177.6 mW
 at TT, is listed below with what is left of 3% for the chiplet's grid and
 package up to the bumps.
 
@@ -689,7 +690,7 @@ audit with exit code 2, which is never a pass. A chiplet netlist that holds
 ``seim_asr`` as a macro is therefore audited with a ``--lef-dir`` folder that
 holds the kit's LEFs and the block's abstract, and the block's own netlist is
 audited on its own. The audit of the final netlist of the release build
-counts 126,698 instances, 2.87% of them SLVT, with no banned or barred
+counts 109,196 instances, 3.32% of them SLVT, with no banned or barred
 instance.
 
 9.3 Use in the flow
@@ -728,18 +729,18 @@ Item               Estimate                                             Figures 
 SRAM timing        typical Liberty views only, derated by 10% early     sign-off slack, and the
                    and late (``constraints/environment.sdc``), the      model arcs through an SRAM
                    same view at all corners                             at SS, TT and FF
-SRAM power         the stated macro power (``macro_power_mw`` in        power (177.8 mW), IR drop
+SRAM power         the stated macro power (``macro_power_mw`` in        power (177.6 mW), IR drop
                    ``flow/settings.tcl``) of 4.0 mW for each            and the margin of
                    fakeram_256x128, 2.5 mW for each fakeram_256x64      section 6.3
                    and 1.5 mW for each fakeram7_128x64, 80 mW in all
-DRC                165 of the die's 825 windows in signoff-6, about     DRC clean
-                   257 over three draws, with the SRAMs as their LEF
+DRC                165 of the die's 825 windows in signoff-7 (about     DRC clean
+                   257 over three draws in release 1.0), the SRAMs as LEF
                    pins
 LVS                SRAMs as black boxes                                 LVS clean
 =================  ===================================================  ============================
 
 The SRAMs' typical views give a clock-to-output of 218 ps and an address
-setup of 50 ps. DRC did not judge 175,784 markers in 16 rules that stock
-blocks break too (signoff-6), and the windows that no draw reached may hold
+setup of 50 ps. DRC did not judge 175,515 markers in 16 rules that stock
+blocks break too (signoff-7), and the windows that no draw reached may hold
 markers that none saw. The cells' power comes from the activity of the
 workload run without cell delays, so glitch power is left out.

@@ -645,8 +645,8 @@ Static IR drop must stay within 3% on each rail. The sign-off analysis assumes
 workload run, and it needs the routed design. The level is flat, so the whole
 3% belongs to it.
 
-The sign-off analysis of the routed layout (run signoff-6, release 1.0)
-gave a static drop of 1.30% on VDD and 1.64% on VSS at 177.8 mW, with each
+The sign-off analysis of the routed layout (run signoff-7, release 1.1)
+gave a static drop of 1.30% on VDD and 1.64% on VSS at 177.6 mW, with each
 bump fed at the
 crossing of its own net's M8 and M9 straps under its pad. The flow's own
 estimate on the placed trial outline had given 1.01% and 1.21% at 120 mW,
@@ -794,8 +794,8 @@ is armed, so the compare has the four arm cycles (section 9).
 The first placed run, at SS before the clock tree, gave a ``core_clk`` WNS
 of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
 After the RTL changes that followed, placement met setup, and the routed
-block meets setup with +0.039 ns and hold with +0.013 ns in sign-off (run
-signoff-6 in *Runs*).
+block meets setup with +0.021 ns and hold with +0.009 ns in sign-off (run
+signoff-7 in *Runs*).
 
 14.11 Cells per unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -963,6 +963,11 @@ setup repair, because that repair takes back every change that costs hold
 at an end that misses hold. After each repair, a series chain of delay
 cells is replaced by the one or two delay cells of least area that keep its
 ends at the margin.
+
+On the release 1.1 layout the ECO ended after three rounds at +13.1 ps,
+and sign-off read +8.5 ps at FF, at a scan input (run signoff-7). The final
+netlist holds 8,231 cells that hold repair put in, 8,061 of them delay
+cells (*Runs hold-0 and hold-1*).
 
 ------------------
 15 Protocol models
@@ -1149,8 +1154,9 @@ layers), the clock table of insertion delay and skew, and the testbench runs
 with the RTL assertions evaluated. Every target not met is listed in
 ``signoff/pending`` with its figure. ``make signoff`` runs the whole
 sign-off and these scripts on one build, and on a clean checkout of
-release 1.0 it ends in SIGNOFF PASS with every script passing (run
-signoff-6).
+release 1.1 it ends in SIGNOFF PASS with every script passing (run
+signoff-7). The scan scripts check the routed netlist against the chain
+order of the clock-tree stage.
 
 --------------
 19 RTL freeze

@@ -393,7 +393,7 @@ end.
 =========
 
 The census of hold-1 (``make hold-census``) and the sign-off timing of its
-layout (``signoff run --only slack,electrical``, run int4-slack) are given
+layout (``signoff run --only slack,electrical``, run hold-1s) are given
 below against hold-0.
 
 ===========================================  ============  ============

@@ -52,6 +52,10 @@ signoff-6  f394c24  full run    0.039        0.000       0.013       n/a       0
 release-1  f394c24  --release   0.039        0.000       0.013       n/a       0      17,163      release_1_0.rst
 drc-seed2  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
 drc-seed3  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
+hold-0     b0c3213  ECO         0.036        0.000       0.015       n/a       0      17,266      hold_01.rst
+hold-1     336e828  ECO         0.021        0.000       0.013       n/a       0      16,228      hold_01.rst
+hold-1s    336e828  timing chk  0.021        0.000       0.009       n/a       n/a    n/k         hold_01.rst
+signoff-7  336e828  full run    0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -60,4 +64,7 @@ area of these runs was not kept.
 (w) Run from the working tree on top of the commit named, while the flow
 changes of commit 1a5638e were made; sram-7's flow is that of f394c24 and
 gives the same ECO database. Slack of the ECO rows is the flow's own, of
-the timing-check rows sign-off's (``--only timing``). n/k: not kept.
+the timing-check rows sign-off's (``--only timing``, or ``--only
+slack,electrical`` for hold-1s). n/k: not kept. Hold-0 is the release 1.0
+layout rebuilt from b0c3213, hold-1 the layout of release 1.1; their area
+is the ECO's design area less the macros.

@@ -17,23 +17,53 @@ on an L-shaped outline whose north-east notch holds the coherence agent.
 <img src="doc/layout_routed.png" alt="routed seim_asr" width="420">
 
 The picture is the routed block after the ECO stage, built from commit
-f394c24 (`make routed-image`): way SRAMs along the north edge of the west
+336e828 (`make routed-image`): way SRAMs along the north edge of the west
 arm and under the notch, each row with its clock strip above it, context
 SRAMs beside the lanes on the west edge, payload SRAMs at the south edge
 and the mouth of the south arm.
 
+## Release 1.1
+
+Release 1.1 is commit 336e828. It keeps the RTL, the outline and the
+constraints of release 1.0 and changes how the layout repairs hold: the
+scan chains are re-ordered on the clock tree, so that consecutive flops
+share a leaf clock buffer wherever they can; the earlier stages repair only
+where the routes would still miss; repair keeps nothing in hand above its
+margin; chains of delay cells are merged into fewer, larger ones; the flow
+extracts closer to sign-off, and the ECO's hold margin is derived by class
+from the measured difference and repeated until the routes meet it. The
+causes, the fixes and their figures are recorded in
+[runs/hold_01.rst](runs/hold_01.rst), and the release runs in
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+`make signoff` was run once on a clean checkout of 336e828 in an empty
+build folder (run signoff-7): it rebuilt every stage to the GDS, built the
+views, ran `signoff run signoff/seim_asr.toml --record` to SIGNOFF PASS
+(29 passed) and ran the project's own checks, all of which passed. The
+release run with the release bars (`signoff run --release`) on the same
+build is recorded beside it. The main figures against release 1.0 follow.
+
+| Figure | Release 1.0 (f394c24, signoff-6) | Release 1.1 (336e828, signoff-7) |
+|---|---|---|
+| Final netlist instances | 126,722 | 109,220 |
+| Delay cells (HB1 to HB4) in the final netlist | 25,476 | 8,061 |
+| Cells that hold repair put in (census) | 25,750 | 8,231 |
+| Cell area | 17,163 um2 | 16,125 um2 |
+| Power at TT (workload), leakage | 177.83 mW, 3.17 mW | 177.61 mW, 3.17 mW |
+| Setup slack SS / TT / FF (func) | +39.2 / +162.7 / +221.4 ps | +20.9 / +161.2 / +221.3 ps |
+| Hold slack SS / TT / FF | +25.6 / +23.8 / +12.7 ps | +17.5 / +17.9 / +8.5 ps |
+| Router violations | 0 | 0 |
+| die_area_um2 (goal 78,400) | 78,397 | 78,397 |
+
 ## Release 1.0
 
 Release 1.0 is commit f394c24; the repository holds no tag for it, so
-the commit names it. `make signoff` was run once
-on a clean checkout of it in an empty build folder (run signoff-6): it
-rebuilt every stage to the GDS, the ECO included, built the views, ran
-`signoff run signoff/seim_asr.toml --record` to SIGNOFF PASS and ran the
-project's own checks, all of which passed. The figures below come from that
-run and are kept in [runs/signoff.csv](runs/signoff.csv); the record is
-[runs/release_1_0.rst](runs/release_1_0.rst). The release run with the
-release bars (`signoff run --release`) on the same build also ended in
-SIGNOFF PASS (30 passed, the record compared), and is recorded there too.
+the commit names it. `make signoff` on a clean checkout of it gave SIGNOFF
+PASS with every own check passing (run signoff-6), and so did the release
+run; both are recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+It stays buildable from its commit.
+
+## Hand-off views
 
 The hand-off views are built by `make views` into `build/layout/views`:
 the GDS, the abstract LEF of the L, timing models at SS, TT and FF, the
@@ -45,33 +75,36 @@ written in the integration notes ([doc/integration.rst](doc/integration.rst)).
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst). Signoff-6 is the whole `signoff run` of the
-release build (commit f394c24), with `--record`.
+[runs/runs.rst](runs/runs.rst). Signoff-7 is the whole `signoff run` of the
+release 1.1 build (commit 336e828), with `--record`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | signoff-6 bench (test=workload), f394c24 |
-| Peak throughput | 4.0 per cycle | 4.0 | signoff-6 bench (test=peak,install_clear), f394c24 |
-| Hit latency | at most 9 cycles | 8 | signoff-6 bench (test=latency,output_slot), f394c24 |
-| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | signoff-6 goals, f394c24 |
-| Standard-cell instances | about 85,000 | 89,432 synthesized (TRACKER_ENTRIES = 24), 126,698 in the final netlist | cell audit of every netlist, signoff-6 build, f394c24 |
-| Banned cells and cells barred by the flow | 0 | 0 in the synthesized, placed, clock-tree and final netlists | cell audit, signoff-6 build, f394c24 |
-| SLVT share | at most 28% | 2.87% of the final netlist | cell audit, signoff-6 build, f394c24 |
-| Utilization of the L | 62% | 61.53% of the area left for cells (61.33% by the outline's count) | floorplan check, signoff-6 build, f394c24 |
-| Detailed route and ECO | no violations | 0 router violations | signoff-6 build, f394c24 |
-| Sign-off slack, func and shift, SS, TT and FF | not negative | setup +0.039 ns (func, SS), hold +0.013 ns (FF); all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-6, f394c24 |
-| ECO hold margin kept at sign-off | at least 5 ps at FF | +12.7 ps | signoff-6, f394c24 |
-| SRAM clock arrival | 20 ps before the register mean at SS, within 15 ps | 366.7 to 389.3 ps against a mean of 395.5 ps (mean offset -21.1 ps) | routed clock table, signoff-6 build, f394c24 |
-| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 33.8 ps, skew 44.6 ps, port skew 12.8 ps, insertion 0.366 ns at SS; 16 of 16 items pass | signoff-6, f394c24 |
-| Slew, capacitance, port buffers | met | met | signoff-6, f394c24 |
-| Workload power | none | 177.8 mW at TT, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-6, f394c24 |
-| Static IR drop | within 3% | 1.30% VDD, 1.64% VSS (11.5 mV), fed at the 72 bumps | signoff-6, f394c24 |
-| DRC, LVS | clean | 0 judged markers on 165 of 825 windows, and on 165 more each with seeds 2 and 3 (about 257 distinct windows in all); LVS traced clean, SRAMs as black boxes | signoff-6, drc-seed2, drc-seed3, f394c24 |
-| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-6, f394c24 |
-| Mutants | caught | 29 of 30, 19 of 20 control (survivors listed in signoff/pending) | signoff-6, f394c24 |
-| Timing models against flat timing | within -6 and +1 ps a port | at most -0.73 ps (SS), -0.41 ps (FF) | model check, signoff-6 build, f394c24 |
-| Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-6, f394c24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-6, f394c24 |
+| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | signoff-7 bench (test=workload), 336e828 |
+| Peak throughput | 4.0 per cycle | 4.0 | signoff-7 bench (test=peak,install_clear), 336e828 |
+| Hit latency | at most 9 cycles | 8 | signoff-7 bench (test=latency,output_slot), 336e828 |
+| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | signoff-7 goals, 336e828 |
+| Standard-cell instances | about 85,000 | 89,432 synthesized (TRACKER_ENTRIES = 24), 109,196 in the final netlist | cell audit of every netlist, signoff-7 build, 336e828 |
+| Banned cells and cells barred by the flow | 0 | 0 in the synthesized, placed, clock-tree and final netlists | cell audit, signoff-7 build, 336e828 |
+| SLVT share | at most 28% | 3.32% of the final netlist | cell audit, signoff-7 build, 336e828 |
+| Utilization of the L | 62% | 61.53% of the area left for cells | floorplan check, signoff-7 build, 336e828 |
+| Delay cells inserted by repair | at most 10,000 | 8,231 hold cells, 8,061 of them delay cells | hold census (`make hold-census`) of the signoff-7 layout, 336e828 |
+| Cell area | at most 16,400 um2 | 16,125 um2 | signoff-7, 336e828 |
+| Detailed route and ECO | no violations | 0 router violations | signoff-7 build, 336e828 |
+| Sign-off slack, func and shift, SS, TT and FF | not negative | setup +0.021 ns (func, SS), hold +0.009 ns (FF); all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-7, 336e828 |
+| ECO hold margin kept at sign-off | at least 5 ps at FF in both modes | +8.5 ps | signoff-7, 336e828 |
+| SRAM clock arrival | 20 ps before the register mean at SS, within 15 ps | 364.7 to 384.8 ps against a mean of 392.2 ps (mean offset -19.7 ps) | routed clock table, signoff-7 build, 336e828 |
+| Scan chains on the clock tree | consecutive flops on one leaf buffer where they can | 15,924 of 25,065 links (7,784 in 1.0); chain order, shift and cut chain checked on the routed netlist | scan checks, signoff-7 build, 336e828 |
+| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 32.6 ps, skew 41.0 ps, port skew 12.9 ps, insertion 0.367 ns at SS; 16 of 16 items pass | signoff-7, 336e828 |
+| Slew, capacitance, port buffers | met | met | signoff-7, 336e828 |
+| Workload power | none | 177.6 mW at TT, leakage 3.17 mW, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-7, 336e828 |
+| Static IR drop | within 3% | 1.30% VDD, 1.64% VSS (11.5 mV), fed at the 72 bumps | signoff-7, 336e828 |
+| DRC, LVS | clean | 0 judged markers on 165 of 825 windows; LVS traced clean, SRAMs as black boxes | signoff-7, 336e828 |
+| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-7, 336e828 |
+| Mutants | caught | 29 of 30, 20 of 20 control (survivor listed in signoff/pending) | signoff-7, 336e828 |
+| Timing models against flat timing | within -6 and +1 ps a port | at most -0.52 ps (SS), -0.48 ps (TT), -0.33 ps (FF) | model check, signoff-7 build, 336e828 |
+| Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-7, 336e828 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-7, 336e828 |
 
 ## Status
 
@@ -86,8 +119,9 @@ three of them carrying directed tests after their own), the approved cell
 list and its audit, constraints for `func` and `shift`, synthesis, the L
 floorplan with its power grid and clock strips, scan swap and stitch (16
 core_clk chains, one cmd_clk chain), placement, clock trees with the SRAM
-clocks built to a stated arrival, global and detailed route, the ECO on the
-routed block in two rounds, fill, the GDS, the hand-off views and the
+clocks built to a stated arrival, scan chains re-ordered on the clock tree,
+global and detailed route, the ECO on the routed block in rounds until its
+hold margin is met, fill, the GDS, the hand-off views and the
 integration notes. The final netlist is proved equal to the RTL, and the
 whole sign-off run ends in SIGNOFF PASS in both modes at SS, TT and FF. The
 level is flat, so its own timing is its flat timing.
@@ -97,10 +131,18 @@ are the project's own and list the known weaknesses of the testbench
 (mutants 20 and 94, and windows that the ports cannot show). What sign-off
 leaves out is written in its notes, of which these matter most: the SRAM
 timing views are typical only, so paths through the SRAMs are estimates;
-DRC runs on sampled windows (about 257 of the die's 825 over three draws);
-72 of 78,602 compare points of the RTL check rest on random simulation; the
-crossing of the asynchronous reset assert into the synchronous resets is
-listed with a reason and not verified.
+DRC runs on sampled windows (165 of the die's 825 in signoff-7, about 257
+over three draws in release 1.0); 73 of 78,602 compare points of the RTL
+check rest on random simulation; the crossing of the asynchronous reset
+assert into the synchronous resets is listed with a reason and not
+verified. Setup at SS fell from +39.2 to +20.9 ps in release 1.1, on the
+port path from `rsp2_ready` into the output clock gate of lane 2, whose
+budget follows the reference register of the constraints; it was not
+traced further. Mutant 94 was caught in signoff-7 but survived earlier
+runs, so its row stays.
+
+The figures of this README come from signoff-7 on commit 336e828 unless a
+row names another run.
 
 ## Building and testing
 
