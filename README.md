@@ -176,6 +176,9 @@ FF, which must fail). Other targets:
 | `make place` | floorplan, power grid, scan swap and stitch, placement in build/layout |
 | `make eco` | clock trees with the scan chains re-ordered on them, global and detailed route and the ECO |
 | `make scan-links` | routed wire and repair cells of every scan link after the ECO |
+| `make hold-census` | cells that hold repair put in, by stage, master and endpoint class, and the scan links before repair |
+| `make hold-estimates` | routed hold against placement and global-route estimates of the routed netlist |
+| `make hold-correlation` | the flow's hold at FF on its own extraction against sign-off's (needs a `signoff run --only slack`) |
 | `make gds` | fill, the final DEF and the GDS |
 | `make views` | the hand-off views in build/layout/views; `make views-update` copies the committed ones into views/ |
 | `make bumps` | the supply bumps that sign-off takes as power sources |
