@@ -112,7 +112,28 @@ session, not in signoff-6.
 4 Release bars
 ==============
 
-The release run is recorded here once it has ended.
+``signoff run signoff/seim_asr.toml --release`` was then run on the same
+build folder, with its own output folder, from 18:00 to 18:40. It ran every
+check, compared the figures with the runs/signoff.csv that signoff-7 had
+just written, and ended in SIGNOFF PASS (run release-2). The project's own
+rows of signoff/pending (the testbench weaknesses) did not keep it from
+passing. Its last lines follow.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2397 s
+   PASS  constrained  19 of 19 items passed, 2398 s
+   PASS  clocks       16 of 16 items passed, 2398 s
+   PASS  sdc          21 of 21 items passed, 2399 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS seim_asr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Continuous integration (``.ci/run``) on a clean clone of ee342dd, which
+holds this record's figures and the flow of 336e828, with an empty HOME,
+passed in 13 minutes.
 
 5 Not checked
 =============

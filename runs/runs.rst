@@ -56,6 +56,7 @@ hold-0     b0c3213  ECO         0.036        0.000       0.015       n/a       0
 hold-1     336e828  ECO         0.021        0.000       0.013       n/a       0      16,228      hold_01.rst
 hold-1s    336e828  timing chk  0.021        0.000       0.009       n/a       n/a    n/k         hold_01.rst
 signoff-7  336e828  full run    0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
+release-2  336e828  --release   0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

@@ -41,7 +41,8 @@ build folder (run signoff-7): it rebuilt every stage to the GDS, built the
 views, ran `signoff run signoff/seim_asr.toml --record` to SIGNOFF PASS
 (29 passed) and ran the project's own checks, all of which passed. The
 release run with the release bars (`signoff run --release`) on the same
-build is recorded beside it. The main figures against release 1.0 follow.
+build also ended in SIGNOFF PASS (30 passed, the record compared, run
+release-2). The main figures against release 1.0 follow.
 
 | Figure | Release 1.0 (f394c24, signoff-6) | Release 1.1 (336e828, signoff-7) |
 |---|---|---|
