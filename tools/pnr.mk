@@ -22,15 +22,20 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timin
 # again only then.
 define hash_inputs
 	@mkdir -p $(BUILD)/logs
-	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" -- $(1)
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "hold options=$(HOLD_REPAIR_OPTIONS)" -- $(1)
 endef
+
+# The stages' hold repair keeps nothing in hand above its margin. This
+# tool pads ends that meet the margin unless told not to.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # $(call run_stage,NAME) runs flow/NAME.tcl and keeps its log and time.
 # A stage that fails loses its database, because a script can stop after
 # writing it, and the stage must then run again.
 define run_stage
 	@echo "== $(1)"
-	@BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE=$(DONT_USE) $(TIMER) -o $(BUILD)/logs/$(1).time \
+	@BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE=$(DONT_USE) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
+	  $(TIMER) -o $(BUILD)/logs/$(1).time \
 	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	  || { tail -n 20 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
 	@cat $(BUILD)/logs/$(1).time
