@@ -291,7 +291,7 @@ estimate_parasitics -placement
 write_db $build/cts_prehold.odb
 set tree_hold_margin [expr {$eco_hold_margin - $placement_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $tree_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $tree_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 merge_delay_chains $hold_delay_cells $tree_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 detailed_placement

@@ -65,7 +65,7 @@ proc repair_round {round} {
   }
 
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
   merge_delay_chains $hold_delay_cells $eco_hold_margin $delay_chain_guard
   set_dont_use $hold_delay_cells
 

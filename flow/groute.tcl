@@ -65,7 +65,7 @@ repair_design
 # that misses hold, and the test_mode paths to the outputs then stay up to
 # 100 ps short. Ends that miss on these estimates are repaired to 0 first.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin 0 {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
@@ -74,7 +74,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # find no delay cell of this stage unneeded.
 set groute_hold_margin [expr {$eco_hold_margin - $groute_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $groute_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $groute_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 merge_delay_chains $hold_delay_cells $groute_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 

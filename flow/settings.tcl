@@ -216,8 +216,10 @@ set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # Hold is repaired in full only on the routes, by the ECO. The tree stage
 # and global route repair only where an end misses the ECO's margin by
 # more than their estimates can read worse than the routes (ps, largest
-# difference at a register end of hold-0). A repaired chain of delay cells
-# is then replaced by fewer, larger ones, keeping this guard (ps).
+# difference at a register end of hold-0). No repair keeps slack in hand
+# above its margin; the options that say so come from the tool's make
+# include. A repaired chain of delay cells is then replaced by fewer,
+# larger ones, keeping this guard (ps).
 set placement_hold_error  15
 set groute_hold_error     19
 set delay_chain_guard     1.0
