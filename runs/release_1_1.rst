@@ -135,6 +135,11 @@ Continuous integration (``.ci/run``) on a clean clone of ee342dd, which
 holds this record's figures and the flow of 336e828, with an empty HOME,
 passed in 13 minutes.
 
+Commit a2d8959 later moved the one option of the place-and-route tool that
+the hold repair of the stages used into the tool's make include. A rebuild
+from it gave a final DEF and an ECO DEF equal byte for byte to those of
+336e828.
+
 5 Not checked
 =============
 
