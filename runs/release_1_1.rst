@@ -145,8 +145,11 @@ from it gave a final DEF and an ECO DEF equal byte for byte to those of
 
 - The SRAM views are typical only, so every SRAM path is an estimate, and
   the macro power is the stated one.
-- DRC judged 165 of 825 windows in this run. No other seed was drawn for
-  release 1.1.
+- DRC judged 165 of 825 windows in this run, and 165 more each in runs
+  drc11-s2 and drc11-s3 on the same build (``--only drc --seed 2``
+  and ``--seed 3``, each with its own output folder), which passed with no
+  judged marker (180,371 and 178,064 stock markers). Which windows the
+  draws share was not counted for release 1.1.
 - 73 of 78,602 compare points of the RTL check rest on random simulation.
 - The setup loss at the port path of lane 2 was not traced beyond its
   reference register.

@@ -57,6 +57,8 @@ hold-1     336e828  ECO         0.021        0.000       0.013       n/a       0
 hold-1s    336e828  timing chk  0.021        0.000       0.009       n/a       n/a    n/k         hold_01.rst
 signoff-7  336e828  full run    0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
 release-2  336e828  --release   0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
+drc11-s2   336e828  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_1.rst
+drc11-s3   336e828  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_1.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

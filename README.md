@@ -100,7 +100,7 @@ release 1.1 build (commit 336e828), with `--record`.
 | Slew, capacitance, port buffers | met | met | signoff-7, 336e828 |
 | Workload power | none | 177.6 mW at TT, leakage 3.17 mW, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-7, 336e828 |
 | Static IR drop | within 3% | 1.30% VDD, 1.64% VSS (11.5 mV), fed at the 72 bumps | signoff-7, 336e828 |
-| DRC, LVS | clean | 0 judged markers on 165 of 825 windows; LVS traced clean, SRAMs as black boxes | signoff-7, 336e828 |
+| DRC, LVS | clean | 0 judged markers on 165 of 825 windows, and on 165 more each with seeds 2 and 3; LVS traced clean, SRAMs as black boxes | signoff-7, drc11-s2, drc11-s3, 336e828 |
 | Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-7, 336e828 |
 | Mutants | caught | 29 of 30, 20 of 20 control (survivor listed in signoff/pending) | signoff-7, 336e828 |
 | Timing models against flat timing | within -6 and +1 ps a port | at most -0.52 ps (SS), -0.48 ps (TT), -0.33 ps (FF) | model check, signoff-7 build, 336e828 |
