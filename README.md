@@ -132,8 +132,8 @@ are the project's own and list the known weaknesses of the testbench
 (mutants 20 and 94, and windows that the ports cannot show). What sign-off
 leaves out is written in its notes, of which these matter most: the SRAM
 timing views are typical only, so paths through the SRAMs are estimates;
-DRC runs on sampled windows (165 of the die's 825 in signoff-7, about 257
-over three draws in release 1.0); 73 of 78,602 compare points of the RTL
+DRC runs on sampled windows (165 of the die's 825 in signoff-7 and 165
+more in each of two other draws); 73 of 78,602 compare points of the RTL
 check rest on random simulation; the crossing of the asynchronous reset
 assert into the synchronous resets is listed with a reason and not
 verified. Setup at SS fell from +39.2 to +20.9 ps in release 1.1, on the
