@@ -733,9 +733,9 @@ SRAM power         the stated macro power (``macro_power_mw`` in        power (1
                    ``flow/settings.tcl``) of 4.0 mW for each            and the margin of
                    fakeram_256x128, 2.5 mW for each fakeram_256x64      section 6.3
                    and 1.5 mW for each fakeram7_128x64, 80 mW in all
-DRC                165 of the die's 825 windows in signoff-7 (about     DRC clean
-                   257 over three draws in release 1.0), the SRAMs as LEF
-                   pins
+DRC                165 of the die's 825 windows in signoff-7, and 165   DRC clean
+                   more in each of two other draws, with the SRAMs
+                   as their LEF pins
 LVS                SRAMs as black boxes                                 LVS clean
 =================  ===================================================  ============================
 

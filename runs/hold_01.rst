@@ -305,7 +305,7 @@ The census rejects a scan order that does not match the netlist
 database.
 
 8 Estimates against the routes
-=============================
+==============================
 
 A stage before the routes may repair only where the routes would still
 miss. The routed netlist of hold-0 was timed three times in one session
@@ -370,10 +370,13 @@ run together as hold-1, the layout of commit 336e828 built on 8 threads.
    margin less the largest error of their estimates (section 8), so that
    neither inserts a cell that the routes would find unneeded. Global route
    repairs to 0 ps once ahead of its setup repair: without it that repair
-   was taken back for its cost in hold slack on five tries (hold at -6 ps
-   first, few cells, a hold margin of -30 ps for the setup repair, no
-   downsizing, and none), and the flow's bound from ``test_mode`` to the
-   outputs stayed 92 ps short. This step inserts 659 cells.
+   was taken back for its cost in hold slack on five tries (none, hold at
+   -6 ps first, few cells, a hold margin of -30 ps for the setup repair, no
+   downsizing), and the flow's bound from ``test_mode`` to the outputs
+   stayed 92 ps short. Hold at +3 ps first let the repair stand but left
+   that bound 80 ps short, and hold at 0 ps first left it 2.6 ps short on
+   the global-route estimates, which the routes then met (runs gr-try1 to
+   gr-try7 in *Runs*). This step inserts 659 cells.
 4. After every hold repair, each series chain of delay cells is replaced
    by the one or two delay cells of least area that keep its ends at the
    margin, measured at FF with a guard of 1 ps, and a cell is made one

@@ -88,11 +88,14 @@ Estimated chain wire                     34,107 um           34,003 um
 Routed wire of scan-link-only nets       10,603 um           3,503 um
 Signal wire (sign-off)                   1,046,530 um        1,028,597 um
 Router violations                        0                   0
-Clock slew, skew, port skew              33.8, 44.6, 12.8 ps 32.6, 41.0, 12.9 ps
+Clock slew, skew, port skew (ps)         33.8, 44.6, 12.8    32.6, 41.0, 12.9
 Static drop VDD, VSS                     1.30%, 1.64%        1.30%, 1.64%
 die_area_um2 (goal 78,400)               78,397              78,397
-Mutants, control mutants                 29 of 30, 19 of 20  29 of 30, 20 of 20
+Mutants, control mutants (1)             29 of 30, 19 of 20  29 of 30, 20 of 20
 =======================================  ==================  ==================
+
+(1) Control mutant 94 was proved equivalent in signoff-7, where its proof
+had run out of time in signoff-6.
 
 The worst hold is now the scan input of ``u_bank2.tc_word_q[116]`` at FF
 (+8.5 ps), where release 1.0 had an SRAM write input (+12.7 ps). The worst

@@ -53,6 +53,13 @@ release-1  f394c24  --release   0.039        0.000       0.013       n/a       0
 drc-seed2  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
 drc-seed3  f394c24  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_0.rst
 hold-0     b0c3213  ECO         0.036        0.000       0.015       n/a       0      17,266      hold_01.rst
+gr-try1    c289d3e  global rte  -0.104       -1.673      -0.029      n/a       n/a    n/k         hold_01.rst
+gr-try2    c289d3e  global rte  -0.104       -1.674      -0.029      n/a       n/a    n/k         hold_01.rst
+gr-try3    c289d3e  global rte  -0.104       -1.673      -0.029      n/a       n/a    n/k         hold_01.rst
+gr-try4    c289d3e  global rte  -0.104       -1.673      -0.029      n/a       n/a    n/k         hold_01.rst
+gr-try5    c289d3e  global rte  -0.104       -1.673      -0.029      n/a       n/a    n/k         hold_01.rst
+gr-try6    c289d3e  global rte  -0.080       -0.429      -0.027      n/a       n/a    n/k         hold_01.rst
+gr-try7    c289d3e  global rte  -0.003       -0.004      -0.027      n/a       n/a    n/k         hold_01.rst
 hold-1     336e828  ECO         0.021        0.000       0.013       n/a       0      16,228      hold_01.rst
 hold-1s    336e828  timing chk  0.021        0.000       0.009       n/a       n/a    n/k         hold_01.rst
 signoff-7  336e828  full run    0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
@@ -70,4 +77,9 @@ gives the same ECO database. Slack of the ECO rows is the flow's own, of
 the timing-check rows sign-off's (``--only timing``, or ``--only
 slack,electrical`` for hold-1s). n/k: not kept. Hold-0 is the release 1.0
 layout rebuilt from b0c3213, hold-1 the layout of release 1.1; their area
-is the ECO's design area less the macros.
+is the ECO's design area less the macros. The gr-try runs are the
+global-route stage from the working tree on top of c289d3e, on the
+tree-stage database of hold-1's flow, with hold as the global-route
+estimate reads it, one change each: none, hold repaired to -6 ps first, few
+cells, a hold margin of -30 ps for the setup repair, no downsizing, hold
+repaired to +3 ps first, and to 0 ps first (kept).
