@@ -95,7 +95,7 @@ Mutants, control mutants (1)             29 of 30, 19 of 20  29 of 30, 20 of 20
 =======================================  ==================  ==================
 
 (1) Control mutant 94 was proved equivalent in signoff-7, where its proof
-had run out of time in signoff-6.
+had run out of time in signoff-6. It still survives in CI's mutant run.
 
 The worst hold is now the scan input of ``u_bank2.tc_word_q[116]`` at FF
 (+8.5 ps), where release 1.0 had an SRAM write input (+12.7 ps). The worst

@@ -129,7 +129,7 @@ level is flat, so its own timing is its flat timing.
 
 Open: no sign-off item. The rows left in [signoff/pending](signoff/pending)
 are the project's own and list the known weaknesses of the testbench
-(mutant 20, and windows that the ports cannot show). What sign-off
+(mutants 20 and 94, and windows that the ports cannot show). What sign-off
 leaves out is written in its notes, of which these matter most: the SRAM
 timing views are typical only, so paths through the SRAMs are estimates;
 DRC runs on sampled windows (165 of the die's 825 in signoff-7 and 165
@@ -139,9 +139,9 @@ assert into the synchronous resets is listed with a reason and not
 verified. Setup at SS fell from +39.2 to +20.9 ps in release 1.1, on the
 port path from `rsp2_ready` into the output clock gate of lane 2, whose
 budget follows the reference register of the constraints; it was not
-traced further. Mutant 94, which earlier runs left as a survivor whose
-proof ran out of time, was proved equivalent in signoff-7 and release-2,
-so its row is gone from signoff/pending.
+traced further. Mutant 94 was proved equivalent in signoff-7 and
+release-2, as its row argues, but still survives the shorter mutant run of
+CI, so its row stays.
 
 The figures of this README come from signoff-7 on commit 336e828 unless a
 row names another run.
