@@ -82,15 +82,16 @@ layout: place layout-image
 
 checks: floorplan-check bumps-check audit-layout scan-shift scan-shift-cut
 
-# Every netlist of the flow is held to the approved list and the SLVT cap.
-# The clock-tree stage audits its own netlist.
+# Every netlist of the flow is held to the approved list and the SLVT cap,
+# and holds every spare of the spare list. The clock-tree stage audits its
+# own netlist.
 audit-layout: $(BUILD)/place.v
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/place.v --top seim_asr --slvt-limit 28 \
-	  --report $(BUILD)/cell_audit.txt
+	  --spares $(BUILD)/spares.txt --report $(BUILD)/cell_audit.txt
 
 audit-route: $(BUILD)/eco.v
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/eco.v --top seim_asr --slvt-limit 28 \
-	  --report $(BUILD)/route_cell_audit.txt
+	  --spares $(BUILD)/spares.txt --report $(BUILD)/route_cell_audit.txt
 
 # Router violations and routed slack after the ECO, unless the pending list
 # holds them open.
@@ -162,6 +163,7 @@ ci:
 	$(MAKE) checks
 	$(MAKE) early
 	$(MAKE) route-check
+	$(MAKE) spares-check spares-check-bad
 	$(MAKE) scan-chains-routed scan-chains-routed-bad
 	$(MAKE) scan-shift-routed scan-shift-routed-bad
 	$(MAKE) scan-shift-cut-routed scan-shift-cut-routed-bad
@@ -196,7 +198,7 @@ rebuilt-check: views
 
 SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   := $(BUILD)/release
-RELEASE_STEPS := signoff-run scan-shift-routed scan-chains-routed x-check audit-netlists floorplan-check \
+RELEASE_STEPS := signoff-run scan-shift-routed scan-chains-routed spares-check x-check audit-netlists floorplan-check \
                  clock-table-routed bumps-check model-check
 
 signoff-run: gds views

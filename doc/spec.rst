@@ -969,6 +969,117 @@ and sign-off read +8.5 ps at FF, at a scan input (run signoff-7). The final
 netlist holds 8,231 cells that hold repair put in, 8,061 of them delay
 cells (*Runs hold-0 and hold-1*).
 
+14.16 Spare cells
+~~~~~~~~~~~~~~~~~
+
+The layout holds spare cells so that a late logic fix can be made in the
+metals alone. They stand in groups on a square grid of 20 um pitch over
+the rows that logic may take, in the south-west corner and in both arms.
+A grid point takes no group in a channel between way macros, in a halo, in
+a clock strip above a way row or in a payload macro's mouth, nor within
+1 um of any of them. Where the group does not fit at its point, it is
+placed at the nearest fit within 6 um, and a point with no fit is dropped.
+Of the 144 grid points inside the core of the L, 68 keep a group, which
+gives one group to each 342 um2 of the 23,223 um2 left for cells. The
+groups by region are given below (build spares-1).
+
+=====================  ======
+Region                 Groups
+=====================  ======
+South-west corner      38
+West arm               14
+South arm              16
+All                    68
+=====================  ======
+
+The mix follows what a fix needs, not the netlist's proportions. Every
+master is on the approved list. XOR2 and XNOR2 are taken in LVT, because
+the flow bars their RVT cells (section 16). Each group holds the cells
+below, on two rows, 8.856 um of row in all.
+
+=========  ========  =======================  =====  =========
+Name       Function  Master                   Count  Area um2
+=========  ========  =======================  =====  =========
+inv1       inv       INVx1_ASAP7_75t_R        2      0.0875
+inv2       inv       INVx2_ASAP7_75t_R        1      0.0583
+buf2       buf       BUFx2_ASAP7_75t_R        1      0.0729
+buf4       buf       BUFx4_ASAP7_75t_R        1      0.1021
+nand2      nand2     NAND2x1_ASAP7_75t_R      3      0.2624
+nor2       nor2      NOR2x1_ASAP7_75t_R       3      0.2624
+and2       and2      AND2x2_ASAP7_75t_R       1      0.0875
+or2        or2       OR2x2_ASAP7_75t_R        1      0.0875
+aoi21      aoi21     AOI21x1_ASAP7_75t_R      1      0.1166
+oai21      oai21     OAI21x1_ASAP7_75t_R      1      0.1166
+xor2       xor2      XOR2x1_ASAP7_75t_L       1      0.1750
+xnor2      xnor2     XNOR2x1_ASAP7_75t_L      1      0.1750
+delay      delay     HB2xp67_ASAP7_75t_R      1      0.0729
+dff        dff       SDFHx1_ASAP7_75t_R       1      0.3645
+icg        icg       ICGx1_ASAP7_75t_R        1      0.2624
+tiehi      tie       TIEHIx1_ASAP7_75t_R      1      0.0437
+tielo      tie       TIELOx1_ASAP7_75t_R      1      0.0437
+Group                                         22     2.3911
+=========  ========  =======================  =====  =========
+
+The block therefore holds 1,496 spare instances of 162.6 um2, 1.0% of the
+cell area. The tie cell ``tielo`` holds the group's inputs, and ``tiehi``
+is itself a spare. The scan flop is the kit's SDFHx1, which both domains
+use. The three groups whose half pitch holds at least an eighth of
+``cmd_clk`` flops carry their flop for that domain. They stand above the
+corner of the L, beside the west-facing inner edge of the notch, where the
+command unit and the FIFOs of ``asr_cmd_cdc`` are placed. The other 65
+flops are meant for ``core_clk``.
+
+The utilization against the frozen outline is given below. The outline does
+not move, and the spares take area left for cells (section 13.1).
+
+==========================================  =========  =====================
+Cells                                       um2        Share of 23,223 um2
+==========================================  =========  =====================
+Netlist after the scan swap, release 1.1    14,289.4   61.53%
+The same with the spares                    14,452.0   62.23%
+Final cells of release 1.1                  16,124.7   69.43%
+Final cells of spares-1, spares aside       16,134.0   69.47%
+Final cells of spares-1 with the spares     16,296.6   70.17%
+==========================================  =========  =====================
+
+Each drive must meet the slew limit of 320 ps over the pitch, driving
+20 um of wire (3.5 fF) and four loads (2.4 fF). The slowest output at SS
+from the kit's tables is that of the delay cell, at 132 ps, and the
+slowest logic output is that of SDFHx1, at 99 ps. The clock gate's output
+gives 54 ps at TT into a flop of its group or of the next, within the
+60 ps limit at clock pins.
+
+Every input of a spare, the clock pins of the flop and the clock gate
+included, is held low by the group's ``tielo`` cell, never by a rail, and
+every output is left open. The gate stays closed and the flop is never
+clocked. Spare instances are named ``spare_gNNN_<name>`` and the tie net
+``spare_gNNN_tielo_net``. The spare flops stay off the scan chains, with SI
+and SE on the tie net. The stitch, the chain order of the tree stage, the
+floorplan check and the chain checks skip every ``spare_*`` flop and count
+it apart, so the chains keep their lengths (section 12). A spare flop that
+an ECO takes into use keeps SI and SE tied and is not scanned. Its state
+can then be neither loaded nor observed through the chains, so the faults
+of the logic that it captures and of the logic that it drives are covered
+only through the scanned flops around it, and each such flop lowers the
+coverage of the cone behind it.
+
+The groups are placed after the stitch on the globally placed block, on
+legal sites, and fixed there (``FIXED`` in the DEF). Every gate and tie cell
+is ``dont_touch``, and so is every tie net, so that no repair, resize or
+buffering step changes them. The flops are not ``dont_touch``, because the
+tree builder refuses a flop that is, and nothing times them. The layout
+writes a spare list beside its databases (``spares.txt``), with each
+instance, master, function, group, domain of the flop, region, place and
+the net of each pin. The spare check holds the final database to that list
+(count, master, place, orientation, connections, fixed placement and
+``dont_touch``), and the hold census and the cell audit count the listed
+cells apart, so that a spare delay cell or buffer is never counted as one
+that repair put in. In spares-1 every spare of the list stood unchanged on
+the final database. Sign-off's structure and constraint checks need no
+entry for the spares, because no spare drives a net, and the structure,
+constrained, clocks, electrical and placement checks passed on spares-1
+with none.
+
 ------------------
 15 Protocol models
 ------------------

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 
-read_db $build/stitch.odb
+read_db $build/spares.odb
 source [file join [file dirname [info script]] libraries.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -16,8 +16,9 @@ proc scan_order::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Spare flops stay off the chains.
 proc scan_order::is_flop {inst} {
-  string match SDFH* [[$inst getMaster] getName]
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 # ----------------------------------------------------------------------
@@ -200,7 +201,12 @@ proc scan_order::end_distance {inst origin dbu} {
 # Hold slack of every SI pin at the fast corner, by the timer's report,
 # in bins (ps)
 proc scan_order::hold_bins {corner scratch} {
-  set pins [get_pins -hierarchical */SI]
+  set pins {}
+  foreach pin [get_pins -hierarchical */SI] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
   report_checks -path_delay min -scenes $corner -to $pins -group_path_count [expr {2 * [llength $pins]}] \
     -endpoint_path_count 1 -format end -no_line_splits > $scratch
   set handle [open $scratch]

@@ -158,6 +158,39 @@ set scan_chains_cmd       1
 set scan_leaf_penalty     2.0
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Each group stands on two rows near a point of a square grid over the
+# rows that logic may take, and no nearer than the clearance (um) to a
+# blockage or a macro's halo. A point whose group fits nowhere within the
+# reach (um) is dropped. The group's own tie cell holds every input low.
+set spare_pitch           20.0
+set spare_clearance       1.0
+set spare_reach           6.0
+set spare_tie_cell        TIELOx1_ASAP7_75t_R
+
+#                         name   function  master                 count
+set spare_group {
+                          inv1   inv       INVx1_ASAP7_75t_R      2
+                          inv2   inv       INVx2_ASAP7_75t_R      1
+                          buf2   buf       BUFx2_ASAP7_75t_R      1
+                          buf4   buf       BUFx4_ASAP7_75t_R      1
+                          nand2  nand2     NAND2x1_ASAP7_75t_R    3
+                          nor2   nor2      NOR2x1_ASAP7_75t_R     3
+                          and2   and2      AND2x2_ASAP7_75t_R     1
+                          or2    or2       OR2x2_ASAP7_75t_R      1
+                          aoi21  aoi21     AOI21x1_ASAP7_75t_R    1
+                          oai21  oai21     OAI21x1_ASAP7_75t_R    1
+                          xor2   xor2      XOR2x1_ASAP7_75t_L     1
+                          xnor2  xnor2     XNOR2x1_ASAP7_75t_L    1
+                          delay  delay     HB2xp67_ASAP7_75t_R    1
+                          dff    dff       SDFHx1_ASAP7_75t_R     1
+                          icg    icg       ICGx1_ASAP7_75t_R      1
+                          tiehi  tie       TIEHIx1_ASAP7_75t_R    1
+}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 

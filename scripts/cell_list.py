@@ -14,6 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_settings import read_settings  # noqa: E402
+from spare_cells import read_list as read_spare_list  # noqa: E402
 
 # ------------------------------------------------------------------------------
 # Library selection
@@ -21,6 +22,7 @@ from flow_settings import read_settings  # noqa: E402
 
 FAMILIES = ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
 VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+DELAY_CELL_NAME = re.compile(r"^HB\dxp67_")
 CELL_NAME = re.compile(r"^(?P<stem>(?P<base>[A-Za-z0-9]+?)x(?P<drive>[0-9]*p?[0-9]+[A-Za-z]*))"
                        r"_ASAP7_75t_(?P<vt>SL|L|R|SRAM)$")
 
@@ -593,6 +595,30 @@ def command_build(arguments):
     return 0
 
 
+# Spares are counted apart from repair: a spare delay cell or buffer is
+# never one that repair inserted. Every listed spare must be in the
+# netlist with its master.
+def audit_spares(path, masters):
+    listed = read_spare_list(path)
+    faults = ["%s is %s, listed as %s" % (name, masters.get(name, "missing"), row["master"])
+              for name, row in listed.items() if masters.get(name) != row["master"]]
+    unlisted = [name for name in masters if name.startswith("spare_") and name not in listed]
+    faults += ["%s is not on the spare list" % name for name in unlisted]
+    functions = {}
+    for row in listed.values():
+        functions[row["function"]] = functions.get(row["function"], 0) + 1
+    delay_cells = [name for name in masters if DELAY_CELL_NAME.match(masters[name])]
+    spare_delay = sum(1 for name in delay_cells if name in listed)
+    spare_buffers = sum(1 for name in listed if masters.get(name, "").startswith("BUF"))
+    lines = ["spares     %d instances in %d groups, counted apart  %s"
+             % (len(listed), len({row["group"] for row in listed.values()}), "pass" if not faults else "FAIL"),
+             "  " + ", ".join("%s %d" % item for item in functions.items())]
+    lines += ["  %s" % fault for fault in faults[:8]]
+    lines.append("delay      %d delay cells outside the spares, %d spare delay cells and %d spare buffers apart"
+                 % (len(delay_cells) - spare_delay, spare_delay, spare_buffers))
+    return not faults, lines
+
+
 def command_audit(arguments):
     result = derive(arguments.lib_dir, arguments.corner, flow_barred_cells(arguments.flow_settings))
     classes = read_lef_classes(arguments.lef_dir)
@@ -608,9 +634,11 @@ def command_audit(arguments):
         offenders = {}
         barred_here = {}
         unknown = {}
+        masters = {}
         # Kit cells outside the three Vts' libraries, such as the SRAM-Vt
         # flavour, count as cells that are not approved.
         for cell_type, instance in flatten(modules, top):
+            masters[instance] = cell_type
             cell_class = classes.get(cell_type, "")
             named = CELL_NAME.match(cell_type)
             if cell_class.startswith(MACRO_CLASSES) or cell_class in PHYSICAL_CLASSES:
@@ -660,6 +688,10 @@ def command_audit(arguments):
         for cell_type in sorted(barred_here):
             lines.append("  %-28s %6d" % (cell_type, len(barred_here[cell_type])))
         passed = slvt_ok and banned_count == 0 and barred_count == 0
+        if arguments.spares:
+            spares_ok, spare_lines = audit_spares(arguments.spares, masters)
+            lines += spare_lines
+            passed = passed and spares_ok
         lines.append("result     %s" % ("PASS" if passed else "FAIL"))
         print("\n".join(lines))
         if arguments.report:
@@ -688,6 +720,7 @@ def main():
     audit.add_argument("--top")
     audit.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share in percent")
     audit.add_argument("--report", help="file to which the summary is appended")
+    audit.add_argument("--spares", help="spare list of the layout, whose cells are counted apart")
 
     arguments = parser.parse_args()
     if not flow_home and (arguments.lib_dir.startswith("platforms") or arguments.lef_dir.startswith("platforms")):

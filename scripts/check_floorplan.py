@@ -20,6 +20,10 @@ WAY_MASTER = "fakeram_256x128"
 EXPECTED_MACROS = {"fakeram_256x128": 16, "fakeram_256x64": 4, "fakeram7_128x64": 4}
 EPS = 1e-3
 SCAN_ENABLE_FANOUT = 128
+
+# Spare cells carry this prefix. Their flops stay off the chains and are
+# counted apart.
+SPARE_PREFIX = "spare_"
 SYNCHRONIZER = re.compile(r"^(.*)\.(meta_q|stage_q)\[")
 
 PIN_SIDES = [
@@ -428,8 +432,19 @@ def synchronizer_faults(chains, label):
     return faults
 
 
+def check_spare_flops(spares, report):
+    faults = [f"{plain_name(name)} has SI from {source or 'nothing'} and SE on {se_net or 'no net'}"
+              for name, _, si_net, source, se_net in spares
+              if not (si_net and si_net == se_net and si_net.startswith(SPARE_PREFIX))]
+    report.item("spare flops", not faults, "; ".join(faults[:4]) or
+                f"{len(spares)} spare flops off the chains, SI and SE on their group's tie net")
+
+
 def check_scan(summary, settings, report, before_stitch, chains_file):
-    flops = summary["scan_flops"]
+    spares = [f for f in summary["scan_flops"] if plain_name(f[0]).startswith(SPARE_PREFIX)]
+    flops = [f for f in summary["scan_flops"] if not plain_name(f[0]).startswith(SPARE_PREFIX)]
+    if spares:
+        check_spare_flops(spares, report)
     plain = [c for c in summary["cells"] if c[0].startswith("DFFHQN")]
     if plain:
         report.item("scan flops", False, f"{len(plain)} plain flops left")

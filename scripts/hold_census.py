@@ -14,6 +14,8 @@ import re
 import statistics
 import sys
 
+from spare_cells import ListError, spare_names
+
 DELAY_CELL = re.compile(r"^HB\dxp67_")
 REPAIR_KINDS = ("hold", "setup", "design")
 CLASSES = ("scan SI only", "register D only", "SRAM input", "SI and logic", "other")
@@ -248,9 +250,10 @@ def step_kind(step):
 class Origins:
     """Stage and step that put each cell in, and that made it a delay cell."""
 
-    def __init__(self, snapshots, final_cells, hold_name):
+    def __init__(self, snapshots, final_cells, hold_name, spares):
         _, _, first = snapshots[0]
         self.inserted = {name: ("placed", "placed") for name in first}
+        self.spares = {name for name in snapshots[-1][2] if name in spares}
         changes = {}
         previous = first
         for stage, step, cells in snapshots[1:]:
@@ -274,17 +277,23 @@ class Origins:
         self.hold = {}
         self.resized = {}
         for name in snapshots[-1][2]:
+            if name in self.spares:
+                continue
             stage, step = self.inserted[name]
             if self.is_hold_step(step):
                 self.hold[name] = (stage, step)
             elif DELAY_CELL.match(final_cells.get(name, "")):
+                if name not in changes and step == "placed":
+                    raise CensusError(f"{name} is a delay cell of the placed netlist that no repair step "
+                                      f"inserted and the spare list does not name")
                 if name not in changes:
                     raise CensusError(f"{name} became a delay cell between no two snapshots")
                 stage, step, old = changes[name]
                 self.hold[name] = (stage, step)
                 self.resized[name] = old
         self.repair = {name for name in snapshots[-1][2]
-                       if step_kind(self.inserted[name][1]) in REPAIR_KINDS} | set(self.hold)
+                       if name not in self.spares and step_kind(self.inserted[name][1]) in REPAIR_KINDS} \
+            | set(self.hold)
 
     @staticmethod
     def is_hold_step(step):
@@ -452,12 +461,13 @@ def main():
     parser.add_argument("--hold-name", default=r"^hold\d+$",
                         help="names that a setup repair gives its hold buffers")
     parser.add_argument("--links", help="CSV of every scan link")
+    parser.add_argument("--spares", required=True, help="spare list of the layout, whose cells no repair put in")
     parser.add_argument("--report", help="report file, besides standard output")
     arguments = parser.parse_args()
 
     try:
         report = census(arguments)
-    except CensusError as error:
+    except (CensusError, ListError, OSError) as error:
         print(f"FAIL  hold census: {error}")
         return 1
     text = "\n".join(report.lines) + "\n"
@@ -493,7 +503,12 @@ def census(arguments):
     before_clocks = read_clocks(f"{folder}/{arguments.before}.clocks")
     links = read_chains(arguments.chains, {"final": final, "before-repair": before})
 
-    origins = Origins(snapshots, final_cells, re.compile(arguments.hold_name))
+    spares = spare_names(arguments.spares)
+    missing = sorted(spares - set(last))
+    if missing:
+        raise CensusError(f"{len(missing)} spares of {arguments.spares} are not in the final netlist, "
+                          f"such as {missing[0]}")
+    origins = Origins(snapshots, final_cells, re.compile(arguments.hold_name), spares)
     stages = origins.stages
     hold_cells = set(origins.hold)
     for name in origins.repair:
@@ -539,6 +554,10 @@ def census(arguments):
     other_repair = collections.Counter(origins.inserted[name][0] for name in origins.repair - hold_cells)
     report.line(f"Hold cells: every delay cell, and every cell that a hold step inserted. Setup and slew "
                 f"repair cells besides: {sum(other_repair.values()):,}.")
+    spare_delay = sum(1 for name in origins.spares if DELAY_CELL.match(final_cells[name]))
+    spare_buffers = sum(1 for name in origins.spares if final_cells[name].startswith("BUF"))
+    report.line(f"Spare cells, counted apart and in no row above: {len(origins.spares):,}, of them "
+                f"{spare_delay:,} delay cells and {spare_buffers:,} buffers.")
 
     # ------------------------------------------------------------------
     # Repaired nets by endpoint class
