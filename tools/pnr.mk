@@ -41,7 +41,7 @@ define run_stage
 	@cat $(BUILD)/logs/$(1).time
 endef
 
-.PHONY: floorplan pdn scan global stitch place layout-image ir-estimate floorplan-check inputs-always
+.PHONY: floorplan pdn scan global stitch spares place layout-image ir-estimate floorplan-check inputs-always
 
 inputs-always:
 
@@ -119,11 +119,26 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
 stitch: $(BUILD)/stitch.odb
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The groups are fixed on the stitched database, so the chains never see
+# them, and every later stage places and repairs around them.
+$(BUILD)/spares.inputs: $(BUILD)/stitch.odb inputs-always
+	$(call hash_inputs,$(BUILD)/stitch.inputs $(FLOW_COMMON) flow/spares.tcl)
+
+$(BUILD)/spares.odb: $(BUILD)/spares.inputs
+	$(call run_stage,spares)
+	@grep -E "^spares:" $(BUILD)/logs/spares.log
+
+spares: $(BUILD)/spares.odb
+
+# ----------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------
 
-$(BUILD)/place.inputs: $(BUILD)/stitch.odb inputs-always
-	$(call hash_inputs,$(BUILD)/stitch.inputs $(FLOW_COMMON) flow/place.tcl flow/layout_summary.tcl)
+$(BUILD)/place.inputs: $(BUILD)/spares.odb inputs-always
+	$(call hash_inputs,$(BUILD)/spares.inputs $(FLOW_COMMON) flow/place.tcl flow/layout_summary.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place)
@@ -183,7 +198,7 @@ $(BUILD)/cts.odb: export CTS_SKEW_OPTION := -max_skew
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_stage,cts)
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/cts.v --top seim_asr --slvt-limit 28 \
-	  --report $(BUILD)/cts_audit.txt || { rm -f $@; exit 1; }
+	  --spares $(BUILD)/spares.txt --report $(BUILD)/cts_audit.txt || { rm -f $@; exit 1; }
 
 cts: $(BUILD)/cts.odb
 
@@ -277,6 +292,51 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 finish: $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------
+# Spare cells on the final database
+# ----------------------------------------------------------------------
+
+.PHONY: spares-check spares-check-bad spares-table
+
+SPARES     := $(BUILD)/spares.txt
+SPARES_DIR ?= $(BUILD)/spares_check
+
+# $(call spare_dump,STAGE) writes the spares as the stage's database holds them.
+define spare_dump
+	@mkdir -p $(SPARES_DIR)
+	@BUILD=$(BUILD) STAGE=$(1) FOUND=$(SPARES_DIR)/$(1)_found.txt STATUS=$(SPARES_DIR)/$(1)_status.txt \
+	  $(PNR) -threads $(THREADS) -exit -log $(SPARES_DIR)/$(1).log flow/spare_check.tcl > /dev/null \
+	  || { tail -n 3 $(SPARES_DIR)/$(1).log; exit 1; }
+endef
+
+# Every spare of the list stands on the final database with its master,
+# place, orientation and tie connections, fixed and with its dont_touch.
+spares-check: $(BUILD)/final.odb
+	$(call spare_dump,final)
+	$(PYTHON) scripts/spare_cells.py check --list $(SPARES) \
+	  --found $(SPARES_DIR)/final_found.txt --status $(SPARES_DIR)/final_status.txt
+
+# The check must reject a list with a moved spare and one that leaves a
+# spare of the database out.
+spares-check-bad: $(BUILD)/final.odb tests/cases/spares_moved.txt tests/cases/spares_dropped.txt
+	$(call spare_dump,final)
+	@for case in moved dropped; do \
+	  $(PYTHON) scripts/spare_cells.py edit --list $(SPARES) --case tests/cases/spares_$$case.txt \
+	    --out $(SPARES_DIR)/list_$$case.txt > /dev/null || exit 1; \
+	  status=0; $(PYTHON) scripts/spare_cells.py check --list $(SPARES_DIR)/list_$$case.txt \
+	    --found $(SPARES_DIR)/final_found.txt --status $(SPARES_DIR)/final_status.txt \
+	    > $(SPARES_DIR)/check_$$case.txt || status=$$?; \
+	  grep '^FAIL' $(SPARES_DIR)/check_$$case.txt; \
+	  test $$status -eq 1 || exit 1; \
+	done
+	@grep -q '^FAIL  spare_g005_nand2_1 stands at' $(SPARES_DIR)/check_moved.txt \
+	  && grep -q '^FAIL  spare_g010_icg is not on the list' $(SPARES_DIR)/check_dropped.txt \
+	  && echo "spare check rejects tests/cases/spares_moved.txt and spares_dropped.txt as it must"
+
+# Spare resources by region, for the integration notes
+spares-table: $(BUILD)/spares.odb
+	$(PYTHON) scripts/spare_cells.py table --list $(SPARES) --out $(BUILD)/spares_table.rst
+
+# ----------------------------------------------------------------------
 # Scan chains of the routed block
 # ----------------------------------------------------------------------
 
@@ -325,7 +385,7 @@ scan-chains-routed-bad: $(BUILD)/eco_scan.json $(SCAN_BAD_DIR)/swapped.txt $(SCA
 # Hold of the flow's extraction against sign-off's
 # ----------------------------------------------------------------------
 
-.PHONY: hold-correlation hold-correlation-test hold-census hold-estimates hold-estimates-test
+.PHONY: hold-correlation hold-correlation-test hold-census hold-census-bad hold-estimates hold-estimates-test
 
 # The measurement times the built layout as it stands, so it has no
 # prerequisites that would run a stage again.
@@ -379,9 +439,27 @@ hold-census: $(BUILD)/final.odb
 	  BUILD=$(BUILD) STAGE=$$stage CENSUS=$(HOLD_CENSUS) PARASITICS=$$parasitics SDC=$(SDC) DONT_USE=$(DONT_USE) \
 	    $(PNR) -threads $(THREADS) -exit -log $(HOLD_CENSUS)/$$stage.log flow/hold_census.tcl > /dev/null \
 	    || { tail -n 3 $(HOLD_CENSUS)/$$stage.log; exit 1; }; \
-	done; \
+	done
+	@$(call census_report,$(SPARES),$(HOLD_CENSUS)/hold_census.txt)
+
+# The census must fail on the spare delay cells once the list leaves them
+# out, because no repair step put them in.
+hold-census-bad: tests/cases/spares_no_delay.txt
+	$(if $(wildcard $(HOLD_CENSUS)/final.cells),,$(error no census of final.odb, which make hold-census writes))
+	$(PYTHON) scripts/spare_cells.py edit --list $(SPARES) --case $< --out $(HOLD_CENSUS)/spares_no_delay.txt
+	@status=0; { $(call census_report,$(HOLD_CENSUS)/spares_no_delay.txt,$(HOLD_CENSUS)/hold_census_bad.txt); } \
+	  > $(HOLD_CENSUS)/hold_census_bad.log || status=$$?; \
+	grep '^FAIL' $(HOLD_CENSUS)/hold_census_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL  hold census: spare_g[0-9]*_delay is a delay cell of the placed netlist' \
+	  $(HOLD_CENSUS)/hold_census_bad.log \
+	  && echo "hold census rejects tests/cases/spares_no_delay.txt as it must"
+
+# $(call census_report,SPARE LIST,REPORT) writes the census from the
+# files of every stage.
+define census_report
+	rounds=$$(cd $(BUILD) && ls eco_round*.odb | sed 's/\.odb$$//' | sort -V); \
 	margins="$(CENSUS_MARGINS)"; \
-	$(PYTHON) scripts/hold_census.py --census $(HOLD_CENSUS) \
+	$(PYTHON) scripts/hold_census.py --census $(HOLD_CENSUS) --spares $(1) \
 	  --snapshot placed/placed=place --snapshot tree/setup=cts_prehold --snapshot tree/hold=cts \
 	  --snapshot groute/hold=groute --snapshot route/route=route \
 	  $$(for round in $$rounds; do echo --snapshot $${round/eco_round/eco}/hold=$$round; done) \
@@ -391,7 +469,8 @@ hold-census: $(BUILD)/final.odb
 	  --final final --before cts_prehold --chains $(BUILD)/scan_chains_tree.txt \
 	  --liberty "$(KIT_LIB)/*_FF_*.lib*" --liberty "$(KIT_LIB)/fakeram*.lib" \
 	  $(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  --links $(HOLD_CENSUS)/links.csv --report $(HOLD_CENSUS)/hold_census.txt
+	  --links $(HOLD_CENSUS)/links.csv --report $(2)
+endef
 
 # Routed hold against placement and global-route estimates of the routed
 # netlist, which sets how far the earlier stages repair
