@@ -887,10 +887,12 @@ Write, register to SRAM input, hold at FF   u_bank3.u_way0         +3.1
 
 The branch of each SRAM is built in three steps. The clock-tree stage hangs
 the branch on the tree buffer whose arrival plus the measured branch delay
-comes nearest the target less an early margin of 35 ps, searching within
+comes nearest the target less an early margin of 50 ps, searching within
 120 um of the SRAM's clock buffer and then within 240 um. The margin covers
 the placement estimate of the long branch wire, which differed from the
-routes by up to 50 ps. The global-route stage then puts pad buffers between
+routes by up to 58 ps (``u_bank1.u_way3`` on the first build with spare
+cells, whose branch then landed 22.5 ps late with the earlier margin of
+35 ps). The global-route stage then puts pad buffers between
 the SRAM's clock buffer and its pin, in the clock strip, as many as bring
 the pin nearest its target on the global-route estimate (a pad adds about
 17 ps on the routes). The ECO adds pads to a branch that is still early on
@@ -963,6 +965,20 @@ setup repair, because that repair takes back every change that costs hold
 at an end that misses hold. After each repair, a series chain of delay
 cells is replaced by the one or two delay cells of least area that keep its
 ends at the margin.
+
+Hold repair pads the first driver along a failing path whose loads miss
+hold. At an input port that driver feeds the port's input buffer alone, so
+a pad there delays every sink of the port, the clock gate enables of the
+lanes included, whose clocks arrive about 160 ps before the registers'
+mean. Every hold repair therefore keeps 30 ps of setup at SS
+(``hold_setup_guard``), which moves such pads onto the branch to the late
+registers.
+
+Paths that global route leaves with slack on its estimates can lose up to
+60 ps once routed, mostly the lanes' output words (-8 ps at SS on the
+first build of release 1.2 without it). Each ECO round therefore repairs
+setup on the routes' extraction first, to 10 ps, without removing buffers,
+and then hold.
 
 On the release 1.1 layout the ECO ended after three rounds at +13.1 ps,
 and sign-off read +8.5 ps at FF, at a scan input (run signoff-7). The final
@@ -1229,6 +1245,30 @@ checked at SS, 0.63 V, 100 C with OCV, and hold at SS and FF. The paths
 through the FIFO pointers and data between the two clocks are bounded by a
 maximum delay of one period of the faster clock (0.952 ns in ``func``) and are
 not checked for hold. Every exception carries its written reason.
+
+The layout flow reads a third file, ``seim_asr_flow.sdc``, which holds neither
+``scan_en`` nor ``test_mode`` by case analysis, so that repair sees the shift
+paths and every clock gate passing edges. It bounds both ports like the resets,
+by one period of ``core_clk`` with the output delays included. A path from
+``test_mode`` through the reset multiplexer of a synchronizer to a gated ready,
+valid or credit output then has 952 ps less the port's budget, which is 432 ps
+for the fetch and fill outputs. Sign-off never times these paths, because each
+mode holds ``test_mode`` constant, and the functional paths through the same
+gates start at the synchronizer's last stage with about 400 ps of slack.
+
+The flow does not make this bound hold by construction. A buffer tree of
+fixed cells on the ``test_mode`` wire, built once like the broadcast trees
+(section 14.10) and kept out of repair, would do so, but it has not been
+built. The wire runs from the west edge to both reset synchronizers, and
+only the timing-driven sizing of its buffers keeps it inside the bound.
+The slew repair, which does not time paths, buffers the wire anew wherever
+a limit breaks on it. On the
+global routes of the release 1.1 netlist that added 160 ps to the path into
+``cpl_valid``. The global-route stage therefore repairs hold to 0 ps before
+setup, so that setup repair takes back no change for the sake of hold, and its
+setup repair removes no buffer, so that the slew repair after it finds no
+fault on the wire. The ECO's setup repair removes no buffer either, and
+its timing report at SS lists the bound under the path delay group.
 
 -----------
 18 Sign-off

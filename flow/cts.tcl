@@ -266,12 +266,10 @@ foreach corner [list $slow_corner $fast_corner] {
 # Port budgets from the tree
 # ----------------------------------------------------------------------
 
-# The SDC is read again so that at_mean_arrival gives each port delay the
-# register nearest the mean arrival as its reference pin.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The SDC read before the tree gave the port delays the clock alone. It is
+# read again on the tree's estimates, so that each delay takes the register
+# nearest the mean arrival as its reference pin, and replaces the first.
+read_constraints {estimate_parasitics -placement}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -291,7 +289,7 @@ estimate_parasitics -placement
 write_db $build/cts_prehold.odb
 set tree_hold_margin [expr {$eco_hold_margin - $placement_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $tree_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $tree_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 merge_delay_chains $hold_delay_cells $tree_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 detailed_placement

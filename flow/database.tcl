@@ -11,6 +11,28 @@ proc driver_of {net} {
   return ""
 }
 
+# Constraints after the tree, read in the order of sign-off: parasitics,
+# then the SDC with the tree marked built, then the parasitics again. The
+# port budgets take their reference register from the clock arrivals at
+# the time of the read, and a load that the SDC sets reaches the timer only
+# once the parasitics are annotated anew. The annotation is a command run
+# at global level.
+proc read_constraints {annotate} {
+  uplevel #0 $annotate
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  uplevel #0 $annotate
+  set ::constraints_read 1
+}
+
+# One extraction for both corners
+proc read_corner_spef {file} {
+  foreach corner [list $::slow_corner $::fast_corner] {
+    read_spef -corner $corner $file
+  }
+}
+
 # Mean late arrival of the rising clock edge at the registers of a clock,
 # the measure that the clock table reports. With both corners loaded it is
 # that of the slow corner.

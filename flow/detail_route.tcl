@@ -31,7 +31,9 @@ puts "router violations left: $violations"
 
 extract_parasitics -ext_model_file $rcx_rules -context_depth $rcx_context_depth
 write_spef $build/$stage.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build/$stage.spef
+if {[info exists constraints_read]} {
+  read_corner_spef $build/$stage.spef
+} else {
+  read_constraints [list read_corner_spef $build/$stage.spef]
 }
 source [file join [file dirname [info script]] timing_report.tcl]

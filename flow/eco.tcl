@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl : last slew and hold fixes on the routed block
+# eco.tcl : last setup, slew and hold fixes on the routed block
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -10,13 +10,8 @@ set build $::env(BUILD)
 read_db $build/route.odb
 set both_corners 1
 source [file join [file dirname [info script]] libraries.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build/route.spef
-}
+read_constraints [list read_corner_spef $build/route.spef]
 
 set block [ord::get_db_block]
 
@@ -42,8 +37,8 @@ report_check_types -max_slew -violators
 # added, removed or moved by a resize loses its wires, so that the router
 # takes it anew.
 proc repair_round {round} {
-  global eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells delay_chain_guard
-  global sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
+  global eco_setup_margin eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells delay_chain_guard
+  global hold_setup_guard sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
   set block [ord::get_db_block]
   set masters {}
   set placed {}
@@ -64,8 +59,10 @@ proc repair_round {round} {
     global_connect
   }
 
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
+
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
   merge_delay_chains $hold_delay_cells $eco_hold_margin $delay_chain_guard
   set_dont_use $hold_delay_cells
 
@@ -106,6 +103,9 @@ proc repair_round {round} {
 
   global_route -end_incremental
 }
+
+# Copies of an earlier build that took more rounds would join the census.
+file delete {*}[glob -nocomplain $build/eco_round*.odb $build/eco_round*.spef]
 
 # The new wires of a round are repaired on estimates, and once routed the
 # delay cells read up to 7 ps less. Rounds repeat on the extraction of the

@@ -10,11 +10,12 @@ set build $::env(BUILD)
 read_db $build/cts.odb
 set both_corners 1
 source [file join [file dirname [info script]] libraries.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
+
+# The router weighs nets by their slack, so the constraints are read on the
+# tree's estimates first, as the tree stage read them.
+read_constraints {estimate_parasitics -placement}
 
 # ----------------------------------------------------------------------
 # Capacity
@@ -40,8 +41,10 @@ global_route -verbose \
 
 # Nets that cross an SRAM pair come out far longer on the routes than on
 # the placement estimate, so setup and hold are repaired again here and
-# the nets that changed are routed anew.
-estimate_parasitics -global_routing
+# the nets that changed are routed anew. The constraints are read again on
+# the routes' estimates, so that the port delays take the reference
+# register that these give.
+read_constraints {estimate_parasitics -global_routing}
 puts "== before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -65,16 +68,23 @@ repair_design
 # that misses hold, and the test_mode paths to the outputs then stay up to
 # 100 ps short. Ends that miss on these estimates are repaired to 0 first.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 0 {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $hold_setup_guard -hold_margin 0 {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Setup repair keeps every buffer. A buffer that it takes out of the long
+# test_mode wire leaves a slew fault, which the slew repair below mends with
+# weak buffers and no regard to timing, and the test_mode paths to the
+# outputs then miss their bound. Its finish is left out too, because that
+# sizes every cell for area on these estimates, and the output registers of
+# the lanes lost up to 35 ps after the incremental route.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_last_gasp -setup_margin $setup_margin
 
 # Hold is repaired here only where it misses the ECO's margin by more than
 # global-route estimates can differ from the routes, so that the routes
 # find no delay cell of this stage unneeded.
 set groute_hold_margin [expr {$eco_hold_margin - $groute_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $groute_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $groute_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
 merge_delay_chains $hold_delay_cells $groute_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] database.tcl]
 set build $::env(BUILD)
 set stage $::env(STAGE)
 set census $::env(CENSUS)
@@ -62,28 +63,19 @@ if {![info exists ::env(PARASITICS)] || $::env(PARASITICS) eq ""} {
 # read at the fast corner.
 set both_corners 1
 source [file join [file dirname [info script]] libraries.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# On placement estimates the SDC is read again once the tree is timed, as
-# the tree stage does, because its port budgets take their reference
-# register from the clock arrivals at the time it is read.
+# The constraints are read on the stage's own parasitics, as the stages
+# read them, so that the port budgets take the same reference registers.
 if {$::env(PARASITICS) eq "placement"} {
-  estimate_parasitics -placement
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  read_constraints {estimate_parasitics -placement}
 } else {
   if {![file exists $::env(PARASITICS)]} {
     puts "FAIL $::env(PARASITICS) does not exist"
     exit 1
   }
-  foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $::env(PARASITICS)
-  }
+  read_constraints [list read_corner_spef $::env(PARASITICS)]
 }
 report_worst_slack -min
 report_worst_slack -max

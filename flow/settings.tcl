@@ -217,7 +217,7 @@ set clock_min_registers   10
 # tolerance on the routes, because every SRAM input needs 50 ps of hold and
 # the SRAM read and write paths have over 80 ps of setup slack. The tree
 # stage aims the early margin further ahead, since estimates of the long
-# branch wires ran up to 50 ps off the routes, and takes a tap within the
+# branch wires ran up to 58 ps off the routes, and takes a tap within the
 # tap tolerance of that aim, searching from the first reach (um) out to the
 # second. The global-route stage and the ECO pad each branch up to its
 # target with buffers of about the pad delay on the routes.
@@ -227,7 +227,7 @@ set sram_tap_reach        120.0
 set sram_tap_reach_max    240.0
 set sram_tap_tolerance    10
 set sram_clock_lead       20
-set sram_clock_early      35
+set sram_clock_early      50
 set sram_clock_tolerance  15
 set sram_pad_delay        18
 set sram_pad_limit        8
@@ -245,6 +245,13 @@ set sram_offset_limit     50
 set setup_margin          0
 set hold_buffer_percent   20
 set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold repair pads the first driver along a path whose loads miss hold,
+# which on a port is the net into its input buffer, ahead of every sink.
+# It moves on to the next driver only where the pad would take setup at SS
+# under this guard (ps), so the pad lands on the branch to the late
+# registers and not on a stem that also feeds a clock gate enable.
+set hold_setup_guard      30
 
 # Hold is repaired in full only on the routes, by the ECO. The tree stage
 # and global route repair only where an end misses the ECO's margin by
@@ -304,6 +311,11 @@ set sram_hold_uncertainty 15
 set eco_hold_slack        1
 set eco_rounds            4
 set eco_slew_margin       10
+
+# Paths that global route left with slack on its estimates lose up to
+# 60 ps once routed, mostly the lanes' output words. Each round therefore
+# repairs setup on the routes' extraction first, to this margin (ps).
+set eco_setup_margin      10
 
 # ----------------------------------------------------------------------
 # Fill
