@@ -1321,3 +1321,135 @@ of the fill word. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and the outline of section 13.1 is
 then sized again only if the cell area moves the utilization out of its
 tolerance.
+
+-------------------------
+20 Metal-only changes
+-------------------------
+
+A late logic fix is made in the metals alone, on the spare cells of
+section 14.16, so that the base masks of a release stay valid. The ECO
+stage (``make eco-stage``) takes a release's final database after fill and
+a change list, and writes its own database, netlist, DEF and GDS under
+build/eco/NAME. It never writes into the release build.
+
+20.1 Masks
+~~~~~~~~~~
+
+The layers of the block and what a metal-only change may do to each are
+listed below. The base layers are every cell and fill instance with its
+master, place and orientation, as the COMPONENTS of the DEF hold them.
+
+=================  ==============================  ==============================
+Layers             Content                         Metal-only change
+=================  ==============================  ==============================
+Base layers        cells, spares, taps, fill       never
+M1, V1             cell pins, landings of routes   the landings at the pins that
+                                                   the change connects
+M2 to M7, V2       signal and clock routes         the wiring of the nets that
+to V6                                              the change touches
+M8, M9, V7, V8     supply straps                   never
+Pins               block pins (M4, M5)             never
+=================  ==============================  ==============================
+
+A change takes the fewest of M1 to M7 and their vias that the router
+allows, and the stage reports which layers changed and by how many shapes.
+Those layers are the masks that the spin needs. A net that gains, loses or
+moves a pin is routed anew, so its old wiring leaves every layer that it
+used, and such a layer counts as changed even where the new wiring stays
+lower. The stage does not route only the stub to a new pin.
+
+20.2 Change list
+~~~~~~~~~~~~~~~~
+
+A change is written by hand as a gate-level change list, one command a
+line, with ``#`` starting a comment. The commands are listed below. Names
+are those of the DEF, with or without the backslashes before brackets.
+
+==============================  ==============================================
+Command                         Effect
+==============================  ==============================================
+``use INSTANCE MASTER``         takes a spare for new logic; the spare must
+                                be on the spare list with exactly that master
+``net NAME``                    creates a net
+``connect INSTANCE PIN NET``    moves the pin from its present net or tie
+                                onto the net
+``disconnect INSTANCE PIN``     takes the pin off its net
+==============================  ==============================================
+
+A spare's inputs start on its group's tie net, so its ``connect`` lines
+take them off that net, which is then routed again as well. A spare flop
+takes its clock from a leaf net of the routed tree near it and keeps SI and
+SE tied.
+
+20.3 Operation
+~~~~~~~~~~~~~~
+
+The stage checks the change list, reads the start's DEF into a database of
+its own and extracts it, applies the changes, and removes the wiring of
+every touched net. It then routes the touched nets in two ways:
+
+* incremental: incremental global route and detailed route on the
+  database, where the router may also move untouched neighbours and clock
+  trunks, whatever their wire type;
+* held: the changed layout is written as DEF, the wiring of every
+  untouched net is written as special wiring in a scratch copy, the
+  touched nets are routed there, and their wiring is spliced into the
+  changed DEF.
+
+The route that changes the fewest layers is kept, then the one that moves
+the fewest untouched nets, then the one with the fewest changed shapes. A
+route that changes the base layers or leaves a router violation is never
+kept. Both are reported.
+
+The result is read back from its DEF, extracted, and timed in both modes
+at SS, TT and FF, one corner in each session, as sign-off times them. The
+start is timed in the same way, because the same wiring extracts to
+different RC networks from the router's records and from DEF. Their total
+capacitance is equal, but worst hold at FF moved by 3.1 ps on the first
+layout with spares. A touched end whose hold the change takes below 12 ps
+(the ECO margin of section 14.15 less its 1 ps of slack) gets the nearest
+unused spare delay cell or buffer between its pin and its net, written into
+the change list by the same commands, and the stage starts again from the
+start with the longer list, for at most two rounds. Setup that fails is
+reported and fails the stage, because sizing or moving a cell changes the
+base layers.
+
+20.4 Checks
+~~~~~~~~~~~
+
+The stage fails on each condition listed below. A refusal of the change
+list names its file and line, and every refusal is seen to fail on its case
+under tests/cases (``make eco-guard-test``).
+
+===========================================  ==================================
+Condition                                    Case
+===========================================  ==================================
+a command other than use, net, connect or    eco_bad_command.txt
+disconnect (place, move, resize and the
+like change the base layers)
+use of an instance not on the spare list     eco_bad_not_spare.txt
+use with another master than the list's      eco_bad_spare_master.txt
+spare of a master off the approved list      eco_bad_unapproved.txt
+spare of a master barred by the flow         eco_bad_barred.txt
+connect on a spare that no use line takes    eco_bad_untaken.txt
+connect of an output of a non-spare cell     eco_bad_output.txt
+connect to a supply net                      eco_bad_supply.txt
+unknown instance, pin or net                 eco_bad_unknown_instance.txt,
+                                             eco_bad_unknown_pin.txt,
+                                             eco_bad_unknown_net.txt
+a net left with two drivers                  eco_bad_two_drivers.txt
+COMPONENTS, PINS or SPECIALNETS of the       the stage's report
+result not equal to the start's
+a shape changed on a frozen layer            eco-stage-test, with M2 and M3
+                                             frozen on the one-gate change
+router violations left                       the stage's report
+setup below 0 ps in any mode at any corner   the stage's report
+hold that the change broke, still below      eco-hold-test
+12 ps after the spare rounds
+===========================================  ==================================
+
+Sign-off then judges the ECO's layout as a variant of its own
+(``signoff/seim_asr_eco_NAME.toml``): its ``frozen`` check compares the
+result with the release's final DEF (base layers, pins, pin order, outline
+and the frozen wire layers), ``equiv`` proves the ECO netlist against the
+patched RTL resynthesized, and ``rtl`` against the patched RTL.
