@@ -21,6 +21,10 @@ BUILD      := build/layout
 # The last netlist of the flow, which the equivalence proof takes
 EQUIV_PLACED := $(BUILD)/eco.v
 
+# Rehearsal ECOs and the layout that they start from
+ECO_NAMES := tracker bank
+ECO_START ?= build/layout
+
 include tools/tools.mk
 
 
@@ -164,6 +168,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) route-check
 	$(MAKE) spares-check spares-check-bad
+	$(MAKE) eco-guard-test eco-stage-test eco-hold-test
 	$(MAKE) scan-chains-routed scan-chains-routed-bad
 	$(MAKE) scan-shift-routed scan-shift-routed-bad
 	$(MAKE) scan-shift-cut-routed scan-shift-cut-routed-bad
@@ -219,6 +224,41 @@ signoff: gds views
 	cat $(RELEASE_DIR)/summary.txt; \
 	tail -n 1 $(RELEASE_DIR)/signoff-run.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Rehearsal ECOs
+# ----------------------------------------------------------------------
+
+# Each rehearsal patches a copy of the RTL, resynthesizes it and takes a
+# metal-only ECO on the released layout into build/eco/NAME. They test the
+# ECO flow and change no release, so make signoff runs none of them.
+ECO_RTL      = $(patsubst rtl/%,build/eco/$*/rtl/%,$(RTL_FILES))
+
+.PHONY: $(foreach name,$(ECO_NAMES),eco-rtl-$(name) eco-synth-$(name) eco-$(name) eco-signoff-$(name))
+
+# The copy's design.json names the patched RTL and keeps the rest.
+$(ECO_NAMES:%=eco-rtl-%): eco-rtl-%: eco/%/rtl.patch
+	rm -rf build/eco/$*/rtl
+	mkdir -p build/eco/$*
+	cp -r rtl build/eco/$*/rtl
+	patch -p1 --no-backup-if-mismatch -d build/eco/$* < eco/$*/rtl.patch
+	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_RTL)"
+	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = [sys.argv[1] + name[3:] for name in design['files']]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" build/eco/$*/rtl build/eco/$*/design.json
+
+$(ECO_NAMES:%=eco-synth-%): eco-synth-%: eco-rtl-%
+	$(MAKE) --no-print-directory build/eco/$*/synth/seim_asr.v SYNTH_DIR=build/eco/$*/synth RTL_FILES="$(ECO_RTL)"
+
+# The stage starts from the final database of ECO_START and writes its
+# layout to build/eco/NAME/layout, where the own checks then run.
+$(ECO_NAMES:%=eco-%): eco-%: eco-synth-%
+	$(MAKE) --no-print-directory eco-stage ECO_START=$(ECO_START) ECO_CHANGES=eco/$*/changes.txt \
+	  ECO_OUT=build/eco/$*
+	$(MAKE) --no-print-directory eco-checks-$* ECO_START=$(ECO_START)
+
+$(ECO_NAMES:%=eco-signoff-%): eco-signoff-%:
+	$(SIGNOFF) run signoff/seim_asr_eco_$*.toml -j $(THREADS) --out build/signoff/eco-$*
 
 clean:
 	rm -rf build/*

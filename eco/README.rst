@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------
+.. README.rst : rehearsal ECOs of seim_asr
+.. ----------------------------------------------------------------------
+
+===================
+Rehearsal ECOs
+===================
+
+1 Purpose
+=========
+
+Each rehearsal is a small functional fix to the RTL that is carried into
+the released layout as a metal-only ECO on the spare cells. The two
+rehearsals test the ECO flow and change no release: the RTL in rtl/ stays
+as released, each patch is applied to a copy in build/eco/NAME, and
+neither is built by ``make signoff``. Each rehearsal is listed below with
+the register that it changes and the place of its logic in the layout.
+
+=======  ============================  ============================  ==========================  =========================
+Name     Fix                           Registers whose input moves   Changed logic               Spares of the change list
+=======  ============================  ============================  ==========================  =========================
+tracker  an epoch wrap retries every   u_tracker.parked, ready,      the 24 invalidation-hit     1 and2 (group g058)
+         parked entry                  retry, inflight, fetch_state  gates at x 115 to 126 um,
+                                       and refetch of all 24         y 117 to 120 um
+                                       entries
+bank     a double tag match in bank 2  new u_bank2.tc_double_q,      the hit compare of bank 2,  1 and2, 3 nand2, 1 nor2,
+         counts as a word error        read by the EC and XR         x 202 to 223 um,            1 aoi21, 1 inv, 1 dff
+                                       registers                     y 9 to 24 um                (group g009)
+=======  ============================  ============================  ==========================  =========================
+
+2 Tracker
+=========
+
+The banks clear every valid bit on an epoch wrap of an INDEX command, as
+they do for INV_ALL (seim_asr Specification, section 9), while the
+tracker marks only the entries that match the index. The patch feeds the
+command unit's ``wrap_clear`` to the tracker, where it joins the ALL term
+of ``inv_hit``, so that an act with a wrap turns every parked entry into a
+retry. No register is added. The ALL term is one net into the 24
+invalidation-hit gates of the entries, which the layout places at the
+corner of the L beside the CAM keys and the ``cam_vector`` row, where the
+invalidation and CAM key broadcasts arrive from the south edge. The ECO
+is one spare AND2 of ``not ALL`` and the inverted output of the
+``wrap_clear`` flop, which drives the 24 gates in place of the old term.
+It suits the rehearsal because it reaches a net of high fanout on the
+west arm through a long wire from the command unit, with no flop.
+
+3 Bank
+======
+
+A tag bit flipped into another way's tag gives two ways that match. The
+first is taken, and its word can pass its check while it belongs to
+another key. The patch registers the double match in TC (``hit_way !=
+hit_pick``) in a new flop ``tc_double_q`` and counts it in EC as a word
+error, so the lookup is resolved as a miss and the way is cleared, as a
+failed check does. The parameter ``DOUBLE_MATCH_CHECK`` enables it in
+bank 2 alone, so that the rehearsal needs exactly one flop. The hit
+compare of bank 2 is placed in the south arm under the notch, below the
+way row of bank 2. The ECO takes eight cells of the spare group g009
+beside it: five gates form the double match from the way terms of the hit compare,
+the spare flop samples it on the ``core_clk`` leaf that clocks
+``u_bank2.tc_hit_q``, and two gates put it into the hit and the valid-bit
+write. It suits the rehearsal because a spare flop joins the routed
+clock tree and its setup and hold must close.
+
+4 Testbench
+===========
+
+The testbench does not see either change. Its context run wraps the epoch
+of index 12 after 256 advances, and no run makes a double tag match. With
+each patch, every run of ``make bench-assert`` gave a log equal to that of
+the released RTL byte for byte, so a gate-level simulation of an ECO
+netlist cannot tell a wrong connection of the new gates. The equivalence
+proofs below carry that check, and no function check of sign-off is
+expected to fail by design.
+
+5 Change lists
+==============
+
+Each eco/NAME/changes.txt was written by hand on the released synthesized
+netlist. The logic of the change was found in that netlist and mapped onto
+the nearest spare group in the layout with spares. Cell and net names of
+synthesis stay in every layout built from the same netlist, so the lists
+name only those, the spares and one clock net. The clock net is the leaf
+of the routed tree that clocks ``u_bank2.tc_hit_q``, and its name must be
+read again from the final DEF of each new layout.
+
+Before any layout, each list was applied to the released synthesized
+netlist and proved equivalent, register by register, to the patched RTL
+resynthesized. ``make eco-diff-NAME`` proves that the patched and released
+netlists differ only at the registers of eco/NAME/differs.txt.
+
+6 Targets
+=========
+
+The rehearsals build by the targets below, which take ``ECO_START`` as the
+layout to start from (build/layout by default).
+
+==========================  =================================================================
+Target                      What it does
+==========================  =================================================================
+make eco-rtl-NAME           copies rtl/ to build/eco/NAME/rtl, applies the patch, lints the
+                            copy and writes build/eco/NAME/design.json
+make eco-synth-NAME         synthesizes the copy as the main synthesis does, into
+                            build/eco/NAME/synth/seim_asr.v
+make eco-diff-NAME          proves the patched netlist different from the released one only
+                            at the listed registers
+make eco-NAME               the two above, the ECO stage with eco/NAME/changes.txt into
+                            build/eco/NAME/layout, then the cell audit, the routed chain
+                            check, the routed scan shift and the routed clock table on it
+make eco-signoff-NAME       ``signoff run signoff/seim_asr_eco_NAME.toml``
+==========================  =================================================================
+
+Each sign-off configuration stands alone. It includes the locked limits and
+the bumps, freezes the base layers, pins, pin order, outline and the supply
+layers M8, M9, V7 and V8 against the start's final DEF, and takes the
+patched RTL and its netlist. It has no ``[[rebuilt]]`` entry, because a
+rehearsal builds no views.
+
+7 Records
+=========
+
+Both rehearsals were run on the layout with spares that preceded release
+1.2 (run spares-1), and the ECO stage was taken as it then stood. Each
+``make eco-NAME`` ran end to end, and ``signoff run
+signoff/seim_asr_eco_NAME.toml --only frozen,equiv,rtl`` passed all three
+checks on its result. The whole sign-off run of each variant remains to
+be made on release 1.2. The figures of these runs are given below.
+
+================================  ==============================  ================================
+Figure                            tracker                         bank
+================================  ==============================  ================================
+cells added, removed, resized,    0, 0, 0, 0                      0, 0, 0, 0
+moved (frozen)
+nets rerouted (frozen)            5                               19
+spares used by function           and2 1                          and2 1, nand2 3, nor2 1, aoi21 1,
+                                                                  inv 1, dff 1
+route kept by the stage           incremental                     held
+layers whose shapes changed       M1 to M6, V1 to V5              M1 to M5, V1 to V4
+layers unchanged                  V6 to V8, M7 to M9              V5 to V8, M6 to M9
+ECO stage wall time               197 s                           205 s
+whole make eco-NAME               251 s                           261 s
+================================  ==============================  ================================
+
+The slack behind each change, before and after, is given below in ps, on
+the stage's extraction in mode func. For the tracker it is that of the
+worst paths through the ALL term, for the bank that of the new flop and
+of the worst of the registers of bank 2 that read ``word_bad`` or
+``row_write`` (``write_q``, ``tc_row_q`` and ``ec_miss_valid_q``). The last
+rows give the stage's worst slack of the whole block.
+
+=====================  ===============  ==============  ==============  =============
+Paths                  SS setup before  SS setup after  FF hold before  FF hold after
+=====================  ===============  ==============  ==============  =============
+tracker, ALL term      +162.0           +145.3          +106.1          +110.5
+bank 2, new flop       none             +213.6          none            +72.0
+bank 2, readers        +214.6           +67.0           +38.2           +38.2
+block, tracker ECO     +12.26           +12.26          +9.74           +9.74
+block, bank ECO        +12.26           +12.26          +9.74           +9.36
+=====================  ===============  ==============  ==============  =============
+
+The bank ECO, whose spare flop is a new sink of the leaf
+``clknet_leaf_435_core_clk``, lowers the worst hold of the block at FF by
+0.4 ps. The routed clock table of
+``make eco-NAME`` fails on both results, on the SRAM clock of
+``u_bank1.u_way3`` (21.7 ps from its target, limit 15.0 ps). It fails in
+the same way on the start layout, on the same extraction, so the fault
+belongs to that layout and not to either change.

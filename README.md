@@ -185,10 +185,15 @@ FF, which must fail). Other targets:
 | `make views` | the hand-off views in build/layout/views; `make views-update` copies the committed ones into views/ |
 | `make bumps` | the supply bumps that sign-off takes as power sources |
 | `make layout-image`, `make routed-image` | the layout pictures in doc/ |
+| `make eco-tracker`, `make eco-bank` | a rehearsal ECO: the patched RTL of eco/NAME, its synthesis, the metal-only ECO on build/layout into build/eco/NAME and the own checks on it; `make eco-signoff-NAME` signs it off ([eco/README.rst](eco/README.rst)) |
 | `make signoff` | the release run: every stage to the GDS, the views, the whole `signoff run --record`, and the scan shift, routed scan chain, four-state, cell audit, floorplan, routed clock table, bump and model checks on that build, with one summary (about two hours on 8 threads) |
 
 build/ is a working folder; each stage is redone when the content of its
 inputs changes.
+
+The two rehearsal ECOs test the metal-only ECO flow on the released layout
+and change no release. They patch a copy of the RTL, build by their own
+targets and are not part of `make signoff`.
 
 ## Tools
 
