@@ -13,3 +13,5 @@ THREADS  ?= 8
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/views.mk
+-include tools/eco.mk
+-include tools/rehearsal.mk
