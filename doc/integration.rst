@@ -744,3 +744,98 @@ setup of 50 ps. DRC did not judge 175,515 markers in 16 rules that stock
 blocks break too (signoff-7), and the windows that no draw reached may hold
 markers that none saw. The cells' power comes from the activity of the
 workload run without cell delays, so glitch power is left out.
+
+------------------
+11 Metal-only ECOs
+------------------
+
+Release 1.2 holds 1,496 spare cells in 68 groups of 22 on a 20 um grid
+(specification, section 14.16), so that a late logic fix can be made in the
+metals alone. The ECO stage applies a hand-written change list to the
+release's final database and writes a layout of its own (specification,
+section 20). Every input of a spare sits on its group's tie-low net and
+every output is open, so an unused spare draws only leakage.
+
+11.1 Spare resources
+~~~~~~~~~~~~~~~~~~~~
+
+The spares of the release layout by region are listed below. The table is
+written by ``make spares-table`` (``scripts/spare_cells.py``) from the
+layout's spare list and committed as doc/spares_table.rst. Each group holds
+two INVx1, an INVx2, a BUFx2, a BUFx4, three NAND2x1, three NOR2x1, an
+AND2x2, an OR2x2, an AOI21x1, an OAI21x1, an LVT XOR2x1 and XNOR2x1, an
+HB2xp67 delay cell, an SDFHx1, an ICGx1 and a TIEHIx1, beside its TIELOx1.
+
+.. include:: spares_table.rst
+
+The three spare flops on ``cmd_clk`` stand above the corner of the L,
+beside the command unit. Every other spare flop is meant for ``core_clk``
+and takes its clock from the nearest leaf net of the routed tree.
+
+11.2 Masks
+~~~~~~~~~~
+
+A metal-only change leaves the base layers (every cell and fill instance,
+with its place and orientation), the pins, the pin order, the outline and
+the supply layers M8, M9, V7 and V8 unchanged, and the ECO stage checks
+each. It reroutes only the nets that the change touches, on M1 to M7, and
+reports the layers whose shapes changed, which are the masks that the
+metal spin needs. A net that gains or loses a pin is routed anew from end
+to end, so a change that joins a long net takes its old layers too. The
+two rehearsals below changed M1 to M5 (bank) and M1 to M7 (tracker) with
+their vias.
+
+11.3 Writing and running a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is made in these steps. The rehearsals under eco/ follow them.
+
+1. Patch a copy of the RTL and resynthesize it as the release was
+   synthesized (``make eco-synth-NAME`` for a patch in eco/NAME).
+2. Compare the patched and released synthesized netlists, and write the
+   change as a list of ``use``, ``net`` and ``connect`` lines on spares
+   near the changed logic (specification, section 20.2). A new flop takes
+   its clock from the leaf net that clocks its neighbours. Keep the new
+   gates off late paths: join a new term on the early side of a gate.
+3. Run ``make eco-stage ECO_START=build/layout ECO_CHANGES=LIST
+   ECO_OUT=build/eco/NAME``. The stage refuses a list that breaks a rule of
+   section 20.4, routes the change, times both modes at SS, TT and FF, and
+   writes final.def, seim_asr.gds, seim_asr.v and eco_report.txt into
+   build/eco/NAME/layout.
+4. Run the cell audit, the routed chain check, the routed scan shift and
+   the routed clock table on the result (``make eco-NAME`` does steps 1, 3
+   and 4).
+5. Sign the result off as a variant of its own, whose ``[frozen]`` table
+   starts from the release's final DEF (``signoff/seim_asr_eco_NAME.toml``,
+   ``make eco-signoff-NAME``).
+
+11.4 Checks
+~~~~~~~~~~~
+
+The checks that a metal-only change passes are listed below.
+
+=====================================  ==========================================
+Check                                  What it holds
+=====================================  ==========================================
+ECO stage, change list                 only spares take new logic, every master
+                                       approved and not barred, no output of a
+                                       base cell moved, no supply net, no second
+                                       driver, no command that moves or resizes
+ECO stage, result                      COMPONENTS, PINS and SPECIALNETS equal to
+                                       the start's, no shape on a frozen layer,
+                                       no router violation, setup at least 0 ps,
+                                       touched ends at least 12 ps of hold at FF
+Sign-off ``frozen``                    base layers, pins, pin order, outline and
+                                       the frozen wire layers against the
+                                       release's final DEF
+Sign-off ``equiv``                     the ECO netlist against the patched RTL
+                                       resynthesized
+Sign-off ``rtl``                       the ECO netlist against the patched RTL
+Sign-off timing, routing, DRC, LVS     as for a release
+Own checks                             cell audit with the spares counted apart,
+                                       routed chains and scan shift, routed
+                                       clock table
+=====================================  ==========================================
+
+A spare flop that a change takes into use stays off the scan chains, so
+the logic around it loses scan coverage (specification, section 14.16).

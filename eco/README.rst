@@ -23,9 +23,9 @@ tracker  an epoch wrap retries every   u_tracker.parked, ready,      the 24 inva
          parked entry                  retry, inflight, fetch_state  gates at x 115 to 126 um,
                                        and refetch of all 24         y 117 to 120 um
                                        entries
-bank     a double tag match in bank 2  new u_bank2.tc_double_q,      the hit compare of bank 2,  1 and2, 3 nand2, 1 nor2,
-         counts as a word error        read by the EC and XR         x 202 to 223 um,            1 aoi21, 1 inv, 1 dff
-                                       registers                     y 9 to 24 um                (group g009)
+bank     a double tag match in bank 2  new u_bank2.tc_double_q,      the hit compare of bank 2,  1 and2, 2 nand2, 2 nor2,
+         counts as a word error        read by the EC and XR         x 202 to 223 um,            1 aoi21, 1 or2, 1 inv,
+                                       registers                     y 9 to 24 um                1 dff (group g009)
 =======  ============================  ============================  ==========================  =========================
 
 2 Tracker
@@ -56,11 +56,17 @@ error, so the lookup is resolved as a miss and the way is cleared, as a
 failed check does. The parameter ``DOUBLE_MATCH_CHECK`` enables it in
 bank 2 alone, so that the rehearsal needs exactly one flop. The hit
 compare of bank 2 is placed in the south arm under the notch, below the
-way row of bank 2. The ECO takes eight cells of the spare group g009
-beside it: five gates form the double match from the way terms of the hit compare,
-the spare flop samples it on the ``core_clk`` leaf that clocks
-``u_bank2.tc_hit_q``, and two gates put it into the hit and the valid-bit
-write. It suits the rehearsal because a spare flop joins the routed
+way row of bank 2. The ECO takes nine cells of the spare group g009
+beside it. Five gates form the double match from the way terms of the hit
+compare, and the spare flop samples it on the ``core_clk`` leaf that
+clocks ``u_bank2.tc_hit_q``. An inverter, an OR2 and a NOR2 put it into
+the lookup's miss term and the valid-bit write. The word error of the
+SEC-DED syndrome arrives late, so the OR2 joins the double match to the
+early side of the miss term, the tag hit, and the NOR2 takes the place of
+the word error's inverter, whose input goes to the tie net. A first list
+that put two gates after the word error left -45.5 ps of setup at SS on
+``u_bank2.queue_use_q[3]``, and one OR2 there left -17.9 ps, both on the
+release 1.2 layout, so the stage failed them. It suits the rehearsal because a spare flop joins the routed
 clock tree and its setup and hold must close.
 
 4 Testbench

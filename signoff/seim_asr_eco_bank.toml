@@ -21,12 +21,14 @@ gds   = "$layout/seim_asr.gds"
 # Frozen masks
 # ----------------------------------------------------------------------
 
-# The ECO starts from the released layout after fill. M8, M9 and their
-# vias carry the supply mesh alone, which the stage never reroutes.
+# The ECO starts from the released layout after fill. The change routes on
+# M1 to M5 with the other nets held (eco_report.txt of make eco-bank), so
+# V5 and every layer above stay as released, the supply mesh on M8 and M9
+# with them.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only rehearsal ECO: bank 2 registers a double tag match in a spare flop and counts it as a word error"
 
 # ----------------------------------------------------------------------

@@ -21,8 +21,10 @@ gds   = "$layout/seim_asr.gds"
 # Frozen masks
 # ----------------------------------------------------------------------
 
-# The ECO starts from the released layout after fill. M8, M9 and their
-# vias carry the supply mesh alone, which the stage never reroutes.
+# The ECO starts from the released layout after fill. The change joins the
+# ALL term, a net that runs on M1 to M7, which is routed anew from end to
+# end (eco_report.txt of make eco-tracker), so only the supply mesh on M8
+# and M9 and their vias stay as released.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
