@@ -645,10 +645,9 @@ Static IR drop must stay within 3% on each rail. The sign-off analysis assumes
 workload run, and it needs the routed design. The level is flat, so the whole
 3% belongs to it.
 
-The sign-off analysis of the routed layout (run signoff-7, release 1.1)
-gave a static drop of 1.30% on VDD and 1.64% on VSS at 177.6 mW, with each
-bump fed at the
-crossing of its own net's M8 and M9 straps under its pad. The flow's own
+The sign-off analysis of the routed layout (run signoff-8, release 1.2)
+gave a static drop of 1.32% on VDD and 1.64% on VSS at 178.2 mW, with each
+bump fed at the crossing of its own net's M8 and M9 straps under its pad. The flow's own
 estimate on the placed trial outline had given 1.01% and 1.21% at 120 mW,
 with an input activity of 0.2 and the layout platform's RC values.
 
@@ -794,8 +793,8 @@ is armed, so the compare has the four arm cycles (section 9).
 The first placed run, at SS before the clock tree, gave a ``core_clk`` WNS
 of -0.307 ns with design-rule repair only and -0.114 ns with setup repair.
 After the RTL changes that followed, placement met setup, and the routed
-block meets setup with +0.021 ns and hold with +0.009 ns in sign-off (run
-signoff-7 in *Runs*).
+block meets setup with +0.025 ns and hold with +0.008 ns in sign-off (run
+signoff-8 in *Runs*).
 
 14.11 Cells per unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -911,6 +910,12 @@ slower than the router's extraction, which delays those SRAM clocks, takes
 hold slack from their inputs and gives it to their write setup. The ECO's
 margin for SRAM inputs covers that (section 14.15).
 
+On the release 1.2 layout, with the early margin of 50 ps, the ECO took
+one pad out of each of the three branches that still landed late, and
+the SRAM clocks arrive at 357.0 to 374.0 ps at SS, against a register mean
+of 385.4 ps and a target of 365.4 ps, so every SRAM clock lies within
+8.6 ps of its target (run signoff-8).
+
 14.15 Hold margin of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -983,7 +988,14 @@ and then hold.
 On the release 1.1 layout the ECO ended after three rounds at +13.1 ps,
 and sign-off read +8.5 ps at FF, at a scan input (run signoff-7). The final
 netlist holds 8,231 cells that hold repair put in, 8,061 of them delay
-cells (*Runs hold-0 and hold-1*).
+cells (*Runs hold-0 and hold-1*). On the release 1.2 layout the ECO ended
+after four rounds at +12.5 ps, and sign-off read +7.9 ps at FF, at a scan
+input (run signoff-8), with 8,113 hold cells, 7,779 of them delay cells.
+Measured again on that layout, the flow read hold up to 7.8 ps better than
+sign-off at registers, within the register margin, and up to 18.8 ps
+better at SRAM inputs, in the clock wire of the longest feeds, past the
+15 ps that the SRAM margin allows. The SRAM input with the least hold at
+sign-off kept +12.5 ps (*Run signoff-8: release 1.2*, section 6).
 
 14.16 Spare cells
 ~~~~~~~~~~~~~~~~~
@@ -997,7 +1009,8 @@ a clock strip above a way row or in a payload macro's mouth, nor within
 placed at the nearest fit within 6 um, and a point with no fit is dropped.
 Of the 144 grid points inside the core of the L, 68 keep a group, which
 gives one group to each 342 um2 of the 23,223 um2 left for cells. The
-groups by region are given below (build spares-1).
+groups by region are given below (build spares-1, whose spare list equals
+that of release 1.2).
 
 =====================  ======
 Region                 Groups
@@ -1056,6 +1069,7 @@ The same with the spares                    14,452.0   62.23%
 Final cells of release 1.1                  16,124.7   69.43%
 Final cells of spares-1, spares aside       16,134.0   69.47%
 Final cells of spares-1 with the spares     16,296.6   70.17%
+Final cells of release 1.2 with the spares  16,281.9   70.11%
 ==========================================  =========  =====================
 
 Each drive must meet the slew limit of 320 ps over the pitch, driving
@@ -1305,8 +1319,8 @@ layers), the clock table of insertion delay and skew, and the testbench runs
 with the RTL assertions evaluated. Every target not met is listed in
 ``signoff/pending`` with its figure. ``make signoff`` runs the whole
 sign-off and these scripts on one build, and on a clean checkout of
-release 1.1 it ends in SIGNOFF PASS with every script passing (run
-signoff-7). The scan scripts check the routed netlist against the chain
+release 1.2 it ends in SIGNOFF PASS with every script passing (run
+signoff-8). The scan scripts check the routed netlist against the chain
 order of the clock-tree stage.
 
 --------------

@@ -66,6 +66,14 @@ signoff-7  336e828  full run    0.021        0.000       0.009       n/a       0
 release-2  336e828  --release   0.021        0.000       0.009       n/a       0      16,125      release_1_1.rst
 drc11-s2   336e828  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_1.rst
 drc11-s3   336e828  DRC only    n/a          n/a         n/a         n/a       0      n/a         release_1_1.rst
+ports-1    cfdba3d  timing chk  0.007        0.000       0.008       n/a       n/a    n/k         release_1_2.rst
+spares-1   cfdba3d  ECO         0.018        0.000       0.013       n/a       0      16,297      release_1_2.rst
+int-1      2997e9a  ECO         -0.008       -0.015      0.013       n/a       0      n/k         release_1_2.rst
+int-2      2997e9a  timing chk  0.015        0.000       0.003       n/a       0      n/k         release_1_2.rst
+int-3      2997e9a  timing chk  0.025        0.000       0.008       n/a       0      16,282      release_1_2.rst
+nospare-1  2997e9a  timing chk  -0.042       n/k         0.009       n/a       0      n/k         release_1_2.rst
+signoff-8  2997e9a  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_2.rst
+release-3  2997e9a  --release   0.025        0.000       0.008       n/a       0      16,282      release_1_2.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -82,4 +90,10 @@ global-route stage from the working tree on top of c289d3e, on the
 tree-stage database of hold-1's flow, with hold as the global-route
 estimate reads it, one change each: none, hold repaired to -6 ps first, few
 cells, a hold margin of -30 ps for the setup repair, no downsizing, hold
-repaired to +3 ps first, and to 0 ps first (kept).
+repaired to +3 ps first, and to 0 ps first (kept). Ports-1 and spares-1
+were run from working trees on top of cfdba3d with the flow findings and
+with the spare cells alone; int-1 to int-3 are the working tree that
+became 2997e9a, before the ECO's setup repair (int-1), before the SRAM
+early margin of 50 ps (int-2) and as committed (int-3); nospare-1 is
+2997e9a with the spare groups left out. The area of spares-1 counts the
+spares.

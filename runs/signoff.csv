@@ -4,16 +4,16 @@ seim_asr,bench_peak_resolutions_per_cycle,4
 seim_asr,bench_resolutions_per_cycle,2.593
 seim_asr,bench_window_end_ns,2694.6
 seim_asr,bench_window_start_ns,1266.6
-seim_asr,cell_area_um2,16124.7
+seim_asr,cell_area_um2,16281.9
 seim_asr,core_area_um2,77787.2
 seim_asr,die_area_um2,78396.5
 seim_asr,excepted_endpoints,21988
 seim_asr,exceptions,18
-seim_asr,hold_slack_ns,0.008537
+seim_asr,hold_slack_ns,0.007926
 seim_asr,max_delays_ns,10.952
 seim_asr,period_ns,0.952
-seim_asr,power_mw,177.606
-seim_asr,setup_slack_ns,0.020932
+seim_asr,power_mw,178.246
+seim_asr,setup_slack_ns,0.024762
 seim_asr,synth_cells,89432
 seim_asr,timed_endpoints,106862
-seim_asr,wire_length_um,1.0286e+06
+seim_asr,wire_length_um,1.02781e+06
