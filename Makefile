@@ -257,8 +257,12 @@ $(ECO_NAMES:%=eco-%): eco-%: eco-synth-%
 	  ECO_OUT=build/eco/$*
 	$(MAKE) --no-print-directory eco-checks-$* ECO_START=$(ECO_START)
 
+# Each variant writes its figures into runs/signoff.csv under its own
+# name, as the release run does, so that the record check has rows.
+ECO_SIGNOFF_FLAGS ?= --record
+
 $(ECO_NAMES:%=eco-signoff-%): eco-signoff-%:
-	$(SIGNOFF) run signoff/seim_asr_eco_$*.toml -j $(THREADS) --out build/signoff/eco-$*
+	$(SIGNOFF) run signoff/seim_asr_eco_$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco-$*
 
 clean:
 	rm -rf build/*

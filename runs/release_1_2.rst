@@ -106,10 +106,13 @@ the stitch, 162.6 um2 in all (specification, section 14.16). The build
 nospare-1 is the flow of 2997e9a with the groups left out, so it tells the
 spares apart from the flow fixes. Its sign-off setup at SS was -42.4 ps,
 on the path from ``u_lane2.after_q[0]`` to ``u_lane2.out_word_q[18]``,
-where the ECO's setup repair left -48.2 ps on the flow's extraction. That
-layout differs from release 1.2 in every placement, so the miss shows how
-far a lane's output word can fall from one placement to the next, not a
-cost or a gain of the spares.
+where the ECO's setup repair left -48.2 ps on the flow's extraction. The
+repair found its three failing ends and changed nothing, because it judged
+every further step to cost more area than it gained; the tool's own
+setting for that trade-off was left at its default. That layout differs
+from release 1.2 in every placement, so the miss shows how far a lane's
+output word can fall from one placement to the next, not a cost or a gain
+of the spares.
 
 4 Summary
 =========
