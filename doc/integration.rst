@@ -839,3 +839,26 @@ Own checks                             cell audit with the spares counted apart,
 
 A spare flop that a change takes into use stays off the scan chains, so
 the logic around it loses scan coverage (specification, section 14.16).
+
+11.5 Rehearsals
+~~~~~~~~~~~~~~~
+
+Two rehearsal changes were carried into the release 1.2 layout and signed
+off as variants of their own. Their patches, change lists and full records
+are in eco/README.rst, and their main figures are given below.
+
+================================  =======================  =======================
+Figure                            tracker                  bank
+================================  =======================  =======================
+Change                            epoch wrap into the      double tag match of
+                                  tracker's invalidation   bank 2 on a new flop
+                                  hit, no flop
+Spares used                       1 (and2)                 9 (and2, 2 nand2, 2
+                                                           nor2, aoi21, or2, inv,
+                                                           dff)
+Nets rerouted (sign-off frozen)   5                        21
+Layers changed                    M1 to M7, V1 to V6       M1 to M5, V1 to V4
+ECO stage wall time               214 s                    183 s
+Sign-off setup SS, hold FF        +24.8 ps, +7.9 ps        +24.8, +7.9
+Sign-off run                      eco-trk-2, SIGNOFF PASS                    eco-bnk-1, SIGNOFF PASS
+================================  =======================  =======================

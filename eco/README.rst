@@ -118,57 +118,62 @@ make eco-signoff-NAME       ``signoff run signoff/seim_asr_eco_NAME.toml``
 ==========================  =================================================================
 
 Each sign-off configuration stands alone. It includes the locked limits and
-the bumps, freezes the base layers, pins, pin order, outline and the supply
-layers M8, M9, V7 and V8 against the start's final DEF, and takes the
+the bumps, freezes the base layers, pins, pin order, outline and the wire
+layers that its change leaves as released (V7 to M9 for the tracker, V5 to
+M9 for the bank) against the start's final DEF, and takes the
 patched RTL and its netlist. It has no ``[[rebuilt]]`` entry, because a
 rehearsal builds no views.
 
 7 Records
 =========
 
-Both rehearsals were run on the layout with spares that preceded release
-1.2 (run spares-1), and the ECO stage was taken as it then stood. Each
-``make eco-NAME`` ran end to end, and ``signoff run
-signoff/seim_asr_eco_NAME.toml --only frozen,equiv,rtl`` passed all three
-checks on its result. The whole sign-off run of each variant remains to
-be made on release 1.2. The figures of these runs are given below.
+Both rehearsals were run on the final database of release 1.2 (2997e9a,
+whose build equals signoff-8's) with ``make eco-NAME`` on 4 and 6 threads,
+and each was signed off by ``make eco-signoff-NAME`` on 8 threads, one
+after the other, with ``--record`` (runs eco-bnk-1 and eco-trk-2).
+The first run of the tracker, eco-trk-1, was made without
+``--record`` and passed every check but ``record``, which found no rows
+for the variant in runs/signoff.csv. Every own check of
+``make eco-NAME`` passed on both results: the cell audit with the spares
+counted apart, the routed chain check (68 spare flops off the chains, the
+used one included), the routed scan shift of 17 chains and the routed
+clock table. The figures are given below.
 
 ================================  ==============================  ================================
 Figure                            tracker                         bank
 ================================  ==============================  ================================
 cells added, removed, resized,    0, 0, 0, 0                      0, 0, 0, 0
-moved (frozen)
-nets rerouted (frozen)            5                               19
-spares used by function           and2 1                          and2 1, nand2 3, nor2 1, aoi21 1,
-                                                                  inv 1, dff 1
-route kept by the stage           incremental                     held
-layers whose shapes changed       M1 to M6, V1 to V5              M1 to M5, V1 to V4
-layers unchanged                  V6 to V8, M7 to M9              V5 to V8, M6 to M9
-ECO stage wall time               197 s                           205 s
-whole make eco-NAME               251 s                           261 s
+moved (sign-off frozen)
+nets rerouted (sign-off frozen)   5                          21
+spares used by function           and2 1                          and2 1, nand2 2, nor2 2, aoi21 1,
+                                                                  or2 1, inv 1, dff 1
+route kept by the stage           incremental (held changed the   held (incremental changed 13
+                                  same 13 layers)                 layers)
+layers whose shapes changed       M1 to M7, V1 to V6              M1 to M5, V1 to V4
+layers frozen in sign-off         V7, M8, V8, M9                  V5 to V8, M6 to M9
+ECO stage wall time               214 s                           183 s
+sign-off                          SIGNOFF PASS, 29 passed                       SIGNOFF PASS, 29 passed
 ================================  ==============================  ================================
 
-The slack behind each change, before and after, is given below in ps, on
-the stage's extraction in mode func. For the tracker it is that of the
-worst paths through the ALL term, for the bank that of the new flop and
-of the worst of the registers of bank 2 that read ``word_bad`` or
-``row_write`` (``write_q``, ``tc_row_q`` and ``ec_miss_valid_q``). The last
-rows give the stage's worst slack of the whole block.
+The slack of the paths through the touched nets, before and after, is
+given below in ps, on the stage's extraction in mode func. The last rows
+give the worst slack of the whole block on the same extraction, and that
+of sign-off after the change.
 
-=====================  ===============  ==============  ==============  =============
-Paths                  SS setup before  SS setup after  FF hold before  FF hold after
-=====================  ===============  ==============  ==============  =============
-tracker, ALL term      +162.0           +145.3          +106.1          +110.5
-bank 2, new flop       none             +213.6          none            +72.0
-bank 2, readers        +214.6           +67.0           +38.2           +38.2
-block, tracker ECO     +12.26           +12.26          +9.74           +9.74
-block, bank ECO        +12.26           +12.26          +9.74           +9.36
-=====================  ===============  ==============  ==============  =============
+===========================  ===============  ==============  ==============  =============
+Paths                        SS setup before  SS setup after  FF hold before  FF hold after
+===========================  ===============  ==============  ==============  =============
+tracker, touched nets        +23.3            +23.3           +12.2           +12.2
+bank, touched nets           +55.8            +42.2           +14.3           +15.6
+bank, new flop D             none             +189.7          none            +61.6
+bank, from the new flop      none             +382.5          none            +88.1
+block, either ECO            +10.3            +10.3           +8.4            +8.4
+sign-off, tracker            +24.8            +24.8           +7.9            +7.9
+sign-off, bank               +24.8            +24.8           +7.9            +7.9
+===========================  ===============  ==============  ==============  =============
 
-The bank ECO, whose spare flop is a new sink of the leaf
-``clknet_leaf_435_core_clk``, lowers the worst hold of the block at FF by
-0.4 ps. The routed clock table of
-``make eco-NAME`` fails on both results, on the SRAM clock of
-``u_bank1.u_way3`` (21.7 ps from its target, limit 15.0 ps). It fails in
-the same way on the start layout, on the same extraction, so the fault
-belongs to that layout and not to either change.
+The worst path through the tracker's touched nets ends at
+``u_fill_link.g_install[0].word_q[69]``, far from the change, and did not
+move. The bank change costs 13.5 ps on ``u_bank2.queue_use_q[3]``, the
+end that the first change lists had failed, and no hold repair was needed
+in either rehearsal.

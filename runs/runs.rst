@@ -74,6 +74,9 @@ int-3      2997e9a  timing chk  0.025        0.000       0.008       n/a       0
 nospare-1  2997e9a  timing chk  -0.042       n/k         0.009       n/a       0      n/k         release_1_2.rst
 signoff-8  2997e9a  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_2.rst
 release-3  2997e9a  --release   0.025        0.000       0.008       n/a       0      16,282      release_1_2.rst
+eco-trk-1  d269709  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
+eco-bnk-1  d7e9fda  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
+eco-trk-2  d7e9fda  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -96,4 +99,6 @@ with the spare cells alone; int-1 to int-3 are the working tree that
 became 2997e9a, before the ECO's setup repair (int-1), before the SRAM
 early margin of 50 ps (int-2) and as committed (int-3); nospare-1 is
 2997e9a with the spare groups left out. The area of spares-1 counts the
-spares.
+spares. The eco rows are the whole sign-off runs of the rehearsal
+variants (trk the tracker, bnk the bank), whose Stage is variant; eco-trk-1 failed only its record check,
+run without --record.

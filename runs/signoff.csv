@@ -17,3 +17,39 @@ seim_asr,setup_slack_ns,0.024762
 seim_asr,synth_cells,89432
 seim_asr,timed_endpoints,106862
 seim_asr,wire_length_um,1.02781e+06
+seim_asr-eco_bank,bench_hit_latency_cycles,8
+seim_asr-eco_bank,bench_peak_resolutions_per_cycle,4
+seim_asr-eco_bank,bench_resolutions_per_cycle,2.593
+seim_asr-eco_bank,bench_window_end_ns,2694.6
+seim_asr-eco_bank,bench_window_start_ns,1266.6
+seim_asr-eco_bank,cell_area_um2,16281.9
+seim_asr-eco_bank,core_area_um2,77787.2
+seim_asr-eco_bank,die_area_um2,78396.5
+seim_asr-eco_bank,excepted_endpoints,21988
+seim_asr-eco_bank,exceptions,18
+seim_asr-eco_bank,hold_slack_ns,0.007932
+seim_asr-eco_bank,max_delays_ns,10.952
+seim_asr-eco_bank,period_ns,0.952
+seim_asr-eco_bank,power_mw,178.25
+seim_asr-eco_bank,setup_slack_ns,0.024762
+seim_asr-eco_bank,synth_cells,89169
+seim_asr-eco_bank,timed_endpoints,106864
+seim_asr-eco_bank,wire_length_um,1.028e+06
+seim_asr-eco_tracker,bench_hit_latency_cycles,8
+seim_asr-eco_tracker,bench_peak_resolutions_per_cycle,4
+seim_asr-eco_tracker,bench_resolutions_per_cycle,2.593
+seim_asr-eco_tracker,bench_window_end_ns,2694.6
+seim_asr-eco_tracker,bench_window_start_ns,1266.6
+seim_asr-eco_tracker,cell_area_um2,16281.9
+seim_asr-eco_tracker,core_area_um2,77787.2
+seim_asr-eco_tracker,die_area_um2,78396.5
+seim_asr-eco_tracker,excepted_endpoints,21988
+seim_asr-eco_tracker,exceptions,18
+seim_asr-eco_tracker,hold_slack_ns,0.007926
+seim_asr-eco_tracker,max_delays_ns,10.952
+seim_asr-eco_tracker,period_ns,0.952
+seim_asr-eco_tracker,power_mw,178.246
+seim_asr-eco_tracker,setup_slack_ns,0.024762
+seim_asr-eco_tracker,synth_cells,89760
+seim_asr-eco_tracker,timed_endpoints,106862
+seim_asr-eco_tracker,wire_length_um,1.02794e+06

@@ -17,10 +17,60 @@ on an L-shaped outline whose north-east notch holds the coherence agent.
 <img src="doc/layout_routed.png" alt="routed seim_asr" width="420">
 
 The picture is the routed block after the ECO stage, built from commit
-336e828 (`make routed-image`): way SRAMs along the north edge of the west
+2997e9a (`make routed-image`): way SRAMs along the north edge of the west
 arm and under the notch, each row with its clock strip above it, context
 SRAMs beside the lanes on the west edge, payload SRAMs at the south edge
 and the mouth of the south arm.
+
+## Release 1.2
+
+Release 1.2 is commit 2997e9a. It keeps the RTL, the outline, the
+constraints' budgets and the testbench of release 1.1, and adds 1,496
+spare cells in 68 groups on a 20 um grid over the rowed logic areas, fixed
+after the stitch and kept out of every repair (specification, section
+14.16), so that a late logic fix can be made in the metals alone. The flow
+now reads the constraints after the parasitics in every stage, as sign-off
+does, keeps hold pads off a port stem that also feeds a clock gate,
+repairs setup on the routes in the ECO, and aims the SRAM branches 50 ps
+early. A metal-only ECO stage takes a change list on the spares of a
+released layout (specification, section 20), and two rehearsal ECOs prove
+it. The runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst)
+and the rehearsals in [eco/README.rst](eco/README.rst).
+
+`make signoff` was run once on a clean checkout of 2997e9a in an empty
+build folder (run signoff-8): it rebuilt every stage to the GDS, built the
+views, ran `signoff run signoff/seim_asr.toml --record` to SIGNOFF PASS
+(29 passed) and ran the project's own checks, all of which passed.
+The release run with the release bars (`signoff run --release`) on the same
+build also ended in SIGNOFF PASS (30 passed, the record compared, run
+release-3). The main figures against release 1.1 follow.
+
+| Figure | Release 1.1 (336e828, signoff-7) | Release 1.2 (2997e9a, signoff-8) |
+|---|---|---|
+| Final netlist instances | 109,220 | 110,796, of them 1,496 spares |
+| Delay cells inserted by repair (census) | 8,061 | 7,779 (spares apart) |
+| Cell area | 16,125 um2 | 16,282 um2, spares included |
+| Power at TT (workload), leakage | 177.61 mW, 3.17 mW | 178.25 mW, 3.18 mW |
+| Setup slack SS / TT / FF (func) | +20.9 / +161.2 / +221.3 ps | +24.8 / +162.2 / +220.1 ps |
+| Hold slack SS / TT / FF | +17.5 / +17.9 / +8.5 ps | +23.0 / +18.0 / +7.9 ps |
+| Router violations | 0 | 0 |
+| die_area_um2 (goal 78,400) | 78,397 | 78,397 |
+
+The rehearsal ECOs test the ECO flow and change no release: each patches
+a copy of the RTL, builds by its own target (`make eco-tracker`, `make
+eco-bank`) outside `make signoff`, and is signed off as a variant of its
+own against the final DEF of release 1.2.
+
+Both rehearsals were signed off with their own configurations,
+`signoff/seim_asr_eco_tracker.toml` and `signoff/seim_asr_eco_bank.toml`,
+with frozen, equiv, rtl, timing at SS, TT and FF in both modes, routing,
+DRC and LVS among the checks. The tracker change (one spare AND2 on the
+west arm) rerouted 5 nets on M1 to M7, and the bank change (nine spares,
+one of them a flop clocked from a leaf of the routed tree) rerouted 21 nets
+on M1 to M5. No cell was added, moved or resized in either. Bank: SIGNOFF
+PASS, 29 passed (run eco-bnk-1). Tracker: SIGNOFF PASS, 29 passed (run eco-trk-2). The cell audit,
+routed chain check, routed scan shift and routed clock table passed on
+both ECO netlists.
 
 ## Release 1.1
 
@@ -76,36 +126,37 @@ written in the integration notes ([doc/integration.rst](doc/integration.rst)).
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst). Signoff-7 is the whole `signoff run` of the
-release 1.1 build (commit 336e828), with `--record`.
+[runs/runs.rst](runs/runs.rst). Signoff-8 is the whole `signoff run` of the
+release 1.2 build (commit 2997e9a), with `--record`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | signoff-7 bench (test=workload), 336e828 |
-| Peak throughput | 4.0 per cycle | 4.0 | signoff-7 bench (test=peak,install_clear), 336e828 |
-| Hit latency | at most 9 cycles | 8 | signoff-7 bench (test=latency,output_slot), 336e828 |
-| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | signoff-7 goals, 336e828 |
-| Standard-cell instances | about 85,000 | 89,432 synthesized (TRACKER_ENTRIES = 24), 109,196 in the final netlist | cell audit of every netlist, signoff-7 build, 336e828 |
-| Banned cells and cells barred by the flow | 0 | 0 in the synthesized, placed, clock-tree and final netlists | cell audit, signoff-7 build, 336e828 |
-| SLVT share | at most 28% | 3.32% of the final netlist | cell audit, signoff-7 build, 336e828 |
-| Utilization of the L | 62% | 61.53% of the area left for cells | floorplan check, signoff-7 build, 336e828 |
-| Delay cells inserted by repair | at most 10,000 | 8,231 hold cells, 8,061 of them delay cells | hold census (`make hold-census`) of the signoff-7 layout, 336e828 |
-| Cell area | at most 16,400 um2 | 16,125 um2 | signoff-7, 336e828 |
-| Detailed route and ECO | no violations | 0 router violations | signoff-7 build, 336e828 |
-| Sign-off slack, func and shift, SS, TT and FF | not negative | setup +0.021 ns (func, SS), hold +0.009 ns (FF); all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-7, 336e828 |
-| ECO hold margin kept at sign-off | at least 5 ps at FF in both modes | +8.5 ps | signoff-7, 336e828 |
-| SRAM clock arrival | 20 ps before the register mean at SS, within 15 ps | 364.7 to 384.8 ps against a mean of 392.2 ps (mean offset -19.7 ps) | routed clock table, signoff-7 build, 336e828 |
-| Scan chains on the clock tree | consecutive flops on one leaf buffer where they can | 15,924 of 25,065 links (7,784 in 1.0); chain order, shift and cut chain checked on the routed netlist | scan checks, signoff-7 build, 336e828 |
-| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 32.6 ps, skew 41.0 ps, port skew 12.9 ps, insertion 0.367 ns at SS; 16 of 16 items pass | signoff-7, 336e828 |
-| Slew, capacitance, port buffers | met | met | signoff-7, 336e828 |
-| Workload power | none | 177.6 mW at TT, leakage 3.17 mW, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-7, 336e828 |
-| Static IR drop | within 3% | 1.30% VDD, 1.64% VSS (11.5 mV), fed at the 72 bumps | signoff-7, 336e828 |
-| DRC, LVS | clean | 0 judged markers on 165 of 825 windows, and on 165 more each with seeds 2 and 3; LVS traced clean, SRAMs as black boxes | signoff-7, drc11-s2, drc11-s3, 336e828 |
-| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-7, 336e828 |
-| Mutants | caught | 29 of 30, 20 of 20 control (survivor listed in signoff/pending) | signoff-7, 336e828 |
-| Timing models against flat timing | within -6 and +1 ps a port | at most -0.52 ps (SS), -0.48 ps (TT), -0.33 ps (FF) | model check, signoff-7 build, 336e828 |
-| Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-7, 336e828 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-7, 336e828 |
+| Sustained throughput at 95% hits | at least 2.4 per cycle | 2.593 | signoff-8 bench (test=workload), 2997e9a |
+| Peak throughput | 4.0 per cycle | 4.0 | signoff-8 bench (test=peak,install_clear), 2997e9a |
+| Hit latency | at most 9 cycles | 8 | signoff-8 bench (test=latency,output_slot), 2997e9a |
+| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | signoff-8 goals, 2997e9a |
+| Standard-cell instances | about 85,000 | 89,432 synthesized (TRACKER_ENTRIES = 24), 110,772 in the final netlist, 1,496 of them spares | cell audit of every netlist, signoff-8 build, 2997e9a |
+| Banned cells and cells barred by the flow | 0 | 0 in the synthesized, placed, clock-tree and final netlists | cell audit, signoff-8 build, 2997e9a |
+| SLVT share | at most 28% | 3.33% of the final netlist | cell audit, signoff-8 build, 2997e9a |
+| Utilization of the L | 62% | 61.53% of the area left for cells (62.23% with the spares) | floorplan check, signoff-8 build, 2997e9a |
+| Spare cells | about 1% of the cell area | 1,496 cells, 162.6 um2, in 68 groups; all unchanged on the final database | spare check, signoff-8 build, 2997e9a |
+| Delay cells inserted by repair | at most 10,000 | 7,779 (8,113 hold cells), the spares counted apart | hold census (`make hold-census`) of int-3, whose final database equals signoff-8's, 2997e9a |
+| Cell area | at most 16,400 um2 | 16,282 um2 with the spares | signoff-8, 2997e9a |
+| Detailed route and ECO | no violations | 0 router violations | signoff-8 build, 2997e9a |
+| Sign-off slack, func and shift, SS, TT and FF | not negative | setup +0.025 ns (func, SS), hold +0.008 ns (FF); all 42 slack items pass (SRAM paths are estimates: typical-only views) | signoff-8, 2997e9a |
+| ECO hold margin kept at sign-off | at least 5 ps at FF in both modes | +7.9 ps | signoff-8, 2997e9a |
+| SRAM clock arrival | 20 ps before the register mean at SS, within 15 ps | 357.0 to 374.0 ps against a mean of 385.4 ps (mean offset -20.3 ps) | routed clock table, signoff-8 build, 2997e9a |
+| Scan chains | 16 core_clk chains of 1,548 or 1,549, one cmd_clk chain of 313, spare flops off them | as listed; chain order, shift and cut chain checked on the routed netlist | scan checks, signoff-8 build, 2997e9a |
+| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 27.2 ps, skew 37.7 ps, port skew 16.8 ps, insertion 0.361 ns at SS; 16 of 16 items pass | signoff-8, 2997e9a |
+| Slew, capacitance, port buffers | met | met | signoff-8, 2997e9a |
+| Workload power | none | 178.2 mW at TT, leakage 3.18 mW, of which 151.4 mW is in the SRAMs (their Liberty power and the stated macro power) | signoff-8, 2997e9a |
+| Static IR drop | within 3% | 1.32% VDD, 1.64% VSS (11.5 mV), fed at the 72 bumps | signoff-8, 2997e9a |
+| DRC, LVS | clean | 0 judged markers on 165 of 825 windows; LVS traced clean, SRAMs as black boxes | signoff-8, 2997e9a |
+| Line and branch coverage | at least 90% | 98.9% lines, 97.8% branches | signoff-8, 2997e9a |
+| Mutants | caught | 29 of 30, 20 of 20 control (survivor listed in signoff/pending) | signoff-8, 2997e9a |
+| Timing models against flat timing | within -6 and +1 ps a port | at most -0.61 ps (SS), -0.51 ps (TT), -0.37 ps (FF) | model check, signoff-8 build, 2997e9a |
+| Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-8, 2997e9a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-8, 2997e9a |
 
 ## Status
 
@@ -119,11 +170,12 @@ reference model, the full RTL, the self-checking testbench (twelve runs,
 three of them carrying directed tests after their own), the approved cell
 list and its audit, constraints for `func` and `shift`, synthesis, the L
 floorplan with its power grid and clock strips, scan swap and stitch (16
-core_clk chains, one cmd_clk chain), placement, clock trees with the SRAM
-clocks built to a stated arrival, scan chains re-ordered on the clock tree,
-global and detailed route, the ECO on the routed block in rounds until its
-hold margin is met, fill, the GDS, the hand-off views and the
-integration notes. The final netlist is proved equal to the RTL, and the
+core_clk chains, one cmd_clk chain), spare cells, placement, clock trees
+with the SRAM clocks built to a stated arrival, scan chains re-ordered on
+the clock tree, global and detailed route, the ECO on the routed block in
+rounds until its setup and hold margins are met, fill, the GDS, the
+hand-off views, the integration notes, and the metal-only ECO stage with
+its two rehearsals. The final netlist is proved equal to the RTL, and the
 whole sign-off run ends in SIGNOFF PASS in both modes at SS, TT and FF. The
 level is flat, so its own timing is its flat timing.
 
@@ -132,18 +184,34 @@ are the project's own and list the known weaknesses of the testbench
 (mutants 20 and 94, and windows that the ports cannot show). What sign-off
 leaves out is written in its notes, of which these matter most: the SRAM
 timing views are typical only, so paths through the SRAMs are estimates;
-DRC runs on sampled windows (165 of the die's 825 in signoff-7 and 165
-more in each of two other draws); 73 of 78,602 compare points of the RTL
-check rest on random simulation; the crossing of the asynchronous reset
-assert into the synchronous resets is listed with a reason and not
-verified. Setup at SS fell from +39.2 to +20.9 ps in release 1.1, on the
-port path from `rsp2_ready` into the output clock gate of lane 2, whose
-budget follows the reference register of the constraints; it was not
-traced further. Mutant 94 was proved equivalent in signoff-7 and
-release-2, as its row argues, but still survives the shorter mutant run of
-CI, so its row stays.
+DRC runs on sampled windows (165 of the die's 825 in signoff-8); 71 of
+78,602 compare points of the RTL check rest on random simulation; the
+crossing of the asynchronous reset assert into the synchronous resets is
+listed with a reason and not verified. The findings that stay open are
+these:
 
-The figures of this README come from signoff-7 on commit 336e828 unless a
+- The lanes' output-word paths lose up to 60 ps from global route to the
+  routes. The ECO's setup repair mends them in release 1.2, but the same
+  flow without the spares (run nospare-1) ended at -42.4 ps at SS on one
+  of them, where the ECO's repair stopped because it weighed each further
+  step as costing more area than it gained. Setup closure therefore still
+  depends on the placement and on that trade-off, which the flow leaves at
+  the tool's default.
+- The flow's own bound from `test_mode` to the outputs holds because the
+  global-route stage keeps its buffers, and is not built in (specification,
+  section 17).
+- The hold difference of the flow's extraction to sign-off's at SRAM inputs
+  grew to 18.8 ps in release 1.2, past the 15 ps that the ECO's SRAM margin
+  allows; the SRAM inputs keep +12.5 ps at sign-off (section 6 of the
+  release record).
+- A metal-only change routes each touched net anew, so joining a long net
+  takes all its old layers (M1 to M7 for the tracker rehearsal).
+- Neither rehearsal changes what the testbench sees, so their equivalence
+  proofs alone check the ECO netlists' function.
+- Mutant 94 was proved equivalent in signoff-8, as its row argues, but
+  still survives the shorter mutant run of CI, so its row stays.
+
+The figures of this README come from signoff-8 on commit 2997e9a unless a
 row names another run.
 
 ## Building and testing
@@ -160,7 +228,11 @@ fail), synthesis with the cell audit, the layout through detailed
 placement, the floorplan, bump and scan checks, the scan shift simulation
 (and a cut chain, which must fail), `signoff run --early` on the placed DEF,
 clock trees, global and detailed route and the ECO with a check of router
-violations and routed slack, the routed scan chains against their order
+violations and routed slack, the spare check on the final database (and
+spare lists with a moved or a dropped cell, which must fail), the
+metal-only ECO stage on an empty and a one-gate change list, on a change
+that breaks hold, and on twelve bad change lists, which it must refuse,
+the routed scan chains against their order
 on the clock tree, the scan shift simulation of the routed netlist (and
 orders with flops swapped across chains or a first stage last, a cut chain
 and wrong lengths, which must fail), the audit of the final netlist, the routed clock table, the
@@ -178,7 +250,9 @@ FF, which must fail). Other targets:
 | `make place` | floorplan, power grid, scan swap and stitch, placement in build/layout |
 | `make eco` | clock trees with the scan chains re-ordered on them, global and detailed route and the ECO |
 | `make scan-links` | routed wire and repair cells of every scan link after the ECO |
-| `make hold-census` | cells that hold repair put in, by stage, master and endpoint class, and the scan links before repair |
+| `make hold-census` | cells that hold repair put in, by stage, master and endpoint class, and the scan links before repair, the spares counted apart |
+| `make spares-check`, `make spares-table` | the spares of the final database against the spare list, and the table of spares by region |
+| `make eco-stage ECO_START=... ECO_CHANGES=... ECO_OUT=...` | the metal-only ECO of a change list on a released layout ([doc/integration.rst](doc/integration.rst), section 11) |
 | `make hold-estimates` | routed hold against placement and global-route estimates of the routed netlist |
 | `make hold-correlation` | the flow's hold at FF on its own extraction against sign-off's (needs a `signoff run --only slack`) |
 | `make gds` | fill, the final DEF and the GDS |
@@ -186,7 +260,7 @@ FF, which must fail). Other targets:
 | `make bumps` | the supply bumps that sign-off takes as power sources |
 | `make layout-image`, `make routed-image` | the layout pictures in doc/ |
 | `make eco-tracker`, `make eco-bank` | a rehearsal ECO: the patched RTL of eco/NAME, its synthesis, the metal-only ECO on build/layout into build/eco/NAME and the own checks on it; `make eco-signoff-NAME` signs it off ([eco/README.rst](eco/README.rst)) |
-| `make signoff` | the release run: every stage to the GDS, the views, the whole `signoff run --record`, and the scan shift, routed scan chain, four-state, cell audit, floorplan, routed clock table, bump and model checks on that build, with one summary (about two hours on 8 threads) |
+| `make signoff` | the release run: every stage to the GDS, the views, the whole `signoff run --record`, and the scan shift, routed scan chain, four-state, cell audit, floorplan, routed clock table, bump and model checks on that build, with one summary (about 45 minutes on 8 threads) |
 
 build/ is a working folder; each stage is redone when the content of its
 inputs changes.
