@@ -25,7 +25,8 @@ final database equal those of the development build int-3 byte for byte.
 ===============
 
 Port budgets count from the register whose clock arrival is nearest the
-mean, which the constraints' helper picks from the arrivals of the session.
+mean, which sign-off's at_mean_arrival procedure picks from the arrivals
+of the session.
 Global route, route and the ECO read the SDC before any parasitics were
 annotated, so they picked other registers than sign-off does (on release
 1.1's tree database, ``u_fill_link.g_buffer[1].word[108]`` in place of
@@ -42,7 +43,7 @@ buffer alone, whose hold slack was the worst of its fan-out
 (``u_lane2.free_slot_q[3]``, +1.2 ps at FF before repair), and the lane 2
 output gate's enable behind it still had 67.7 ps of setup, so the pad went
 ahead of every sink. The reference register of 1.1
-(``u_tracker.g_retry[3].stage_key[1]``, 398 ps) is the helper's choice
+(``u_tracker.g_retry[3].stage_key[1]``, 398 ps) is that procedure's choice
 and stands: every port path into a clock gate enable loses the gate's
 earlier clock against its budget. Every hold repair now keeps 30 ps of
 setup at SS, which moves such pads onto the branch to the late registers.
