@@ -29,15 +29,17 @@ puts $handle [format "hold %.2f" [sta::worst_slack -min]]
 # Ends of the touched nets
 # ----------------------------------------------------------------------
 
+set touched_file [open $::env(ECO_TOUCHED)]
+set touched [split [read -nonewline $touched_file] \n]
+close $touched_file
+
 set nets {}
-set names [open $::env(ECO_TOUCHED)]
-foreach name [split [read -nonewline $names] \n] {
+foreach name $touched {
   set net [get_nets -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
   if {$net ne ""} {
     lappend nets $net
   }
 }
-close $names
 
 set ends {}
 if {[llength $nets]} {
@@ -52,7 +54,7 @@ if {[llength $nets]} {
 # A register on a touched clock net takes the clock's new arrival, so its
 # data pins count as touched ends as well.
 set block [ord::get_db_block]
-foreach name [split [read -nonewline [set names [open $::env(ECO_TOUCHED)]]] \n] {
+foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
@@ -70,7 +72,6 @@ foreach name [split [read -nonewline [set names [open $::env(ECO_TOUCHED)]]] \n]
     }
   }
 }
-close $names
 
 set units [$block getDefUnits]
 foreach name [lsort [dict keys $ends]] {
