@@ -14,7 +14,7 @@ LAYOUT_IMAGE ?= doc/layout_placed.png
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timing_report.tcl \
                flow/detail_route.tcl flow/hold_repair.tcl \
-               scripts/flow_settings.py scripts/floorplan_geometry.py
+               scripts/flow_settings.py scripts/floorplan_geometry.py $(DESIGN_FILE)
 
 # Stages compare their inputs by content, because the checkout is laid
 # anew each session. A stage's .inputs file holds the hashes of what it
@@ -389,7 +389,7 @@ scan-chains-routed-bad: $(BUILD)/eco_scan.json $(SCAN_BAD_DIR)/swapped.txt $(SCA
 
 # The measurement times the built layout as it stands, so it has no
 # prerequisites that would run a stage again.
-SIGNOFF_SPEF ?= build/signoff/slack/parasitics/FF.spef
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/slack/parasitics/FF.spef
 CORRELATION  ?= $(BUILD)/correlation
 
 # $(call hold_table,NAME,SPEF) times every hold endpoint of final.odb on a SPEF.

@@ -186,9 +186,9 @@ BENCH_ASSERT_SIM   := $(SIM) batch --plain -j $(BENCH_ASSERT_JOBS) --build-threa
 .PHONY: bench-assert bench-assert-bad
 
 # One line a run, with the first clock's period added last as sign-off does
-$(BENCH_ASSERT_RUNS): design.json
+$(BENCH_ASSERT_RUNS): $(DESIGN_FILE)
 	@mkdir -p $(@D)
-	$(PYTHON) -c "import json; d = json.load(open('design.json')); period = d['clocks'][0]['period_ns']; \
+	$(PYTHON) -c "import json; d = json.load(open('$(DESIGN_FILE)')); period = d['clocks'][0]['period_ns']; \
 	  print('\n'.join('%s +period_ns=%s' % (run, period) for run in d['bench']['plusargs']))" > $@
 	@test -s $@ || { rm -f $@; echo "no bench runs in design.json"; exit 1; }
 

@@ -41,7 +41,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_UNITS   := $(SYNTH_DIR)/units/units.tsv
 SYNTH_INPUTS  := $(SYNTH_DIR)/synth.inputs $(CELLS_DIR)/dont_use_synthesis.txt
 
+# The constraints read the grade's clock periods from its design file at the
+# project's root, and gatesyn lets an SDC file read only below its own
+# folder, below DESIGN_DIR and below the folder of read_sdc -read_dir.
 SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) \
+            DESIGN_DIR=$(CURDIR) \
+            DESIGN_FILE=$(DESIGN_FILE) \
             SYNTH_DIR=$(SYNTH_DIR) \
             SYNTH_SDC=$(SYNTH_SDC) \
             SYNTH_DONT_USE=$(CELLS_DIR)/dont_use_synthesis.txt \
@@ -60,7 +65,7 @@ $(SYNTH_DIR)/synth.inputs: synth-inputs-always
 	  TRACKER_ENTRIES=$(TRACKER_ENTRIES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
 	  SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_SDC=$(SYNTH_SDC) \
-	  -- $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl scripts/cell_list.py
+	  -- $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_FILE) tools/synth.tcl scripts/cell_list.py
 
 # The flat netlist, its reports and stages for the equivalence checker, then
 # the audit of banned cells and SLVT share.

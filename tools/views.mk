@@ -10,7 +10,8 @@ VIEW_MODES   := func shift
 BUMPS        := signoff/seim_asr_bumps.toml
 
 VIEW_TCL     := flow/settings.tcl flow/views.tcl flow/port_slacks.tcl
-MODEL_SDCS   := $(VIEWS_SDC) constraints/clocks_func.sdc constraints/ports_core.sdc \
+MODEL_SDCS   := $(VIEWS_SDC) constraints/clocks_func.sdc constraints/periods.sdc $(DESIGN_FILE) \
+                constraints/ports_core.sdc \
                 constraints/ports_cmd.sdc constraints/ports_scan.sdc
 VIEW_WRITERS := flow/views.tcl flow/port_slacks.tcl scripts/write_abstract_lef.py $(VIEWS_SDC) tools/views.mk
 
@@ -137,12 +138,20 @@ $(VIEWS)/seim_asr_%.sdc: $(VIEWS_WORK)/sdc_%.inputs $(VIEWS)/seim_asr.v $(VIEWS_
 # Committed views
 # ----------------------------------------------------------------------
 
-COMMITTED_VIEWS := seim_asr.lef $(foreach corner,$(VIEW_CORNERS),seim_asr_$(corner).lib) notch_pin_order.csv
+# Each grade keeps its timing models in a folder of its own (GRADE_VIEWS),
+# so that neither grade's rebuilt check reads the other's. The abstract and
+# the notch pin order are shared: the 1.05 GHz part writes them to views/,
+# and the other grades' rebuilt checks hold their layouts to them.
+GRADE_VIEWS     ?= views
+COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),seim_asr_$(corner).lib)
+ifeq ($(GRADE_VIEWS),views)
+COMMITTED_VIEWS += seim_asr.lef notch_pin_order.csv
+endif
 
 views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
-	@echo "views/ now holds the views of $(BUILD)"
+	@mkdir -p $(GRADE_VIEWS)
+	cp $^ $(GRADE_VIEWS)/
+	@echo "$(GRADE_VIEWS)/ now holds the views of $(BUILD)"
 
 # ----------------------------------------------------------------------
 # Models against flat timing
