@@ -6,7 +6,40 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
-CONFIG  := signoff/seim_asr.toml
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# GRADE selects the part: 1050 (the default) is the 1.05 GHz part in
+# build/, 1200 the 1.2 GHz grade in build/grade_1200/. A grade has its own
+# design file, which alone holds its clock periods (the constraints read
+# them from it, through DESIGN_FILE), its own sign-off configuration and
+# its own committed timing models. The outline, the pins, the LEF and the
+# notch pin order are shared.
+GRADE ?= 1050
+GRADES := 1050 1200
+$(if $(filter $(GRADE),$(GRADES)),,$(error GRADE=$(GRADE) is none of $(GRADES)))
+
+ifeq ($(GRADE),1050)
+DESIGN_FILE := design.json
+CONFIG      := signoff/seim_asr.toml
+GRADE_BUILD := build
+GRADE_VIEWS := views
+LAYOUT_IMAGE := doc/layout_placed.png
+ROUTED_IMAGE := doc/layout_routed.png
+else
+DESIGN_FILE := design_$(GRADE).json
+CONFIG      := signoff/seim_asr_$(GRADE).toml
+GRADE_BUILD := build/grade_$(GRADE)
+GRADE_VIEWS := views/$(GRADE)
+LAYOUT_IMAGE := doc/layout_placed_$(GRADE).png
+ROUTED_IMAGE := doc/layout_routed_$(GRADE).png
+endif
+export DESIGN_FILE
+
+SYNTH_DIR   := $(GRADE_BUILD)/synth
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -14,16 +47,16 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 # Layout settings
 # ----------------------------------------------------------------------
 
-NETLIST    := build/synth/seim_asr.v
+NETLIST    := $(SYNTH_DIR)/seim_asr.v
 SDC        := constraints/seim_asr_flow.sdc
-BUILD      := build/layout
+BUILD      := $(GRADE_BUILD)/layout
 
 # The last netlist of the flow, which the equivalence proof takes
 EQUIV_PLACED := $(BUILD)/eco.v
 
 # Rehearsal ECOs and the layout that they start from
 ECO_NAMES := tracker bank
-ECO_START ?= build/layout
+ECO_START ?= $(BUILD)
 
 include tools/tools.mk
 
@@ -32,6 +65,24 @@ include tools/tools.mk
         audit-layout audit-route audit-netlists route-check rebuilt-check pin-table-check signoff-run signoff clean
 
 all: layout gds
+
+# Every grade's design file equals design.json but for its clock periods.
+# The check must reject tests/cases/design_1200_drift.json, a copy of the
+# grade's file with one bench run dropped and cmd_clk renamed.
+.PHONY: design-check design-check-bad
+
+design-check:
+	@for grade in $(filter-out 1050,$(GRADES)); do \
+	  $(PYTHON) scripts/grade_design.py check design.json design_$$grade.json || exit 1; \
+	done
+
+design-check-bad:
+	@status=0; $(PYTHON) scripts/grade_design.py check design.json tests/cases/design_1200_drift.json \
+	  > build/design_check_bad.txt || status=$$?; \
+	cat build/design_check_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL .*bench.plusargs differs' build/design_check_bad.txt \
+	  && grep -q '^FAIL .*clocks\[1\].port differs' build/design_check_bad.txt \
+	  && echo "design check rejects tests/cases/design_1200_drift.json as it must"
 
 # ----------------------------------------------------------------------
 # Models
@@ -58,10 +109,10 @@ lint:
 	  tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
 # ----------------------------------------------------------------------
 # Cell list
@@ -148,7 +199,7 @@ bumps-check: $(BUILD)/floorplan.odb
 	  && echo "bump check rejects bumps at another pitch as it must"
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -156,6 +207,7 @@ early: place
 
 # One step after the other, so that the threads of each stay pinned.
 ci:
+	$(MAKE) design-check design-check-bad
 	$(MAKE) refmodel-test
 	$(MAKE) lint
 	$(MAKE) cell-list-test
@@ -199,7 +251,7 @@ pin-table-check: $(BUILD)/final.odb views/notch_pin_order.csv
 
 # The committed views against those just built, by sign-off's own check
 rebuilt-check: views
-	$(SIGNOFF) run $(CONFIG) --only lock,rebuilt -j $(THREADS) --out build/signoff/rebuilt
+	$(SIGNOFF) run $(CONFIG) --only lock,rebuilt -j $(THREADS) --out $(SIGNOFF_OUT)/rebuilt
 
 SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   := $(BUILD)/release
@@ -207,7 +259,7 @@ RELEASE_STEPS := signoff-run scan-shift-routed scan-chains-routed spares-check x
                  clock-table-routed bumps-check model-check
 
 signoff-run: gds views
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 # The whole sign-off and the project's own checks on one build. Each step
 # runs even when an earlier one failed, and the summary names them all.
@@ -262,7 +314,7 @@ $(ECO_NAMES:%=eco-%): eco-%: eco-synth-%
 ECO_SIGNOFF_FLAGS ?= --record
 
 $(ECO_NAMES:%=eco-signoff-%): eco-signoff-%:
-	$(SIGNOFF) run signoff/seim_asr_eco_$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco-$*
+	$(SIGNOFF) run signoff/seim_asr_eco_$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco-$*
 
 clean:
 	rm -rf build/*

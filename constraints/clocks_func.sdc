@@ -2,8 +2,11 @@
 # clocks_func.sdc : functional clocks and their margins
 # ==============================================================================
 
-create_clock -name core_clk -period 952  [get_ports core_clk]
-create_clock -name cmd_clk  -period 1250 [get_ports cmd_clk]
+# The periods come from the grade's design file.
+source [file join [file dirname [info script]] periods.sdc]
+
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
+create_clock -name cmd_clk  -period $cmd_period_ps  [get_ports cmd_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks cmd_clk]

@@ -29,8 +29,9 @@ source $constraints_dir/ports_core.sdc
 source $constraints_dir/ports_cmd.sdc
 source $constraints_dir/ports_scan.sdc
 
-# One period of the faster clock bounds every crossing and reset.
-set bound_ps 952
+# One period of the faster clock (clocks_func.sdc) bounds every crossing and
+# reset.
+set bound_ps $fast_period_ps
 
 source $constraints_dir/resets.sdc
 source $constraints_dir/crossings.sdc

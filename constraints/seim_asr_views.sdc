@@ -68,7 +68,7 @@ set_input_delay 0 -clock cmd_clk  [get_ports cmd_rst_n]
 # ------------------------------------------------------------------------------
 
 set test_ports [get_ports {scan_en test_mode}]
-set bound_ps   952
+set bound_ps   $fast_period_ps
 
 # Sign-off holds scan_en and test_mode by case analysis in each mode. The
 # views leave them free like the flow's constraints, so that one model
