@@ -36,7 +36,7 @@ GRADE_VIEWS := views/$(GRADE)
 LAYOUT_IMAGE := doc/layout_placed_$(GRADE).png
 ROUTED_IMAGE := doc/layout_routed_$(GRADE).png
 endif
-export DESIGN_FILE
+export DESIGN_FILE GRADE
 
 SYNTH_DIR   := $(GRADE_BUILD)/synth
 SIGNOFF_OUT := $(GRADE_BUILD)/signoff

@@ -331,3 +331,13 @@ foreach flavor {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The 1.05 GHz part takes the values above. Another grade (GRADE from the
+# make file) sets what differs in settings_GRADE.tcl, read last.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && $::env(GRADE) ne "1050"} {
+  source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

@@ -29,8 +29,18 @@ def _parse_value(text):
 
 
 def read_settings(path):
-    """Plain 'set NAME VALUE' lines of a Tcl settings file; commands are skipped."""
-    values = {}
+    """Plain 'set NAME VALUE' lines of a Tcl settings file; commands are skipped.
+
+    As the file itself does, a grade other than the 1.05 GHz part (GRADE in
+    the environment) reads settings_GRADE.tcl beside it last."""
+    values = _read_file(path, {})
+    grade = os.environ.get("GRADE", "")
+    if grade and grade != "1050":
+        values = _read_file(os.path.join(os.path.dirname(path), f"settings_{grade}.tcl"), values)
+    return values
+
+
+def _read_file(path, values):
     pending = ""
     with open(path) as handle:
         for raw in handle:
