@@ -14,7 +14,8 @@ LAYOUT_IMAGE ?= doc/layout_placed.png
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timing_report.tcl \
                flow/detail_route.tcl flow/hold_repair.tcl \
-               scripts/flow_settings.py scripts/floorplan_geometry.py $(DESIGN_FILE)
+               scripts/flow_settings.py scripts/floorplan_geometry.py $(DESIGN_FILE) \
+               $(wildcard flow/settings_$(GRADE).tcl)
 
 # Stages compare their inputs by content, because the checkout is laid
 # anew each session. A stage's .inputs file holds the hashes of what it
