@@ -38,8 +38,11 @@ ROUTED_IMAGE := doc/layout_routed_$(GRADE).png
 endif
 export DESIGN_FILE GRADE
 
-SYNTH_DIR   := $(GRADE_BUILD)/synth
-SIGNOFF_OUT := $(GRADE_BUILD)/signoff
+SYNTH_DIR        := $(GRADE_BUILD)/synth
+SIGNOFF_OUT      := $(GRADE_BUILD)/signoff
+X_CHECK_DIR      := $(GRADE_BUILD)/x_check
+EQUIV_DIR        := $(GRADE_BUILD)/equiv
+BENCH_ASSERT_DIR := $(GRADE_BUILD)/bench_assert
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -231,6 +234,7 @@ ci:
 	$(MAKE) rebuilt-check
 	$(MAKE) pin-table-check
 	$(MAKE) model-check model-check-bad
+	$(MAKE) place early GRADE=1200
 
 # ----------------------------------------------------------------------
 # Release run
@@ -255,7 +259,7 @@ rebuilt-check: views
 
 SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   := $(BUILD)/release
-RELEASE_STEPS := signoff-run scan-shift-routed scan-chains-routed spares-check x-check audit-netlists floorplan-check \
+RELEASE_STEPS := design-check signoff-run scan-shift-routed scan-chains-routed spares-check x-check audit-netlists floorplan-check \
                  clock-table-routed bumps-check model-check
 
 signoff-run: gds views

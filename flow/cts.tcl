@@ -35,6 +35,37 @@ proc late_arrival {pin} {
   get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise
 }
 
+apply_repair_settings
+
+# ----------------------------------------------------------------------
+# Clock gates on port paths
+# ----------------------------------------------------------------------
+
+# A gate's clock pin arrives a subtree ahead of its registers, so an input
+# port's path into its enable has that much less time than the port budget,
+# which counts from the register mean. Such gates take a faster master of
+# the same footprint before the tree is built around them.
+if {[llength $port_gate_master]} {
+  set new_master [[ord::get_db] findMaster $port_gate_master]
+  set test_ports {scan_en test_mode core_rst_n cmd_rst_n}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [$inst findITerm ENA] eq "NULL"} {
+      continue
+    }
+    set enable [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/ENA]
+    set ports {}
+    foreach start [get_fanin -to $enable -startpoints_only -flat] {
+      if {[get_property $start is_port] && [get_full_name $start] ni $test_ports} {
+        lappend ports [get_full_name $start]
+      }
+    }
+    if {[llength $ports]} {
+      puts "port gate [$inst getName] ([join $ports]): [[$inst getMaster] getName] -> $port_gate_master"
+      $inst swapMaster $new_master
+    }
+  }
+}
+
 # ----------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------
@@ -279,7 +310,7 @@ report_tns
 # Setup and hold repair
 # ----------------------------------------------------------------------
 
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
 detailed_placement
 
 # Hold is repaired here only where an end misses the ECO's margin by more

@@ -26,6 +26,14 @@ proc read_constraints {annotate} {
   set ::constraints_read 1
 }
 
+# Repair settings of the grade, which the make include gives in
+# REPAIR_SETTINGS. Without them the repair keeps its defaults.
+proc apply_repair_settings {} {
+  if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+    set_opt_config {*}$::env(REPAIR_SETTINGS)
+  }
+}
+
 # One extraction for both corners
 proc read_corner_spef {file} {
   foreach corner [list $::slow_corner $::fast_corner] {

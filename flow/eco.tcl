@@ -12,6 +12,7 @@ set both_corners 1
 source [file join [file dirname [info script]] libraries.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints [list read_corner_spef $build/route.spef]
+apply_repair_settings
 
 set block [ord::get_db_block]
 
@@ -38,7 +39,8 @@ report_check_types -max_slew -violators
 # takes it anew.
 proc repair_round {round} {
   global eco_setup_margin eco_hold_margin eco_slew_margin hold_buffer_percent hold_delay_cells delay_chain_guard
-  global hold_setup_guard sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
+  global setup_repair_options hold_setup_guard sram_clock_pin sram_clock_buffer sram_clock_lead sram_pad_delay sram_pad_limit
+  global eco_resize_placed
   set block [ord::get_db_block]
   set masters {}
   set placed {}
@@ -46,7 +48,9 @@ proc repair_round {round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lappend placed [$inst getName]
-      $inst setPlacementStatus LOCKED
+      if {!$eco_resize_placed} {
+        $inst setPlacementStatus LOCKED
+      }
     }
   }
 
@@ -59,7 +63,7 @@ proc repair_round {round} {
     global_connect
   }
 
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
+  repair_timing -setup {*}$setup_repair_options -skip_buffer_removal -setup_margin $eco_setup_margin
 
   unset_dont_use $hold_delay_cells
   repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
@@ -70,6 +74,17 @@ proc repair_round {round} {
   # wide net. The sign-off extraction reads slews a little above the
   # router's, so the limit is kept with a margin.
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+  # A locked cell cannot be resized, so where repair may resize the routed
+  # cells they are locked only now, the resized ones left free to move.
+  if {$eco_resize_placed} {
+    foreach name $placed {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
 
   detailed_placement
   # Pads that the round took out are gone from the block.

@@ -12,6 +12,7 @@ set both_corners 1
 source [file join [file dirname [info script]] libraries.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
+apply_repair_settings
 
 # The router weighs nets by their slack, so the constraints are read on the
 # tree's estimates first, as the tree stage read them.
@@ -77,7 +78,7 @@ set_dont_use $hold_delay_cells
 # outputs then miss their bound. Its finish is left out too, because that
 # sizes every cell for area on these estimates, and the output registers of
 # the lanes lost up to 35 ps after the incremental route.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup {*}$setup_repair_options -skip_buffer_removal -skip_last_gasp -setup_margin $setup_margin
 
 # Hold is repaired here only where it misses the ECO's margin by more than
 # global-route estimates can differ from the routes, so that the routes

@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] database.tcl]
 set build $::env(BUILD)
 
 read_db $build/spares.odb
 source [file join [file dirname [info script]] libraries.tcl]
+apply_repair_settings
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -15,6 +17,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock ports are left to the tree.
 buffer_ports
 
+if {[llength $port_trees]} {
+  source [file join [file dirname [info script]] port_trees.tcl]
+  foreach port $port_trees {
+    build_port_tree $port $port_tree_buffer $port_tree_spacing $port_tree_reach
+  }
+  detailed_placement
+}
+
 estimate_parasitics -placement
 repair_design
 
@@ -22,7 +32,7 @@ detailed_placement
 
 # Setup repair at placement, so the placed slack is what the RTL can reach
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 improve_placement
 check_placement -verbose

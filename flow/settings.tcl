@@ -194,6 +194,13 @@ set spare_group {
 # Placement
 # ----------------------------------------------------------------------
 
+# Static inputs whose wire is built as a fixed buffer tree at placement,
+# the buffer, the trunk's spacing and the reach of a group of loads (um)
+set port_trees            {}
+set port_tree_buffer      BUFx12f_ASAP7_75t_L
+set port_tree_spacing     50.0
+set port_tree_reach       30.0
+
 set place_density         0.70
 set place_seed            1
 set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
@@ -210,6 +217,9 @@ set clock_root_buffer     BUFx24_ASAP7_75t_L
 set clock_max_skew        40
 set clock_cluster_size    24
 set clock_min_registers   10
+# Clock gates whose enable an input port drives, and the master that they
+# take before the tree. Empty keeps them as synthesized.
+set port_gate_master      {}
 
 # The SRAMs' clock pins are taken off the tree and driven by buffers of
 # their own, hung on a buffer of the register tree. Each SRAM clock is built
@@ -243,6 +253,7 @@ set sram_offset_limit     50
 # The HB delay cells are approved but fall under the *xp* bar above. Hold
 # repair alone may use them, mostly on the scan chains at FF.
 set setup_margin          0
+set setup_repair_options  {-skip_pin_swap}
 set hold_buffer_percent   20
 set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -316,6 +327,9 @@ set eco_slew_margin       10
 # 60 ps once routed, mostly the lanes' output words. Each round therefore
 # repairs setup on the routes' extraction first, to this margin (ps).
 set eco_setup_margin      10
+# The routed cells are locked through each round's repair, which therefore
+# can add cells and not resize any.
+set eco_resize_placed     0
 
 # ----------------------------------------------------------------------
 # Fill
