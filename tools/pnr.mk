@@ -23,12 +23,22 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timin
 # again only then.
 define hash_inputs
 	@mkdir -p $(BUILD)/logs
-	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "hold options=$(HOLD_REPAIR_OPTIONS)" -- $(1)
+	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "hold options=$(HOLD_REPAIR_OPTIONS)" \
+	  "repair settings=$(REPAIR_SETTINGS)" -- $(1)
 endef
 
 # The stages' hold repair keeps nothing in hand above its margin. This
 # tool pads ends that meet the margin unless told not to.
 HOLD_REPAIR_OPTIONS := -hold_missed_only
+
+# Setup repair's settings by grade (set_opt_config). The 1.05 GHz part
+# keeps the tool's defaults. The 1.2 GHz grade prices 1% of the period at
+# up to 10% of area where the clock is missed (the tool's default is 1.2),
+# because the ends that miss are few and the core has the room, and goes on
+# to close the ends within reach when the worst cannot be met.
+REPAIR_SETTINGS_1050 :=
+REPAIR_SETTINGS_1200 := -area_per_period 10 -close_reachable 1
+REPAIR_SETTINGS      := $(REPAIR_SETTINGS_$(GRADE))
 
 # $(call run_stage,NAME) runs flow/NAME.tcl and keeps its log and time.
 # A stage that fails loses its database, because a script can stop after
@@ -36,6 +46,7 @@ HOLD_REPAIR_OPTIONS := -hold_missed_only
 define run_stage
 	@echo "== $(1)"
 	@BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE=$(DONT_USE) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
+	  REPAIR_SETTINGS="$(REPAIR_SETTINGS)" \
 	  $(TIMER) -o $(BUILD)/logs/$(1).time \
 	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	  || { tail -n 20 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
