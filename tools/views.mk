@@ -13,15 +13,24 @@ VIEW_TCL     := flow/settings.tcl flow/views.tcl flow/port_slacks.tcl
 MODEL_SDCS   := $(VIEWS_SDC) constraints/clocks_func.sdc constraints/periods.sdc $(DESIGN_FILE) \
                 constraints/ports_core.sdc \
                 constraints/ports_cmd.sdc constraints/ports_scan.sdc
-VIEW_WRITERS := flow/views.tcl flow/port_slacks.tcl scripts/write_abstract_lef.py $(VIEWS_SDC) tools/views.mk
+VIEW_WRITERS := flow/views.tcl flow/port_slacks.tcl scripts/write_abstract_lef.py $(VIEWS_SDC) \
+                constraints/periods.sdc tools/views.mk
+
+# The abstract and the notch pin order, which the grades share, are written
+# from the layout's pins and outline alone.
+PIN_WRITERS  := flow/views.tcl scripts/write_abstract_lef.py
 
 # Committed views name the last commit of the scripts that write them, not
 # that of the checkout, because the rebuilt check compares a LEF or a CSV
 # line by line and every later commit would change the line. A change of
 # the writers must be committed ahead of the views that it writes.
-VIEW_COMMIT   = $(or $(shell git log -1 --format=%h -- $(VIEW_WRITERS) 2>/dev/null),none)
-VIEW_DIRTY    = $(if $(shell git status --porcelain -- $(VIEW_WRITERS) 2>/dev/null), with uncommitted changes)
-view_header   = seim_asr $(1), written by $(2) from the final layout, writers at commit $(VIEW_COMMIT)$(VIEW_DIRTY)
+view_commit   = $(or $(shell git log -1 --format=%h -- $(1) 2>/dev/null),none)
+view_dirty    = $(if $(shell git status --porcelain -- $(1) 2>/dev/null), with uncommitted changes)
+VIEW_COMMIT   = $(call view_commit,$(VIEW_WRITERS))
+view_header   = seim_asr $(1), written by $(2) from the final layout, writers at commit \
+                $(call view_commit,$(VIEW_WRITERS))$(call view_dirty,$(VIEW_WRITERS))
+pin_header    = seim_asr $(1), written by $(2) from the final layout, writers at commit \
+                $(call view_commit,$(PIN_WRITERS))$(call view_dirty,$(PIN_WRITERS))
 
 # $(call run_view,STEP,LOG,SETTINGS) runs one step of flow/views.tcl.
 define run_view
@@ -58,11 +67,11 @@ views: $(VIEWS)/seim_asr.gds $(VIEWS)/seim_asr.lef $(VIEWS)/seim_asr.v $(VIEWS)/
 
 $(VIEWS_WORK)/extract.inputs: $(BUILD)/final.odb inputs-always
 	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" \
-	  "header=$(call view_header,notch pins,flow/views.tcl)" \
+	  "header=$(call pin_header,notch pins,flow/views.tcl)" \
 	  -- $(BUILD)/final.odb $(BUILD)/outline.json $(VIEW_TCL)
 
 $(VIEWS_WORK)/seim_asr.spef: $(VIEWS_WORK)/extract.inputs
-	$(call run_view,extract,extract,VIEWS_HEADER="$(call view_header,notch pins,flow/views.tcl)")
+	$(call run_view,extract,extract,VIEWS_HEADER="$(call pin_header,notch pins,flow/views.tcl)")
 
 $(VIEWS)/seim_asr.v $(VIEWS)/notch_pin_order.csv $(VIEWS_WORK)/pins.csv: $(VIEWS_WORK)/seim_asr.spef
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
@@ -79,7 +88,7 @@ $(VIEWS)/seim_asr_%.spef: $(VIEWS_WORK)/seim_asr.spef
 $(VIEWS)/seim_asr.lef: $(VIEWS_WORK)/pins.csv $(BUILD)/outline.json $(BUMPS) flow/settings.tcl \
                        scripts/write_abstract_lef.py
 	$(PYTHON) scripts/write_abstract_lef.py --pins $(VIEWS_WORK)/pins.csv --outline $(BUILD)/outline.json \
-	  --bumps $(BUMPS) --header "$(call view_header,abstract,scripts/write_abstract_lef.py)" --out $@ \
+	  --bumps $(BUMPS) --header "$(call pin_header,abstract,scripts/write_abstract_lef.py)" --out $@ \
 	  || { rm -f $@; exit 1; }
 
 $(VIEWS)/seim_asr.gds: $(BUILD)/seim_asr.gds
