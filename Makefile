@@ -54,8 +54,14 @@ NETLIST    := $(SYNTH_DIR)/seim_asr.v
 SDC        := constraints/seim_asr_flow.sdc
 BUILD      := $(GRADE_BUILD)/layout
 
-# The last netlist of the flow, which the equivalence proof takes
-EQUIV_PLACED := $(BUILD)/eco.v
+# The last netlist of the flow, which the equivalence proof takes: the
+# ECO's, or that of the leakage recovery in a faster grade
+ifeq ($(GRADE),1050)
+FINAL_NETLIST := $(BUILD)/eco.v
+else
+FINAL_NETLIST := $(BUILD)/leakage.v
+endif
+EQUIV_PLACED := $(FINAL_NETLIST)
 
 # Rehearsal ECOs and the layout that they start from
 ECO_NAMES := tracker bank
@@ -147,8 +153,8 @@ audit-layout: $(BUILD)/place.v
 	$(PYTHON) scripts/cell_list.py audit $(BUILD)/place.v --top seim_asr --slvt-limit 28 \
 	  --spares $(BUILD)/spares.txt --report $(BUILD)/cell_audit.txt
 
-audit-route: $(BUILD)/eco.v
-	$(PYTHON) scripts/cell_list.py audit $(BUILD)/eco.v --top seim_asr --slvt-limit 28 \
+audit-route: $(FINAL_NETLIST)
+	$(PYTHON) scripts/cell_list.py audit $(FINAL_NETLIST) --top seim_asr --slvt-limit 28 \
 	  --spares $(BUILD)/spares.txt --report $(BUILD)/route_cell_audit.txt
 
 # Router violations and routed slack after the ECO, unless the pending list
@@ -242,7 +248,7 @@ ci:
 
 # Every netlist of the flow against the approved list, the flow's bars and
 # the SLVT cap
-audit-netlists: $(NETLIST) $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/eco.v
+audit-netlists: $(NETLIST) $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/eco.v $(filter-out $(BUILD)/eco.v,$(FINAL_NETLIST))
 	@rm -f $(BUILD)/release_cell_audit.txt
 	$(PYTHON) scripts/cell_list.py audit $^ --top seim_asr --slvt-limit 28 \
 	  --report $(BUILD)/release_cell_audit.txt

@@ -43,10 +43,11 @@ apply_repair_settings
 
 # A gate's clock pin arrives a subtree ahead of its registers, so an input
 # port's path into its enable has that much less time than the port budget,
-# which counts from the register mean. Such gates take a faster master of
-# the same footprint before the tree is built around them.
+# which counts from the register mean. Where port_gate_master names a
+# master, each gate whose enable a port drives is moved that share of the
+# way towards the port's pin before the tree is built from it.
+set port_gates {}
 if {[llength $port_gate_master]} {
-  set new_master [[ord::get_db] findMaster $port_gate_master]
   set test_ports {scan_en test_mode core_rst_n cmd_rst_n}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] || [$inst findITerm ENA] eq "NULL"} {
@@ -59,11 +60,19 @@ if {[llength $port_gate_master]} {
         lappend ports [get_full_name $start]
       }
     }
-    if {[llength $ports]} {
-      puts "port gate [$inst getName] ([join $ports]): [[$inst getMaster] getName] -> $port_gate_master"
-      $inst swapMaster $new_master
+    if {![llength $ports]} {
+      continue
     }
+    lappend port_gates $inst
+    set box [[$block findBTerm [lindex $ports 0]] getBBox]
+    lassign [$inst getLocation] x y
+    set new_x [expr {int($x + $port_gate_pull * (([$box xMin] + [$box xMax]) / 2 - $x))}]
+    set new_y [expr {int($y + $port_gate_pull * (([$box yMin] + [$box yMax]) / 2 - $y))}]
+    $inst setLocation $new_x $new_y
+    puts [format "port gate %s (%s): moved %.1f um towards %s" [$inst getName] [join $ports] \
+      [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}] [lindex $ports 0]]
   }
+  detailed_placement
 }
 
 # ----------------------------------------------------------------------
@@ -121,6 +130,18 @@ foreach clock [all_clocks] {
       -buffer_name ${name}_root -net_name ${name}_root
     puts "$name: root buffer added to a tree of $registers registers"
   }
+}
+
+# ----------------------------------------------------------------------
+# Clock gates on port paths
+# ----------------------------------------------------------------------
+
+# The gates found before the tree take a faster master of the same
+# footprint once it is built. Swapped before, the tree came out 50 ps
+# longer throughout (latency 388 to 422 ps against 338 to 369).
+foreach inst $port_gates {
+  puts "port gate [$inst getName]: [[$inst getMaster] getName] -> $port_gate_master"
+  $inst swapMaster [[ord::get_db] findMaster $port_gate_master]
 }
 
 # ----------------------------------------------------------------------
@@ -302,6 +323,64 @@ foreach corner [list $slow_corner $fast_corner] {
 # nearest the mean arrival as its reference pin, and replaces the first.
 read_constraints {estimate_parasitics -placement}
 
+# ----------------------------------------------------------------------
+# Port gates late by the tree
+# ----------------------------------------------------------------------
+
+# The gates of port_gate_master still see their clock well ahead of the
+# register mean. Each gets buffers ahead of its clock pin until its enable
+# keeps port_gate_slack of setup, as far as its registers, which sit on
+# port paths, stay within port_gate_window (ps) of the mean. A gate whose
+# registers came out early is brought back towards the mean as well.
+if {[llength $port_gate_master]} {
+  set means {}
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [register_mean_arrival $clock]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $port_gate_master || [$inst isDoNotTouch]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set mean [dict get $means [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]]
+    set sinks {}
+    foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only -flat] {
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+    set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    set wanted [expr {max($port_gate_slack - $slack, -$port_gate_window / 2.0 - $early, 0.0)}]
+    set room [expr {$port_gate_window - $late}]
+    set delay [expr {min($wanted, $room)}]
+    set start [get_property [get_pins $name/CLK] arrival_max_rise]
+    set count 0
+    while {$count < $port_gate_pads && [get_property [get_pins $name/CLK] arrival_max_rise] - $start < $delay - $port_gate_step / 2.0} {
+      set location [$inst getLocation]
+      set pad [insert_buffer -buffer_cell $port_gate_pad -load_pins [get_pins $name/CLK] \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name port_gate_pad -net_name port_gate_pad]
+      estimate_parasitics -placement
+      if {[get_property [get_pins $name/CLK] arrival_max_rise] - $start > $room} {
+        remove_buffers [get_full_name $pad]
+        estimate_parasitics -placement
+        break
+      }
+      incr count
+    }
+    puts [format "port gate %s: enable %.1f ps, registers %+.1f to %+.1f ps of the mean, %d pads, clock %+.1f ps" \
+      [$inst getName] $slack $early $late $count [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $start}]]
+  }
+  detailed_placement
+  read_constraints {estimate_parasitics -placement}
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -320,7 +399,7 @@ estimate_parasitics -placement
 write_db $build/cts_prehold.odb
 set tree_hold_margin [expr {$eco_hold_margin - $placement_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $tree_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_hold $tree_hold_margin
 merge_delay_chains $hold_delay_cells $tree_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 detailed_placement

@@ -66,7 +66,7 @@ proc repair_round {round} {
   repair_timing -setup {*}$setup_repair_options -skip_buffer_removal -setup_margin $eco_setup_margin
 
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+  repair_hold $eco_hold_margin
   merge_delay_chains $hold_delay_cells $eco_hold_margin $delay_chain_guard
   set_dont_use $hold_delay_cells
 

@@ -5,7 +5,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 
-read_db $build/eco.odb
+# The grade's leakage stage, where it runs, stands between the ECO and fill.
+set start eco
+if {[info exists ::env(FINISH_START)] && $::env(FINISH_START) ne ""} {
+  set start $::env(FINISH_START)
+}
+read_db $build/$start.odb
 
 # Fill cells carry no signal pin, so no wire moves. Their rails join the
 # grid's nets by the global connections of the floorplan.

@@ -63,13 +63,22 @@ pad_sram_clocks groute $sram_clock_pin $sram_clock_buffer $sram_clock_lead $sram
 global_connect
 detailed_placement
 
+# Legalization leaves placement estimates on the nets of the cells that it
+# moved, which read far less wire than their routes: the repair below took
+# the long paths into the lanes' output words to have up to 110 ps of slack
+# that they lacked. Where the setting asks for it, every net is estimated on
+# the routes again first.
+if {$groute_estimate_again} {
+  estimate_parasitics -global_routing
+}
+
 repair_design
 
 # Setup repair takes back every change that costs hold slack at an end
 # that misses hold, and the test_mode paths to the outputs then stay up to
 # 100 ps short. Ends that miss on these estimates are repaired to 0 first.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $hold_setup_guard -hold_margin 0 {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_hold 0
 set_dont_use $hold_delay_cells
 
 # Setup repair keeps every buffer. A buffer that it takes out of the long
@@ -85,7 +94,7 @@ repair_timing -setup {*}$setup_repair_options -skip_buffer_removal -skip_last_ga
 # find no delay cell of this stage unneeded.
 set groute_hold_margin [expr {$eco_hold_margin - $groute_hold_error}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $groute_hold_margin {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $hold_buffer_percent
+repair_hold $groute_hold_margin
 merge_delay_chains $hold_delay_cells $groute_hold_margin $delay_chain_guard
 set_dont_use $hold_delay_cells
 

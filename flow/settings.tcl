@@ -220,6 +220,17 @@ set clock_min_registers   10
 # Clock gates whose enable an input port drives, and the master that they
 # take before the tree. Empty keeps them as synthesized.
 set port_gate_master      {}
+# Share of the way to its port's pin that such a gate is moved
+set port_gate_pull        0.0
+# After the tree, each such gate's clock is padded with this buffer, at most
+# this many, until its enable keeps the slack (ps), as far as its registers
+# stay within the window (ps) of the register mean. The step is about one
+# pad's delay.
+set port_gate_pad         BUFx2_ASAP7_75t_L
+set port_gate_pads        6
+set port_gate_slack       20.0
+set port_gate_window      25.0
+set port_gate_step        15.0
 
 # The SRAMs' clock pins are taken off the tree and driven by buffers of
 # their own, hung on a buffer of the register tree. Each SRAM clock is built
@@ -263,6 +274,8 @@ set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # under this guard (ps), so the pad lands on the branch to the late
 # registers and not on a stem that also feeds a clock gate enable.
 set hold_setup_guard      30
+# Enables of the clock gates of port_gate_master keep this much more (ps).
+set port_gate_guard       0
 
 # Hold is repaired in full only on the routes, by the ECO. The tree stage
 # and global route repair only where an end misses the ECO's margin by
@@ -293,6 +306,9 @@ set groute_adjustments {
                           M7    0.10
 }
 set groute_iterations     50
+# Estimate every net on the routes again after the SRAM clock pads are
+# legalized, ahead of the repair
+set groute_estimate_again 0
 
 # ----------------------------------------------------------------------
 # Detailed route

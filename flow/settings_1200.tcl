@@ -16,6 +16,17 @@ set macro_power_mw        {fakeram_256x128 4.572 fakeram_256x64 2.858 fakeram7_1
 # The SLVT gate takes 23 to 30 ps less setup at its enable than the RVT one
 # (first grade build, routed, SS), on the 14 gates whose enable a port drives.
 set port_gate_master      ICGx1_ASAP7_75t_SL
+set port_gate_pull        0.7
+set port_gate_window      30.0
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# The repair after the SRAM clock pads works on the routes' estimates. On
+# stale placement estimates it missed the lanes' output words, which then
+# read -72.9 ps at the end of the stage (first grade build).
+set groute_estimate_again 1
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -25,9 +36,13 @@ set port_gate_master      ICGx1_ASAP7_75t_SL
 # does not need.
 set setup_repair_options  {}
 
-# Hold pads keep 20 ps of setup. At 30 the ECO left the fill link's input
-# registers at +1.8 ps of hold at FF with 58 ps of setup at SS.
-set hold_setup_guard      20
+# Hold pads keep 12 ps of setup, and 32 ps at the enables of the clock
+# gates that a port drives. The fill link's input registers have about
+# 46 ps of setup at SS against +1.8 ps of hold at FF, and a pad that gives
+# 11 ps at FF takes about 24 ps at SS. At 20 ps everywhere a pad on the
+# stem of fil_valid took the fill gate's enable to -10.4 ps.
+set hold_setup_guard      12
+set port_gate_guard       20
 
 # ----------------------------------------------------------------------
 # Placement
@@ -47,3 +62,26 @@ set port_tree_spacing     70.0
 # locked. Locked, it left the first routed build of the grade at -62.6 ps;
 # free, the same repair reached -6.3 ps with 54 resized cells.
 set eco_resize_placed     1
+
+# ----------------------------------------------------------------------
+# Leakage recovery after the ECO
+# ----------------------------------------------------------------------
+
+# Data cells go back to a higher Vt, the pairs below in order, where routed
+# setup at SS keeps the margin (ps). On the three layouts timed by both,
+# sign-off read the worst setup from 0.9 ps worse than the flow's extraction
+# (eco-01) to 5.8 ps better (nospare-1). The margin is the ECO's 10 ps and
+# 5 ps more, because the stage brings thousands of paths near the margin at
+# once where the ECO left a few.
+set leakage_setup_margin  15
+
+#                         from  to
+set leakage_swaps {
+                          L     R
+                          SL    R
+                          SL    L
+}
+
+# Each batch takes the cells whose slack clears the margin by the next step
+# (ps), so the widest slack goes first.
+set leakage_batch_steps   {200 100 50 25 12 6 3 0}
