@@ -291,12 +291,74 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 eco: $(BUILD)/eco.odb
 
 # ----------------------------------------------------------------------
+# Leakage recovery of a faster grade
+# ----------------------------------------------------------------------
+
+.PHONY: leakage leakage-test
+
+# The 1.05 GHz part goes from the ECO to fill as released. Another grade
+# puts data cells back to a higher Vt between them.
+ifeq ($(GRADE),1050)
+FINISH_START := eco
+else
+FINISH_START := leakage
+endif
+
+LEAKAGE_CHECKS := func_ss func_ff shift_ff func_tt
+LEAKAGE_DIR    := $(BUILD)/leakage_checks
+
+$(BUILD)/leakage.inputs: $(BUILD)/eco.odb inputs-always
+	$(call hash_inputs,$(BUILD)/eco.inputs $(FLOW_COMMON) $(CELLS_DIR)/approved_cells.txt $(SPARES) \
+	  $(wildcard constraints/*.sdc) flow/leakage.tcl flow/leakage_timing.tcl flow/port_slacks.tcl \
+	  scripts/leakage_report.py scripts/cell_list.py)
+
+# Each mode is timed at each corner in a session of its own, on the ECO's
+# database and on the stage's, and the stage fails on a slack that fell
+# under its margin or on a netlist that the audit rejects.
+$(BUILD)/leakage.odb: export APPROVED := $(CELLS_DIR)/approved_cells.txt
+$(BUILD)/leakage.odb: $(BUILD)/leakage.inputs
+	$(call run_stage,leakage)
+	@grep -E "^leakage: (before|after|swapped|[0-9]+ .* ends fell)" $(BUILD)/logs/leakage.log
+	@mkdir -p $(LEAKAGE_DIR)
+	@for stage in eco leakage; do for check in $(LEAKAGE_CHECKS); do \
+	  MODE=$${check%_*} CORNER=$${check#*_} TIMING_DB=$(BUILD)/$$stage.odb TIMING_SPEF=$(BUILD)/eco.spef \
+	    TABLE=$(LEAKAGE_DIR)/$${stage}_$$check.txt $(PNR) -threads $(THREADS) -exit \
+	    -log $(LEAKAGE_DIR)/$${stage}_$$check.log flow/leakage_timing.tcl > /dev/null \
+	    || { tail -n 5 $(LEAKAGE_DIR)/$${stage}_$$check.log; rm -f $@; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/leakage_report.py --flow $(BUILD)/leakage_flow.txt --report $(BUILD)/leakage_report.txt \
+	  $(foreach check,$(LEAKAGE_CHECKS),--check $(check) $(LEAKAGE_DIR)/eco_$(check).txt \
+	  $(LEAKAGE_DIR)/leakage_$(check).txt) || { rm -f $@; exit 1; }
+	@rm -f $(BUILD)/leakage_audit.txt
+	$(PYTHON) scripts/cell_list.py audit $(BUILD)/leakage.v --top seim_asr --slvt-limit 28 \
+	  --spares $(SPARES) --report $(BUILD)/leakage_audit.txt || { rm -f $@; exit 1; }
+
+leakage: $(BUILD)/leakage.odb
+
+$(BUILD)/leakage.v: $(BUILD)/leakage.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# The stage must refuse a list of cells to swap that names cells which
+# keep their Vt: a clock buffer, an SRAM clock feed, an LVT XNOR2, a hold
+# delay cell and a spare.
+leakage-test: $(BUILD)/eco.odb tests/cases/leakage_kept.txt
+	@status=0; BUILD=$(BUILD) SDC=$(SDC) DONT_USE=$(DONT_USE) APPROVED=$(CELLS_DIR)/approved_cells.txt \
+	  LEAKAGE_ONLY=tests/cases/leakage_kept.txt $(PNR) -threads $(THREADS) -exit \
+	  -log $(BUILD)/logs/leakage_test.log flow/leakage.tcl > /dev/null || status=$$?; \
+	grep '^leakage: refused' $(BUILD)/logs/leakage_test.log; \
+	test $$status -ne 0 && test ! -e $(BUILD)/leakage_named.odb \
+	  && for reason in 'clock network' 'SRAM clock' 'no approved twin' 'hold, tie' 'dont_touch'; do \
+	    grep -q "^leakage: refused .*, $$reason" $(BUILD)/logs/leakage_test.log || exit 1; done \
+	  && echo "leakage stage refuses tests/cases/leakage_kept.txt as it must"
+
+# ----------------------------------------------------------------------
 # Fill and the final database
 # ----------------------------------------------------------------------
 
-$(BUILD)/final.inputs: $(BUILD)/eco.odb inputs-always
-	$(call hash_inputs,$(BUILD)/eco.inputs $(FLOW_COMMON) flow/finish.tcl)
+$(BUILD)/final.inputs: $(BUILD)/$(FINISH_START).odb inputs-always
+	$(call hash_inputs,$(BUILD)/$(FINISH_START).inputs $(FLOW_COMMON) flow/finish.tcl)
 
+$(BUILD)/final.odb: export FINISH_START := $(FINISH_START)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,finish)
 	@grep -E "fill instances" $(BUILD)/logs/finish.log
