@@ -203,6 +203,10 @@ set port_tree_reach       30.0
 
 set place_density         0.70
 set place_seed            1
+# A build of its own may draw another placement (PLACE_SEED from make).
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
 set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # ----------------------------------------------------------------------
