@@ -24,7 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/database.tcl flow/timin
 define hash_inputs
 	@mkdir -p $(BUILD)/logs
 	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "hold options=$(HOLD_REPAIR_OPTIONS)" \
-	  "repair settings=$(REPAIR_SETTINGS)" -- $(1)
+	  "repair settings=$(REPAIR_SETTINGS)" $(if $(PLACE_SEED),"placement seed=$(PLACE_SEED)") -- $(1)
 endef
 
 # The stages' hold repair keeps nothing in hand above its margin. This
@@ -46,7 +46,7 @@ REPAIR_SETTINGS      := $(REPAIR_SETTINGS_$(GRADE))
 define run_stage
 	@echo "== $(1)"
 	@BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE=$(DONT_USE) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
-	  REPAIR_SETTINGS="$(REPAIR_SETTINGS)" \
+	  REPAIR_SETTINGS="$(REPAIR_SETTINGS)" PLACE_SEED="$(PLACE_SEED)" \
 	  $(TIMER) -o $(BUILD)/logs/$(1).time \
 	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	  || { tail -n 20 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
@@ -563,3 +563,21 @@ hold-estimates-test:
 	@! $(PYTHON) scripts/hold_estimates.py --routed $(ESTIMATES)/routed.txt \
 	  --estimate placement=tests/cases/hold_slacks_cut.txt > /dev/null
 	@echo "hold estimates reject tests/cases/hold_slacks_cut.txt as it must"
+
+# ----------------------------------------------------------------------
+# Period budget of the planned path classes
+# ----------------------------------------------------------------------
+
+.PHONY: path-budget
+
+# Times the final layout on sign-off's SS parasitics, so it has no
+# prerequisites that would run a stage again.
+BUDGET_SPEF ?= $(SIGNOFF_OUT)/full/parasitics/SS.spef
+
+path-budget:
+	$(if $(wildcard $(BUILD)/final.odb),,$(error no $(BUILD)/final.odb))
+	$(if $(wildcard $(BUDGET_SPEF)),,$(error no $(BUDGET_SPEF), which a sign-off run writes))
+	@BUILD=$(BUILD) SDC=constraints/seim_asr_func.sdc SPEF=$(BUDGET_SPEF) TABLE=$(BUILD)/path_budget.txt \
+	  $(PNR) -threads $(THREADS) -exit -log $(BUILD)/logs/path_budget.log flow/path_budget.tcl > /dev/null \
+	  || { tail -n 5 $(BUILD)/logs/path_budget.log; exit 1; }
+	@cat $(BUILD)/path_budget.txt
