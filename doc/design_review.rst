@@ -235,3 +235,61 @@ each is fixed in the specification as listed below.
        and both sides must be out of reset by then (*seim_asr Interface*,
        section 7.5).
      - test=core_reset
+
+-----------------------------------
+3 Review of the 1.2 GHz grade plan
+-----------------------------------
+
+The plan of the 1.2 GHz grade (*seim_asr Specification*, section 21) was
+read against the flow before its runs. The five serious findings, R23 to
+R27, are listed below with their fixes and the run or test that closes
+each. The run names are those of *Run record: release 1.3*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Closed by
+   * - R23
+     - A leakage recovery that returns cells to RVT where slack allows takes
+       the compare trees' LVT XOR2 and XNOR2, whose RVT twins the flow bars,
+       and moves the clock trees and SRAM clock targets after the last hold
+       round.
+     - Only data cells with an approved RVT twin that the flow does not bar
+       are swapped. The clock network, the SRAM clock feeds, the hold cells,
+       the spares, the ties and the registers stay out. The step runs after
+       the ECO and before fill, and times both modes at FF after it.
+     - ``make leakage-test`` (five named cells refused), the cell audit of
+       the recovered netlist, the stage's report of hold at FF in both
+       modes, sign-off of the grade
+   * - R24
+     - The reset paths to the gated outputs and the flow's ``test_mode``
+       bound follow the period, and neither was budgeted.
+     - Both classes are budgeted in section 21.3. ``test_mode`` and
+       ``core_rst_n`` get fixed buffer trees at placement.
+     - Sign-off's output setup from ``core_rst_n`` at SS, the path-delay
+       group of the ECO's report at SS, ``make path-budget``
+   * - R25
+     - A copied design file keeps the 1.05 GHz period, so the testbench and
+       the power check run at the wrong clock.
+     - ``design_1200.json`` holds the grade's periods, and the constraints
+       read them from the grade's design file. ``make design-check`` holds
+       the rest of the file to ``design.json``.
+     - ``make design-check`` and ``design-check-bad``, the grade's power and
+       drop checks
+   * - R26
+     - The grade's models beside the released ones break the released
+       rebuilt check, or overwrite the released models.
+     - The grade's models stand in ``views/1200``, written by
+       ``make views-update GRADE=1200``. The abstract and the notch pin
+       order are shared.
+     - The rebuilt check of each grade
+   * - R27
+     - The metal-only ECO stage reads the mode constraints by a fixed name,
+       so a change on the grade's layout is timed at 0.952 ns.
+     - The stage takes the grade from the build that it starts from and
+       refuses a mismatch. The grade has change lists of its own.
+     - The stage's tests on the grade (section 20)

@@ -1467,3 +1467,179 @@ Sign-off then judges the ECO's layout as a variant of its own
 result with the release's final DEF (base layers, pins, pin order, outline
 and the frozen wire layers), ``equiv`` proves the ECO netlist against the
 patched RTL resynthesized, and ``rtl`` against the patched RTL.
+
+---------------
+21 Speed grades
+---------------
+
+The block is built in two speed grades from the same RTL, outline, pins and
+interfaces. The 1.05 GHz part is the one that the sections above describe.
+The 1.2 GHz grade serves the chiplet's fast bin, whose floorplan keeps the
+resolver's slot, pins and port budgets. The grades differ only as listed
+below.
+
+======================  ==========================  ==========================
+Item                    1.05 GHz part               1.2 GHz grade
+======================  ==========================  ==========================
+core_clk in ``func``    0.952 ns                    0.833 ns
+Design file             ``design.json``             ``design_1200.json``
+Limits                  ``seim_asr.limits.toml``    ``seim_asr_1200.limits.toml``
+Sign-off configuration  ``seim_asr.toml``           ``seim_asr_1200.toml``
+Build                   ``make ...``                ``make ... GRADE=1200``
+Build folder            build/                      build/grade_1200/
+Layout settings         ``settings.tcl``            ``settings.tcl``, then
+                                                    ``settings_1200.tcl``
+Timing models           views/                      views/1200/
+Macro power for IR      4.0, 2.5 and 1.5 mW         4.572, 2.858 and 1.715 mW
+======================  ==========================  ==========================
+
+Each grade writes its clock periods once, in its design file, which the
+testbench and the power check read too. The constraints read the periods
+from the design file that ``DESIGN_FILE`` names (``periods.sdc``), and every
+bound that follows the period takes it from there: the crossings, the
+resets and the flow's ``test_mode`` bound are bounded by one period of the
+faster clock in mode ``func``. ``cmd_clk`` at 800 MHz, scan shift at
+100 MHz, the uncertainties, the port budgets in ns, the drop limit, the
+routing layers, the SLVT cap and the goals are the same in both grades.
+``make design-check`` holds ``design_1200.json`` equal to ``design.json`` but
+for the core clock's period and target.
+
+21.1 Period budget
+~~~~~~~~~~~~~~~~~~
+
+At 0.833 ns every path loses 119 ps against the 1.05 GHz part, while the
+SRAM's clock-to-output (218 ps, in its typical view with a 10% derate) and
+the port budgets in ns stay. The classes that had less than about 120 ps of
+setup on the release 1.2 layout are budgeted below. The table is written by
+``make path-budget GRADE=1200`` from the worst path of each class at SS on
+sign-off's parasitics of the grade's release layout. Launch is the clock
+arrival at the launching register or SRAM, or for a port its budget from
+the reference register. Output is the register's or SRAM's
+clock-to-output. Capture is the capture clock's early arrival, and the last
+column holds the capture register's setup, or the output budget, with the
+uncertainty of 30 ps and less the pessimism removed on the common clock
+path (ps).
+
+BUDGET_TABLE
+
+The classes are closed as follows.
+
+* Lane output words (``queued_q`` to ``out_word_q``) and the other register
+  paths with 9 to 17 stages: the global-route stage repairs on the routes'
+  estimates, and the ECO may resize routed cells (section 21.5).
+* Port paths into clock-gate enables: the gates are placed towards their
+  ports, built in SLVT and clocked later (section 21.2).
+* Context SRAM reads and way-SRAM writes: the SRAM clocks keep their targets
+  (section 21.6), and setup repair sizes the logic after the SRAM.
+* Reset gate and ``test_mode``: fixed buffer trees (section 21.3).
+* The command unit's stop into the ready outputs: setup repair alone.
+
+21.2 Clock-gate enables from ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate's clock pin arrives ahead of its registers by the subtree below
+it, 110 to 150 ps on the first layout of the grade, while the port budget
+counts from the mean register arrival. A port's path into the gate's enable
+therefore has about 140 ps less than a path into a register, and the
+5% derates of ``func`` widen the gap by 20 to 40 ps. The 14 gates whose
+enable a port drives (the four lanes' output and request gates, the fill
+gate, the command words' gates and the completion data gate) are found by
+the timing graph before the tree and built as follows.
+
+1. Each gate is moved 70% of the way towards the pin of its port, so that
+   the enable's wire is short, and the tree is then built from its new
+   place. The fill gate's enable comes straight from ``fil_valid`` through
+   the input buffer.
+2. After the tree, each gate takes the SLVT master of the same footprint,
+   whose enable setup is 23 to 30 ps shorter than the RVT one's. Swapped
+   before the tree, the gates made the whole tree 50 ps longer (latency 388
+   to 422 ps against 338 to 369).
+3. Each gate whose enable still has less than 20 ps of setup on the tree's
+   estimates gets BUFx2 pads ahead of its clock pin, one at a time, about
+   25 ps each, as far as its registers, which sit on port paths, stay
+   within 30 ps of the register mean (the clock check allows 41.7 ps).
+
+Hold repair keeps 20 ps more setup at these gates' enables than elsewhere,
+by a setup uncertainty on their clock pins for the length of each repair,
+because a hold pad on a port's stem delays the enable too.
+
+21.3 Resets and test controls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ready, valid and credit output is gated by the asynchronously
+asserted reset of its domain (section 11). Sign-off bounds ``core_rst_n`` to
+these outputs by one period with the output budget, 313 ps to ``fil_credit``
+and ``fet_valid`` at 0.833 ns. The flow bounds ``test_mode``, through the
+reset multiplexers of the synchronizers, to the same outputs the same way
+(section 17). Both inputs stand on the west edge, their multiplexer and
+gate logic near the middle of the block at x = 110 um, and the fill and
+fetch outputs on the south edge at x = 163 and 192 um.
+
+Slew repair had buffered both wires every 15 to 20 um with no regard to
+their delay (12 buffers, 250 ps from ``test_mode`` to its multiplexer on the
+first layout). At placement, both wires are therefore built as fixed trees
+(``port_trees.tcl``). The buffers that placement put on the wire are
+removed, the loads are grouped within 30 um, each group gets one
+BUFx12f, and a trunk of BUFx12f every 70 um runs from the pin, first along
+the pin's edge and then across, to the group nearest the pin. Buffers and
+nets are dont_touch, so that no later repair changes them. The trunk took
+the arrival at the multiplexer from 272 ps to about 150 ps.
+
+21.4 Threshold voltages and leakage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps at 0.833 ns over all three Vts, with the leakiest twin
+priced as in the 1.05 GHz part, and repair swaps Vts where timing needs it.
+The audit holds every netlist to 28% SLVT.
+
+A leakage recovery step then returns data cells to RVT where the routed
+setup allows (``leakage.tcl``), after the ECO and before fill, since each
+Vt has its own fill. It swaps LVT to RVT, then SLVT to RVT, then SLVT to
+LVT, in batches by slack at SS, keeping 25 ps of setup on the flow's
+constraints, and takes back the swapped cells near any end that fell below
+its margin. Only a cell whose twin of the same footprint is approved and not
+barred by the flow is swapped, so the compare trees' LVT XNOR2 keep their
+Vt. The clock network, the SRAM clock feeds, the registers and clock gates,
+the hold delay cells and hold buffers, the ties, the spares and every
+dont_touch cell stay out. Every swap keeps its footprint, so no wire moves.
+The step then times each mode at SS, TT and FF with the mode constraints in
+a session of its own, and fails where setup at SS or hold at FF fell below
+the lower of its margin and its slack before.
+
+21.5 Repair on the routes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three findings of the first build of the grade changed the repair. They are
+given in the runs of *Run record: release 1.3*, section 2.
+
+* The global-route stage legalizes the SRAM clock pads before its repair,
+  and legalization leaves placement estimates on the nets of the cells that
+  it moved, which read far less wire than their routes. The repair then
+  took the lanes' output-word paths to have up to 110 ps of slack that they
+  lacked, and they read -72.9 ps after the stage. The grade estimates every
+  net on the routes again before the repair.
+* The ECO locked every routed cell through its repair, so setup repair
+  could add buffers and resize no cell, and it changed nothing on the
+  paths that missed (-62.6 ps). The grade's ECO locks the unchanged cells
+  only around its legalization, and the same repair then reached -6.3 ps
+  with 54 resized cells on the same routes.
+* Setup repair gives up a path whose steps cost more area than their gain
+  is worth. The grade prices 1% of the period at up to 10% of cell area
+  (the tool's default is 1.2), because the ends that miss are few and the
+  core has room, and closes the ends within reach when the worst cannot be
+  met. Setup repair may also swap pins and rebuild logic in the grade.
+
+21.6 Margins
+~~~~~~~~~~~~
+
+The margins of the grade are listed below. The SRAM clock targets, the ECO's
+hold margins and the metal-only stage's floor stay as in the 1.05 GHz part.
+
+MARGIN_TABLE
+
+21.7 RTL
+~~~~~~~~
+
+The grade runs the RTL of the 1.05 GHz part, frozen at commit d001f05
+(section 19). No path of the grade's layout called for an RTL change, so the
+hit latency stays at 8 cycles.
