@@ -229,7 +229,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) route-check
 	$(MAKE) spares-check spares-check-bad
-	$(MAKE) eco-guard-test eco-stage-test eco-hold-test
+	$(MAKE) $(BUILD)/grade.txt eco-guard-test eco-stage-test eco-hold-test
 	$(MAKE) scan-chains-routed scan-chains-routed-bad
 	$(MAKE) scan-shift-routed scan-shift-routed-bad
 	$(MAKE) scan-shift-cut-routed scan-shift-cut-routed-bad

@@ -823,8 +823,9 @@ ECO stage, change list                 only spares take new logic, every master
                                        driver, no command that moves or resizes
 ECO stage, result                      COMPONENTS, PINS and SPECIALNETS equal to
                                        the start's, no shape on a frozen layer,
-                                       no router violation, setup at least 0 ps,
-                                       touched ends at least 12 ps of hold at FF
+                                       no router violation, no setup that the
+                                       change took below 0 ps, touched ends at
+                                       least 12 ps of hold at FF
 Sign-off ``frozen``                    base layers, pins, pin order, outline and
                                        the frozen wire layers against the
                                        release's final DEF
@@ -862,3 +863,18 @@ ECO stage wall time               214 s                    183 s
 Sign-off setup SS, hold FF        +24.8 ps, +7.9 ps        +24.8, +7.9
 Sign-off run                      eco-trk-2, SIGNOFF PASS                    eco-bnk-1, SIGNOFF PASS
 ================================  =======================  =======================
+
+11.6 Speed grades
+~~~~~~~~~~~~~~~~~
+
+A change on the 1.2 GHz grade starts from that grade's final database and
+runs for that grade (``make eco-stage GRADE=1200
+ECO_START=build/grade_1200/layout ECO_CHANGES=LIST``), which writes under
+build/grade_1200/eco/NAME. The stage takes the clock periods from the
+grade file that the layout writes beside final.odb and refuses a start of
+another grade than GRADE (specification, section 20.5). A change list does
+not carry over between the grades, because their cells stand elsewhere,
+but the spare groups are the same. Nets named by register pins
+(``pin:INSTANCE/PIN``) stay valid where only the synthesized net names
+differ. At a corner where the start already fails setup, the change is
+judged by its touched ends alone.

@@ -1344,7 +1344,8 @@ A late logic fix is made in the metals alone, on the spare cells of
 section 14.16, so that the base masks of a release stay valid. The ECO
 stage (``make eco-stage``) takes a release's final database after fill and
 a change list, and writes its own database, netlist, DEF and GDS under
-build/eco/NAME. It never writes into the release build.
+build/eco/NAME (build/grade_1200/eco/NAME for the 1.2 GHz grade). It never
+writes into the release build.
 
 20.1 Masks
 ~~~~~~~~~~
@@ -1390,6 +1391,12 @@ Command                         Effect
 ``disconnect INSTANCE PIN``     takes the pin off its net
 ==============================  ==============================================
 
+A net can also be named by a pin of the start, as ``pin:INSTANCE/PIN``,
+which is the net on that pin before the change. Registers keep their names
+through a resynthesis, and the nets that synthesis names do not, so a list
+that names its nets by register pins stays valid on a rebuilt layout
+wherever the register is kept.
+
 A spare's inputs start on its group's tie net, so its ``connect`` lines
 take them off that net, which is then routed again as well. A spare flop
 takes its clock from a leaf net of the routed tree near it and keeps SI and
@@ -1424,9 +1431,11 @@ layout with spares. A touched end whose hold the change takes below 12 ps
 (the ECO margin of section 14.15 less its 1 ps of slack) gets the nearest
 unused spare delay cell or buffer between its pin and its net, written into
 the change list by the same commands, and the stage starts again from the
-start with the longer list, for at most two rounds. Setup that fails is
-reported and fails the stage, because sizing or moving a cell changes the
-base layers.
+start with the longer list, for at most two rounds. Setup is not
+repaired, because sizing or moving a cell changes the base layers. The
+stage fails where the change takes the worst setup slack of a mode and
+corner, or the setup of a touched end, below 0 ps (section 20.5 gives the
+rule for a start that already fails).
 
 20.4 Checks
 ~~~~~~~~~~~
@@ -1451,13 +1460,17 @@ connect to a supply net                      eco_bad_supply.txt
 unknown instance, pin or net                 eco_bad_unknown_instance.txt,
                                              eco_bad_unknown_pin.txt,
                                              eco_bad_unknown_net.txt
+a net named by a pin that is on no net       eco_bad_pin_net.txt
+a start of another grade than the one        eco-grade-test, also with
+given, or whose design file has changed      eco_grade_stale.txt
 a net left with two drivers                  eco_bad_two_drivers.txt
 COMPONENTS, PINS or SPECIALNETS of the       the stage's report
 result not equal to the start's
 a shape changed on a frozen layer            eco-stage-test, with M2 and M3
                                              frozen on the one-gate change
 router violations left                       the stage's report
-setup below 0 ps in any mode at any corner   the stage's report
+setup that the change took below 0 ps, in    the stage's report,
+the worst slack or at a touched end          eco-grade-test
 hold that the change broke, still below      eco-hold-test
 12 ps after the spare rounds
 ===========================================  ==================================
@@ -1467,6 +1480,49 @@ Sign-off then judges the ECO's layout as a variant of its own
 result with the release's final DEF (base layers, pins, pin order, outline
 and the frozen wire layers), ``equiv`` proves the ECO netlist against the
 patched RTL resynthesized, and ``rtl`` against the patched RTL.
+
+20.5 Speed grades
+~~~~~~~~~~~~~~~~~
+
+A change is timed at the clock periods of the grade that its start was
+built for. The finish stage writes grade.txt beside final.odb, holding the
+grade, its design file and the file's SHA-256, and writes it only when the
+finish stage's input stamp holds that design file with that content. The
+stage copies the file into its output and gives its design file to every
+timing session as DESIGN_FILE, which constraints/periods.sdc reads. Before
+it writes anything, the stage refuses a start without the file, a start
+of another grade than the GRADE given to make, and a design file whose
+content has changed since the start was built. A change on the 1.2 GHz
+grade therefore runs with GRADE=1200 on build/grade_1200/layout and is
+timed at 0.833 ns.
+
+The first 1.2 GHz layout fails setup at SS (-66.08 ps in func on the
+stage's extraction). At a corner whose worst setup is already below 0 ps
+before the change, only the touched ends are judged, and a touched end
+that already fails may lose at most 1 ps. The rerouted wiring moves the
+coupling of untouched critical nets, so the one-gate change of the tests
+moved the worst SS slack of that layout to -67.06 ps with every touched
+end above 0 ps. On a start that meets setup, both rules equal setup below
+0 ps.
+
+The tests of a grade other than 1050 take change lists of their own
+(tests/cases/eco_empty_1200.txt, eco_one_gate_1200.txt and
+eco_hold_1200.txt), because the cells stand elsewhere, while the spare
+groups are those of the 1.05 GHz part. ``make eco-grade-test GRADE=1200``
+runs the two refusals (GRADE=1050 on the grade's layout, and
+tests/cases/eco_grade_stale.txt) and the setup case
+tests/cases/eco_setup_1200.txt, which puts spare_g020_buf2 into the data
+net of u_bank2.is_rec_q[111]. The stage must fail it on setup alone, and
+the same routed result, timed again with design.json, must pass. The
+setup of that flop's D pin in func at SS is listed below.
+
+============================  ===========  ==========  ==================
+Periods                       Before (ps)  After (ps)  Report
+============================  ===========  ==========  ==================
+design.json (0.952 ns)        +132.15      +103.79     PASS
+design_1200.json (0.833 ns)   +13.15       -15.21      FAIL, setup at the
+                                                       touched end
+============================  ===========  ==========  ==================
 
 ---------------
 21 Speed grades

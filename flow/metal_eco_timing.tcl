@@ -24,6 +24,9 @@ set handle [open $table w]
 puts $handle "# $mode $corner [file tail $::env(ECO_DB)]"
 puts $handle [format "setup %.2f" [sta::worst_slack -max]]
 puts $handle [format "hold %.2f" [sta::worst_slack -min]]
+foreach clock [all_clocks] {
+  puts $handle [format "clock %s %.1f" [get_name $clock] [get_property $clock period]]
+}
 
 # ----------------------------------------------------------------------
 # Ends of the touched nets
@@ -82,10 +85,12 @@ foreach name [lsort [dict keys $ends]] {
       || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
     continue
   }
+  set setup [get_property $pin slack_max]
+  set setup [expr {[string is double -strict $setup] && abs($setup) < 1e6 ? [format %.2f $setup] : "-"}]
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  puts $handle [format "end %s %s %s %.2f %.3f %.3f" [$inst getName] [[$iterm getMTerm] getName] \
-    [[$iterm getNet] getName] $slack [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  puts $handle [format "end %s %s %s %.2f %.3f %.3f %s" [$inst getName] [[$iterm getMTerm] getName] \
+    [[$iterm getNet] getName] $slack [expr {double($x) / $units}] [expr {double($y) / $units}] $setup]
 }
 close $handle
 puts "touched ends: [dict size $ends] in $mode at $corner"

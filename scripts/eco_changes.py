@@ -14,6 +14,7 @@ COMMANDS = {"use": 2, "net": 1, "connect": 3, "disconnect": 2}
 BASE_COMMANDS = ("place", "move", "resize", "swap", "size", "add", "remove", "delete",
                  "create", "insert", "flip", "orient", "unplace", "replace")
 NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_.$\[\]/]*$")
+PIN_PREFIX = "pin:"
 
 
 class ChangeError(Exception):
@@ -188,7 +189,25 @@ class Guard:
             self.new_nets.add(name)
             self.commands.append(("net", name))
 
+    def net_on_pin(self, path, number, reference):
+        """The start's net on INSTANCE/PIN, for a net written as
+        pin:INSTANCE/PIN."""
+        owner, _, pin = reference[len(PIN_PREFIX):].rpartition("/")
+        if not owner or not pin:
+            self.refuse(path, number, f"'{reference}' names no pin (pin:INSTANCE/PIN)")
+            return None
+        if self.pin_of(path, number, owner, pin) is None:
+            return None
+        net = self.instance_pins.get((owner, pin))
+        if net is None:
+            self.refuse(path, number, f"{owner}/{pin} is on no net in the start")
+        return net
+
     def check_connect(self, path, number, instance, pin, net):
+        if net.startswith(PIN_PREFIX):
+            net = self.net_on_pin(path, number, net)
+            if net is None:
+                return
         if not self.pin_move(path, number, "connect", instance, pin):
             return
         if net in self.layout.supplies:

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import hashlib
 import json
 import os
 import sys
@@ -58,8 +59,12 @@ def compare(start, final_path, library, touched):
 # ----------------------------------------------------------------------
 
 def read_timing(path):
+    """Worst slacks, touched ends with their hold slack, their setup
+    slack where they have one, and the clock periods of one table."""
     worst = {}
     ends = {}
+    setups = {}
+    clocks = {}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -67,10 +72,14 @@ def read_timing(path):
                 continue
             if words[0] in ("setup", "hold"):
                 worst[words[0]] = float(words[1])
+            elif words[0] == "clock":
+                clocks[words[1]] = float(words[2])
             elif words[0] == "end":
                 instance, pin, net, slack, x, y = words[1:7]
                 ends[(instance, pin)] = (net, float(slack), x, y)
-    return worst, ends
+                if len(words) > 7 and words[7] != "-":
+                    setups[(instance, pin)] = float(words[7])
+    return worst, ends, setups, clocks
 
 
 def read_all_timing(folder):
@@ -101,9 +110,68 @@ def broken_hold(timing, limit):
     return broken
 
 
+def broken_setup(timing, allowance):
+    """Corners whose worst setup the change took below 0 ps, and touched
+    ends that it took below 0 ps. An end that fails before the change may
+    lose up to the allowance, because a load added to a shared net slows
+    it by a fraction of a picosecond. A corner that fails before the change
+    is judged by its touched ends alone, because the rerouted wiring moves
+    the coupling of untouched critical nets by about a picosecond."""
+    worst = []
+    ends = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            before = timing[("before", mode, corner)]
+            after = timing[("after", mode, corner)]
+            if after[0]["setup"] < 0 <= before[0]["setup"]:
+                worst.append((mode, corner, before[0]["setup"], after[0]["setup"]))
+            for key, slack in after[2].items():
+                start = before[2].get(key)
+                if slack >= 0 or (start is not None and slack >= min(start, 0) - (allowance if start < 0 else 0)):
+                    continue
+                if key not in ends or slack < ends[key][0]:
+                    ends[key] = (slack, start, mode, corner)
+    return worst, ends
+
+
 # ----------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------
+
+def command_grade(arguments):
+    """Design file of the start's grade, which must be the grade given and
+    unchanged since the start was built."""
+    if not os.path.exists(arguments.file):
+        print(f"REFUSED {arguments.file} does not exist: the start carries no grade, which the "
+              f"layout's finish stage writes beside final.odb")
+        return 1
+    fields = {}
+    with open(arguments.file) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and not words[0].startswith("#"):
+                fields[words[0]] = words[1]
+    missing = [key for key in ("grade", "design_file", "sha256") if key not in fields]
+    if missing:
+        print(f"REFUSED {arguments.file} gives no {' or '.join(missing)}")
+        return 1
+    if fields["grade"] != arguments.grade:
+        print(f"REFUSED the start is of grade {fields['grade']} ({arguments.file}), "
+              f"but the stage runs for grade {arguments.grade}")
+        return 1
+    design = fields["design_file"]
+    if not os.path.exists(design):
+        print(f"REFUSED {design}, the design file of grade {fields['grade']}, does not exist")
+        return 1
+    with open(design, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    if digest != fields["sha256"]:
+        print(f"REFUSED {design} has changed since the start was built "
+              f"(sha256 {digest[:12]}, the start's {fields['sha256'][:12]})")
+        return 1
+    print(f"start of grade {fields['grade']}, timed with the periods of {design}")
+    return 0
+
 
 def hold_limit(arguments):
     if arguments.limit is not None:
@@ -202,11 +270,13 @@ def command_report(arguments):
         failures.append(f"frozen layers changed: {' '.join(frozen)}")
     if arguments.violations:
         failures.append(f"{arguments.violations} router violations left")
-    for mode in MODES:
-        for corner in CORNERS:
-            setup = timing[("after", mode, corner)][0]["setup"]
-            if setup < 0:
-                failures.append(f"setup {setup:+.2f} ps in {mode} at {corner.upper()}")
+    worst_setup, setup_ends = broken_setup(timing, arguments.setup_allowance)
+    for mode, corner, before, after in worst_setup:
+        failures.append(f"setup {after:+.2f} ps in {mode} at {corner.upper()}, {before:+.2f} ps before")
+    for (instance, pin), (slack, before, mode, corner) in sorted(setup_ends.items()):
+        start = "no setup check" if before is None else f"{before:+.2f} ps"
+        failures.append(f"setup {slack:+.2f} ps at {instance}/{pin} in {mode} at {corner.upper()}, "
+                        f"{start} before")
     for (instance, pin), (net, slack, x, y, mode, corner) in sorted(broken.items()):
         failures.append(f"hold {slack:+.2f} ps at {instance}/{pin} in {mode} at {corner.upper()}, "
                         f"below {limit:g} ps")
@@ -215,6 +285,7 @@ def command_report(arguments):
     lines += [f"{'start':<22}{arguments.start}",
               f"{'change list':<22}{arguments.changes}",
               f"{'route':<22}{ROUTES.get(route[0], route[0])}",
+              f"{'periods in func':<22}{periods(timing)}",
               f"{'result':<22}{'FAIL' if failures else 'PASS'}", ""]
     if len(route) > 2:
         lines.append("Routes tried")
@@ -261,6 +332,13 @@ def command_report(arguments):
                          f"{before['hold']:>13.2f}{after['hold']:>9.2f}")
     lines.append("")
 
+    lines.append(f"Touched ends whose setup the change broke (allowance {arguments.setup_allowance:g} ps)")
+    if not setup_ends:
+        lines.append("  none")
+    for (instance, pin), (slack, before, mode, corner) in sorted(setup_ends.items()):
+        lines.append(f"  {instance}/{pin}  {slack:+.2f}  {mode} {corner.upper()}")
+    lines.append("")
+
     lines.append(f"Touched ends below the hold limit of {limit:g} ps after the change")
     if not broken:
         lines.append("  none")
@@ -282,6 +360,11 @@ def command_report(arguments):
                   handle, indent=1)
     print("\n".join(lines))
     return 1 if failures else 0
+
+
+def periods(timing):
+    clocks = timing[("after", "func", "ss")][3]
+    return ", ".join(f"{name} {clocks[name]:g} ps" for name in sorted(clocks)) or "not in the tables"
 
 
 def layer_order(name):
@@ -309,6 +392,8 @@ def main():
     report.add_argument("--timing", required=True)
     report.add_argument("--settings", default="flow/settings.tcl")
     report.add_argument("--limit", type=float, help="hold limit (ps) in place of the settings' ECO margin")
+    report.add_argument("--setup-allowance", type=float, default=1.0,
+                        help="ps that a touched end which fails setup before the change may lose")
     report.add_argument("--lef", action="append", default=[])
     report.add_argument("--frozen", nargs="*", default=[])
     report.add_argument("--route", required=True, help="file whose first line names the route kept")
@@ -316,6 +401,10 @@ def main():
     report.add_argument("--hold-buffers", type=int, default=0)
     report.add_argument("--wall", default="?")
     report.add_argument("--out", required=True)
+
+    grade = commands.add_parser("grade", help="design file of the start's grade")
+    grade.add_argument("--file", required=True, help="grade file of the start")
+    grade.add_argument("--grade", required=True, help="grade that the stage runs for")
 
     choose = commands.add_parser("choose", help="route that changes the fewest layers")
     choose.add_argument("--start", required=True)
@@ -325,7 +414,8 @@ def main():
     choose.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
-    handlers = {"ends": command_ends, "report": command_report, "choose": command_choose}
+    handlers = {"ends": command_ends, "report": command_report, "choose": command_choose,
+                "grade": command_grade}
     try:
         return handlers[arguments.command](arguments)
     except (ChangeError, LayoutError, KeyError) as error:

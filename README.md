@@ -252,7 +252,8 @@ FF, which must fail). Other targets:
 | `make scan-links` | routed wire and repair cells of every scan link after the ECO |
 | `make hold-census` | cells that hold repair put in, by stage, master and endpoint class, and the scan links before repair, the spares counted apart |
 | `make spares-check`, `make spares-table` | the spares of the final database against the spare list, and the table of spares by region |
-| `make eco-stage ECO_START=... ECO_CHANGES=... ECO_OUT=...` | the metal-only ECO of a change list on a released layout ([doc/integration.rst](doc/integration.rst), section 11) |
+| `make eco-stage ECO_START=... ECO_CHANGES=... ECO_OUT=...` | the metal-only ECO of a change list on a released layout, at the periods of the layout's grade, which must be GRADE ([doc/integration.rst](doc/integration.rst), section 11) |
+| `make eco-grade-test GRADE=1200` | the stage's refusal of a start of another grade, and a change that passes at 0.952 ns and fails on setup at 0.833 ns |
 | `make hold-estimates` | routed hold against placement and global-route estimates of the routed netlist |
 | `make hold-correlation` | the flow's hold at FF on its own extraction against sign-off's (needs a `signoff run --only slack`) |
 | `make gds` | fill, the final DEF and the GDS |
