@@ -363,7 +363,17 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,finish)
 	@grep -E "fill instances" $(BUILD)/logs/finish.log
 
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/final.odb $(BUILD)/grade.txt
+
+# The grade of the final database, which the ECO stage takes its periods
+# from. It is written beside final.odb only when the finish stage's stamp
+# holds the grade's design file with its present content.
+$(BUILD)/grade.txt: $(BUILD)/final.odb
+	@digest=$$(sha256sum < $(DESIGN_FILE) | cut -d' ' -f1); \
+	grep -qx "$$digest  $(DESIGN_FILE)" $(BUILD)/final.inputs \
+	  || { echo "$(BUILD)/final.inputs does not hold $(DESIGN_FILE) as it is now"; exit 1; }; \
+	printf 'grade        %s\ndesign_file  %s\nsha256       %s\n' $(GRADE) $(DESIGN_FILE) $$digest > $@
+	@cat $@
 
 # ----------------------------------------------------------------------
 # Spare cells on the final database
