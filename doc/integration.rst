@@ -878,3 +878,36 @@ but the spare groups are the same. Nets named by register pins
 (``pin:INSTANCE/PIN``) stay valid where only the synthesized net names
 differ. At a corner where the start already fails setup, the change is
 judged by its touched ends alone.
+
+---------------
+12 Speed grades
+---------------
+
+The block comes in two grades with the same outline, pins, abstract and
+notch pin order: the 1.05 GHz part and the 1.2 GHz grade (*seim_asr
+Specification*, section 21). A top takes the grade's timing models and the
+shared abstract, as listed below.
+
+=====================  ===============================  ===============================
+View                   1.05 GHz part                    1.2 GHz grade
+=====================  ===============================  ===============================
+Abstract LEF           views/seim_asr.lef               views/seim_asr.lef
+Notch pin order        views/notch_pin_order.csv        views/notch_pin_order.csv
+Liberty, SS, TT, FF    views/seim_asr_CORNER.lib        views/1200/seim_asr_CORNER.lib
+Built by               ``make views``                   ``make views GRADE=1200``
+Committed by           ``make views-update``            ``make views-update GRADE=1200``
+GDS, netlist, SPEF,    build/layout/views               build/grade_1200/layout/views
+mode SDCs
+=====================  ===============================  ===============================
+
+Each grade's rebuilt check holds the shared abstract and pin order and its
+own models to its build, so that neither reads the other's models. The two
+grades' GDS, netlists and parasitics differ, because the grade is placed
+and routed on its own, with its own cell choice and threshold voltages.
+The figures in which they differ are given below, from the release runs
+named in the README.
+
+GRADE_TABLE
+
+A metal-only change is made on the grade's own final database and spares,
+at the grade's periods (section 11.6).

@@ -1615,9 +1615,13 @@ the timing graph before the tree and built as follows.
    25 ps each, as far as its registers, which sit on port paths, stay
    within 30 ps of the register mean (the clock check allows 41.7 ps).
 
-Hold repair keeps 20 ps more setup at these gates' enables than elsewhere,
-by a setup uncertainty on their clock pins for the length of each repair,
-because a hold pad on a port's stem delays the enable too.
+A hold pad on a port's stem delays the enable too. Hold repair keeps 8 ps
+of setup at SS in the grade, which keeps such pads off the stem of
+``fil_valid``, whose gate now stands beside the pin. A setup uncertainty of
+20 ps more on the gates' clock pins for the length of each repair was tried
+and dropped: while any enable read below the guard, the repair padded no
+end at all, and the fill link's input registers kept +7.3 ps of hold where
+the same repair without it reached +11.9 ps.
 
 21.3 Resets and test controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

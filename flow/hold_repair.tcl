@@ -194,30 +194,9 @@ proc merge_delay_chains {delay_cells margin guard} {
 # Hold repair with a guard on setup
 # ----------------------------------------------------------------------
 
-# Hold repair keeps hold_setup_guard of setup at every end. The enables of
-# the clock gates that a port drives (those of port_gate_master) keep
-# port_gate_guard more, because a pad on a port's stem delays the enable
-# too. The guard is a setup uncertainty on those gates' clock pins for the
-# length of the repair.
+# Every hold repair keeps hold_setup_guard of setup at SS.
 proc repair_hold {margin} {
-  global hold_setup_guard hold_buffer_percent port_gate_master port_gate_guard
-  set gate_pins {}
-  if {[llength $port_gate_master] && $port_gate_guard > 0} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] eq $port_gate_master && ![$inst isDoNotTouch]} {
-        lappend gate_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
-      }
-    }
-  }
-  if {[llength $gate_pins]} {
-    foreach pin $gate_pins {
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
-      set_clock_uncertainty -setup [expr {$::setup_uncertainty_ps($clock) + $port_gate_guard}] $pin
-    }
-  }
+  global hold_setup_guard hold_buffer_percent
   repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS) \
     -max_buffer_percent $hold_buffer_percent
-  if {[llength $gate_pins]} {
-    unset_clock_uncertainty -setup $gate_pins
-  }
 }

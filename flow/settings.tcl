@@ -278,8 +278,6 @@ set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # under this guard (ps), so the pad lands on the branch to the late
 # registers and not on a stem that also feeds a clock gate enable.
 set hold_setup_guard      30
-# Enables of the clock gates of port_gate_master keep this much more (ps).
-set port_gate_guard       0
 
 # Hold is repaired in full only on the routes, by the ECO. The tree stage
 # and global route repair only where an end misses the ECO's margin by

@@ -36,13 +36,12 @@ set groute_estimate_again 1
 # does not need.
 set setup_repair_options  {}
 
-# Hold pads keep 12 ps of setup, and 32 ps at the enables of the clock
-# gates that a port drives. The fill link's input registers have about
-# 46 ps of setup at SS against +1.8 ps of hold at FF, and a pad that gives
-# 11 ps at FF takes about 24 ps at SS. At 20 ps everywhere a pad on the
-# stem of fil_valid took the fill gate's enable to -10.4 ps.
-set hold_setup_guard      12
-set port_gate_guard       20
+# Hold pads keep 8 ps of setup. The fill link's input registers have about
+# 40 ps of setup at SS against +5 ps of hold at FF, and a pad that gives
+# 8 ps at FF takes about 18 ps at SS; at 12 ps the repair left them at
+# +4.7 ps. The guard also keeps a pad off the stem of fil_valid, whose gate
+# now stands beside the pin with about 11 ps of setup at its enable.
+set hold_setup_guard      8
 
 # ----------------------------------------------------------------------
 # Placement
@@ -70,10 +69,13 @@ set eco_resize_placed     1
 # Data cells go back to a higher Vt, the pairs below in order, where routed
 # setup at SS keeps the margin (ps). On the three layouts timed by both,
 # sign-off read the worst setup from 0.9 ps worse than the flow's extraction
-# (eco-01) to 5.8 ps better (nospare-1). The margin is the ECO's 10 ps and
-# 5 ps more, because the stage brings thousands of paths near the margin at
-# once where the ECO left a few.
-set leakage_setup_margin  15
+# (eco-01) to 5.8 ps better (nospare-1). The flow's constraints, read with
+# both corners, take other reference registers for the port budgets than
+# mode func at SS alone, which read the ready outputs up to 10 ps worse
+# after the swaps (req1_ready +7.6 ps in func at SS where the flow kept
+# 15 ps, build g10). The margin is the ECO's 10 ps, 5 ps for the thousands
+# of paths that the stage brings near it at once, and those 10 ps.
+set leakage_setup_margin  25
 
 #                         from  to
 set leakage_swaps {
