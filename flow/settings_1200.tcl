@@ -87,3 +87,12 @@ set leakage_swaps {
 # Each batch takes the cells whose slack clears the margin by the next step
 # (ps), so the widest slack goes first.
 set leakage_batch_steps   {200 100 50 25 12 6 3 0}
+
+# The SRAM inputs read hold up to 18.4 ps better on the flow's extraction
+# than on sign-off's, 15.5 ps of it in the clock wire of the longest feed
+# (u_bank1.u_way3, make hold-correlation on build g12), past the 15 ps that
+# the part's SRAM margin allows, and one of them kept +4.2 ps at sign-off.
+# The ECO repairs them with 21 ps of hold uncertainty in place of 8, to
+# 26 ps on the flow's extraction, which covers 18.4 ps and the 5 ps that
+# sign-off must keep, with 1.5 ps to spare.
+set sram_hold_uncertainty 21
