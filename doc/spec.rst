@@ -1428,7 +1428,10 @@ start is timed in the same way, because the same wiring extracts to
 different RC networks from the router's records and from DEF. Their total
 capacitance is equal, but worst hold at FF moved by 3.1 ps on the first
 layout with spares. A touched end whose hold the change takes below 12 ps
-(the ECO margin of section 14.15 less its 1 ps of slack) gets the nearest
+(the ECO margin of section 14.15 less its 1 ps of slack), or an SRAM input
+below that floor and the SRAM class's extra margin (the SRAM pins' hold
+uncertainty in the ECO less the clocks' 8 ps: 19 ps in the 1.05 GHz part,
+25 ps in the 1.2 GHz grade), gets the nearest
 unused spare delay cell or buffer between its pin and its net, written into
 the change list by the same commands, and the stage starts again from the
 start with the longer list, for at most two rounds. Setup is not
@@ -1472,7 +1475,8 @@ router violations left                       the stage's report
 setup that the change took below 0 ps, in    the stage's report,
 the worst slack or at a touched end          eco-grade-test
 hold that the change broke, still below      eco-hold-test
-12 ps after the spare rounds
+12 ps (SRAM inputs 19 or 25 ps) after the
+spare rounds
 ===========================================  ==================================
 
 Sign-off then judges the ECO's layout as a variant of its own
@@ -1692,10 +1696,40 @@ given in the runs of *Run record: release 1.3*, section 2.
 21.6 Margins
 ~~~~~~~~~~~~
 
-The margins of the grade are listed below. The SRAM clock targets, the ECO's
-hold margins and the metal-only stage's floor stay as in the 1.05 GHz part.
+Each margin is given below for both grades, with the measurement that sets
+it. The register and SRAM differences are those of the flow's extraction
+over sign-off's at FF, measured by ``make hold-correlation`` on the grade's
+build g12 (*Run record: release 1.3*, section 4).
 
-MARGIN_TABLE
+==================================================  ========  ========  ===============================
+Margin (ps)                                          1.05 GHz  1.2 GHz   Set by
+==================================================  ========  ========  ===============================
+SRAM clock lead before the register mean at SS       20        20        SRAM input hold (14.14)
+SRAM branch early margin at the tree stage           50        50        branch estimates (14.14)
+SRAM clock tolerance on the routes                   15        15        half a pad and the scatter
+ECO hold margin, registers                           13        13        difference up to 7.8 (1.05)
+                                                                         and 6.8 (grade), and 5 ps
+ECO hold uncertainty at SRAM clock pins              15        21        difference up to 18.8 (1.05)
+                                                                         and 18.4 (grade)
+Hold margin at SRAM inputs that this gives           20        26
+ECO setup repair on the routes                       10        10        up to 60 ps lost before the
+                                                                         global-route fix (21.5)
+Setup that hold pads keep at SS                      30        8         fill link input registers
+                                                                         (21.2)
+Leakage recovery, setup kept at SS                   none      25        port budgets of mode func
+                                                                         (21.4)
+Port gates' registers, within the mean               none      30        clock check, 41.7 at 0.833 ns
+Metal-only stage, hold floor at touched ends         12        12        ECO margin less 1 ps
+Metal-only stage, hold floor at SRAM inputs          19        25        the SRAM class's extra margin
+==================================================  ========  ========  ===============================
+
+The SRAM class is the one that sign-off reads worse by most: its difference
+lies in the clock wire of the longest feeds (15.5 ps of 18.4 on
+``u_bank1.u_way3`` in the grade), where sign-off's extractor lumps the
+coupling at the far end. Its cause is not removed. The grade's margin is
+restated from the measurement, and the 1.05 GHz part's ECO margin of 15 ps
+stays as released, below its measured 18.8 ps; its SRAM input with the least
+hold kept +12.5 ps at sign-off (run signoff-8).
 
 21.7 RTL
 ~~~~~~~~

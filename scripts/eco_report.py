@@ -8,12 +8,14 @@ import collections
 import hashlib
 import json
 import os
+import re
 import sys
 
 from eco_changes import ChangeError, read_changes, read_spares
 from eco_def import Layout, LayoutError, Library, shape_layers
 from flow_settings import read_settings
 
+CLOCK_CONSTRAINTS = "constraints/clocks_func.sdc"
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
 ROUTES = {"held": "held (untouched nets kept as special wiring in a scratch route, then spliced)",
@@ -94,14 +96,19 @@ def read_all_timing(folder):
     return timing
 
 
-def broken_hold(timing, limit):
-    """Ends whose hold the change took below the limit."""
+def is_sram_pin(key):
+    """SRAM macros stand as u_ram instances of their wrappers."""
+    return key[0].split(".")[-1] == "u_ram"
+
+
+def broken_hold(timing, limits):
+    """Ends whose hold the change took below the limit of their class."""
     broken = {}
     for mode in MODES:
         for corner in CORNERS:
             before = timing[("before", mode, corner)][1]
             for key, (net, slack, x, y) in timing[("after", mode, corner)][1].items():
-                if slack >= limit:
+                if slack >= limits[is_sram_pin(key)]:
                     continue
                 if key in before and before[key][1] <= slack + 0.05:
                     continue
@@ -174,15 +181,34 @@ def command_grade(arguments):
 
 
 def hold_limit(arguments):
+    """Hold floors of register and SRAM ends (ps). An SRAM input keeps the
+    floor and the extra margin of the SRAM class, which sign-off reads worse
+    by more."""
     if arguments.limit is not None:
-        return arguments.limit
+        return (arguments.limit, arguments.limit)
     settings = read_settings(arguments.settings)
-    return settings["eco_hold_margin"] - settings["eco_hold_slack"]
+    floor = settings["eco_hold_margin"] - settings["eco_hold_slack"]
+    return (floor, floor + settings["sram_hold_uncertainty"] - clock_hold_uncertainty())
+
+
+def clock_hold_uncertainty():
+    """The clocks' hold uncertainty of the constraints (ps), which the ECO
+    replaces with the SRAM class's at the SRAM clock pins."""
+    with open(CLOCK_CONSTRAINTS) as handle:
+        found = re.findall(r"^set_clock_uncertainty -hold\s+(\d+(?:\.\d+)?)\s", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ChangeError(f"{CLOCK_CONSTRAINTS} gives {len(found)} hold uncertainties, not one")
+    return float(found[0])
+
+
+def limits_text(limits):
+    return f"{limits[0]:g} ps" if limits[0] == limits[1] else f"{limits[0]:g} ps, {limits[1]:g} ps at SRAM inputs"
 
 
 def command_ends(arguments):
     timing = read_all_timing(arguments.timing)
-    broken = broken_hold(timing, hold_limit(arguments))
+    limits = hold_limit(arguments)
+    broken = broken_hold(timing, limits)
     with open(arguments.out, "w") as handle:
         handle.write("# instance pin net slack_ps x_um y_um\n")
         for (instance, pin), (net, slack, x, y, mode, corner) in sorted(broken.items()):
@@ -254,8 +280,8 @@ def command_report(arguments):
         route = handle.read().split("\n")
     layout = compare(arguments.start, arguments.final, library, touched)
     timing = read_all_timing(arguments.timing)
-    limit = hold_limit(arguments)
-    broken = broken_hold(timing, limit)
+    limits = hold_limit(arguments)
+    broken = broken_hold(timing, limits)
     used = spares_used(arguments.changes, arguments.spares)
     frozen = sorted(layer for layer in arguments.frozen if layout["layers"].get(layer))
 
@@ -279,7 +305,7 @@ def command_report(arguments):
                         f"{start} before")
     for (instance, pin), (net, slack, x, y, mode, corner) in sorted(broken.items()):
         failures.append(f"hold {slack:+.2f} ps at {instance}/{pin} in {mode} at {corner.upper()}, "
-                        f"below {limit:g} ps")
+                        f"below {limits[is_sram_pin((instance, pin))]:g} ps")
 
     lines = ["Metal-only ECO of seim_asr", ""]
     lines += [f"{'start':<22}{arguments.start}",
@@ -339,7 +365,7 @@ def command_report(arguments):
         lines.append(f"  {instance}/{pin}  {slack:+.2f}  {mode} {corner.upper()}")
     lines.append("")
 
-    lines.append(f"Touched ends below the hold limit of {limit:g} ps after the change")
+    lines.append(f"Touched ends below the hold limit of {limits_text(limits)} after the change")
     if not broken:
         lines.append("  none")
     for (instance, pin), (net, slack, x, y, mode, corner) in sorted(broken.items()):
