@@ -1515,16 +1515,18 @@ eco_hold_1200.txt), because the cells stand elsewhere, while the spare
 groups are those of the 1.05 GHz part. ``make eco-grade-test GRADE=1200``
 runs the two refusals (GRADE=1050 on the grade's layout, and
 tests/cases/eco_grade_stale.txt) and the setup case
-tests/cases/eco_setup_1200.txt, which puts spare_g020_buf2 into the data
-net of u_bank2.is_rec_q[111]. The stage must fail it on setup alone, and
+tests/cases/eco_setup_1200.txt, which puts spare_g008_buf2 into the data
+net of u_fill_link.fill[91], whose input budget is fixed in ns. The stage
+must fail it on setup alone, and
 the same routed result, timed again with design.json, must pass. The
-setup of that flop's D pin in func at SS is listed below.
+setup of that flop's D pin in func at SS on the release layout of the
+grade is listed below.
 
 ============================  ===========  ==========  ==================
 Periods                       Before (ps)  After (ps)  Report
 ============================  ===========  ==========  ==================
-design.json (0.952 ns)        +132.15      +103.79     PASS
-design_1200.json (0.833 ns)   +13.15       -15.21      FAIL, setup at the
+design.json (0.952 ns)        +134.30      +79.32      PASS
+design_1200.json (0.833 ns)   +15.30       -39.68      FAIL, setup at the
                                                        touched end
 ============================  ===========  ==========  ==================
 

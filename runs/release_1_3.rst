@@ -1,0 +1,156 @@
+.. ----------------------------------------------------------------------
+.. release_1_3.rst : runs of the 1.2 GHz grade and release 1.3
+.. ----------------------------------------------------------------------
+
+===========================================
+Run record: release 1.3 and the 1.2 GHz grade
+===========================================
+
+1 Setting
+=========
+
+Release 1.3 adds a second speed grade of the block, core_clk at 1.2 GHz
+(0.833 ns), built from the same RTL (frozen at d001f05), outline, pins and
+interfaces by ``make ... GRADE=1200`` into build/grade_1200
+(*seim_asr Specification*, section 21). The 1.05 GHz part is built as in
+release 1.2: every flow change of the grade is held by a setting of
+flow/settings_1200.tcl or a make variable of the grade, and the default
+build gave release 1.2's final DEF byte for byte after each step (builds
+default-1 to default-4, compared with the final DEF rebuilt from 2997e9a).
+
+The grade was brought to closure in the builds g1 to g13 below, each a
+whole layout from synthesis to fill on 8 threads (about 8 minutes).
+Figures are the flow's own, at SS on the routed extraction after the ECO,
+unless marked as sign-off's (``signoff run --only slack`` on a copy of the
+build).
+
+2 Builds of the grade
+=====================
+
+=====  ==============================================  ===========  ==========  =========  =====================
+Build  Change against the build before                 Global rte   ECO setup   ECO hold   Worst end after ECO
+=====  ==============================================  ===========  ==========  =========  =====================
+g1     the 1.05 GHz flow at 0.833 ns                   -72.9        -57.8       +7.1       lane 0 output gate
+                                                                                           enable
+g2     SLVT port gates before the tree, repair prices  -48.8        not routed  n/a        lane 3 output word
+       10% area per 1% period, pin swaps allowed
+g3     fixed trees of test_mode and core_rst_n         -83.0        -63.6       +1.8       tracker m1[99]
+g4     ECO may resize routed cells                     -83.0        -6.7        +1.8       test_mode bound
+g5     hold pads keep 20 ps, trunk to the nearest      not read     -10.4       +12.0      fill gate enable
+       group at 70 um
+g7     global route repairs on the routes' estimates,  -30.9        -9.8        +1.8       fill gate enable
+       extra 20 ps guard at the port gates
+g8     port gates swapped after the tree and padded    -32.2        -10.9       +1.8       fill gate enable
+g9     port gates moved towards their pins, hold pads  0.0          +6.7        +4.7       fill link inputs
+       keep 12 ps                                                                          (hold)
+g10    hold pads keep 8 ps                             0.0          +5.1        +7.2       leakage stage failed
+g10b   leakage recovery keeps 25 ps                    0.0          +5.1        +7.2       fill link inputs
+g11    two hold passes in each ECO round (dropped)     -2.9         +2.8        +4.3       fill link inputs
+g12    extra guard at the port gates dropped           0.0          +3.0        +11.8      SRAM input at
+                                                                                           sign-off
+g13    SRAM inputs repaired with 21 ps of uncertainty  0.0          +2.8        +12.2      lane 0 gate enable
+=====  ==============================================  ===========  ==========  =========  =====================
+
+Sign-off read these builds as given below (ps).
+
+=====  ==========  =======  ================================================
+Build  Setup SS    Hold FF  Worst hold at FF
+=====  ==========  =======  ================================================
+g9     +6.7        +4.9     fil_data[66] to u_fill_link.fill[66]
+g10b   +12.3       +5.9     fil_data[81] to u_fill_link.fill[81]
+g12    +12.6       +4.2     u_bank1.is_word_q[43] to u_bank1.u_way3 wd_in[43]
+g13    +10.5       +8.7     u_bank1.is_word_q[20] to u_bank1.u_way3 wd_in[20]
+=====  ==========  =======  ================================================
+
+The flow's setup of g10 to g13 in the table above is that of its own
+constraints, whose worst end is the ``test_mode`` bound to ``fil_credit``.
+In mode ``func`` the flow read +13.3 ps at SS on g13 after the leakage
+recovery.
+
+3 Findings
+==========
+
+3.1 Output words lost setup to stale estimates
+----------------------------------------------
+
+The lanes' output-word paths do not lose setup from global route to the
+routes: on both grades' builds the 20 worst ends of each lane gained 18 to
+42 ps, the routes ran 0.90 of the guides' length and 1.18 of HPWL, and the
+load per micron matched the estimate within 3%. The loss lay inside the
+global-route stage. The stage legalizes the SRAM clock pads before its
+repair, and legalization leaves placement estimates on the nets of every
+cell that it moved. On g1, ``u_lane0.out_word_q[28]`` read -28.6 ps on the
+first estimate, +54.9 ps after the legalization, +35.3 ps after setup
+repair and the incremental route, and -72.9 ps once every net was estimated
+on the routes again; its driving net read 8.95 fF during the repair and
+16.3 fF after. Release 1.2's layout shows the same swing
+(``u_lane2.out_word_q[73]``: -26.6, +101.9, +71.3 and -50.3 ps). The grade
+estimates every net on the routes again before the repair
+(``groute_estimate_again``), and no output word failed at any stage after.
+
+The ECO's setup repair had not mended the rest because every routed cell
+was locked through the repair, so it could add buffers and resize nothing:
+on g3's routes it changed no cell at -62.6 ps, and with the cells free the
+same repair reached -6.3 ps with 54 resized cells. The grade's ECO locks
+the unchanged cells only around its legalization. Its price of area
+against period was set to 10% of area for 1% of period, where the tool's
+default of 1.2 had stopped it on a port-limited end with every other end
+untouched (RSZ-9933). The registers of the output words sit 3 to 15 um
+from their pins and 90 to 160 um from their logic, and their output paths
+keep 124 to 168 ps; moving them nearer their logic was not tried.
+
+The 1.05 GHz part keeps its flow as released. Its build without spares
+(nospare-1, -42.4 ps at SS) had both causes.
+
+3.2 Clock-gate enables from ports
+---------------------------------
+
+The enables of the lanes' output gates and of the fill gate missed by up to
+58 ps on g1: each gate's clock arrived 110 to 150 ps ahead of its
+registers, and the derates widened that by 20 to 40 ps against the port
+budget. The SLVT gate took 23 to 30 ps less setup at its enable. Swapped
+before the tree, the gates made the whole tree 50 ps longer (g7, latency
+388 to 422 ps against 338 to 369 on the same placement), so they are
+swapped after it. Pads ahead of the gates' clock pins, limited by the
+clock check's window on their port registers, gave up to 33 ps more, and
+moving each gate 70% of the way to its port's pin took the fill gate's
+enable from -32.2 to +0.4 ps at global route (g8 to g9).
+
+3.3 Hold of the fill link's inputs and of the SRAM inputs
+---------------------------------------------------------
+
+The fill link's input registers (``fil_data`` to ``u_fill_link.fill``)
+have about 40 ps of setup at SS against +5 ps of hold at FF, and a pad of
+8 ps at FF costs about 18 ps at SS, so the hold pads of the grade keep 8 ps
+of setup where the part's keep 30. A further 20 ps of setup uncertainty on
+the port gates' clock pins during each hold repair, meant to keep pads off
+the enables' stems, stopped the repair altogether: a repair of g10b's ECO
+database with it padded nothing (+7.3 ps), and without it reached
++11.9 ps with 7 buffers. It was dropped (g12).
+
+The flow's extraction read hold at the SRAM inputs of g12 up to 18.4 ps
+better than sign-off's (``make hold-correlation``), 15.5 ps of it in the
+clock wire of ``u_bank1.u_way3``'s feed, and one of its write inputs kept
++4.2 ps at sign-off. Registers differed by at most 6.8 ps. The grade's ECO
+repairs the SRAM inputs with 21 ps of hold uncertainty in place of 8
+(g13), and sign-off then read +8.7 ps at FF.
+
+3.4 Leakage recovery and the port budgets
+-----------------------------------------
+
+The leakage recovery of g10 kept 15 ps of setup on the flow's constraints
+and failed its own check: mode ``func`` at SS read ``req1_ready`` at
++7.6 ps after the swaps, +12.9 ps before. The flow's constraints, read
+with both corners loaded, take other reference registers for the port
+budgets than a session of one corner, and the outputs read up to 10 ps
+worse in mode ``func``. The recovery keeps 25 ps since (g10b).
+
+3.5 Placement seed
+------------------
+
+SEED_TEXT
+
+4 Release runs
+==============
+
+RELEASE_TEXT
