@@ -511,10 +511,14 @@ def census(arguments):
     origins = Origins(snapshots, final_cells, re.compile(arguments.hold_name), spares)
     stages = origins.stages
     hold_cells = set(origins.hold)
-    for name in origins.repair:
+    # Setup repair that may rebuild logic (the 1.2 GHz grade) puts in gates
+    # of several inputs, which are no passage and are not traced. A hold
+    # cell must be one.
+    rebuilt = {name for name in origins.repair - hold_cells if not final.is_passage(name)}
+    for name in hold_cells:
         if not final.is_passage(name):
             raise CensusError(f"{name} ({final.master(name)}) has not one input and one output")
-    groups = trace(final, origins.repair)
+    groups = trace(final, origins.repair - rebuilt)
     report = Report()
 
     # ------------------------------------------------------------------
@@ -553,7 +557,8 @@ def census(arguments):
     report.table(["Master"] + stages + ["Total", "Area um2"], table, [16] + [9] * (len(stages) + 2))
     other_repair = collections.Counter(origins.inserted[name][0] for name in origins.repair - hold_cells)
     report.line(f"Hold cells: every delay cell, and every cell that a hold step inserted. Setup and slew "
-                f"repair cells besides: {sum(other_repair.values()):,}.")
+                f"repair cells besides: {sum(other_repair.values()):,}, of them {len(rebuilt):,} gates of "
+                f"logic that setup repair rebuilt.")
     spare_delay = sum(1 for name in origins.spares if DELAY_CELL.match(final_cells[name]))
     spare_buffers = sum(1 for name in origins.spares if final_cells[name].startswith("BUF"))
     report.line(f"Spare cells, counted apart and in no row above: {len(origins.spares):,}, of them "
