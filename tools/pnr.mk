@@ -514,11 +514,15 @@ CENSUS_MARGINS = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'scripts')
   from flow_settings import read_settings; s = read_settings('flow/settings.tcl'); m = s['eco_hold_margin']; \
   print(f\"tree={m - s['placement_hold_error']} groute={m - s['groute_hold_error']} eco={m}\")")
 
+# A faster grade's leakage recovery changes masters after the last ECO
+# round, so its database is the last snapshot there.
+CENSUS_LEAKAGE = $(if $(filter-out 1050,$(GRADE)),leakage:$(BUILD)/eco.spef)
+
 hold-census: $(BUILD)/final.odb
 	@mkdir -p $(HOLD_CENSUS)
 	@rounds=$$(cd $(BUILD) && ls eco_round*.odb | sed 's/\.odb$$//' | sort -V); \
 	for entry in place: cts_prehold:placement cts:placement groute: route:$(BUILD)/route.spef \
-	    $$(for round in $$rounds; do echo $$round:$(BUILD)/$$round.spef; done) final:$(BUILD)/eco.spef; do \
+	    $$(for round in $$rounds; do echo $$round:$(BUILD)/$$round.spef; done) $(CENSUS_LEAKAGE) final:$(BUILD)/eco.spef; do \
 	  stage=$${entry%%:*}; parasitics=$${entry#*:}; \
 	  BUILD=$(BUILD) STAGE=$$stage CENSUS=$(HOLD_CENSUS) PARASITICS=$$parasitics SDC=$(SDC) DONT_USE=$(DONT_USE) \
 	    $(PNR) -threads $(THREADS) -exit -log $(HOLD_CENSUS)/$$stage.log flow/hold_census.tcl > /dev/null \
@@ -547,6 +551,7 @@ define census_report
 	  --snapshot placed/placed=place --snapshot tree/setup=cts_prehold --snapshot tree/hold=cts \
 	  --snapshot groute/hold=groute --snapshot route/route=route \
 	  $$(for round in $$rounds; do echo --snapshot $${round/eco_round/eco}/hold=$$round; done) \
+	  $(if $(CENSUS_LEAKAGE),--snapshot leakage/vt=leakage) \
 	  $$(for item in $$margins; do stage=$${item%%=*}; value=$${item#*=}; \
 	     if [ $$stage = eco ]; then for round in $$rounds; do echo --margin $${round/eco_round/eco}=$$value; done; \
 	     else echo --margin $$item; fi; done) \
