@@ -1225,7 +1225,9 @@ are not limited.
 ----------------------
 
 The block has two sign-off modes, ``func`` and ``shift``. Their clocks are
-listed below with their setup and hold uncertainties.
+listed below with their setup and hold uncertainties, for the 1.05 GHz
+part. The 1.2 GHz grade has core_clk at 0.833 ns in ``func`` and every
+bound that follows from it (section 21).
 
 =====  =========  ==========  ============  ============
 Mode   Clock      Period      Setup         Hold
@@ -1289,11 +1291,12 @@ its timing report at SS lists the bound under the path delay group.
 -----------
 
 Sign-off is the installed ``signoff`` command, run as
-``signoff run signoff/seim_asr.toml``. That configuration includes the locked
-limits of the level unchanged. The level is flat, so its own timing is its
+``signoff run signoff/seim_asr.toml`` for the 1.05 GHz part and
+``signoff run signoff/seim_asr_1200.toml`` for the 1.2 GHz grade. Each
+configuration includes the locked limits of its grade unchanged. The level is flat, so its own timing is its
 flat timing and no budget is shared with another level. CI runs the groups
 lock, design, bench, coverage and mutants, and the early check on the placed
-layout. The whole run reads the filled DEF and the GDS that the flow streams
+layout of each grade. The whole run reads the filled DEF and the GDS that the flow streams
 with the kit's cell layouts, and takes the supply bumps as the grid's power
 sources.
 
@@ -1582,7 +1585,28 @@ column holds the capture register's setup, or the output budget, with the
 uncertainty of 30 ps and less the pessimism removed on the common clock
 path (ps).
 
-BUDGET_TABLE
+===================  =====  ======  ======  =====  =====  =======  ======================
+Class                Slack  Launch  Output  Cells  Wires  Capture  Setup, budget,
+                                                                   uncertainty
+===================  =====  ======  ======  =====  =====  =======  ======================
+Lane output word     +22.1  414.7   55.2    592.3  77.3   356.8    28.1
+Response ready       +18.6  855.8   0.0     238.5  23.4   354.1    50.8
+Fill gate enable     +15.7  953.5   0.0     27.6   10.2   241.3    67.2
+Output gate enable   +11.4  866.6   0.0     141.0  27.3   279.8    66.7
+Request gate enable  +23.0  814.9   0.0     177.1  8.4    259.3    68.8
+Context SRAM read    +27.0  387.9   239.8   478.2  8.4    345.6    37.4
+Way SRAM write       +23.9  404.0   77.8    562.2  42.7   334.6    57.0
+Reset gate           +20.1  22.2    0.0     225.9  44.8   n/a      bound 833,
+                                                                   budget 520
+Command stop         +75.3  398.6   103.3   201.4  7.9    346.7    budget 380
+===================  =====  ======  ======  =====  =====  =======  ======================
+
+The ends are ``u_lane1.out_word_q[53]``, ``u_lane1.win_bank_req_q[1]``,
+the fill gate, lane 0's output gate, lane 3's request gate,
+``u_lane2.win_set_q[24]``, ``u_bank2.u_way0.u_ram/we_in``, ``fil_credit``
+and ``req0_ready``, on the release layout of the grade (build
+rel13-g). The reset gate's path is bounded by a maximum delay without
+clock latency, so it has no capture clock.
 
 The classes are closed as follows.
 
@@ -1703,27 +1727,27 @@ it. The register and SRAM differences are those of the flow's extraction
 over sign-off's at FF, measured by ``make hold-correlation`` on the grade's
 build g12 (*Run record: release 1.3*, section 4).
 
-==================================================  ========  ========  ===============================
-Margin (ps)                                          1.05 GHz  1.2 GHz   Set by
-==================================================  ========  ========  ===============================
-SRAM clock lead before the register mean at SS       20        20        SRAM input hold (14.14)
-SRAM branch early margin at the tree stage           50        50        branch estimates (14.14)
-SRAM clock tolerance on the routes                   15        15        half a pad and the scatter
-ECO hold margin, registers                           13        13        difference up to 7.8 (1.05)
-                                                                         and 6.8 (grade), and 5 ps
-ECO hold uncertainty at SRAM clock pins              15        21        difference up to 18.8 (1.05)
-                                                                         and 18.4 (grade)
-Hold margin at SRAM inputs that this gives           20        26
-ECO setup repair on the routes                       10        10        up to 60 ps lost before the
-                                                                         global-route fix (21.5)
-Setup that hold pads keep at SS                      30        8         fill link input registers
-                                                                         (21.2)
-Leakage recovery, setup kept at SS                   none      25        port budgets of mode func
-                                                                         (21.4)
-Port gates' registers, within the mean               none      30        clock check, 41.7 at 0.833 ns
-Metal-only stage, hold floor at touched ends         12        12        ECO margin less 1 ps
-Metal-only stage, hold floor at SRAM inputs          19        25        the SRAM class's extra margin
-==================================================  ========  ========  ===============================
+==============================================  ========  =======  =============================
+Margin (ps)                                     1.05 GHz  1.2 GHz  Set by
+==============================================  ========  =======  =============================
+SRAM clock lead before the register mean at SS  20        20       SRAM input hold (14.14)
+SRAM branch early margin at the tree stage      50        50       branch estimates (14.14)
+SRAM clock tolerance on the routes              15        15       half a pad and the scatter
+ECO hold margin, registers                      13        13       difference up to 7.8 (1.05)
+                                                                   and 6.8 (grade), and 5 ps
+ECO hold uncertainty at SRAM clock pins         15        21       difference up to 18.8 (1.05)
+                                                                   and 18.4 (grade)
+Hold margin at SRAM inputs that this gives      20        26
+ECO setup repair on the routes                  10        10       setup lost on stale estimates
+                                                                   (21.5)
+Setup that hold pads keep at SS                 30        8        fill link input registers
+                                                                   (21.2)
+Leakage recovery, setup kept at SS              none      25       port budgets of mode func
+                                                                   (21.4)
+Port gates' registers, within the mean          none      30       clock check, 41.7 at 0.833 ns
+Metal-only stage, hold floor at touched ends    12        12       ECO margin less 1 ps
+Metal-only stage, hold floor at SRAM inputs     19        25       the SRAM class's extra margin
+==============================================  ========  =======  =============================
 
 The SRAM class is the one that sign-off reads worse by most: its difference
 lies in the clock wire of the longest feeds (15.5 ps of 18.4 on

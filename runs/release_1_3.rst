@@ -2,9 +2,9 @@
 .. release_1_3.rst : runs of the 1.2 GHz grade and release 1.3
 .. ----------------------------------------------------------------------
 
-===========================================
+=============================================
 Run record: release 1.3 and the 1.2 GHz grade
-===========================================
+=============================================
 
 1 Setting
 =========
@@ -148,9 +148,104 @@ worse in mode ``func``. The recovery keeps 25 ps since (g10b).
 3.5 Placement seed
 ------------------
 
-SEED_TEXT
+The grade was built a second time with placement seed 2 and everything
+else as released (``make finish GRADE=1200 PLACE_SEED=2
+GRADE_BUILD=build/grade_1200_seed2``, run seed-2), and timed by sign-off
+(``signoff run --only slack``). The two sign-off slacks are given below
+(ps).
+
+=======  =========  =======  ===============================================
+Seed     Setup SS   Hold FF  Worst setup end
+=======  =========  =======  ===============================================
+1        +10.5      +8.7     rsp0_ready to lane 0's output gate enable
+2        -2.8       +8.2     fil_valid to the fill gate enable, the only end
+                             of 52,884 that misses
+=======  =========  =======  ===============================================
+
+On seed 2 the flow read -0.8 ps in mode ``func`` at SS, at the fill link's
+input register ``u_fill_link.fill[22]``, and -18.7 ps on its own
+``test_mode`` bound to ``fil_credit``. The grade's closure therefore rests
+on the placement at the fill link: the fill gate's enable from
+``fil_valid``, whose margin is the gate's distance from its pin, the input
+registers' window of about 45 ps between setup at SS and hold at FF, and
+the arrival of the fixed ``test_mode`` trunk at the reset multiplexer. This
+was not mended in release 1.3.
 
 4 Release runs
 ==============
 
-RELEASE_TEXT
+``make signoff GRADE=1200`` was run once on a clean clone of commit
+bad3019, which holds the grade's views, in an empty build folder on 8
+threads (run rel13-g). It synthesized the RTL at 0.833 ns, built every
+stage to the GDS (three ECO rounds, the leakage recovery and the fill
+included), built the views, ran ``signoff run signoff/seim_asr_1200.toml
+--record`` and the project's own checks, in 41 minutes. Its final DEF
+equals that of the development build g13 byte for byte. The summary
+follows.
+
+::
+
+    == release run of bad3019
+    PASS  design-check         PASS  signoff-run
+    PASS  scan-shift-routed    PASS  scan-chains-routed
+    PASS  spares-check         PASS  x-check
+    PASS  audit-netlists       PASS  floorplan-check
+    PASS  clock-table-routed   PASS  bumps-check
+    PASS  model-check
+    SIGNOFF PASS seim_asr_1200: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+``signoff run signoff/seim_asr_1200.toml --release`` on the same build
+(run rel13-r, 32 minutes) ended in SIGNOFF PASS, 30 passed, with the
+record of rel13-g compared (20 of 20 items) and frozen, antenna, levels and
+faults not applicable. CI passed on a clean checkout of 05ed657 with an
+empty HOME in 30 minutes, the grade's placement and early sign-off
+included.
+
+The grade's figures beside release 1.2's are given below.
+
+=========================================  ==========================  ==========================
+Figure                                     1.05 GHz part (signoff-8)   1.2 GHz grade (rel13-g)
+=========================================  ==========================  ==========================
+Setup slack SS / TT / FF (func)            +24.8 / +162.2 / +220.1     +10.5 / +87.7 / +125.6
+Hold slack SS / TT / FF                    +23.0 / +18.0 / +7.9        +21.8 / +15.5 / +8.7
+Cell area                                  16,282 um2                  16,562 um2
+Utilization, netlist after the scan swap   61.53%                      61.92%
+Utilization after placement and repair     65.72%                      66.19%
+RVT / LVT / SLVT of the final netlist      84.6 / 12.0 / 3.3%          90.3 / 7.4 / 2.3%
+RVT / LVT / SLVT before leakage recovery   as final                    79.1 / 12.8 / 8.1%
+Flow's power at TT, before and after       none                        177.79 and 176.41 mW
+leakage recovery
+Flow's leakage at TT, before and after     none                        3.251 and 3.174 mW
+Sign-off workload power, leakage at TT     178.2 mW, 3.18 mW           203.4 mW, 3.18 mW
+Static drop                                1.64% (11.5 mV)             1.88% (13.1 mV)
+Hold cells, delay cells (census)           8,113, 7,779                8,002, 7,718
+Clock insertion at SS, skew, port skew     0.361 ns, 37.7, 16.8 ps     0.377 ns, 46.0, 24.0 ps
+Clock slew at register pins, TT            27.2 ps                     34.7 ps
+Router violations                          0                           0
+Instances of the final netlist             110,772                     110,856
+=========================================  ==========================  ==========================
+
+The power figures of the leakage recovery are the flow's ``report_power``
+at TT with its default activity; sign-off's are those of the workload. The
+census of the grade counts its spares apart (1,496, of them 68 delay cells
+and 136 buffers) and 523 gates of logic that setup repair rebuilt, which
+are not hold cells.
+
+The grade's metal-only ECO tests were run once on that layout, in the
+development build whose final DEF it equals (``make eco-stage-test
+eco-grade-test GRADE=1200``): the empty list left the DEF as it was, the
+one-gate list passed, M2 and M3 frozen were rejected, 13 bad lists were
+refused, the hold case was repaired with spares, GRADE=1050 and a stale
+design file were refused, and the setup case failed on setup at 0.833 ns
+and passed at 0.952 ns.
+
+The 1.05 GHz part was rebuilt from the flow of release 1.3 four times
+during the work, on 8 threads, and its final DEF equalled release 1.2's
+(2997e9a) byte for byte each time. ``make signoff`` of the part on a clean
+checkout of release 1.3 is recorded in section 5.
+
+5 The 1.05 GHz part
+===================
+
+The run of ``make signoff`` on a clean checkout of 5e6e845 (run rel13-p) had not ended when this section was written.

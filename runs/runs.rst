@@ -77,6 +77,14 @@ release-3  2997e9a  --release   0.025        0.000       0.008       n/a       0
 eco-trk-1  d269709  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
 eco-bnk-1  d7e9fda  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
 eco-trk-2  d7e9fda  variant     0.025        0.000       0.008       n/a       0      16,282      eco/README.rst
+g1         f4d646c  ECO (g)     -0.058       -0.721      0.007       n/a       0      n/k         release_1_3.rst
+g4         97db59d  ECO (g)     -0.007       -0.009      0.002       n/a       0      n/k         release_1_3.rst
+g9         51094e4  timing chk  0.007        0.000       0.005       n/a       0      n/k         release_1_3.rst
+g10b       b2393b9  timing chk  0.012        0.000       0.006       n/a       0      n/k         release_1_3.rst
+g12        47bd8d5  timing chk  0.013        0.000       0.004       n/a       0      n/k         release_1_3.rst
+g13        a811ff2  timing chk  0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
+seed-2     bad3019  timing chk  -0.003       -0.003      0.008       n/a       0      n/k         release_1_3.rst
+rel13-g    bad3019  full run    0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -102,3 +110,9 @@ early margin of 50 ps (int-2) and as committed (int-3); nospare-1 is
 spares. The eco rows are the whole sign-off runs of the rehearsal
 variants (trk the tracker, bnk the bank), whose Stage is variant; eco-trk-1 failed only its record check,
 run without --record.
+
+(g) The 1.2 GHz grade at 0.833 ns, from the working tree on top of the
+commit named; g1 to g12 were builds of the closure runs and their ECO rows
+are the flow's own, their timing-check rows sign-off's ``--only slack`` on
+a copy of the build. g13 is the development build whose final DEF equals
+rel13-g's, and seed-2 the same flow with placement seed 2.

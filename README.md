@@ -11,16 +11,75 @@ descriptors over credit links and replays its requests on fill.
 Invalidations and context writes arrive on an in-order command channel in
 their own clock domain and complete only after every result of the old
 descriptor has left the block. The block is one flat level, `seim_asr`, on
-ASAP7 at 1.05 GHz (core_clk 0.952 ns, cmd_clk 1.25 ns), with 24 SRAM macros
-on an L-shaped outline whose north-east notch holds the coherence agent.
+ASAP7, with 24 SRAM macros on an L-shaped outline whose north-east notch
+holds the coherence agent. It is built in two speed grades from the same
+RTL, outline and pins: the 1.05 GHz part (core_clk 0.952 ns) and the
+1.2 GHz grade (core_clk 0.833 ns, `GRADE=1200`), both with cmd_clk at
+1.25 ns.
 
-<img src="doc/layout_routed.png" alt="routed seim_asr" width="420">
+<img src="doc/layout_routed.png" alt="routed seim_asr, 1.05 GHz" width="400"> <img src="doc/layout_routed_1200.png" alt="routed seim_asr, 1.2 GHz" width="400">
 
-The picture is the routed block after the ECO stage, built from commit
-2997e9a (`make routed-image`): way SRAMs along the north edge of the west
-arm and under the notch, each row with its clock strip above it, context
-SRAMs beside the lanes on the west edge, payload SRAMs at the south edge
-and the mouth of the south arm.
+The pictures are the routed block after the ECO stage, the 1.05 GHz part
+built from commit 2997e9a (`make routed-image`) and the 1.2 GHz grade from
+commit bad3019 (`make routed-image GRADE=1200`): way SRAMs along the north
+edge of the west arm and under the notch, each row with its clock strip
+above it, context SRAMs beside the lanes on the west edge, payload SRAMs at
+the south edge and the mouth of the south arm.
+
+## Release 1.3
+
+Release 1.3 is commit bad3019. It adds the 1.2 GHz grade of the block,
+core_clk at 0.833 ns, on the RTL (frozen at d001f05), outline, pins,
+abstract, notch pin order and spares of release 1.2, as a build of its own
+(`make ... GRADE=1200` into build/grade_1200), with its own design file,
+locked limits, sign-off configuration and timing models (views/1200).
+Each grade writes its clock periods once, in its design file, from which
+the constraints and every bound that follows the period read them. The
+grade's plan and budgets are in the specification, section 21, and its
+runs in [runs/release_1_3.rst](runs/release_1_3.rst). The 1.05 GHz part is
+built as released: its final DEF equals release 1.2's byte for byte, and
+its committed models changed only in their first line.
+
+`make signoff GRADE=1200` was run once on a clean checkout of bad3019 in an
+empty build folder (run rel13-g, 41 minutes on 8 threads): it rebuilt every
+stage to the GDS, built the views, ran `signoff run
+signoff/seim_asr_1200.toml --record` to SIGNOFF PASS (29 passed) and ran
+the project's own checks, all of which passed. The release run with the release bars (`signoff run
+signoff/seim_asr_1200.toml --release`) on the same build also ended in
+SIGNOFF PASS (30 passed, the record compared, run rel13-r, 32 minutes).
+The main figures against release 1.2 follow.
+
+| Figure | 1.05 GHz part (2997e9a, signoff-8) | 1.2 GHz grade (bad3019, rel13-g) |
+|---|---|---|
+| Setup slack SS / TT / FF (func) | +24.8 / +162.2 / +220.1 ps | +10.5 / +87.7 / +125.6 ps |
+| Hold slack SS / TT / FF | +23.0 / +18.0 / +7.9 ps | +21.8 / +15.5 / +8.7 ps |
+| Cell area, utilization of the scan netlist | 16,282 um2, 61.53% | 16,562 um2, 61.92% |
+| RVT / LVT / SLVT of the final netlist | 84.6 / 12.0 / 3.3% | 90.3 / 7.4 / 2.3% (79.1 / 12.8 / 8.1% before leakage recovery) |
+| Power and leakage at TT | 178.2 mW, 3.18 mW (workload) | 203.4 mW, 3.18 mW (workload); flow's report 177.79 -> 176.41 mW and leakage 3.251 -> 3.174 mW across the leakage recovery |
+| Static drop | 1.64% (11.5 mV) | 1.88% (13.1 mV) |
+| Hold cells, delay cells by repair | 8,113, 7,779 | 8,002, 7,718 |
+| Clock insertion at SS, skew, port skew | 0.361 ns, 37.7 ps, 16.8 ps | 0.377 ns, 46.0 ps, 24.0 ps |
+| Router violations, die area | 0, 78,397 um2 | 0, 78,397 um2 |
+
+The grade closes by these steps, each set in flow/settings_1200.tcl or by
+the grade's make variables so that the part's build stays as released:
+the global-route stage repairs on the routes' estimates (stale placement
+estimates after the SRAM clock pads had hidden up to 110 ps on the lanes'
+output words); the ECO may resize routed cells, which it had locked; setup
+repair prices 1% of the period at up to 10% of area and may rebuild logic;
+the 14 clock gates that a port enables are moved towards their pins,
+swapped to SLVT after the tree and clocked later within the port window;
+`test_mode` and `core_rst_n` run on fixed buffer trees; hold pads keep 8 ps
+of setup; the SRAM inputs are repaired with 21 ps of hold uncertainty, from
+the measured difference to sign-off's extraction (18.4 ps); and a leakage
+recovery returns 13,450 data cells to a higher Vt after the ECO. The
+metal-only ECO stage takes the grade from the layout that it starts from
+and refuses another (specification, section 20.5).
+
+Because the new limits file is locked, a commit before release 1.3 fails
+the lock check when it is signed off beside today's locked files, and only
+that check. An older release is reproduced with the limits files of its
+own commit.
 
 ## Release 1.2
 
@@ -116,12 +175,16 @@ It stays buildable from its commit.
 
 ## Hand-off views
 
-The hand-off views are built by `make views` into `build/layout/views`:
-the GDS, the abstract LEF of the L, timing models at SS, TT and FF, the
-final netlist, the SPEF and an SDC for each mode and corner. The LEF, the
-three models and the notch pin order are committed in [views/](views), and
-sign-off's rebuilt check holds them to each new build. How to use them is
-written in the integration notes ([doc/integration.rst](doc/integration.rst)).
+The hand-off views are built by `make views` into `build/layout/views`
+(`make views GRADE=1200` into `build/grade_1200/layout/views` for the
+1.2 GHz grade): the GDS, the abstract LEF of the L, timing models at SS, TT
+and FF, the final netlist, the SPEF and an SDC for each mode and corner.
+The LEF and the notch pin order, which both grades share, and the part's
+three models are committed in [views/](views), the grade's models in
+[views/1200/](views/1200); each grade's rebuilt check holds its own models
+and the shared files to its build. How to use them is written in the
+integration notes ([doc/integration.rst](doc/integration.rst), section 12
+on the grades).
 
 ## Targets and results
 
@@ -158,6 +221,26 @@ release 1.2 build (commit 2997e9a), with `--record`.
 | Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-8, 2997e9a |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-8, 2997e9a |
 
+The targets of the 1.2 GHz grade, from run rel13-g (`make signoff
+GRADE=1200` on a clean checkout of bad3019), are listed below.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in both modes at SS, TT and FF | SIGNOFF PASS (29 passed, 5 not applicable) | rel13-g, bad3019 |
+| Sign-off slack at 0.833 ns | not negative | setup +10.5 ps (func, SS, rsp0_ready to lane 0's output gate enable), hold +8.7 ps (FF, an SRAM write input) | rel13-g, bad3019 |
+| Hold at FF in both modes | at least +5 ps | +8.7 ps | rel13-g, bad3019 |
+| Delay cells inserted by repair | at most 10,000 | 7,718 (8,002 hold cells), the spares counted apart | hold census of the development build g13, whose final DEF equals rel13-g's |
+| SLVT share, banned and barred cells | at most 28%, none | 0.84% to 8.10% in the five netlists, 2.33% in the final one; none banned or barred, the leakage recovery's netlist included | cell audit, rel13-g |
+| Static drop | within 3% | 1.88% (13.1 mV), macro power scaled by the access rate | rel13-g |
+| Router violations | 0 | 0 | rel13-g |
+| Utilization of the scan netlist | 62 +- 1.5% | 61.92% | floorplan check, rel13-g |
+| Outline, LEF, notch pin order | equal to release 1.2's | equal (rebuilt check of the grade: LEF and pin order line by line) | rel13-g |
+| Spares | as in release 1.2, unchanged on the final database | 1,496 in 68 groups, all unchanged | spare check, rel13-g |
+| Scan chains | 16 core_clk chains, one cmd_clk chain | 1,548 or 1,549 and 313, shifted on the routed netlist | scan checks, rel13-g |
+| Throughput, latency | 2.4 per cycle, at most 9 cycles | 2.593, 8 cycles | rel13-g bench at 0.833 ns |
+| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF | model check, rel13-g |
+| Second placement seed | closure not resting on one placement | seed 2: setup -2.8 ps at SS (fil_valid to the fill gate enable, 1 of 52,884 ends), hold +8.2 ps; open | slack-seed2 |
+
 ## Status
 
 The RTL is frozen at commit d001f05 (see the specification, section 19),
@@ -174,36 +257,50 @@ core_clk chains, one cmd_clk chain), spare cells, placement, clock trees
 with the SRAM clocks built to a stated arrival, scan chains re-ordered on
 the clock tree, global and detailed route, the ECO on the routed block in
 rounds until its setup and hold margins are met, fill, the GDS, the
-hand-off views, the integration notes, and the metal-only ECO stage with
-its two rehearsals. The final netlist is proved equal to the RTL, and the
-whole sign-off run ends in SIGNOFF PASS in both modes at SS, TT and FF. The
-level is flat, so its own timing is its flat timing.
+hand-off views, the integration notes, the metal-only ECO stage with its
+two rehearsals, and the 1.2 GHz grade with its own design file, views,
+leakage recovery and ECO stage tests. The final netlists of both grades
+are proved equal to the RTL, and each grade's whole sign-off run ends in
+SIGNOFF PASS in both modes at SS, TT and FF. The level is flat, so its own
+timing is its flat timing.
 
-Open: no sign-off item. The rows left in [signoff/pending](signoff/pending)
-are the project's own and list the known weaknesses of the testbench
-(mutants 20 and 94, and windows that the ports cannot show). What sign-off
-leaves out is written in its notes, of which these matter most: the SRAM
-timing views are typical only, so paths through the SRAMs are estimates;
-DRC runs on sampled windows (165 of the die's 825 in signoff-8); 71 of
+Open: no sign-off item of either grade. The rows left in
+[signoff/pending](signoff/pending) are the project's own and list the
+known weaknesses of the testbench (mutants 20 and 94, and windows that the
+ports cannot show). What sign-off leaves out is written in its notes, of
+which these matter most: the SRAM timing views are typical only, so paths
+through the SRAMs are estimates; DRC runs on sampled windows; 71 of
 78,602 compare points of the RTL check rest on random simulation; the
 crossing of the asynchronous reset assert into the synchronous resets is
 listed with a reason and not verified. The findings that stay open are
 these:
 
-- The lanes' output-word paths lose up to 60 ps from global route to the
-  routes. The ECO's setup repair mends them in release 1.2, but the same
-  flow without the spares (run nospare-1) ended at -42.4 ps at SS on one
-  of them, where the ECO's repair stopped because it weighed each further
-  step as costing more area than it gained. Setup closure therefore still
-  depends on the placement and on that trade-off, which the flow leaves at
-  the tool's default.
-- The flow's own bound from `test_mode` to the outputs holds because the
-  global-route stage keeps its buffers, and is not built in (specification,
-  section 17).
-- The hold difference of the flow's extraction to sign-off's at SRAM inputs
-  grew to 18.8 ps in release 1.2, past the 15 ps that the ECO's SRAM margin
-  allows; the SRAM inputs keep +12.5 ps at sign-off (section 6 of the
-  release record).
+- The grade's closure rests on its placement at the fill link: built with
+  placement seed 2 and nothing else changed, it missed setup by 2.8 ps at
+  SS at the fill gate's enable from `fil_valid` (sign-off, run
+  slack-seed2), and the flow read -18.7 ps on its own `test_mode` bound to
+  `fil_credit`. The fill link's input registers keep a window of about
+  45 ps between setup at SS and hold at FF, and the fill gate's enable
+  margin is its distance from its pin. Not mended; the fastest period that
+  closes on seed 2 was not measured.
+- The causes of the output-word loss (stale placement estimates in the
+  global-route repair, and routed cells locked through the ECO's repair)
+  are fixed for the grade only; the 1.05 GHz part keeps its released flow,
+  whose build without spares (run nospare-1) ended at -42.4 ps at SS.
+  Moving the output-word registers nearer their logic was not tried.
+- The SRAM inputs read hold up to 18.4 ps (grade) and 18.8 ps (part) better
+  on the flow's extraction than on sign-off's, in the clock wire of the
+  longest feeds. The grade's margin is restated from the measurement (21 ps
+  of hold uncertainty); the part keeps its released 15 ps, and its SRAM
+  inputs keep +12.5 ps at sign-off. The cause is not removed.
+- The flow's port budgets, read with both corners loaded, take other
+  reference registers than a session of one corner, which read the ready
+  outputs up to 10 ps worse in mode `func`; the leakage recovery keeps
+  25 ps for it rather than timing each mode in its own session.
+- The leakage recovery leaves registers and clock gates at their Vt
+  (sequential leakage 0.037 mW); the SRAMs hold 3.09 of the 3.17 mW.
+- The grade's metal-only test cases name registers and spares of its
+  release layout and must be chosen again after a new layout.
 - A metal-only change routes each touched net anew, so joining a long net
   takes all its old layers (M1 to M7 for the tracker rehearsal).
 - Neither rehearsal changes what the testbench sees, so their equivalence
@@ -211,8 +308,9 @@ these:
 - Mutant 94 was proved equivalent in signoff-8, as its row argues, but
   still survives the shorter mutant run of CI, so its row stays.
 
-The figures of this README come from signoff-8 on commit 2997e9a unless a
-row names another run.
+The figures of this README come from signoff-8 on commit 2997e9a for the
+1.05 GHz part and from rel13-g on commit bad3019 for the 1.2 GHz grade,
+unless a row names another run.
 
 ## Building and testing
 
@@ -220,7 +318,9 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the reference-model tests, the cell-list audit against a netlist
+It runs the check of the grade's design file against design.json (and a
+drifted copy, which must fail), the reference-model tests, the cell-list
+audit against a netlist
 with banned and barred cells, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state check, the testbench
 runs with the RTL assertions evaluated (and a planted fault, which must
@@ -239,11 +339,16 @@ and wrong lengths, which must fail), the audit of the final netlist, the routed 
 equivalence check of the synthesized and final netlists against the RTL,
 the floorplan check against a swapped notch pin pair (which must fail), the
 views with sign-off's rebuilt check, the notch pin table of the integration
-notes, and the timing models against flat timing (and the SS model taken as
-FF, which must fail). Other targets:
+notes, the timing models against flat timing (and the SS model taken as
+FF, which must fail), and the 1.2 GHz grade's synthesis and layout through
+placement with `signoff run --early` on it. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make ... GRADE=1200` | any target for the 1.2 GHz grade, in build/grade_1200 with design_1200.json and signoff/seim_asr_1200.toml; `PLACE_SEED=N GRADE_BUILD=DIR` builds another placement draw apart |
+| `make design-check` | each grade's design file against design.json, periods aside |
+| `make path-budget GRADE=1200` | the period budget of the planned path classes on sign-off's SS parasitics |
+| `make leakage-test GRADE=1200` | the leakage recovery's refusal of cells that keep their Vt |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make lint` | lint of the RTL |
 | `make synth` | netlist, cell counts by unit and cell audit in build/synth |
