@@ -248,4 +248,11 @@ checkout of release 1.3 is recorded in section 5.
 5 The 1.05 GHz part
 ===================
 
-The run of ``make signoff`` on a clean checkout of 5e6e845 (run rel13-p) had not ended when this section was written.
+``make signoff`` of the 1.05 GHz part was run once on a clean checkout of
+5e6e845, which holds the flow and views of release 1.3, in an empty build
+folder on 8 threads (run rel13-p, 41 minutes). Its final DEF equals
+release 1.2's (2997e9a) byte for byte. Sign-off, with the locked files of
+both grades beside it, ended in SIGNOFF PASS (29 passed, the lock check
+among them), and every own check passed. Its figures equal signoff-8's:
+setup +24.8 ps at SS, hold +7.9 ps at FF, cell area 16,282 um2 and
+178.25 mW, so runs/signoff.csv kept its rows.

@@ -85,6 +85,8 @@ g12        47bd8d5  timing chk  0.013        0.000       0.004       n/a       0
 g13        a811ff2  timing chk  0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
 seed-2     bad3019  timing chk  -0.003       -0.003      0.008       n/a       0      n/k         release_1_3.rst
 rel13-g    bad3019  full run    0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
+rel13-r    bad3019  --release   0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
+rel13-p    5e6e845  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_3.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

@@ -38,7 +38,10 @@ the constraints and every bound that follows the period read them. The
 grade's plan and budgets are in the specification, section 21, and its
 runs in [runs/release_1_3.rst](runs/release_1_3.rst). The 1.05 GHz part is
 built as released: its final DEF equals release 1.2's byte for byte, and
-its committed models changed only in their first line.
+its committed models changed only in their first line. `make signoff` of
+the part on a clean checkout of 5e6e845 (run rel13-p, 41 minutes) ended in
+SIGNOFF PASS (29 passed) with every own check passing and the figures of
+signoff-8.
 
 `make signoff GRADE=1200` was run once on a clean checkout of bad3019 in an
 empty build folder (run rel13-g, 41 minutes on 8 threads): it rebuilt every
