@@ -514,9 +514,9 @@ CENSUS_MARGINS = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'scripts')
   from flow_settings import read_settings; s = read_settings('flow/settings.tcl'); m = s['eco_hold_margin']; \
   print(f\"tree={m - s['placement_hold_error']} groute={m - s['groute_hold_error']} eco={m}\")")
 
-# A faster grade's leakage recovery changes masters after the last ECO
-# round, so its database is the last snapshot there.
-CENSUS_LEAKAGE = $(if $(filter-out 1050,$(GRADE)),leakage:$(BUILD)/eco.spef)
+# Where the leakage recovery runs, it changes masters after the last ECO
+# round, so its database is the last snapshot.
+CENSUS_LEAKAGE = $(if $(filter leakage,$(FINISH_START)),leakage:$(BUILD)/eco.spef)
 
 hold-census: $(BUILD)/final.odb
 	@mkdir -p $(HOLD_CENSUS)
