@@ -86,6 +86,7 @@ design-check:
 	done
 
 design-check-bad:
+	@mkdir -p build
 	@status=0; $(PYTHON) scripts/grade_design.py check design.json tests/cases/design_1200_drift.json \
 	  > build/design_check_bad.txt || status=$$?; \
 	cat build/design_check_bad.txt; \
