@@ -333,6 +333,44 @@ read_constraints {estimate_parasitics -placement}
 # port paths, stay within port_gate_window (ps) of the mean. A gate whose
 # registers came out early is brought back towards the mean as well.
 if {[llength $port_gate_master]} {
+  # The tree builder balances a gate's registers against the mean with
+  # whatever buffers it picks below the gate, so a slow subtree clocks the
+  # gate early. Where port_gate_tree_buffer names a master, the subtree's
+  # buffers from the tree's list take it (its root buffer stays), and the
+  # registers, now early, give the pads below that much more room to clock
+  # the gate later.
+  if {[llength $port_gate_tree_buffer]} {
+    set tree_master [[ord::get_db] findMaster $port_gate_tree_buffer]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $port_gate_master || [$inst isDoNotTouch]} {
+        continue
+      }
+      set resized 0
+      set nets [list [[$inst findITerm GCLK] getNet]]
+      while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            set master [[$buffer getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} $master]} {
+              continue
+            }
+            if {$master in $clock_buffers && $master ne $port_gate_tree_buffer} {
+              $buffer swapMaster $tree_master
+              incr resized
+            }
+            lappend next [[$buffer findITerm Y] getNet]
+          }
+        }
+        set nets $next
+      }
+      puts "port gate [$inst getName]: $resized tree buffers -> $port_gate_tree_buffer"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
   set means {}
   foreach clock [all_clocks] {
     dict set means [get_name $clock] [register_mean_arrival $clock]

@@ -37,6 +37,30 @@ foreach name [split [read -nonewline $handle] \n] {
 }
 close $handle
 
+# Cells on a port's path keep their Vt where leakage_port_paths is 1. The
+# flow's constraints, read with both corners, take other reference registers
+# for the port budgets than sign-off's mode func at SS alone, and on the
+# second placement seed the recovery took req1_ready from +57.7 to -2.9 ps
+# in mode func at SS while the flow read it above the margin. The static
+# ports (clocks, resets and test controls) reach most of the block and are
+# left out of the search.
+set port_cells {}
+if {$leakage_port_paths} {
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $leakage_static_ports} {
+      foreach cell [get_fanout -from $port -flat -only_cells] {
+        dict set port_cells [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -only_cells] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  puts "leakage: [dict size $port_cells] cells on port paths"
+}
+
 # Every cell with a pin in a clock network, or on a clock net, keeps its
 # Vt. Registers and clock gates keep theirs as well, because their clock
 # pins load the tree and a new master would move the clock arrivals that
@@ -62,6 +86,9 @@ proc kept_reason {inst} {
   }
   if {[$master isSequential]} {
     return "register or clock gate"
+  }
+  if {[dict exists $::port_cells $name]} {
+    return "port path"
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -235,6 +235,9 @@ set port_gate_pads        6
 set port_gate_slack       20.0
 set port_gate_window      25.0
 set port_gate_step        15.0
+# Master of the clock buffers below such a gate, or empty to keep the tree
+# builder's
+set port_gate_tree_buffer {}
 
 # The SRAMs' clock pins are taken off the tree and driven by buffers of
 # their own, hung on a buffer of the register tree. Each SRAM clock is built

@@ -16,8 +16,21 @@ set macro_power_mw        {fakeram_256x128 4.572 fakeram_256x64 2.858 fakeram7_1
 # The SLVT gate takes 23 to 30 ps less setup at its enable than the RVT one
 # (first grade build, routed, SS), on the 14 gates whose enable a port drives.
 set port_gate_master      ICGx1_ASAP7_75t_SL
+# The tree builder moves each gate back towards its registers (the fill
+# gate from (163.5, 24.0) to (151.7, 64.3) um on seed 1). Held where the
+# move put it (FIRM through the tree, tried once), the gate drove a longer
+# clock wire, was clocked earlier (enable -112 ps after the tree, against
+# -40) and ended at -13 ps after the ECO, so the tree builder keeps its way.
 set port_gate_pull        0.7
 set port_gate_window      30.0
+# The tree builder put BUFx4 below the fill link's gate (three levels for
+# 120 registers), which clocked the gate 167 ps ahead of the register mean
+# on the second placement seed, where its enable missed by 2.8 ps at
+# sign-off. With BUFx16f below every port gate its enable read +13.9 ps in
+# mode func at SS after the ECO; seed 1 gave up 2.8 ps at sign-off, where
+# the fill link's data inputs, whose registers the second pad makes later,
+# became the worst ends.
+set port_gate_tree_buffer BUFx16f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Global route
@@ -39,8 +52,8 @@ set setup_repair_options  {}
 # Hold pads keep 8 ps of setup. The fill link's input registers have about
 # 40 ps of setup at SS against +5 ps of hold at FF, and a pad that gives
 # 8 ps at FF takes about 18 ps at SS; at 12 ps the repair left them at
-# +4.7 ps. The guard also keeps a pad off the stem of fil_valid, whose gate
-# now stands beside the pin with about 11 ps of setup at its enable.
+# +4.7 ps. The guard also keeps a pad off the stem of fil_valid, whose
+# gate's enable keeps about 10 ps of setup.
 set hold_setup_guard      8
 
 # ----------------------------------------------------------------------
@@ -83,6 +96,13 @@ set leakage_swaps {
                           SL    R
                           SL    L
 }
+
+# Cells on port paths keep their Vt (1 = on), the paths of the static
+# ports below excepted. On seed 2 the recovery had taken req1_ready from
+# +57.7 to -2.9 ps in mode func at SS, where the flow's constraints still
+# read it above the 25 ps margin.
+set leakage_port_paths    1
+set leakage_static_ports  {core_clk cmd_clk core_rst_n cmd_rst_n scan_en test_mode}
 
 # Each batch takes the cells whose slack clears the margin by the next step
 # (ps), so the widest slack goes first.
