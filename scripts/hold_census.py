@@ -508,8 +508,18 @@ def census(arguments):
     if missing:
         raise CensusError(f"{len(missing)} spares of {arguments.spares} are not in the final netlist, "
                           f"such as {missing[0]}")
-    origins = Origins(snapshots, final_cells, re.compile(arguments.hold_name), spares)
+    hold_name = re.compile(arguments.hold_name)
+    origins = Origins(snapshots, final_cells, hold_name, spares)
     stages = origins.stages
+    # An ECO round is one snapshot of its setup and its hold repair, so a
+    # gate of logic that the round's setup repair rebuilt (the 1.2 GHz
+    # grade) reads as put in by a hold step. A cell of a hold step that is
+    # no passage, no delay cell and not named as a hold buffer is such a
+    # gate, and is counted with the rebuilt logic below.
+    for name in [name for name in origins.hold
+                 if not final.is_passage(name) and not DELAY_CELL.match(final_cells[name])
+                 and not hold_name.match(name)]:
+        del origins.hold[name]
     hold_cells = set(origins.hold)
     # Setup repair that may rebuild logic (the 1.2 GHz grade) puts in gates
     # of several inputs, which are no passage and are not traced. A hold
