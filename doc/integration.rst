@@ -910,25 +910,25 @@ named in the README.
 ========================  ==========================  =========================
 Figure                    1.05 GHz part               1.2 GHz grade
 ========================  ==========================  =========================
-Sign-off run, commit      signoff-8, 2997e9a          rel13-g, bad3019
+Sign-off run, commit      signoff-8, 2997e9a          rel13b-g, e9883e9
 core_clk period in func   0.952 ns                    0.833 ns
-Setup slack SS / TT / FF  +24.8 / +162.2 / +220.1 ps  +10.5 / +87.7 / +125.6 ps
-Hold slack SS / TT / FF   +23.0 / +18.0 / +7.9 ps     +21.8 / +15.5 / +8.7 ps
-Cell area                 16,282 um2                  16,562 um2
-Instances, final netlist  110,772                     110,856
-RVT / LVT / SLVT, final   84.6 / 12.0 / 3.3%          90.3 / 7.4 / 2.3%
+Setup slack SS / TT / FF  +24.8 / +162.2 / +220.1 ps  +7.7 / +93.8 / +131.2 ps
+Hold slack SS / TT / FF   +23.0 / +18.0 / +7.9 ps     +21.5 / +15.3 / +8.5 ps
+Cell area                 16,282 um2                  16,525 um2
+Instances, final netlist  110,772                     110,833
+RVT / LVT / SLVT, final   84.6 / 12.0 / 3.3%          89.0 / 7.9 / 3.1%
 Workload power at TT      178.2 mW                    203.4 mW
 Leakage at TT             3.18 mW                     3.18 mW
 Static drop               1.64% (11.5 mV)             1.88% (13.1 mV)
-Clock insertion at SS     0.361 ns                    0.377 ns
-Clock skew, port skew     37.7 ps, 16.8 ps            46.0 ps, 24.0 ps
+Clock insertion at SS     0.361 ns                    0.376 ns
+Clock skew, port skew     37.7 ps, 16.8 ps            50.2 ps, 26.2 ps
 ========================  ==========================  =========================
 
 The grade's power is that of the workload at 1.2 GHz, with the SRAMs'
 access power scaled by the access rate. Its leakage recovery returned
-13,450 data cells to a higher Vt after the ECO, which took the flow's
-leakage at TT from 3.251 to 3.174 mW, combinational cells from 0.111 to
-0.034 mW. The SRAMs hold 3.09 mW of it in both grades, so the block's
+12,322 data cells to a higher Vt after the ECO, none of them on a port
+path, which took the flow's leakage at TT from 3.228 to 3.169 mW,
+combinational cells from 0.102 to 0.043 mW. The SRAMs hold 3.09 mW of it in both grades, so the block's
 leakage barely moves with the logic's Vt. A top that uses the grade's
 models must time the block at 0.833 ns: the models' arcs hold the grade's
 clock-to-output and setup, and its port budgets are those of the part in ns.

@@ -1585,28 +1585,31 @@ column holds the capture register's setup, or the output budget, with the
 uncertainty of 30 ps and less the pessimism removed on the common clock
 path (ps).
 
-===================  =====  ======  ======  =====  =====  =======  ======================
-Class                Slack  Launch  Output  Cells  Wires  Capture  Setup, budget,
-                                                                   uncertainty
-===================  =====  ======  ======  =====  =====  =======  ======================
-Lane output word     +22.1  414.7   55.2    592.3  77.3   356.8    28.1
-Response ready       +18.6  855.8   0.0     238.5  23.4   354.1    50.8
-Fill gate enable     +15.7  953.5   0.0     27.6   10.2   241.3    67.2
-Output gate enable   +11.4  866.6   0.0     141.0  27.3   279.8    66.7
-Request gate enable  +23.0  814.9   0.0     177.1  8.4    259.3    68.8
-Context SRAM read    +27.0  387.9   239.8   478.2  8.4    345.6    37.4
-Way SRAM write       +23.9  404.0   77.8    562.2  42.7   334.6    57.0
-Reset gate           +20.1  22.2    0.0     225.9  44.8   n/a      bound 833,
-                                                                   budget 520
-Command stop         +75.3  398.6   103.3   201.4  7.9    346.7    budget 380
-===================  =====  ======  ======  =====  =====  =======  ======================
+===================  ======  ======  ======  =====  =====  =======  ======================
+Class                Slack   Launch  Output  Cells  Wires  Capture  Setup, budget,
+                                                                    uncertainty
+===================  ======  ======  ======  =====  =====  =======  ======================
+Lane output word     +19.3   408.2   64.1    561.8  88.9   362.1    53.0
+Response ready       +23.2   855.2   0.0     227.6  24.2   347.6    50.3
+Fill gate enable     +28.9   951.7   0.0     28.3   12.8   256.8    68.2
+Output gate enable   +17.7   858.9   0.0     153.0  32.2   295.5    66.8
+Request gate enable  +19.7   812.8   0.0     182.4  8.3    258.8    68.7
+Context SRAM read    +26.8   388.1   239.8   481.8  8.7    344.8    32.7
+Way SRAM write       +28.5   395.8   80.4    555.5  50.6   334.8    57.0
+Reset gate           +32.1   22.2    0.0     215.5  43.1   n/a      bound 833,
+                                                                    budget 520
+Command stop         +119.0  397.2   104.3   169.5  6.8    346.1    budget 380
+===================  ======  ======  ======  =====  =====  =======  ======================
 
-The ends are ``u_lane1.out_word_q[53]``, ``u_lane1.win_bank_req_q[1]``,
+The ends are ``u_lane1.out_word_q[59]``, ``u_lane0.win_bank_req_q[0]``,
 the fill gate, lane 0's output gate, lane 3's request gate,
-``u_lane2.win_set_q[24]``, ``u_bank2.u_way0.u_ram/we_in``, ``fil_credit``
-and ``req0_ready``, on the release layout of the grade (build
-rel13-g). The reset gate's path is bounded by a maximum delay without
-clock latency, so it has no capture clock.
+``u_lane2.win_set_q[26]``, ``u_bank2.u_way1.u_ram/we_in``, ``fil_credit``
+and ``req3_ready``, on the release layout of the grade (build
+rel13b-g). The reset gate's path is bounded by a maximum delay without
+clock latency, so it has no capture clock. Its slack equals sign-off's
+(+32.1 ps); the other ends are not among the paths that sign-off reports,
+whose worst end is a fill link data input at +7.7 ps, a class that the
+table does not hold.
 
 The classes are closed as follows.
 
@@ -1632,22 +1635,41 @@ enable a port drives (the four lanes' output and request gates, the fill
 gate, the command words' gates and the completion data gate) are found by
 the timing graph before the tree and built as follows.
 
-1. Each gate is moved 70% of the way towards the pin of its port, so that
-   the enable's wire is short, and the tree is then built from its new
-   place. The fill gate's enable comes straight from ``fil_valid`` through
-   the input buffer.
+1. Each gate is moved 70% of the way towards the pin of its port, and the
+   tree is then built from its new place. The tree builder moves clock
+   gates back towards their registers (the fill gate from (163.5, 24.0) to
+   (151.7, 64.3) um on the released placement), and it keeps its way: held
+   where the move put it, the fill gate drove a longer clock wire, was
+   clocked earlier (its enable read -112 ps after the tree, against -40)
+   and ended at -13 ps after the ECO. The fill gate's enable comes from
+   ``fil_valid`` through the input buffer.
 2. After the tree, each gate takes the SLVT master of the same footprint,
    whose enable setup is 23 to 30 ps shorter than the RVT one's. Swapped
    before the tree, the gates made the whole tree 50 ps longer (latency 388
    to 422 ps against 338 to 369).
-3. Each gate whose enable still has less than 20 ps of setup on the tree's
+3. The tree builder balances each gate's registers against the mean with
+   the buffers it picks below the gate: BUFx4 in three levels for the fill
+   gate's 120 registers, which clocked that gate 167 ps ahead of the mean
+   on placement seed 2. The buffers below each gate (the subtree's root
+   buffer excepted) therefore take BUFx16f, and the registers, now earlier
+   and closer together, leave the pads more room.
+4. Each gate whose enable still has less than 20 ps of setup on the tree's
    estimates gets BUFx2 pads ahead of its clock pin, one at a time, about
    25 ps each, as far as its registers, which sit on port paths, stay
    within 30 ps of the register mean (the clock check allows 41.7 ps).
 
+With the larger subtree buffers the fill gate takes two pads where it took
+one. On placement seed 2 its enable, which had missed by 2.8 ps at
+sign-off, read +13.9 ps in mode ``func`` at SS on the flow's extraction
+after the ECO (run subtree-2). The fill link's data inputs, whose
+registers the second pad makes later, then carry the least setup of the
+block at sign-off: +7.7 ps on seed 1 (against +10.5 ps at lane 0's output
+gate without the change) and +6.2 ps on seed 2 (*Run record: release 1.3*,
+section 3.5).
+
 A hold pad on a port's stem delays the enable too. Hold repair keeps 8 ps
 of setup at SS in the grade, which keeps such pads off the stem of
-``fil_valid``, whose gate now stands beside the pin. A setup uncertainty of
+``fil_valid``. A setup uncertainty of
 20 ps more on the gates' clock pins for the length of each repair was tried
 and dropped: while any enable read below the guard, the repair padded no
 end at all, and the fill link's input registers kept +7.3 ps of hold where
@@ -1691,7 +1713,14 @@ its margin. Only a cell whose twin of the same footprint is approved and not
 barred by the flow is swapped, so the compare trees' LVT XNOR2 keep their
 Vt. The clock network, the SRAM clock feeds, the registers and clock gates,
 the hold delay cells and hold buffers, the ties, the spares and every
-dont_touch cell stay out. Every swap keeps its footprint, so no wire moves.
+dont_touch cell stay out, and so do the cells on port paths: the fan-out
+of every input to the first registers and the fan-in of every output, the
+clocks, resets, ``scan_en`` and ``test_mode`` excepted, about 5,500 cells.
+The flow's constraints, read with both corners, take other reference
+registers for the port budgets than sign-off's mode ``func`` at SS alone;
+on placement seed 2 the recovery took ``req1_ready`` from +57.7 to
+-2.9 ps in mode ``func`` at SS while the flow read it above its margin.
+Every swap keeps its footprint, so no wire moves.
 The step then times each mode at SS, TT and FF with the mode constraints in
 a session of its own, and fails where setup at SS or hold at FF fell below
 the lower of its margin and its slack before.
