@@ -17,6 +17,11 @@ release 1.2: every flow change of the grade is held by a setting of
 flow/settings_1200.tcl or a make variable of the grade, and the default
 build gave release 1.2's final DEF byte for byte after each step (builds
 default-1 to default-4, compared with the final DEF rebuilt from 2997e9a).
+After the changes of 89e2c09 (the clock constraints' setup uncertainties
+written as values again) and 1f8c20d (the port gates' subtree buffers and
+the leakage recovery's port paths, both grade settings), the part was
+rebuilt from synthesis on and gave the same final DEF (build default-5),
+and the grade's build at 89e2c09 gave bad3019's final DEF.
 
 The grade was brought to closure in the builds g1 to g13 below, each a
 whole layout from synthesis to fill on 8 threads (about 8 minutes).
@@ -148,44 +153,98 @@ worse in mode ``func``. The recovery keeps 25 ps since (g10b).
 3.5 Placement seed
 ------------------
 
-The grade was built a second time with placement seed 2 and everything
-else as released (``make finish GRADE=1200 PLACE_SEED=2
-GRADE_BUILD=build/grade_1200_seed2``, run seed-2), and timed by sign-off
-(``signoff run --only slack``). The two sign-off slacks are given below
-(ps).
+The grade was first built a second time with placement seed 2 and
+everything else as in bad3019, the first cut of release 1.3 (``make finish
+GRADE=1200 PLACE_SEED=2 GRADE_BUILD=build/grade_1200_seed2``, run seed-2),
+and timed by sign-off (``signoff run --only slack``). It missed setup by
+2.8 ps at SS at the fill gate's enable from ``fil_valid``, the only end of
+52,884 that missed, with hold at +8.2 ps; seed 1 kept +10.5 ps. The same
+layout, timed by sign-off with a design file whose core_clk period was
+0.836 ns (a copy outside the project, run seed2-836), passed with +0.2 ps,
+so 0.836 ns was the fastest period that closed seed 2 before the changes
+below.
 
-=======  =========  =======  ===============================================
-Seed     Setup SS   Hold FF  Worst setup end
-=======  =========  =======  ===============================================
-1        +10.5      +8.7     rsp0_ready to lane 0's output gate enable
-2        -2.8       +8.2     fil_valid to the fill gate enable, the only end
-                             of 52,884 that misses
-=======  =========  =======  ===============================================
+The cause lay in the fill gate's clock. Its enable path after the pin was
+two buffers and 75 um of wire, the same on both seeds within 20 ps, while
+the gate was clocked 167 ps ahead of the register mean. Three changes were
+tried, each on seeds 1 and 2 from placement on (builds build/x1 and
+build/x2, 8 and 7 threads):
 
-On seed 2 the flow read -0.8 ps in mode ``func`` at SS, at the fill link's
-input register ``u_fill_link.fill[22]``, and -18.7 ps on its own
-``test_mode`` bound to ``fil_credit``. The grade's closure therefore rests
-on the placement at the fill link: the fill gate's enable from
-``fil_valid``, whose margin is the gate's distance from its pin, the input
-registers' window of about 45 ps between setup at SS and hold at FF, and
-the arrival of the fixed ``test_mode`` trunk at the reset multiplexer. This
-was not mended in release 1.3.
+1. Run gate-hold: the port gates held where the move towards their pins
+   put them (FIRM) while the tree was built, since the tree builder had
+   moved the fill gate back from (163.5, 24.0) to (151.7, 64.3) um. The
+   gate then drove a longer clock wire and was clocked earlier (its
+   enable read -112 ps after the tree, against -40), and the ECO ended at
+   -13.1 ps on seed 1 and -2.5 ps on seed 2 (flow's constraints). Dropped.
+2. Run subtree-2 (seed 2) and a seed-1 build beside it: the clock buffers below each port gate take
+   BUFx16f after the tree (the tree builder had put BUFx4 in three levels
+   below the fill gate), so that the gates' registers come out earlier and
+   closer together and the pads may clock the gates later within the
+   30 ps window. The fill gate took two pads where it took one. On seed 2
+   its enable read +13.9 ps in mode ``func`` at SS on the flow's
+   extraction after the ECO, but the leakage recovery then took
+   ``req1_ready`` from +57.7 to -2.9 ps in mode ``func`` at SS, where the
+   flow's constraints read it above the 25 ps margin, and the stage failed
+   its own check. The seed-1 build passed sign-off's timing at +7.7 ps,
+   the fill link's data inputs then the worst ends.
+3. Runs subtree-1, seed2-b and seed3-b: change 2, and the leakage
+   recovery keeps the cells of port paths at their Vt (about 5,500 cells,
+   the static ports' paths excepted). On seed 1 sign-off read +7.7 ps, as
+   without it. Kept, and committed as 1f8c20d.
+
+With the third, the seeds gave the sign-off slacks below (ps), each build
+timed by ``signoff run --only slack`` on its own configuration copy.
+
+=======  =========  =======  ==========  ======================================
+Seed     Setup SS   Hold FF  Run         Worst setup end
+=======  =========  =======  ==========  ======================================
+1        +7.7       +8.5     subtree-1   fil_data[42] to u_fill_link.fill[42]
+2        +6.2       +7.8     seed2-b     fil_data[100] to
+                                         u_fill_link.fill[100]
+3        +15.8      +8.4     seed3-b     rsp0_ready to
+                                         u_lane0.free_slot_q[6]
+=======  =========  =======  ==========  ======================================
+
+Subtree-1's final DEF equals that of the release build rel13b-g.
+
+The flow's own ``test_mode`` bound to the gated outputs, which sign-off
+does not time since it holds ``test_mode`` at 0 in both modes, read
+-30.3 ps at ``fil_credit`` after the ECO on seed 2 (-18.7 ps before the
+changes), +4.3 ps on seed 1 and +15.1 ps on seed 3: that bound still rests
+on the placement of the reset multiplexer's logic, and stays open
+(signoff/pending, grade_1200_seed).
 
 4 Release runs
 ==============
 
+4.1 First cut, bad3019
+----------------------
+
+``make signoff GRADE=1200`` was first run on a clean clone of commit
+bad3019, which held the grade's first views, in an empty build folder on 8
+threads (run rel13-g, 41 minutes): SIGNOFF PASS, 29 passed, every own
+check passing, setup +10.5 ps at SS and hold +8.7 ps at FF. ``signoff run
+--release`` on that build (run rel13-r, 32 minutes) ended in SIGNOFF PASS,
+30 passed. Its final DEF equalled that of the development build g13. The
+placement-seed study of section 3.5 then changed the grade's flow, so
+these runs are superseded by those of section 4.2; their figures are kept
+in the runs table.
+
+4.2 Release, e9883e9
+--------------------
+
 ``make signoff GRADE=1200`` was run once on a clean clone of commit
-bad3019, which holds the grade's views, in an empty build folder on 8
-threads (run rel13-g). It synthesized the RTL at 0.833 ns, built every
-stage to the GDS (three ECO rounds, the leakage recovery and the fill
-included), built the views, ran ``signoff run signoff/seim_asr_1200.toml
---record`` and the project's own checks, in 41 minutes. Its final DEF
-equals that of the development build g13 byte for byte. The summary
-follows.
+e9883e9, which holds the grade's views written from the flow of 1f8c20d,
+in an empty build folder on 8 threads (run rel13b-g). It synthesized the
+RTL at 0.833 ns, built every stage to the GDS (the ECO rounds, the leakage
+recovery and the fill included), built the views, ran ``signoff run
+signoff/seim_asr_1200.toml --record`` and the project's own checks, in 45
+minutes. Its final DEF equals that of the development build subtree-1 byte
+for byte. The summary follows.
 
 ::
 
-    == release run of bad3019
+    == release run of e9883e9
     PASS  design-check         PASS  signoff-run
     PASS  scan-shift-routed    PASS  scan-chains-routed
     PASS  spares-check         PASS  x-check
@@ -196,54 +255,63 @@ follows.
     levels, faults, record
 
 ``signoff run signoff/seim_asr_1200.toml --release`` on the same build
-(run rel13-r, 32 minutes) ended in SIGNOFF PASS, 30 passed, with the
-record of rel13-g compared (20 of 20 items) and frozen, antenna, levels and
-faults not applicable. CI passed on a clean checkout of 05ed657 with an
-empty HOME in 30 minutes, the grade's placement and early sign-off
-included.
+(run rel13b-r, 38 minutes) ended in SIGNOFF PASS, 30 passed, with the
+record of rel13b-g compared (20 of 20 items) and frozen, antenna, levels
+and faults not applicable. A first attempt of that run stopped when the
+machine's disk filled beside a CI run, and was run again in a fresh output
+folder. CI passed on a clean checkout of 82524a8 with an empty HOME in 33
+minutes, the grade's placement and early sign-off included; the commits
+after it change the documents, the records and a pending row.
 
 The grade's figures beside release 1.2's are given below.
 
 =========================================  ==========================  ==========================
-Figure                                     1.05 GHz part (signoff-8)   1.2 GHz grade (rel13-g)
+Figure                                     1.05 GHz part (signoff-8)   1.2 GHz grade (rel13b-g)
 =========================================  ==========================  ==========================
-Setup slack SS / TT / FF (func)            +24.8 / +162.2 / +220.1     +10.5 / +87.7 / +125.6
-Hold slack SS / TT / FF                    +23.0 / +18.0 / +7.9        +21.8 / +15.5 / +8.7
-Cell area                                  16,282 um2                  16,562 um2
+Setup slack SS / TT / FF (func)            +24.8 / +162.2 / +220.1     +7.7 / +93.8 / +131.2
+Hold slack SS / TT / FF                    +23.0 / +18.0 / +7.9        +21.5 / +15.3 / +8.5
+Cell area                                  16,282 um2                  16,525 um2
 Utilization, netlist after the scan swap   61.53%                      61.92%
 Utilization after placement and repair     65.72%                      66.19%
-RVT / LVT / SLVT of the final netlist      84.6 / 12.0 / 3.3%          90.3 / 7.4 / 2.3%
-RVT / LVT / SLVT before leakage recovery   as final                    79.1 / 12.8 / 8.1%
-Flow's power at TT, before and after       none                        177.79 and 176.41 mW
+RVT / LVT / SLVT of the final netlist      84.6 / 12.0 / 3.3%          89.0 / 7.9 / 3.1%
+RVT / LVT / SLVT before leakage recovery   as final                    79.0 / 13.1 / 8.0%
+Flow's power at TT, before and after       none                        177.48 and 176.40 mW
 leakage recovery
-Flow's leakage at TT, before and after     none                        3.251 and 3.174 mW
+Flow's leakage at TT, before and after     none                        3.228 and 3.169 mW
 Sign-off workload power, leakage at TT     178.2 mW, 3.18 mW           203.4 mW, 3.18 mW
 Static drop                                1.64% (11.5 mV)             1.88% (13.1 mV)
-Hold cells, delay cells (census)           8,113, 7,779                8,002, 7,718
-Clock insertion at SS, skew, port skew     0.361 ns, 37.7, 16.8 ps     0.377 ns, 46.0, 24.0 ps
-Clock slew at register pins, TT            27.2 ps                     34.7 ps
+Hold cells, delay cells (census)           8,113, 7,779                8,133, 7,478
+Clock insertion at SS, skew, port skew     0.361 ns, 37.7, 16.8 ps     0.376 ns, 50.2, 26.2 ps
+Clock slew at register pins, TT            27.2 ps                     32.7 ps
 Router violations                          0                           0
-Instances of the final netlist             110,772                     110,856
+Instances of the final netlist             110,772                     110,833
 =========================================  ==========================  ==========================
 
 The power figures of the leakage recovery are the flow's ``report_power``
 at TT with its default activity; sign-off's are those of the workload. The
-census of the grade counts its spares apart (1,496, of them 68 delay cells
-and 136 buffers) and 523 gates of logic that setup repair rebuilt, which
-are not hold cells.
+leakage recovery swapped 12,322 cells (6,870 LVT to RVT, 4,267 SLVT to
+RVT, 1,185 SLVT to LVT) and left about 5,500 cells of port paths alone.
+The census of the grade counts its spares apart (1,496, of them 68 delay
+cells and 136 buffers) and 2,062 gates of logic that setup repair rebuilt,
+which are not hold cells; one of them (remap43187), rebuilt in the first
+ECO round, had stopped the census, which took every cell of an ECO round
+for a hold cell until 82524a8. Skew rose from 46.0 to 50.2 ps and port
+skew from 24.0 to 26.2 ps against rel13-g; which registers set them was
+not read.
 
-The grade's metal-only ECO tests were run once on that layout, in the
+The grade's metal-only ECO tests were run on that layout, in the
 development build whose final DEF it equals (``make eco-stage-test
-eco-grade-test GRADE=1200``): the empty list left the DEF as it was, the
-one-gate list passed, M2 and M3 frozen were rejected, 13 bad lists were
-refused, the hold case was repaired with spares, GRADE=1050 and a stale
-design file were refused, and the setup case failed on setup at 0.833 ns
-and passed at 0.952 ns.
+eco-hold-test eco-grade-test eco-guard-test GRADE=1200``): the empty list
+left the DEF as it was, the one-gate list passed, M2 and M3 frozen were
+rejected, 13 bad lists were refused, the hold case was repaired with a
+spare delay cell (+12.9 ps), GRADE=1050 and a stale design file were
+refused, and the setup case failed on setup at 0.833 ns (-37.9 ps at
+``u_fill_link.fill[91]``) and passed at 0.952 ns. The test cases chosen on
+bad3019's layout served unchanged.
 
-The 1.05 GHz part was rebuilt from the flow of release 1.3 four times
-during the work, on 8 threads, and its final DEF equalled release 1.2's
-(2997e9a) byte for byte each time. ``make signoff`` of the part on a clean
-checkout of release 1.3 is recorded in section 5.
+The period budget of section 21.1 of the specification was written again
+by ``make path-budget GRADE=1200`` on the development build, with
+rel13b-g's SS parasitics.
 
 5 The 1.05 GHz part
 ===================

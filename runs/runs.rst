@@ -87,6 +87,14 @@ seed-2     bad3019  timing chk  -0.003       -0.003      0.008       n/a       0
 rel13-g    bad3019  full run    0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
 rel13-r    bad3019  --release   0.011        0.000       0.009       n/a       0      16,562      release_1_3.rst
 rel13-p    5e6e845  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_3.rst
+seed2-836  bad3019  timing chk  0.000        0.000       0.008       n/a       0      n/k         release_1_3.rst
+gate-hold  a90d99d  ECO (g)     -0.013       n/k         n/k         n/a       n/k    n/k         release_1_3.rst
+subtree-2  a90d99d  ECO (g)     -0.030       n/k         0.010       n/a       0      n/k         release_1_3.rst
+subtree-1  1f8c20d  timing chk  0.008        0.000       0.008       n/a       0      n/k         release_1_3.rst
+seed2-b    1f8c20d  timing chk  0.006        0.000       0.008       n/a       0      n/k         release_1_3.rst
+seed3-b    1f8c20d  timing chk  0.016        0.000       0.008       n/a       0      n/k         release_1_3.rst
+rel13b-g   e9883e9  full run    0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
+rel13b-r   e9883e9  --release   0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -117,4 +125,12 @@ run without --record.
 commit named; g1 to g12 were builds of the closure runs and their ECO rows
 are the flow's own, their timing-check rows sign-off's ``--only slack`` on
 a copy of the build. g13 is the development build whose final DEF equals
-rel13-g's, and seed-2 the same flow with placement seed 2.
+rel13-g's, and seed-2 the same flow with placement seed 2. Seed2-p836 is
+seed-2's layout timed at a core_clk period of 0.836 ns. Gate-hold (port
+gates held through the tree) and subtree-2 (BUFx16f below the port gates,
+placement seed 2, which stopped in the leakage stage) are the working tree
+on top of a90d99d, with gate-hold's row from seed 1 and both slacks the
+flow's constraints, where subtree-2's worst end is the ``test_mode``
+bound. Subtree-1, seed2-b and seed3-b are the flow of 1f8c20d (the first
+two from the working tree that became it, whose later edits were comments)
+with placement seeds 1, 2 and 3; subtree-1's final DEF equals rel13b-g's.

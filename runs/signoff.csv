@@ -58,16 +58,16 @@ seim_asr_1200,bench_peak_resolutions_per_cycle,4
 seim_asr_1200,bench_resolutions_per_cycle,2.593
 seim_asr_1200,bench_window_end_ns,2360.6
 seim_asr_1200,bench_window_start_ns,1109.6
-seim_asr_1200,cell_area_um2,16562.2
+seim_asr_1200,cell_area_um2,16524.8
 seim_asr_1200,core_area_um2,77787.2
 seim_asr_1200,die_area_um2,78396.5
 seim_asr_1200,excepted_endpoints,21990
 seim_asr_1200,exceptions,18
-seim_asr_1200,hold_slack_ns,0.008652
+seim_asr_1200,hold_slack_ns,0.008463
 seim_asr_1200,max_delays_ns,10.833
 seim_asr_1200,period_ns,0.833
-seim_asr_1200,power_mw,203.427
-seim_asr_1200,setup_slack_ns,0.01053
+seim_asr_1200,power_mw,203.356
+seim_asr_1200,setup_slack_ns,0.007731
 seim_asr_1200,synth_cells,89901
 seim_asr_1200,timed_endpoints,106863
-seim_asr_1200,wire_length_um,1.0192e+06
+seim_asr_1200,wire_length_um,1.03186e+06

@@ -21,14 +21,14 @@ RTL, outline and pins: the 1.05 GHz part (core_clk 0.952 ns) and the
 
 The pictures are the routed block after the ECO stage, the 1.05 GHz part
 built from commit 2997e9a (`make routed-image`) and the 1.2 GHz grade from
-commit bad3019 (`make routed-image GRADE=1200`): way SRAMs along the north
+commit e9883e9 (`make routed-image GRADE=1200`): way SRAMs along the north
 edge of the west arm and under the notch, each row with its clock strip
 above it, context SRAMs beside the lanes on the west edge, payload SRAMs at
 the south edge and the mouth of the south arm.
 
 ## Release 1.3
 
-Release 1.3 is commit bad3019. It adds the 1.2 GHz grade of the block,
+Release 1.3 is commit e9883e9. It adds the 1.2 GHz grade of the block,
 core_clk at 0.833 ns, on the RTL (frozen at d001f05), outline, pins,
 abstract, notch pin order and spares of release 1.2, as a build of its own
 (`make ... GRADE=1200` into build/grade_1200), with its own design file,
@@ -41,27 +41,39 @@ built as released: its final DEF equals release 1.2's byte for byte, and
 its committed models changed only in their first line. `make signoff` of
 the part on a clean checkout of 5e6e845 (run rel13-p, 41 minutes) ended in
 SIGNOFF PASS (29 passed) with every own check passing and the figures of
-signoff-8.
+signoff-8; after the later flow changes, which touch the part through
+settings that it leaves empty, its build from the changed files gave the
+same final DEF again (build default-5).
 
-`make signoff GRADE=1200` was run once on a clean checkout of bad3019 in an
-empty build folder (run rel13-g, 41 minutes on 8 threads): it rebuilt every
-stage to the GDS, built the views, ran `signoff run
+Release 1.3 was first cut at bad3019 (runs rel13-g and rel13-r, SIGNOFF
+PASS, setup +10.5 ps). Built with placement seed 2, that flow missed setup
+by 2.8 ps at the fill gate's enable, so the grade's closure rested on one
+placement. Commit 1f8c20d gives the buffers below the 14 port gates
+BUFx16f, so that the pads can clock the gates later, and keeps the cells
+of port paths out of the leakage recovery; placement seeds 1, 2 and 3 then
+pass sign-off's timing at +7.7, +6.2 and +15.8 ps (runs subtree-1, seed2-b,
+seed3-b; *Run record: release 1.3*, section 3.5).
+
+`make signoff GRADE=1200` was run once on a clean checkout of e9883e9 in an
+empty build folder (run rel13b-g, 45 minutes on 8 threads): it rebuilt
+every stage to the GDS, built the views, ran `signoff run
 signoff/seim_asr_1200.toml --record` to SIGNOFF PASS (29 passed) and ran
-the project's own checks, all of which passed. The release run with the release bars (`signoff run
-signoff/seim_asr_1200.toml --release`) on the same build also ended in
-SIGNOFF PASS (30 passed, the record compared, run rel13-r, 32 minutes).
-The main figures against release 1.2 follow.
+the project's own checks, all of which passed. Its final DEF equals that of
+the development build subtree-1 byte for byte. The release run with the
+release bars (`signoff run signoff/seim_asr_1200.toml --release`) on the
+same build also ended in SIGNOFF PASS (30 passed, the record compared,
+run rel13b-r, 38 minutes). The main figures against release 1.2 follow.
 
-| Figure | 1.05 GHz part (2997e9a, signoff-8) | 1.2 GHz grade (bad3019, rel13-g) |
+| Figure | 1.05 GHz part (2997e9a, signoff-8) | 1.2 GHz grade (e9883e9, rel13b-g) |
 |---|---|---|
-| Setup slack SS / TT / FF (func) | +24.8 / +162.2 / +220.1 ps | +10.5 / +87.7 / +125.6 ps |
-| Hold slack SS / TT / FF | +23.0 / +18.0 / +7.9 ps | +21.8 / +15.5 / +8.7 ps |
-| Cell area, utilization of the scan netlist | 16,282 um2, 61.53% | 16,562 um2, 61.92% |
-| RVT / LVT / SLVT of the final netlist | 84.6 / 12.0 / 3.3% | 90.3 / 7.4 / 2.3% (79.1 / 12.8 / 8.1% before leakage recovery) |
-| Power and leakage at TT | 178.2 mW, 3.18 mW (workload) | 203.4 mW, 3.18 mW (workload); flow's report 177.79 -> 176.41 mW and leakage 3.251 -> 3.174 mW across the leakage recovery |
+| Setup slack SS / TT / FF (func) | +24.8 / +162.2 / +220.1 ps | +7.7 / +93.8 / +131.2 ps |
+| Hold slack SS / TT / FF | +23.0 / +18.0 / +7.9 ps | +21.5 / +15.3 / +8.5 ps |
+| Cell area, utilization of the scan netlist | 16,282 um2, 61.53% | 16,525 um2, 61.92% |
+| RVT / LVT / SLVT of the final netlist | 84.6 / 12.0 / 3.3% | 89.0 / 7.9 / 3.1% (79.0 / 13.1 / 8.0% before leakage recovery) |
+| Power and leakage at TT | 178.2 mW, 3.18 mW (workload) | 203.4 mW, 3.18 mW (workload); flow's report 177.48 -> 176.40 mW and leakage 3.228 -> 3.169 mW across the leakage recovery |
 | Static drop | 1.64% (11.5 mV) | 1.88% (13.1 mV) |
-| Hold cells, delay cells by repair | 8,113, 7,779 | 8,002, 7,718 |
-| Clock insertion at SS, skew, port skew | 0.361 ns, 37.7 ps, 16.8 ps | 0.377 ns, 46.0 ps, 24.0 ps |
+| Hold cells, delay cells by repair | 8,113, 7,779 | 8,133, 7,478 |
+| Clock insertion at SS, skew, port skew | 0.361 ns, 37.7 ps, 16.8 ps | 0.376 ns, 50.2 ps, 26.2 ps |
 | Router violations, die area | 0, 78,397 um2 | 0, 78,397 um2 |
 
 The grade closes by these steps, each set in flow/settings_1200.tcl or by
@@ -71,13 +83,14 @@ estimates after the SRAM clock pads had hidden up to 110 ps on the lanes'
 output words); the ECO may resize routed cells, which it had locked; setup
 repair prices 1% of the period at up to 10% of area and may rebuild logic;
 the 14 clock gates that a port enables are moved towards their pins,
-swapped to SLVT after the tree and clocked later within the port window;
-`test_mode` and `core_rst_n` run on fixed buffer trees; hold pads keep 8 ps
-of setup; the SRAM inputs are repaired with 21 ps of hold uncertainty, from
-the measured difference to sign-off's extraction (18.4 ps); and a leakage
-recovery returns 13,450 data cells to a higher Vt after the ECO. The
-metal-only ECO stage takes the grade from the layout that it starts from
-and refuses another (specification, section 20.5).
+swapped to SLVT after the tree, given BUFx16f below them and clocked later
+within the port window; `test_mode` and `core_rst_n` run on fixed buffer
+trees; hold pads keep 8 ps of setup; the SRAM inputs are repaired with
+21 ps of hold uncertainty, from the measured difference to sign-off's
+extraction (18.4 ps); and a leakage recovery returns 12,322 data cells,
+none on a port path, to a higher Vt after the ECO. The metal-only ECO
+stage takes the grade from the layout that it starts from and refuses
+another (specification, section 20.5).
 
 Because the new limits file is locked, a commit before release 1.3 fails
 the lock check when it is signed off beside today's locked files, and only
@@ -224,25 +237,25 @@ release 1.2 build (commit 2997e9a), with `--record`.
 | Committed views | equal to the rebuilt | LEF, three models and pin order equal (rebuilt, 5 of 5) | signoff-8, 2997e9a |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | signoff-8, 2997e9a |
 
-The targets of the 1.2 GHz grade, from run rel13-g (`make signoff
-GRADE=1200` on a clean checkout of bad3019), are listed below.
+The targets of the 1.2 GHz grade, from run rel13b-g (`make signoff
+GRADE=1200` on a clean checkout of e9883e9), are listed below.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at SS, TT and FF | SIGNOFF PASS (29 passed, 5 not applicable) | rel13-g, bad3019 |
-| Sign-off slack at 0.833 ns | not negative | setup +10.5 ps (func, SS, rsp0_ready to lane 0's output gate enable), hold +8.7 ps (FF, an SRAM write input) | rel13-g, bad3019 |
-| Hold at FF in both modes | at least +5 ps | +8.7 ps | rel13-g, bad3019 |
-| Delay cells inserted by repair | at most 10,000 | 7,718 (8,002 hold cells), the spares counted apart | hold census of the development build g13, whose final DEF equals rel13-g's |
-| SLVT share, banned and barred cells | at most 28%, none | 0.84% to 8.10% in the five netlists, 2.33% in the final one; none banned or barred, the leakage recovery's netlist included | cell audit, rel13-g |
-| Static drop | within 3% | 1.88% (13.1 mV), macro power scaled by the access rate | rel13-g |
-| Router violations | 0 | 0 | rel13-g |
-| Utilization of the scan netlist | 62 +- 1.5% | 61.92% | floorplan check, rel13-g |
-| Outline, LEF, notch pin order | equal to release 1.2's | equal (rebuilt check of the grade: LEF and pin order line by line) | rel13-g |
-| Spares | as in release 1.2, unchanged on the final database | 1,496 in 68 groups, all unchanged | spare check, rel13-g |
-| Scan chains | 16 core_clk chains, one cmd_clk chain | 1,548 or 1,549 and 313, shifted on the routed netlist | scan checks, rel13-g |
-| Throughput, latency | 2.4 per cycle, at most 9 cycles | 2.593, 8 cycles | rel13-g bench at 0.833 ns |
-| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF | model check, rel13-g |
-| Second placement seed | closure not resting on one placement | seed 2: setup -2.8 ps at SS (fil_valid to the fill gate enable, 1 of 52,884 ends), hold +8.2 ps; open | slack-seed2 |
+| Sign-off | SIGNOFF PASS in both modes at SS, TT and FF | SIGNOFF PASS (29 passed, 5 not applicable) | rel13b-g, e9883e9 |
+| Sign-off slack at 0.833 ns | not negative | setup +7.7 ps (func, SS, fil_data[42] to u_fill_link.fill[42]), hold +8.5 ps (FF, a tracker record register) | rel13b-g, e9883e9 |
+| Hold at FF in both modes | at least +5 ps | +8.5 ps | rel13b-g, e9883e9 |
+| Delay cells inserted by repair | at most 10,000 | 7,478 (8,133 hold cells), the spares counted apart | hold census of the development build subtree-1, whose final DEF equals rel13b-g's |
+| SLVT share, banned and barred cells | at most 28%, none | 0.84% to 7.98% in the five netlists, 3.06% in the final one; none banned or barred, the leakage recovery's netlist included | cell audit, rel13b-g |
+| Static drop | within 3% | 1.88% (13.1 mV), macro power scaled by the access rate | rel13b-g |
+| Router violations | 0 | 0 | rel13b-g |
+| Utilization of the scan netlist | 62 +- 1.5% | 61.92% | floorplan check, rel13b-g |
+| Outline, LEF, notch pin order | equal to release 1.2's | equal (rebuilt check of the grade: LEF and pin order line by line) | rel13b-g |
+| Spares | as in release 1.2, unchanged on the final database | 1,496 in 68 groups, all unchanged | spare check, rel13b-g |
+| Scan chains | 16 core_clk chains, one cmd_clk chain | 1,548 or 1,549 and 313, shifted on the routed netlist | scan checks, rel13b-g |
+| Throughput, latency | 2.4 per cycle, at most 9 cycles | 2.593, 8 cycles | rel13b-g bench at 0.833 ns |
+| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF | model check, rel13b-g |
+| Other placement seeds | closure not resting on one placement | seed 2: setup +6.2 ps at SS, hold +7.8 ps; seed 3: +15.8 and +8.4 ps (sign-off's timing alone); the flow's own `test_mode` bound reads -30.3 ps on seed 2, open | seed2-b, seed3-b, 1f8c20d |
 
 ## Status
 
@@ -278,14 +291,17 @@ crossing of the asynchronous reset assert into the synchronous resets is
 listed with a reason and not verified. The findings that stay open are
 these:
 
-- The grade's closure rests on its placement at the fill link: built with
-  placement seed 2 and nothing else changed, it missed setup by 2.8 ps at
-  SS at the fill gate's enable from `fil_valid` (sign-off, run
-  slack-seed2), and the flow read -18.7 ps on its own `test_mode` bound to
-  `fil_credit`. The fill link's input registers keep a window of about
-  45 ps between setup at SS and hold at FF, and the fill gate's enable
-  margin is its distance from its pin. Not mended; the fastest period that
-  closes on seed 2 was not measured.
+- The grade's sign-off timing no longer rests on one placement (seeds 1, 2
+  and 3 pass at +7.7, +6.2 and +15.8 ps), but the flow's own `test_mode`
+  bound to the gated outputs (specification, section 17), which sign-off
+  does not time because it holds `test_mode` at 0, reads -30.3 ps at
+  `fil_credit` on seed 2 (+4.3 ps on seed 1, +15.1 ps on seed 3); it rests
+  on where placement puts the reset multiplexers' logic (signoff/pending,
+  grade_1200_seed). Before 1f8c20d seed 2 missed sign-off by 2.8 ps at the
+  fill gate's enable, and its layout closed at 0.836 ns (run seed2-836).
+  Seed 1 gave up 2.8 ps of setup to the change (+10.5 to +7.7 ps): the
+  fill link's data inputs, whose registers the second clock pad makes
+  later, are now its worst ends.
 - The causes of the output-word loss (stale placement estimates in the
   global-route repair, and routed cells locked through the ECO's repair)
   are fixed for the grade only; the 1.05 GHz part keeps its released flow,
@@ -298,12 +314,17 @@ these:
   inputs keep +12.5 ps at sign-off. The cause is not removed.
 - The flow's port budgets, read with both corners loaded, take other
   reference registers than a session of one corner, which read the ready
-  outputs up to 10 ps worse in mode `func`; the leakage recovery keeps
-  25 ps for it rather than timing each mode in its own session.
+  outputs up to 10 ps worse in mode `func`, and on seed 2 far more
+  (`req1_ready` +57.7 to -2.9 ps across the recovery); the leakage
+  recovery keeps 25 ps and leaves the cells of port paths alone rather
+  than timing each mode in its own session.
 - The leakage recovery leaves registers and clock gates at their Vt
-  (sequential leakage 0.037 mW); the SRAMs hold 3.09 of the 3.17 mW.
+  (sequential leakage 0.023 mW); the SRAMs hold 3.09 of the 3.17 mW.
 - The grade's metal-only test cases name registers and spares of its
-  release layout and must be chosen again after a new layout.
+  release layout; they were chosen on bad3019's layout and still pass on
+  e9883e9's (eco-stage-test, eco-hold-test, eco-grade-test and
+  eco-guard-test, run in the development build subtree-1), but a new layout
+  may need them chosen again.
 - A metal-only change routes each touched net anew, so joining a long net
   takes all its old layers (M1 to M7 for the tracker rehearsal).
 - Neither rehearsal changes what the testbench sees, so their equivalence
@@ -312,7 +333,7 @@ these:
   still survives the shorter mutant run of CI, so its row stays.
 
 The figures of this README come from signoff-8 on commit 2997e9a for the
-1.05 GHz part and from rel13-g on commit bad3019 for the 1.2 GHz grade,
+1.05 GHz part and from rel13b-g on commit e9883e9 for the 1.2 GHz grade,
 unless a row names another run.
 
 ## Building and testing
