@@ -260,8 +260,9 @@ record of rel13b-g compared (20 of 20 items) and frozen, antenna, levels
 and faults not applicable. A first attempt of that run stopped when the
 machine's disk filled beside a CI run, and was run again in a fresh output
 folder. CI passed on a clean checkout of 82524a8 with an empty HOME in 33
-minutes, the grade's placement and early sign-off included; the commits
-after it change the documents, the records and a pending row.
+minutes, the grade's placement and early sign-off included, and again on
+a clean checkout of 74ef651, which holds these records, in 40 minutes
+beside run rel13c-p.
 
 The grade's figures beside release 1.2's are given below.
 
@@ -324,3 +325,10 @@ both grades beside it, ended in SIGNOFF PASS (29 passed, the lock check
 among them), and every own check passed. Its figures equal signoff-8's:
 setup +24.8 ps at SS, hold +7.9 ps at FF, cell area 16,282 um2 and
 178.25 mW, so runs/signoff.csv kept its rows.
+
+After the changes of section 3.5, ``make signoff`` of the part was run
+again on a clean checkout of 74ef651 in an empty build folder on 8 threads
+(run rel13c-p, 50 minutes, beside a CI run). Its final DEF again equals
+release 1.2's byte for byte; sign-off ended in SIGNOFF PASS (29 passed),
+every own check passed, and its figures equal signoff-8's, so
+runs/signoff.csv kept the part's rows.

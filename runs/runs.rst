@@ -95,6 +95,7 @@ seed2-b    1f8c20d  timing chk  0.006        0.000       0.008       n/a       0
 seed3-b    1f8c20d  timing chk  0.016        0.000       0.008       n/a       0      n/k         release_1_3.rst
 rel13b-g   e9883e9  full run    0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
 rel13b-r   e9883e9  --release   0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
+rel13c-p   74ef651  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_3.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

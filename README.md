@@ -41,9 +41,11 @@ built as released: its final DEF equals release 1.2's byte for byte, and
 its committed models changed only in their first line. `make signoff` of
 the part on a clean checkout of 5e6e845 (run rel13-p, 41 minutes) ended in
 SIGNOFF PASS (29 passed) with every own check passing and the figures of
-signoff-8; after the later flow changes, which touch the part through
-settings that it leaves empty, its build from the changed files gave the
-same final DEF again (build default-5).
+signoff-8. After the later flow changes, which touch the part only through
+settings that it leaves empty, `make signoff` of the part on a clean
+checkout of 74ef651 (run rel13c-p, 50 minutes) again gave release 1.2's
+final DEF byte for byte, SIGNOFF PASS (29 passed), every own check
+passing and the figures of signoff-8.
 
 Release 1.3 was first cut at bad3019 (runs rel13-g and rel13-r, SIGNOFF
 PASS, setup +10.5 ps). Built with placement seed 2, that flow missed setup
