@@ -347,7 +347,7 @@ leakage-test: $(BUILD)/eco.odb tests/cases/leakage_kept.txt
 	  -log $(BUILD)/logs/leakage_test.log flow/leakage.tcl > /dev/null || status=$$?; \
 	grep '^leakage: refused' $(BUILD)/logs/leakage_test.log; \
 	test $$status -ne 0 && test ! -e $(BUILD)/leakage_named.odb \
-	  && for reason in 'clock network' 'SRAM clock' 'no approved twin' 'hold, tie' 'dont_touch'; do \
+	  && for reason in 'clock network' 'SRAM clock' 'no approved twin' 'hold, tie' 'dont_touch' 'port path'; do \
 	    grep -q "^leakage: refused .*, $$reason" $(BUILD)/logs/leakage_test.log || exit 1; done \
 	  && echo "leakage stage refuses tests/cases/leakage_kept.txt as it must"
 
