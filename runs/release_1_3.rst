@@ -308,7 +308,13 @@ rejected, 13 bad lists were refused, the hold case was repaired with a
 spare delay cell (+12.9 ps), GRADE=1050 and a stale design file were
 refused, and the setup case failed on setup at 0.833 ns (-37.9 ps at
 ``u_fill_link.fill[91]``) and passed at 0.952 ns. The test cases chosen on
-bad3019's layout served unchanged.
+bad3019's layout served unchanged. ``make leakage-test GRADE=1200`` was
+not run on the new layout before e9883e9 was released: run afterwards, it
+failed, because its case named a hold buffer (hold18559) of bad3019's
+layout that the new layout lacks. The case was named again on the new
+layout (85853a0) with a buffer on ``fil_valid``'s stem added for the
+port-path refusal, which the test now also wants (d28b2dd); it passes, and
+fails with that buffer left out of the case.
 
 The period budget of section 21.1 of the specification was written again
 by ``make path-budget GRADE=1200`` on the development build, with

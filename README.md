@@ -326,7 +326,9 @@ these:
   release layout; they were chosen on bad3019's layout and still pass on
   e9883e9's (eco-stage-test, eco-hold-test, eco-grade-test and
   eco-guard-test, run in the development build subtree-1), but a new layout
-  may need them chosen again.
+  may need them chosen again. The leakage test's case named a hold buffer
+  of bad3019's layout and failed on e9883e9's until it was named again
+  (85853a0); it now also holds a port-path cell.
 - A metal-only change routes each touched net anew, so joining a long net
   takes all its old layers (M1 to M7 for the tracker rehearsal).
 - Neither rehearsal changes what the testbench sees, so their equivalence
