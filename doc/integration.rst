@@ -373,6 +373,10 @@ block and the fabric.
   sides that leave reset in different cycles.
 * Fills for fetches sent before a core reset must not be delivered.
 
+A credit pulse is counted at the rising edge that samples it, so the block's
+first ``fil_credit``, and the fabric's first ``fet_credit``, is sampled at the
+16th rising edge after the release at the earliest.
+
 ----------------
 5 Scan and test
 ----------------

@@ -303,12 +303,18 @@ and the request resolves from a fresh fill.
 4.2 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit without a bank conflict, on a lane whose output is ready, is offered on
-``rspN_valid`` after the seventh edge following the edge that accepted it, and
-is taken at the eighth. The limit is 9. Each lane accepts at most one request
-per cycle, so the peak is four results per cycle when the four lanes' hits go
-to four different banks. Results of a miss leave when its fill has returned,
-with no bound set by the block.
+A hit without a bank conflict, on a lane whose output is ready, while the
+tracker has an unreserved entry, is offered on ``rspN_valid`` after the
+seventh edge following the edge that accepted it, and is taken at the eighth.
+The limit is 9. While every tracker entry is reserved, new requests wait in
+their windows, hits included. Each lane accepts at most one request per
+cycle, so the peak is four results per cycle when the four lanes' hits go to
+four different banks.
+
+Results of a miss leave when its fill has returned, with no bound set by the
+block. A parked request whose lane has no other request in flight, and whose
+output is ready, is offered on ``rspN_valid`` after the seventh edge following
+the edge that takes its fill, and is taken at the eighth.
 
 4.3 Transfers
 ~~~~~~~~~~~~~
@@ -579,10 +585,10 @@ The outcome of ``cmd_rst_n`` asserted alone, at any time, is given below.
 
 After every release of the core reset, the block writes all 256 entries of
 all four context copies to zero (invalid, epoch 0). This takes 256 cycles,
-during which ``reqN_ready`` stays 0 and no command is executed. Commands
-accepted meanwhile wait in the command FIFO. After initialization every
-request resolves as a context fault until a CTX_WRITE for its index has
-completed.
+during which no command is executed, and commands accepted meanwhile wait in
+the command FIFO. ``reqN_ready`` rises after the 256th rising edge after the
+release. After initialization every request resolves as a context fault
+until a CTX_WRITE for its index has taken effect (section 5.2).
 
 7.5 Credit-link start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,6 +607,10 @@ The rules below apply to both links.
   ``core_clk`` cycles after the release.
 * The fabric's side of both links must be out of reset by then, so that no
   pulse is lost between two sides that leave reset in different cycles.
+
+A credit pulse is counted at the rising edge that samples it, so the block's
+first ``fil_credit``, and the fabric's first ``fet_credit``, is sampled at the
+16th rising edge after the release at the earliest.
 
 -----------
 8 Test mode

@@ -269,9 +269,10 @@ forever. Without correction a stuck bit costs one fetch per access but never
 stops a request.
 
 An install replaces a valid way whose tag equals the key's, whatever its
-epoch, else the first invalid way, else the way at the bank's round-robin
-victim pointer, which moves only when it is used. A set therefore never holds
-two valid ways with one tag. The way is chosen in the install's TC cycle and
+epoch, else the lowest-numbered invalid way, else the way at the bank's
+victim pointer. A set therefore never holds two valid ways with one tag. Each
+bank's victim pointer starts at way 0 after a core reset and steps to the
+next way each time it is used. The way is chosen in the install's TC cycle and
 its word is written at the end of TC. Installs and KEY clears pass the bank
 pipeline as operations of their own, and the bank grants no request in their
 IS and TC cycles, so the first request after an install sees its word and its
