@@ -48,6 +48,14 @@ module asr_cmd_cdc
   logic cmd_reset_core_n;
   logic cmd_up;
   logic core_up;
+  logic core_reset_seen_cmd;
+  logic core_reset_seen_core;
+  logic cmd_reset_seen_core;
+  logic cmd_reset_seen_cmd;
+  logic core_wait_down;
+  logic core_open;
+  logic cmd_wait_down;
+  logic cmd_open;
 
   asr_reset_sync u_core_reset_cmd_sync (
     .clk        (cmd_clk),
@@ -63,9 +71,65 @@ module asr_cmd_cdc
     .rst_sync_n (cmd_reset_core_n)
   );
 
-  // Either reset flushes both sides, and both sides stay closed until both domains are up
+  // Either reset flushes both sides, and both sides stay closed until both domains are up.
+  // A side's pointers are cleared only at its own clock edges, so after its own reset a
+  // reading side also waits until it has seen the other side held in that reset and
+  // released again. Without this, a short reset could open the core side while the
+  // command side still shows its old write pointer, and the FIFO would look full of old
+  // words. The command side waits in the same way before it takes a completion, and its
+  // ready follows its own release, because an old read pointer can only hold it off. The
+  // two synchronizers of this handshake run through resets, so that a side in reset
+  // already sees the other.
+  always_ff @(posedge cmd_clk) begin
+    core_reset_seen_cmd <= ~core_reset_cmd_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    cmd_reset_seen_core <= ~cmd_reset_core_n;
+  end
+
+  asr_sync #(
+    .WIDTH (1)
+  ) u_core_reset_seen_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_reset_seen_cmd),
+    .sync_out (core_reset_seen_core)
+  );
+
+  asr_sync #(
+    .WIDTH (1)
+  ) u_cmd_reset_seen_sync (
+    .clk      (cmd_clk),
+    .rst_n    (1'b1),
+    .async_in (cmd_reset_seen_core),
+    .sync_out (cmd_reset_seen_cmd)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_wait_down <= 1'b1;
+      core_open <= 1'b0;
+    end else if (core_wait_down) begin
+      core_wait_down <= ~core_reset_seen_core;
+    end else if (!core_reset_seen_core) begin
+      core_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge cmd_clk) begin
+    if (!cmd_reset_n) begin
+      cmd_wait_down <= 1'b1;
+      cmd_open <= 1'b0;
+    end else if (cmd_wait_down) begin
+      cmd_wait_down <= ~cmd_reset_seen_cmd;
+    end else if (!cmd_reset_seen_cmd) begin
+      cmd_open <= 1'b1;
+    end
+  end
+
   assign cmd_up = cmd_reset_n & core_reset_cmd_n;
-  assign core_up = core_reset_n & cmd_reset_core_n;
+  assign core_up = core_reset_n & cmd_reset_core_n & core_open;
   assign command_flush = ~core_up;
 
   // --------------------------------------------------------------------
@@ -239,7 +303,7 @@ module asr_cmd_cdc
     .sync_out (completion_write_gray_cmd)
   );
 
-  assign completion_load = (completion_read_gray != completion_write_gray_cmd)
+  assign completion_load = cmd_open & (completion_read_gray != completion_write_gray_cmd)
                          & (~completion_out_valid | cpl_ready);
 
   always_ff @(posedge cmd_clk) begin

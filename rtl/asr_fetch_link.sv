@@ -30,17 +30,25 @@ module asr_fetch_link
   // Credits
   // --------------------------------------------------------------------
 
+  // A fetch takes its credit when it leaves the tracker, so a fetch that
+  // waits for a credit is still queued there and an invalidation drops it
   logic       credit_pulse;
   logic [7:0] credit_count;
+  logic [7:0] credit_next;
+  logic       credit_held;
   logic       granted;
+
+  assign credit_next = credit_count + {7'd0, credit_pulse} - {7'd0, fetch_req_taken};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_pulse <= 1'b0;
       credit_count <= '0;
+      credit_held <= 1'b0;
     end else begin
       credit_pulse <= fet_credit;
-      credit_count <= credit_count + {7'd0, credit_pulse} - {7'd0, granted};
+      credit_count <= credit_next;
+      credit_held <= credit_next != 8'd0;
     end
   end
 
@@ -56,12 +64,12 @@ module asr_fetch_link
   logic                  held_clk;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ctx_req
-    assign fet_ctx_req[lane] = held_valid && credit_count != 8'd0 && held_lane == 2'(lane);
+    assign fet_ctx_req[lane] = held_valid && held_lane == 2'(lane);
   end
 
   assign fet_ctx_index = held_index;
   assign granted = |(fet_ctx_req & fet_ctx_gnt);
-  assign fetch_req_taken = fetch_req_valid & (~held_valid | granted);
+  assign fetch_req_taken = fetch_req_valid & credit_held & (~held_valid | granted);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -18,6 +18,7 @@ module asr_req_xbar
 
   // Tracker reservations
   input  logic [2:0]                       trk_free_new,
+  input  logic                             trk_new_open,
   output logic [2:0]                       new_grants,
 
   // Banks
@@ -69,19 +70,23 @@ module asr_req_xbar
   logic [LANES-1:0][BANKS-1:0]    final_accept;
   logic                           limit_cut;
 
+  // A new request is not granted while every tracker entry is reserved, so
+  // the limit below never cuts a grant that a retry could have had.
   // bank_requested comes from the lanes' registers alone, early enough to
-  // enable the clock gate of a bank request register
+  // enable the clock gate of a bank request register.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [LANES-1:0] asked;
+      logic [LANES-1:0] eligible;
       logic [LANES-1:0] request;
       for (int l = 0; l < LANES; l++) begin
         asked[l] = win_bank_req[l][b];
-        request[l] = asked[l] && bank_can_take[b];
+        eligible[l] = asked[l] && (win_retry[l][b] || trk_new_open);
+        request[l] = eligible[l] && bank_can_take[b];
       end
-      bank_requested[b] = request != '0;
+      bank_requested[b] = (asked & {LANES{bank_can_take[b]}}) != '0;
       grant[b] = round_robin(request, grant_ptr_q[b]);
-      grant_early[b] = round_robin(asked, grant_ptr_q[b]);
+      grant_early[b] = round_robin(eligible, grant_ptr_q[b]);
     end
   end
 
@@ -188,6 +193,7 @@ module asr_req_xbar
   always_ff @(posedge clk) begin
     if (rst_n) begin
       new_grants_within_free: assert (new_grants <= trk_free_new);
+      no_new_grant_when_closed: assert (trk_new_open || new_grants == 3'd0);
     end
   end
 

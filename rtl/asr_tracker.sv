@@ -16,6 +16,7 @@ module asr_tracker
   input  logic                    test_enable,
 
   output logic [2:0]              trk_free_new,
+  output logic                    trk_new_open,
   input  logic [2:0]              new_grants,
 
   input  logic [BANKS-1:0]        miss_valid,
@@ -24,7 +25,6 @@ module asr_tracker
   input  logic [BANKS-1:0]        bank_done_valid,
   input  done_rec_t               bank_done [BANKS],
 
-  input  logic [LANES-1:0]        slot_free,
   output logic [LANES-1:0]        replay_take,
   input  logic [2:0]              replay_slot [LANES],
   output logic [LANES-1:0]        replay_wr_valid,
@@ -32,6 +32,7 @@ module asr_tracker
   output rsp_word_t               replay_wr_word [LANES],
 
   output logic [LANES-1:0]        retry_pending,
+  output logic [LANES-1:0]        retry_issued,
   output logic [LANES-1:0]        retry_valid,
   output req_word_t               retry_word [LANES],
   output logic [FETCH_ID_W-1:0]   retry_entry [LANES],
@@ -471,15 +472,17 @@ module asr_tracker
     .gated_clk   (m2_clk)
   );
 
-  // The record just ahead parks at this edge, so a record of the same key takes its outcome.
-  // The key is kept twice, because m2.key also loads every entry.
+  // The record just ahead parks at this edge, so a record of the same key takes its outcome,
+  // unless that outcome is a buffer that no longer matches. The key is kept twice, because
+  // m2.key also loads every entry.
   always_ff @(posedge m2_clk) begin
     m2 <= m1;
     m2_key <= m1.key;
     m2_merge <= merge_now & ~wake_owner;
     m2_buffer_found <= m1_buffer_found;
     m2_buffer <= m1_buffer;
-    m2_same <= m2_park && m1.kind == MQ_MISS && m1.key == m2_key;
+    m2_same <= m2_park && m1.kind == MQ_MISS && m1.key == m2_key
+            && !(outcome_kind == OUT_READY && !buf_match_valid[outcome_buffer]);
   end
 
   // Invalidation match, registered from the armed CAM one cycle ahead of inv_valid
@@ -576,6 +579,7 @@ module asr_tracker
   // new_grants comes late from the allocator, so both results are built for each of its
   // values and picked by it at the end
   logic [2:0] free_new_by_grants [8];
+  logic [7:0] new_open_by_grants;
   logic [7:0] reserved_by_grants [8];
   logic [7:0] reserved_base;
 
@@ -591,6 +595,7 @@ module asr_tracker
       end else begin
         free_new_by_grants[k] = 3'(unreserved);
       end
+      new_open_by_grants[k] = unreserved > 0;
       reserved_by_grants[k] = reserved_base + 8'(k);
     end
   end
@@ -601,11 +606,13 @@ module asr_tracker
       alloc_last <= 1'b0;
       alloc_before <= 1'b0;
       trk_free_new <= 3'd0;
+      trk_new_open <= 1'b0;
     end else begin
       reserved <= reserved_by_grants[new_grants];
       alloc_last <= alloc_now;
       alloc_before <= alloc_last;
       trk_free_new <= free_new_by_grants[new_grants];
+      trk_new_open <= new_open_by_grants[new_grants];
     end
   end
 
@@ -785,7 +792,7 @@ module asr_tracker
 
     assign select = onehot(replay_pick[l]);
     assign replay_vector[l] = ready & lane_match[l];
-    assign replay_take[l] = pick_valid && slot_free[l] && !replay_hold && !payload_write[l];
+    assign replay_take[l] = pick_valid && !replay_hold && !payload_write[l];
     assign pick_next = find_next(replay_vector[l] & ~(pick_valid ? select : '0), replay_pick[l]);
 
     always_comb begin
@@ -912,6 +919,7 @@ module asr_tracker
     id_t       out_entry;
 
     assign retry_read[l] = retry_issue && retry_lane == 2'(l);
+    assign retry_issued[l] = retry_stage[l];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin

@@ -138,6 +138,7 @@ module seim_asr
   logic [LANES-1:0]                 acc_valid;
   logic [LANES-1:0][1:0]            acc_bank;
   logic [2:0]                       trk_free_new;
+  logic                             trk_new_open;
   logic [2:0]                       new_grants;
   logic [BANKS-1:0]                 bank_can_take;
   logic [BANKS-1:0]                 bank_requested;
@@ -157,7 +158,7 @@ module seim_asr
   miss_rec_t                        miss [BANKS];
   logic [BANKS-1:0]                 mq_pop;
 
-  logic [LANES-1:0]                 slot_free;
+  logic [LANES-1:0]                 retry_issued;
   logic [LANES-1:0]                 replay_take;
   logic [2:0]                       replay_slot [LANES];
   logic [LANES-1:0]                 replay_wr_valid;
@@ -291,9 +292,9 @@ module seim_asr
     .res_kind              (lane_res_kind[0]),
     .res_slot              (lane_res_slot[0]),
     .res_word              (lane_res_word[0]),
-    .slot_free             (slot_free[0]),
     .replay_take           (replay_take[0]),
     .replay_slot           (replay_slot[0]),
+    .retry_issued          (retry_issued[0]),
     .replay_wr_valid       (replay_wr_valid[0]),
     .replay_wr_slot        (replay_wr_slot[0]),
     .replay_wr_word        (replay_wr_word[0]),
@@ -341,9 +342,9 @@ module seim_asr
     .res_kind              (lane_res_kind[1]),
     .res_slot              (lane_res_slot[1]),
     .res_word              (lane_res_word[1]),
-    .slot_free             (slot_free[1]),
     .replay_take           (replay_take[1]),
     .replay_slot           (replay_slot[1]),
+    .retry_issued          (retry_issued[1]),
     .replay_wr_valid       (replay_wr_valid[1]),
     .replay_wr_slot        (replay_wr_slot[1]),
     .replay_wr_word        (replay_wr_word[1]),
@@ -391,9 +392,9 @@ module seim_asr
     .res_kind              (lane_res_kind[2]),
     .res_slot              (lane_res_slot[2]),
     .res_word              (lane_res_word[2]),
-    .slot_free             (slot_free[2]),
     .replay_take           (replay_take[2]),
     .replay_slot           (replay_slot[2]),
+    .retry_issued          (retry_issued[2]),
     .replay_wr_valid       (replay_wr_valid[2]),
     .replay_wr_slot        (replay_wr_slot[2]),
     .replay_wr_word        (replay_wr_word[2]),
@@ -441,9 +442,9 @@ module seim_asr
     .res_kind              (lane_res_kind[3]),
     .res_slot              (lane_res_slot[3]),
     .res_word              (lane_res_word[3]),
-    .slot_free             (slot_free[3]),
     .replay_take           (replay_take[3]),
     .replay_slot           (replay_slot[3]),
+    .retry_issued          (retry_issued[3]),
     .replay_wr_valid       (replay_wr_valid[3]),
     .replay_wr_slot        (replay_wr_slot[3]),
     .replay_wr_word        (replay_wr_word[3]),
@@ -466,6 +467,7 @@ module seim_asr
     .acc_valid        (acc_valid),
     .acc_bank         (acc_bank),
     .trk_free_new     (trk_free_new),
+    .trk_new_open     (trk_new_open),
     .new_grants       (new_grants),
     .bank_can_take    (bank_can_take),
     .bank_requested   (bank_requested),
@@ -623,19 +625,20 @@ module seim_asr
     .reset_n               (core_reset_n),
     .test_enable           (test_enable),
     .trk_free_new          (trk_free_new),
+    .trk_new_open          (trk_new_open),
     .new_grants            (new_grants),
     .miss_valid            (miss_valid),
     .miss                  (miss),
     .mq_pop                (mq_pop),
     .bank_done_valid       (bank_done_valid),
     .bank_done             (bank_done),
-    .slot_free             (slot_free),
     .replay_take           (replay_take),
     .replay_slot           (replay_slot),
     .replay_wr_valid       (replay_wr_valid),
     .replay_wr_slot        (replay_wr_slot),
     .replay_wr_word        (replay_wr_word),
     .retry_pending         (retry_pending),
+    .retry_issued          (retry_issued),
     .retry_valid           (retry_valid),
     .retry_word            (retry_word),
     .retry_entry           (retry_entry),

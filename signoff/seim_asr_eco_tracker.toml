@@ -101,8 +101,9 @@ reason = "the fill word's epoch and ecc fields are ignored by specification; the
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cmd_cdc.command_read_gray", "u_cmd_cdc.command_write_gray",
-          "u_cmd_cdc.completion_read_gray", "u_cmd_cdc.completion_write_gray"]
-reason = "Gray-coded FIFO pointers, each bit through an asr_sync synchroniser of the other domain"
+          "u_cmd_cdc.completion_read_gray", "u_cmd_cdc.completion_write_gray",
+          "u_cmd_cdc.core_reset_seen_cmd", "u_cmd_cdc.cmd_reset_seen_core"]
+reason = "Gray-coded FIFO pointers, each bit through an asr_sync synchroniser of the other domain, and the two reset handshake levels, each through an asr_sync synchroniser of the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,7 +139,7 @@ reason = "each domain's synchronised reset is carried into the other domain thro
 scheme = "other"
 from   = ["core_rst_n", "cmd_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset assert into synchronous resets, held for at least two edges of each clock by the synchronisers' release"
+reason = "asynchronous reset assert into synchronous resets, held for at least two edges of each clock by the synchronisers' release; a FIFO's reading side opens only after a synchroniser has shown it the writing side held in the same reset and released, so no pointer moves under the other side whatever the reset tree's delay"
 
 # ----------------------------------------------------------------------
 # Goals of the ECO
