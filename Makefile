@@ -224,6 +224,7 @@ ci:
 	$(MAKE) mutants
 	$(MAKE) x-check x-check-bad
 	$(MAKE) bench-assert bench-assert-bad
+	$(MAKE) cdc-reset-test
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks

@@ -61,13 +61,13 @@
     "plusargs": [
       "+test=workload",
       "+test=peak,install_clear",
-      "+test=latency,output_slot",
-      "+test=miss",
-      "+test=invalidate",
+      "+test=latency,output_slot,stalled_lane",
+      "+test=miss,fill_refetch",
+      "+test=invalidate,queued_fetch",
       "+test=ecc,retry_window",
       "+test=context",
-      "+test=pressure",
-      "+test=core_reset",
+      "+test=pressure,full_tracker",
+      "+test=core_reset,reset_replay",
       "+test=cmd_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

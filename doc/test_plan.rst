@@ -53,6 +53,9 @@ The testbench is made of the units below.
      - command driver and completion checker on ``cmd_clk``
    * - ``tb/models/asr_sram_fault_pkg.sv``
      - one-shot flips and stuck bits in the SRAM models (unchanged)
+   * - ``tb/asr_cdc_reset_tb.sv``
+     - unit bench of ``asr_cmd_cdc`` under a skewed core reset (section 8),
+       not part of the sign-off runs
 
 The files are compiled in this order: the fault package, the three SRAM
 models (as macro models), the design, then ``asr_tb_pkg.sv``,
@@ -107,17 +110,19 @@ leave after the completion.
 ~~~~~~~~~~
 
 The fabric reads the descriptor memory when a fetch arrives and returns the
-word after a delay drawn between a minimum and a maximum. It fills only with
-a credit, at most one fill a cycle, oldest first or in a random order. A run
-can hold the fills of one address or of all addresses, mark one fill of an
-address with the error bit, or give every fill an error with a set
-probability. Each fill carries random epoch and check bits, which the
-design must ignore. The fabric side of both links is reset with
-``core_rst_n`` and leaves reset a set number of cycles after it (5, and 9 in
-the core reset run). It grants 16 fetch credits, the first one 20 cycles
-after release (16 in the core reset run), and returns each credit a set
+word after a delay drawn between a minimum and a maximum. It fills only with a
+credit, at most one fill a cycle, oldest first or in a random order, and a run
+can also space the fills a set number of cycles apart. A run can hold the
+fills of one address or of all addresses, mark one fill of an address with the
+error bit, or give every fill an error with a set probability. Each fill
+carries random epoch and check bits, which the design must ignore. The fabric
+side of both links is reset with ``core_rst_n``, also by a pulse that falls
+between two clock edges, and leaves reset a set number of cycles after it (5,
+and 9 in the core reset run). It grants 16 fetch credits, the first one 20
+cycles after release (16 in the core reset run), and returns each credit a set
 number of cycles after its fetch or, in the credit exhaustion case, only with
-its fill.
+its fill. The command driver also drops its expected completions on a core
+reset pulse between two clock edges.
 
 --------
 3 Checks
@@ -216,19 +221,26 @@ Specification*, the others to *seim_asr Interface*.
        and the key is fetched exactly twice in both sweeps.
      - invalidate
      - 6
-   * - ``reqN_ready`` low while retries are pending
-     - a lane with 14 to 21 parked requests and a stalled output gets a
-       context clear. Its slots, window and ingress hold at most 13 of the
-       retried requests, so some stay in the tracker. For 200 cycles the
-       lane's ready stays low and the command does not complete, while the
-       next lane's ready rises.
+   * - stalled output in an invalidation's drain
+     - a lane sends 14 to 21 requests of five keys with their fills held, so
+       misses hold all its slots and its window and ingress are full behind
+       them. Its output is stalled and a context clear is sent, and the
+       fills are released once the command is taken. For 200 cycles the
+       lane's ready stays low and the command does not complete. Once the
+       output runs again the command completes, and the next lane's ready
+       rises before the completion is seen.
      - invalidate
-     - 5.2, S9
+     - 5.2, S3.2, S9
    * - window candidate rule
-     - with the tracker full of retries of three lanes and a new request
-       of the lane left in its ingress by a PASID invalidation, all of the
-       lane's retries going to one bank, the invalidation completes with
-       every fill still held. Every lane and bank.
+     - the next lane parks seven misses of another PASID and the two lanes
+       after it seven misses each, all with their fills held. The lane then
+       sends nine misses to one bank, of which three park and the rest fill
+       its window and ingress. A PASID invalidation follows, and four of the
+       next lane's fills are released in the drain to let the window empty
+       into the tracker. With 24 fetches held and one new request of the
+       lane left in its ingress ahead of its retries, which the run checks,
+       the invalidation must complete with every fill still held. Every lane
+       and bank.
      - pressure
      - S3.3
    * - retries in the window by bank order
@@ -276,6 +288,56 @@ Specification*, the others to *seim_asr Interface*.
        command completes with seq 0.
      - cmd_reset
      - 7.1, 7.3, S11
+   * - short core reset after a command handshake
+     - ``cmd_clk`` at 2.4 ns. Two CTX_WRITEs complete, then ``core_rst_n``
+       falls 20 ps after the ``cmd_clk`` edge that takes an INV_PASID and
+       rises 260 to 400 ps later, 40 ps before a ``core_clk`` edge. After
+       initialization no completion may be presented and no ``reqN_ready``
+       may fall for 400 cycles, and a request of a PASID written before the
+       reset resolves as a context fault with no fetch.
+     - reset_replay
+     - 7.2, S11
+   * - INV_ALL over a full tracker
+     - 255 fetch credits and every fill held while the four lanes offer a
+       new key in every cycle for 120 cycles, so the 24 entries park and the
+       windows and ingress registers fill behind them. INV_ALL is sent, and
+       30 cycles later the fabric returns every fill in fetch order, one
+       every 26 cycles. The command must complete and every request
+       resolve. Then one fetch credit, fills 13 to 34 cycles after their
+       fetch in any order, new keys on every lane in every cycle, and four
+       INV_ALLs 120 to 240 cycles apart. A command has hung when no fetch,
+       fill or result has moved for eight fill spacings and 200 cycles (400
+       cycles with one credit).
+     - full_tracker
+     - 4.1, 4.3, S3.1, S15
+   * - stalled output beside other lanes
+     - ``rsp0_ready`` held low while lane 0 sends 16 misses of new keys
+       over 30 cycles, with each fill 20 cycles after its fetch. A miss of
+       lane 1 sent 300 cycles later resolves within 400 cycles. Lane 0 is
+       then stalled again behind 24 misses to bank 0, and lanes 1 to 3,
+       each streaming hits to its own bank, keep at least 0.9 results a
+       cycle against 1.0 with the output ready. Lane 0's installs stay out
+       of those banks, so only something shared with the stalled lane can
+       slow them.
+     - stalled_lane
+     - 6, S3.2
+   * - misses after an errored or unmapped fill
+     - a miss of K on lanes 0 and 1 with its fill held, then K on both
+       lanes in every cycle. The fill is released 8 or 12 cycles later with
+       the error bit or with another key's word, the lanes go on for 40
+       cycles, and memory then holds a good descriptor. K is fetched again,
+       and every request of K accepted 20 or more cycles after the fill
+       resolves ok.
+     - fill_refetch
+     - 4.1, S8
+   * - queued fetch at the act of an invalidation
+     - one fetch credit, held by the fetch of X with its fill held. K of
+       PASID P misses and its fetch waits for the credit, and CTX_CLEAR of
+       P completes. Once X's fill has returned the credit, K is never
+       fetched. With INV_PASID instead, K is fetched exactly once, by its
+       retry.
+     - queued_fetch
+     - 7.1, S7.2, S9
 
 ------
 4 Runs
@@ -309,14 +371,15 @@ review, and F1 to F5 the findings of the protocol models.
        handshake, and once at the act of an epoch wrap.
      - 4.2, 5.1, 5.2
      - R4, F4
-   * - ``+test=latency,output_slot``
+   * - ``+test=latency,output_slot,stalled_lane``
      - Single hits on each lane, then four lanes at once on four banks.
        Prints ``hit_latency_cycles``, the longest count from the accepting
        edge to the edge where the output is taken. Fails above 9. Then
-       context faults next to issues and replays on every lane.
-     - 4.2, 4.3
+       context faults next to issues and replays on every lane, and misses
+       and hits of other lanes beside a stalled output.
+     - 4.2, 4.3, 6
      -
-   * - ``+test=miss``
+   * - ``+test=miss,fill_refetch``
      - Four fills back to back in four rounds (installed, errored, unmapped),
        twelve merged misses of one key (one fetch), four keys in every way
        of one set in each bank (all hit again), 44 pairs of keys one PASID
@@ -327,23 +390,25 @@ review, and F1 to F5 the findings of the protocol models.
        unmapped fills (no word, or another key's word), two PASID
        invalidations then miss, fill and hit, a reserved home installed as a
        cached descriptor fault, bounds and permission at their edges. Every
-       status code must occur.
+       status code must occur. Then a key streamed across an errored and an
+       unmapped fill, which must be fetched again.
      - 4.1, 6
      - R2, R3
-   * - ``+test=invalidate``
+   * - ``+test=invalidate,queued_fetch``
      - INV_KEY, INV_PASID and INV_ALL against hits held in stalled outputs
-       (no completion while old results wait), ready tracker entries that
-       cannot replay because their output is full, a stale fetch whose stale
+       (no completion while old results wait), ready tracker entries whose
+       output is full, a stale fetch whose stale
        fill returns first, a stale fetch next to a new fetch with the new
        fill first and then last, a fill released 0 to 19 cycles after an
        INV_KEY or INV_PASID with and without the error bit, a stale fill of
-       every fetch id, retries held back by a stalled output, three fill
-       buffers held busy while a fourth
+       every fetch id, a context clear held in its drain by a stalled lane
+       whose slots hold misses, three fill buffers held busy while a fourth
        serves an invalidated key at 12 offsets, INV_ALL with changed
        descriptors, unknown opcodes, and a burst of commands with traffic and
-       a slow completion port.
-     - 5.1, 5.2, 6
-     - R6, R7, S1, S2, F1, F3, F5
+       a slow completion port. Then CTX_CLEAR and INV_PASID acting on a
+       fetch that waits for the only fetch credit.
+     - 5.1, 5.2, 6, 7.1
+     - R6, R7, S1, S2, F1, F3
    * - ``+test=ecc,retry_window``
      - Single flips in tag, epoch, data and check bits, double flips, two
        tag bits that turn a way into another key of the same set, an epoch
@@ -363,7 +428,7 @@ review, and F1 to F5 the findings of the protocol models.
        after it.
      - 5.1, 7.4
      - S3, S5
-   * - ``+test=pressure``
+   * - ``+test=pressure,full_tracker``
      - Tracker full with all fills held and four lanes presenting new keys,
        then fills released one at a time, with a hit on a word with a
        double-bit error among them. Invalidate-all with the tracker full and
@@ -371,16 +436,18 @@ review, and F1 to F5 the findings of the protocol models.
        Misses to one bank that keep its miss queue near full while a fill
        for that bank arrives. Backpressure on every output, and all outputs
        stalled for 100 cycles. The window candidate rule on every lane and
-       bank with the tracker full.
-     - 3.3, 6
+       bank with the tracker full. Then INV_ALL over a full tracker with
+       the fills returned slowly in fetch order, and with one fetch credit.
+     - 3.3, 4.3, 6
      - R1, S2, S4, F2, F5
-   * - ``+test=core_reset``
+   * - ``+test=core_reset,reset_replay``
      - Three core resets in mid-traffic at different phases, with requests
        and commands waiting at the ports from the first cycle after release,
        ready low for the 256 cycles of context initialization and no
        command completed within them, the fabric released 9 cycles late with
        its first credit at cycle 16, then a one-cycle reset and misses
-       through the restarted credit links.
+       through the restarted credit links. Then a core reset pulse of a few
+       hundred ps just after a command handshake, with ``cmd_clk`` at 2.4 ns.
      - 7.1, 7.2, 7.4, 7.5
      - R8, R9, S3, S6
    * - ``+test=cmd_reset``
@@ -503,11 +570,12 @@ run that exercises it.
        INV_ALL and timed once at the act of an epoch wrap
    * - F5
      - retries blocked behind a new request in the window
-     - pressure, invalidate, retry_window
+     - pressure, retry_window, full_tracker
      - the PASID invalidation with the tracker full completes on every lane
-       and bank, ``reqN_ready`` stays low while the lane has retries, and
-       retries of every lane pass a window held full by a stalled output
-       without losing a request or a tracker reservation
+       and bank, retries of every lane pass a window held full by a stalled
+       output
+       without losing a request or a tracker reservation, and INV_ALL over
+       a full tracker completes with the fills returned slowly
 
 -----------------
 6 Fault injection
@@ -569,8 +637,52 @@ symptoms only, as listed below.
    * - the cycle in which a freed fill buffer returns its credit
      - bounded at 20 cycles from the fill. A credit returned a cycle late
        breaks no rule and changes only the timing of later fills
+   * - INV_ALL over a full tracker
+     - the hang depends on the state that earlier traffic leaves in the
+       block, not on the seed alone. The run therefore makes a round at a
+       spacing of 6 cycles and then the one at 26, both from seed 24 after
+       a core reset, and the one-credit case runs from seed 11. Both were
+       chosen because they hung the RTL at every phase of ``cmd_clk``
+       tried (12 and 8), where single rounds at 10 to 34 cycles started
+       from a fresh reset hung in none of 320
+   * - when a miss reaches the merge port after an errored or unmapped
+       fill
+     - not visible, so only requests accepted 20 or more cycles after the
+       fill are held to the new descriptor. An unmapped result is legal for
+       the others by section 2.2, since memory changes without a command
 
 The context and payload SRAMs have no code and get no error injection, and
 the scan ports are held at 0. In a four-state simulator every result that is
 replayed from a fill leaves with an unknown requester tag, so every run fails
 there. The two-state runs pass, also from a random initial state.
+
+-----------------------------
+8 Command crossing unit bench
+-----------------------------
+
+The unit bench ``asr_cdc_reset_tb`` drives ``asr_cmd_cdc`` alone, with each
+reset released through ``asr_reset_sync`` as at the top. A reset tree can
+bring the core reset to the command side later than to the core side, so
+the bench drives the reset input of ``u_core_reset_cmd_sync`` with a copy of
+the core reset delayed by a skew d, by a force on that port. This is its
+only use of a name inside the unit.
+
+Each trial resets both domains, passes one command, and then pulses the
+core reset low for 50 ps. Both sides get 40 ``core_clk`` cycles and the
+time to raise ``cmd_ready`` again, and no word may pop on the core side
+meanwhile. The core side takes every word offered. A new command must then
+pop exactly once. The trials are listed below, each setting with 21 offsets
+of ``cmd_clk`` spread over its cycle and 18 reset phases spread over the
+``core_clk`` cycle, so 378 trials each and 1,890 in all.
+
+==============  =============  ================
+core_clk (ns)   cmd_clk (ns)   Skew d (ps)
+==============  =============  ================
+0.952           1.25           600, 800, 950
+0.833           1.25           580, 700
+==============  =============  ================
+
+``make cdc-reset-test`` runs the bench in the simulator and passes when its
+last line is ``BENCH PASS``. It prints one line for each setting with the
+trials that failed, and the first eight failures in full. CI runs it after
+``make bench-assert``.

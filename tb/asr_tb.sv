@@ -102,7 +102,7 @@ module asr_tb;
   // The event list is written out because one simulator loses combinational
   // writes to package variables from always_comb and @*.
   always @(req_valid or req_ready or rsp_valid or fet_valid or fil_credit or cmd_valid or
-           cmd_ready or cpl_valid) begin
+           cmd_ready or cpl_valid or cpl_data) begin
     seen_req_valid = req_valid;
     seen_req_ready = req_ready;
     seen_rsp_valid = rsp_valid;
@@ -111,6 +111,7 @@ module asr_tb;
     seen_cmd_valid = cmd_valid;
     seen_cmd_ready = cmd_ready;
     seen_cpl_valid = cpl_valid;
+    seen_cpl_data = cpl_data;
   end
 
   // ====================================================================

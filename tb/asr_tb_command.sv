@@ -24,6 +24,7 @@ module asr_tb_command (
   logic [31:0] offered_data;
   int unsigned core_reset_edges;
   bit          in_cmd_reset;
+  bit          core_reset_seen;
 
   initial begin
     cmd_valid = 1'b0;
@@ -33,6 +34,12 @@ module asr_tb_command (
     offered = 1'b0;
     in_cmd_reset = 1'b0;
     core_reset_edges = 0;
+    core_reset_seen = 1'b0;
+  end
+
+  // A core reset pulse can fall between two clock edges
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1'b1;
   end
 
   // Commands accepted before a reset whose completion was not taken are lost
@@ -79,7 +86,8 @@ module asr_tb_command (
   endfunction
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || core_reset_seen) begin
+      core_reset_seen = 1'b0;
       core_reset_edges++;
       if (core_reset_edges > 3 && cmd_ready) begin
         fail("cmd_ready high while core reset is asserted");

@@ -33,6 +33,8 @@ module asr_tb_fabric (
   int unsigned credits_to_give;
   int          block_credits;
   int unsigned fill_credits;
+  logic [63:0] last_fill;
+  bit          reset_seen;
 
   initial begin
     fet_credit = 1'b0;
@@ -40,6 +42,12 @@ module asr_tb_fabric (
     fil_data = '0;
     fabric_reset = 1'b1;
     release_edges = 0;
+    reset_seen = 1'b0;
+  end
+
+  // A core reset pulse can fall between two clock edges
+  always @(negedge core_rst_n) begin
+    reset_seen = 1'b1;
   end
 
   function automatic void clear();
@@ -51,6 +59,7 @@ module asr_tb_fabric (
     credits_to_give = 0;
     block_credits = 0;
     fill_credits = 0;
+    last_fill = 0;
     fill_credits_held = 0;
     fills_in_flight = 0;
   endfunction
@@ -121,7 +130,8 @@ module asr_tb_fabric (
     logic [127:0] word;
     logic error;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || reset_seen) begin
+      reset_seen = 1'b0;
       fabric_reset = 1'b1;
       release_edges = 0;
       clear();
@@ -187,7 +197,8 @@ module asr_tb_fabric (
 
       // Fills to the block
       fil_valid <= 1'b0;
-      if (!fabric_reset && fill_credits > 0) begin
+      if (!fabric_reset && fill_credits > 0 &&
+          (fill_spacing == 0 || cycle >= last_fill + fill_spacing)) begin
         choice = pick_fill();
         if (choice >= 0) begin
           fill = fills[choice];
@@ -213,7 +224,9 @@ module asr_tb_fabric (
                            word));
           end
           fill_credits--;
+          last_fill = cycle;
           fill_cycles.push_back(cycle);
+          fill_cycles_of[fill.address].push_back(cycle);
           outstanding[fill.id] = 1'b0;
           fills_sent++;
           fill_credits_held = fill_credits;

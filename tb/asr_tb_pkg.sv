@@ -41,14 +41,15 @@ package asr_tb_pkg;
   logic cmd_rst_n   = 1'b1;
 
   // Ports that the sequences watch
-  logic [3:0] seen_req_valid;
-  logic [3:0] seen_req_ready;
-  logic [3:0] seen_rsp_valid;
-  logic       seen_fet_valid;
-  logic       seen_fil_credit;
-  logic       seen_cmd_valid;
-  logic       seen_cmd_ready;
-  logic       seen_cpl_valid;
+  logic [3:0]  seen_req_valid;
+  logic [3:0]  seen_req_ready;
+  logic [3:0]  seen_rsp_valid;
+  logic        seen_fet_valid;
+  logic        seen_fil_credit;
+  logic        seen_cmd_valid;
+  logic        seen_cmd_ready;
+  logic        seen_cpl_valid;
+  logic [31:0] seen_cpl_data;
 
   longint unsigned watchdog_cycles = 60000;
   longint unsigned core_release_cycle = 0;
@@ -415,6 +416,17 @@ package asr_tb_pkg;
   int unsigned last_latency [LANES];
   int unsigned status_count [8];
 
+  // Results kept for a test to inspect while log_results is set
+  typedef struct packed {
+    logic [19:0] pasid;
+    logic [35:0] granule;
+    logic [63:0] accept_cycle;
+    logic [2:0]  status;
+  } result_record_t;
+
+  bit             log_results = 1'b0;
+  result_record_t result_log [$];
+
   function automatic int unsigned open_total();
     return open_count[0] + open_count[1] + open_count[2] + open_count[3];
   endfunction
@@ -516,7 +528,9 @@ package asr_tb_pkg;
     pending_t    entry;
     request_t    request;
     string       expected;
+    string       why;
     rtag = result[11:0];
+    why = "";
     entry = pending[lane][rtag];
     if (!entry.open) begin
       fail($sformatf("lane %0d result %h has rtag %h with no open request", lane, result, rtag));
@@ -529,13 +543,20 @@ package asr_tb_pkg;
       fail($sformatf("lane %0d rtag %h reserved bits set: %h", lane, rtag, result));
     end
     if (!result_legal(request, rtag, result, entry.accept_ps, expected)) begin
-      fail($sformatf("lane %0d rtag %h pasid %h va %h attr %h accepted at cycle %0d: result %h, legal:%s (versions %0d..%0d)",
-                     lane, rtag, entry.pasid, entry.va, entry.attr, entry.accept_cycle, result,
+      if (result[14:12] == ST_FILL_ERROR) begin
+        why = " (fill error, but no fill of its address had the error bit after it was accepted)";
+      end
+      fail($sformatf("lane %0d rtag %h pasid %h va %h attr %h accepted at cycle %0d: result %h%s, legal:%s (versions %0d..%0d)",
+                     lane, rtag, entry.pasid, entry.va, entry.attr, entry.accept_cycle, result, why,
                      expected, oldest_legal(), version));
     end
     if (trace) begin
       note($sformatf("result lane %0d rtag %h pasid %h va %h: %h", lane, rtag, entry.pasid, entry.va,
                      result));
+    end
+    if (log_results) begin
+      result_log.push_back('{pasid: entry.pasid, granule: entry.va[56:21],
+                             accept_cycle: entry.accept_cycle, status: result[14:12]});
     end
     pending[lane][rtag].open = 1'b0;
     open_count[lane]--;
@@ -553,6 +574,7 @@ package asr_tb_pkg;
   int unsigned fill_delay_max = 40;
   int unsigned credit_return_delay = 2;
   int unsigned reorder_percent = 0;
+  int unsigned fill_spacing = 0;
   int unsigned error_percent = 0;
   int unsigned fabric_release_delay = 5;
   int unsigned fabric_credit_delay = 20;
@@ -569,6 +591,9 @@ package asr_tb_pkg;
   int unsigned     fetch_ids [logic [47:0]][$];
   longint unsigned fill_cycles [$];
   longint unsigned credit_cycles [$];
+
+  // Fill cycles by address
+  longint unsigned fill_cycles_of [logic [47:0]][$];
 
   // Command channel
   typedef struct packed {

@@ -1016,10 +1016,14 @@ package asr_tb_tests_pkg;
       wait_requests(800, "every fetch id reused");
     endtask
 
-    // A lane whose output is stalled cannot take back its retries after a
-    // context clear. Eight slots, four window entries and the ingress hold at
-    // most 13 of them, so with 14 or more one is still waiting. Its
-    // reqN_ready stays low and the command does not complete meanwhile.
+    // A context clear meets a lane whose output is stalled and whose slots
+    // are all held by misses, with its window and ingress full behind them
+    // and more requests at the port. The drain waits for those misses, so
+    // their fills are released once the command is taken. The replays then
+    // fill the held slots, but the window still cannot issue, so the lane's
+    // reqN_ready stays low and the command does not complete while the
+    // output is stalled. The next lane opens only after the act, once the
+    // output runs again.
     static task held_retries(int lane, int count);
       key_t keys [5];
       logic [19:0] pasid;
@@ -1047,7 +1051,9 @@ package asr_tb_tests_pkg;
       command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
       seen = completions_seen;
       wait_handshake(commands_sent + 1, 200);
-      others_open = 1'b0;
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
       for (int waited = 0; waited < 200; waited++) begin
         @(posedge core_clk);
         if (seen_req_ready[lane] !== 1'b0 && waited > 12) begin
@@ -1055,22 +1061,26 @@ package asr_tb_tests_pkg;
                          lane));
           break;
         end
-        if (seen_req_ready[(lane + 1) % LANES] === 1'b1) begin
-          others_open = 1'b1;
-        end
       end
       if (completions_seen != seen) begin
         fail($sformatf("context clear completed while retries of lane %0d wait behind its stalled output",
                        lane));
       end
+
+      // Every lane is stopped until the act, so the next lane can only be
+      // seen open between the act and the completion.
+      ready_percent[lane] = 100;
+      others_open = 1'b0;
+      for (int waited = 0; waited < 600 && completions_seen == seen; waited++) begin
+        @(posedge core_clk);
+        if (seen_req_ready[(lane + 1) % LANES] === 1'b1) begin
+          others_open = 1'b1;
+        end
+      end
+      wait_commands(600, "context clear with held retries");
       if (!others_open) begin
         fail($sformatf("req%0d_ready stayed low although the lane has no retries",
                        (lane + 1) % LANES));
-      end
-      ready_percent[lane] = 100;
-      wait_commands(600, "context clear with held retries");
-      foreach (keys[i]) begin
-        hold(keys[i], 1'b0);
       end
       wait_requests(600, "held retries");
       configure(pasid, table_of[pasid]);
@@ -1653,24 +1663,30 @@ package asr_tb_tests_pkg;
     endtask
 
     // The tracker is full and a new request of the lane, left in its ingress
-    // by the invalidation, waits in its window for an entry. The retries of
-    // the other lanes take turns with this lane's, so its later retries to
-    // the same bank arrive behind the new request. Only they can free an
-    // entry, so they must be the bank's candidate.
+    // by the invalidation, waits in its window for an entry, with the lane's
+    // retries to the same bank behind it. Only they can free an entry, so
+    // they must be the bank's candidate. A lane has at most eight requests
+    // in flight, so the 24 entries are filled from every lane: seven keepers
+    // of another PASID on the next lane, seven misses on each of the two
+    // lanes after it, and three of this lane, whose window and ingress fill
+    // behind them. Each keeper freed in the drain lets one more miss of the
+    // lane into the tracker. Every lane stays below eight misses, so no
+    // window waits for a slot.
     static task window_rule(int lane, logic [1:0] bank);
-      key_t keepers [4];
+      key_t keepers [7];
       key_t keys [$];
       key_t key;
       logic [19:0] pasid;
       int keeper_lane;
       int unsigned base;
+      int unsigned others;
       int unsigned fetched;
       int unsigned seen;
       int released;
 
       pasid = pasids[lane];
       keeper_lane = (lane + 1) % LANES;
-      for (int i = 0; i < 4; i++) begin
+      foreach (keepers[i]) begin
         keepers[i] = new_key(pasids[4 + lane], 2'(i), 8'(40 + i));
         redescribe(keepers[i]);
         hold(keepers[i], 1'b1);
@@ -1678,8 +1694,8 @@ package asr_tb_tests_pkg;
         wait_fetch(keepers[i], 1, 300);
       end
       for (int other = 2; other < 4; other++) begin
-        for (int i = 0; i < 5; i++) begin
-          key = new_key(pasid, 2'(i), 8'(30 + 5 * other + i));
+        for (int i = 0; i < 7; i++) begin
+          key = new_key(pasid, 2'(i), 8'(30 + 7 * other + i));
           redescribe(key);
           hold(key, 1'b1);
           request((lane + other) % LANES, key);
@@ -1687,8 +1703,9 @@ package asr_tb_tests_pkg;
           keys.push_back(key);
         end
       end
+      others = keys.size();
       base = accepted[lane];
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 9; i++) begin
         key = new_key(pasid, bank, 8'(60 + 7 * i));
         redescribe(key);
         hold(key, 1'b1);
@@ -1704,12 +1721,12 @@ package asr_tb_tests_pkg;
 
       // Free keeper entries until only the request in the ingress is left
       released = 0;
-      for (int i = 0; i < 4; i++) begin
+      foreach (keepers[i]) begin
         fetched = 0;
         foreach (keys[k]) begin
           fetched += fetches_of(keys[k]) > 0;
         end
-        if (accepted[lane] - base + 10 <= fetched + 1) begin
+        if (accepted[lane] - base + others <= fetched + 1) begin
           break;
         end
         hold(keepers[i], 1'b0);
@@ -1730,6 +1747,16 @@ package asr_tb_tests_pkg;
       if (trace) begin
         note($sformatf("window rule lane %0d bank %0d: %0d accepted, %0d keepers freed", lane, bank,
                        accepted[lane] - base, released));
+      end
+
+      // Held fetches of 24 ids mean that every entry is held
+      fetched = 0;
+      foreach (keys[k]) begin
+        fetched += fetches_of(keys[k]) > 0;
+      end
+      if (fills_in_flight != 24 || accepted[lane] - base + others != fetched + 1) begin
+        fail($sformatf("window rule lane %0d bank %0d set-up: %0d fetches held and %0d requests of the lane outside the tracker, expected 24 and 1",
+                       lane, bank, fills_in_flight, accepted[lane] - base + others - fetched));
       end
 
       for (int waited = 0; waited < 600 && completions_seen == seen; waited++) begin
@@ -2520,6 +2547,555 @@ package asr_tb_tests_pkg;
     endtask
 
     // ====================================================================
+    // Invalidation over a full tracker
+    // ====================================================================
+
+    // Drops what a hung block still holds, so that the rest of the run
+    // goes on checking
+    static task recover(int contexts);
+      hold_all = 1'b0;
+      hold_address.delete();
+      fill_spacing = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 100;
+        request_queue[lane].delete();
+      end
+      core_reset_pulse(4);
+      configure_all(contexts);
+    endtask
+
+    // Every lane offers a new key in every cycle with all fills held, so all
+    // 24 entries park and the windows and ingress registers fill behind
+    // them. INV_ALL is sent, and 30 cycles later the fabric returns every
+    // fill in fetch order, one every spacing cycles. The windows can only
+    // drain as those fills free entries, and the retries then wait for
+    // their stale fills.
+    static task full_tracker_round(int spacing, output bit hung);
+      key_t key;
+      int unsigned sent;
+      int unsigned progress;
+      int unsigned last_progress;
+      int still;
+      longint unsigned handshake;
+
+      hung = 1'b0;
+      hold_all = 1'b1;
+      for (int step = 0; step < 120; step++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (request_queue[lane].size() < 2) begin
+            key = new_key(pasids[random_below(3)], 2'(random_below(4)), 8'(random_below(256)));
+            redescribe(key);
+            request(lane, key);
+          end
+        end
+        @(posedge core_clk);
+      end
+
+      sent = commands_sent;
+      invalidate_all();
+      wait_handshake(sent + 1, 300);
+      handshake = cycle;
+      cycles(30);
+      fill_spacing = spacing;
+      hold_all = 1'b0;
+
+      // Hung once nothing moves for the time of eight fills
+      still = 0;
+      last_progress = 0;
+      while (!commands_idle() && still < 8 * spacing + 200) begin
+        @(posedge core_clk);
+        progress = fills_sent + fetches_seen + resolved_total();
+        still = progress == last_progress ? still + 1 : 0;
+        last_progress = progress;
+      end
+      if (!commands_idle()) begin
+        fail($sformatf("INV_ALL over a full tracker, fills every %0d cycles: no completion %0d cycles after its handshake, no fetch, fill or result for the last %0d, reqN_ready %b, %0d requests open; expected the completion and every request resolved",
+                       spacing, cycle - handshake, still, seen_req_ready, open_total()));
+        hung = 1'b1;
+        return;
+      end
+      wait_requests(100 * spacing + 1000, $sformatf("INV_ALL over a full tracker, fills every %0d cycles",
+                                                    spacing));
+      fill_spacing = 0;
+    endtask
+
+    // One fetch credit, fills 13 to 34 cycles after their fetch in any
+    // order, four lanes offering new keys in every cycle, and an INV_ALL
+    // every 120 to 240 cycles
+    static task credit_rounds(int unsigned seed, int rounds, output bit hung);
+      int unsigned sent;
+      int unsigned progress;
+      int unsigned last_progress;
+      int still;
+      longint unsigned started;
+
+      seed_random(seed);
+      core_reset_pulse(4);
+      configure_all(3);
+      hung = 1'b0;
+      generating = 1'b1;
+      fork
+        begin
+          key_t fresh;
+          while (generating) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              while (request_queue[lane].size() < 2) begin
+                fresh = new_key(pasids[random_below(3)], 2'(random_below(4)), 8'(random_below(256)));
+                redescribe(fresh);
+                request(lane, fresh);
+              end
+            end
+            @(posedge core_clk);
+          end
+        end
+      join_none
+
+      for (int round = 0; round < rounds && !hung; round++) begin
+        cycles(120 + random_below(121));
+        sent = completions_seen;
+        started = cycle;
+        invalidate_all();
+        still = 0;
+        last_progress = 0;
+        while (completions_seen == sent && still < 400) begin
+          @(posedge core_clk);
+          progress = fills_sent + fetches_seen + resolved_total();
+          still = progress == last_progress ? still + 1 : 0;
+          last_progress = progress;
+        end
+        if (completions_seen == sent) begin
+          fail($sformatf("INV_ALL %0d with one fetch credit, seed %0d: no completion %0d cycles after it was sent, no fetch, fill or result for the last %0d, reqN_ready %b, %0d requests open; expected the completion",
+                         round + 1, seed, cycle - started, still, seen_req_ready, open_total()));
+          hung = 1'b1;
+        end
+      end
+      generating = 1'b0;
+      if (!hung) begin
+        wait_requests(4000, "INV_ALL with one fetch credit");
+      end
+    endtask
+
+    // The hang of the full tracker depends on the state that earlier
+    // traffic leaves in the block, so a round at six cycles runs first and
+    // the round at 26 cycles right after it, both from seed 24 and a core
+    // reset. That seed also hung at 18 and 34 cycles, at every phase of
+    // cmd_clk tried. With one fetch credit, seed 11 hung at its second
+    // INV_ALL.
+    static task test_full_tracker();
+      bit hung;
+
+      // 255 fetch credits, each returned with its fill
+      fetch_credits = 255;
+      credit_return_delay = 0;
+      fill_delay_min = 20;
+      fill_delay_max = 40;
+      seed_random(24);
+      core_reset_pulse(4);
+      configure_all(3);
+      full_tracker_round(6, hung);
+      if (!hung) begin
+        full_tracker_round(26, hung);
+      end
+      if (hung) begin
+        recover(3);
+      end
+
+      // One fetch credit
+      fetch_credits = 1;
+      fill_delay_min = 13;
+      fill_delay_max = 34;
+      reorder_percent = 50;
+      credit_rounds(11, 4, hung);
+      if (hung) begin
+        recover(3);
+      end
+
+      fetch_credits = 16;
+      credit_return_delay = 2;
+      fill_spacing = 0;
+      reorder_percent = 0;
+      core_reset_pulse(4);
+      configure_all(8);
+    endtask
+
+    // ====================================================================
+    // Misses of other lanes beside a stalled output
+    // ====================================================================
+
+    // Lanes 1 to 3 stream hits to their own banks, and each lane's results
+    // per cycle are counted over the window
+    static task lane_rates(key_t hits [4], int window, output real rates [4]);
+      int unsigned counted [4];
+      generating = 1'b1;
+      fork
+        begin
+          while (generating) begin
+            for (int lane = 1; lane < LANES; lane++) begin
+              while (request_queue[lane].size() < 2) begin
+                request(lane, hits[lane]);
+              end
+            end
+            @(posedge core_clk);
+          end
+        end
+      join_none
+      cycles(40);
+      foreach (counted[lane]) begin
+        counted[lane] = resolved[lane];
+      end
+      cycles(window);
+      foreach (rates[lane]) begin
+        rates[lane] = real'(resolved[lane] - counted[lane]) / real'(window);
+      end
+      generating = 1'b0;
+      for (int waited = 0; waited < 200; waited++) begin
+        @(posedge core_clk);
+        if (queued_total() == request_queue[0].size() &&
+            open_count[1] + open_count[2] + open_count[3] == 0) begin
+          break;
+        end
+      end
+    endtask
+
+    // Misses of new keys on lane 0, spacing cycles apart, in the given bank
+    // or spread over all four
+    static task lane0_misses(int count, int spacing, int bank);
+      key_t key;
+      for (int i = 0; i < count; i++) begin
+        key = new_key(pasids[4 + i % 4], bank < 0 ? 2'(i % 4) : 2'(bank),
+                      8'(128 + random_below(128)));
+        redescribe(key);
+        request(0, key);
+        cycles(spacing);
+      end
+    endtask
+
+    // Lane 0's output is stalled before its misses are sent, and lane 1's
+    // miss must still resolve once its fill returns. Then lane 0 is
+    // stalled again with a burst of misses in bank 0, and lanes 1 to 3
+    // must keep the rate of hits that they had before. Each hits its own
+    // bank and takes one result a cycle when nothing else holds it back,
+    // and lane 0's installs never reach those banks. The bound of 0.9 a
+    // cycle fails a block in which the stalled lane's misses keep the
+    // tracker entries that the hits of the other lanes need.
+    static task test_stalled_lane();
+      key_t hits [4];
+      key_t key;
+      real free_rates [4];
+      real stalled_rates [4];
+      longint unsigned last_miss;
+      longint unsigned sent_cycle;
+      int unsigned done;
+
+      configure_all(8);
+      hot_keys(hits, 8'd24);
+      fill_delay_min = 20;
+      fill_delay_max = 20;
+      lane_rates(hits, 200, free_rates);
+
+      // Lane 0 stalled with 16 misses
+      ready_percent[0] = 0;
+      lane0_misses(16, 2, -1);
+      last_miss = cycle;
+
+      // A miss of lane 1, 300 cycles later
+      while (cycle < last_miss + 300) begin
+        @(posedge core_clk);
+      end
+      key = new_key(pasids[5], 2'd1, 8'd250);
+      redescribe(key);
+      done = resolved[1];
+      request(1, key);
+      sent_cycle = cycle;
+      while (resolved[1] == done && cycle < sent_cycle + 400) begin
+        @(posedge core_clk);
+      end
+      if (resolved[1] == done) begin
+        fail($sformatf("lane 1's miss not resolved %0d cycles after it was sent, with rsp0_ready low and %0d fetches of its key; expected it to resolve once its fill returned",
+                       cycle - sent_cycle, fetches_of(key)));
+      end
+      ready_percent[0] = 100;
+      wait_requests(2000, "stalled lane 0 released");
+
+      // Hits on lanes 1 to 3 beside 24 misses of the stalled lane 0
+      ready_percent[0] = 0;
+      lane0_misses(24, 1, 0);
+      cycles(200);
+      lane_rates(hits, 200, stalled_rates);
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (stalled_rates[lane] < 0.9) begin
+          fail($sformatf("lane %0d took %0.2f hits a cycle beside 24 misses of lane 0 with rsp0_ready low, against %0.2f with it high; expected at least 0.9",
+                         lane, stalled_rates[lane], free_rates[lane]));
+        end
+      end
+      ready_percent[0] = 100;
+      wait_requests(2000, "stalled lane 0 released");
+    endtask
+
+    // ====================================================================
+    // Misses after an errored or unmapped fill
+    // ====================================================================
+
+    // K misses on lanes 0 and 1 and its fill is held. Both lanes then send
+    // K in every cycle, the fill is released lead cycles later with the
+    // error bit or with another key's word, and the lanes go on for 40
+    // cycles after it. The fabric holds a good descriptor for any later
+    // fetch. A miss that reaches the merge port after the wake-up must
+    // fetch again, so requests accepted 20 cycles after the fill resolve
+    // from the new word.
+    static task refetch_round(bit unmapped, logic [1:0] bank, int lead);
+      key_t key;
+      key_t other;
+      logic [47:0] address;
+      longint unsigned filled;
+      int unsigned late;
+      int unsigned late_status [8];
+      string kind;
+
+      kind = unmapped ? "unmapped fill" : "fill error";
+      key = new_key(pasids[2 + unmapped], bank, 8'(60 + 2 * lead + unmapped));
+      address = address_of(key);
+      if (unmapped) begin
+        other = new_key(pasids[2 + unmapped], bank, 8'(61 + 2 * lead));
+        describe(key, plain_descriptor(other));
+      end else begin
+        redescribe(key);
+        error_once[address] = 1'b1;
+      end
+      hold(key, 1'b1);
+      request(0, key);
+      request(1, key);
+      wait_fetch(key, 1, 200);
+      if (unmapped) begin
+        void'(open_version());
+        redescribe(key);
+      end
+      result_log.delete();
+      log_results = 1'b1;
+
+      generating = 1'b1;
+      fork
+        begin
+          while (generating) begin
+            for (int lane = 0; lane < 2; lane++) begin
+              if (request_queue[lane].size() < 2) begin
+                request(lane, key);
+              end
+            end
+            @(posedge core_clk);
+          end
+        end
+      join_none
+      cycles(lead);
+      hold(key, 1'b0);
+      for (int waited = 0; !fill_cycles_of.exists(address) && waited < 100; waited++) begin
+        @(posedge core_clk);
+      end
+      if (!fill_cycles_of.exists(address)) begin
+        fail($sformatf("%s: K's fill not taken 100 cycles after its release", kind));
+        generating = 1'b0;
+        log_results = 1'b0;
+        return;
+      end
+      filled = fill_cycles_of[address][0];
+      while (cycle < filled + 40) begin
+        @(posedge core_clk);
+      end
+      generating = 1'b0;
+      wait_requests(600, kind);
+      log_results = 1'b0;
+
+      late = 0;
+      late_status = '{default: 0};
+      foreach (result_log[i]) begin
+        if (result_log[i].pasid == key.pasid && result_log[i].granule == key.granule &&
+            result_log[i].accept_cycle >= filled + 20) begin
+          late++;
+          late_status[result_log[i].status]++;
+        end
+      end
+      if (fetches_of(key) < 2) begin
+        fail($sformatf("%s at cycle %0d: K, sent on two lanes in every cycle until 40 cycles after it, fetched %0d times; expected a new fetch for the misses after the fill",
+                       kind, filled, fetches_of(key)));
+      end
+      if (late == 0) begin
+        fail($sformatf("%s: no request of K accepted 20 or more cycles after the fill", kind));
+      end else if (late_status[ST_OK] != late) begin
+        fail($sformatf("%s at cycle %0d: of %0d requests of K accepted 20 or more cycles later, %0d resolved ok, %0d as fill error, %0d as unmapped; expected all ok from a new fill",
+                       kind, filled, late, late_status[ST_OK], late_status[ST_FILL_ERROR],
+                       late_status[ST_UNMAPPED]));
+      end
+    endtask
+
+    // Fills are released from their hold at once, so the lead sets the
+    // misses in flight at the fill
+    static task test_fill_refetch();
+      int leads [2] = '{8, 12};
+      configure_all(8);
+      fill_delay_min = 2;
+      fill_delay_max = 2;
+      foreach (leads[i]) begin
+        refetch_round(1'b0, 2'd1, leads[i]);
+        refetch_round(1'b1, 2'd2, leads[i]);
+      end
+    endtask
+
+    // ====================================================================
+    // Queued fetch at the act of an invalidation
+    // ====================================================================
+
+    // With one fetch credit, X takes it and K of PASID P queues behind it.
+    // The command acts on K's parked miss while its fetch is still queued.
+    // After CTX_CLEAR the retry faults and nothing may fetch K. After
+    // INV_PASID the retry misses again and K is fetched exactly once.
+    static task queued_fetch_round(bit clear, logic [19:0] pasid);
+      key_t x_key;
+      key_t key;
+      string what;
+
+      what = clear ? "CTX_CLEAR" : "INV_PASID";
+      x_key = new_key(pasids[0], 2'd0, 8'(30 + clear));
+      key = new_key(pasid, 2'd1, 8'(32 + clear));
+      redescribe(x_key);
+      redescribe(key);
+      hold(x_key, 1'b1);
+      request(0, x_key);
+      wait_fetch(x_key, 1, 200);
+      request(1, key);
+      cycles(20);
+      if (fetches_of(key) != 0) begin
+        fail($sformatf("%s: K fetched with the only credit held by X", what));
+      end
+
+      void'(open_version());
+      if (clear) begin
+        set_context(pasid[7:0], 1'b0, 12'b0, 40'b0);
+        command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
+      end else begin
+        invalidate_pasid(pasid);
+      end
+      wait_commands(600, $sformatf("%s with a queued fetch", what));
+
+      // X's fill brings the credit back
+      hold(x_key, 1'b0);
+      wait_requests(600, $sformatf("%s with a queued fetch", what));
+      cycles(40);
+      if (clear && fetches_of(key) != 0) begin
+        fail($sformatf("CTX_CLEAR of %h acted on K's queued fetch, and K was fetched %0d times under the old table once X's fill returned the credit; expected no fetch",
+                       pasid, fetches_of(key)));
+      end else if (!clear && fetches_of(key) != 1) begin
+        fail($sformatf("INV_PASID of %h acted on K's queued fetch, and K was fetched %0d times once X's fill returned the credit; expected exactly one, by its retry",
+                       pasid, fetches_of(key)));
+      end
+    endtask
+
+    static task test_queued_fetch();
+      logic [19:0] pasid;
+
+      // One fetch credit, returned with its fill
+      fetch_credits = 1;
+      credit_return_delay = 0;
+      core_reset_pulse(4);
+      configure_all(8);
+      pasid = 20'h4f10e;
+      configure(pasid, table_of.exists(pasid) ? table_of[pasid] : new_table());
+      wait_commands(500);
+      queued_fetch_round(1'b1, pasid);
+      configure(pasid, table_of[pasid]);
+      wait_commands(500);
+      queued_fetch_round(1'b0, pasid);
+
+      fetch_credits = 16;
+      credit_return_delay = 2;
+      core_reset_pulse(4);
+      configure_all(8);
+    endtask
+
+    // ====================================================================
+    // Short core reset after a command handshake
+    // ====================================================================
+
+    // core_rst_n falls 20 ps after the cmd_clk edge that takes an
+    // INV_PASID and rises 40 ps before the next core_clk edge, 260 to 400 ps
+    // later. The command is queued at the falling edge of cmd_clk one and a
+    // half cycles ahead of a handshake edge that gives such a gap. Every
+    // command from before the reset is lost, so no completion may follow,
+    // the lanes must not stop, and the context stays zeroed.
+    static task test_reset_replay();
+      key_t key;
+      real handshake;
+      real fall;
+      real gap;
+      bit found;
+      int unsigned fetched;
+      int unsigned faults;
+      longint unsigned released;
+
+      cmd_period = 2.4;
+      cycles(10);
+      configure_all(2);
+      key = new_key(pasids[0], 2'd2, 8'd77);
+      redescribe(key);
+      request(0, key);
+      wait_requests(300, "key before the short reset");
+
+      // Handshake edge with the core_clk edge a few hundred ps after it
+      found = 1'b0;
+      for (int waited = 0; waited < 100 && !found; waited++) begin
+        @(negedge cmd_clk);
+        handshake = $realtime + 1.5 * cmd_period;
+        fall = handshake + 0.020;
+        gap = ($floor(fall / core_period - 0.5) + 1.5) * core_period - fall;
+        found = gap >= 0.26 && gap <= 0.40;
+      end
+      if (!found) begin
+        fail("no cmd_clk edge within 100 cycles lies 280 to 420 ps before a core_clk edge");
+        cmd_period = 1.25;
+        return;
+      end
+      invalidate_pasid(pasids[1]);
+      @(negedge cmd_clk);
+      if (seen_cmd_valid !== 1'b1 || seen_cmd_ready !== 1'b1) begin
+        fail($sformatf("INV_PASID not offered with cmd_ready high before the planned handshake (cmd_valid %b cmd_ready %b)",
+                       seen_cmd_valid, seen_cmd_ready));
+      end
+      @(posedge cmd_clk);
+      #0.020;
+      core_rst_n = 1'b0;
+      #(gap - 0.040);
+      core_rst_n = 1'b1;
+      released = cycle;
+      wait_lanes_ready(600);
+
+      // Nothing may run
+      for (int waited = 0; waited < 400; waited++) begin
+        @(posedge core_clk);
+        if (seen_cpl_valid === 1'b1) begin
+          fail($sformatf("completion %h presented %0d cycles after a core reset pulse of %0.0f ps with no command sent since; expected none",
+                         seen_cpl_data, cycle - released, (gap - 0.040) * 1000.0));
+          break;
+        end
+        if (seen_req_ready !== 4'hf) begin
+          fail($sformatf("reqN_ready %b fell %0d cycles after a core reset pulse of %0.0f ps with no command sent since; expected no command to run",
+                         seen_req_ready, cycle - released, (gap - 0.040) * 1000.0));
+          break;
+        end
+      end
+      fetched = fetches_seen;
+      faults = status_count[ST_CTX_FAULT];
+      request(1, key);
+      wait_requests(300, "request after the short reset");
+      if (fetches_seen != fetched || status_count[ST_CTX_FAULT] != faults + 1) begin
+        fail($sformatf("request of PASID %h after a short core reset: %0d fetches, %0d context faults; expected a context fault and no fetch",
+                       key.pasid, fetches_seen - fetched, status_count[ST_CTX_FAULT] - faults));
+      end
+
+      cmd_period = 1.25;
+      cycles(10);
+      configure_all(8);
+    endtask
+
+    // ====================================================================
     // Run
     // ====================================================================
 
@@ -2558,6 +3134,11 @@ package asr_tb_tests_pkg;
         "install_clear": test_install_clear();
         "output_slot":   test_output_slot();
         "retry_window":  test_retry_window();
+        "full_tracker":  test_full_tracker();
+        "stalled_lane":  test_stalled_lane();
+        "fill_refetch":  test_fill_refetch();
+        "queued_fetch":  test_queued_fetch();
+        "reset_replay":  test_reset_replay();
         default:         fail($sformatf("unknown test %s", test));
       endcase
     endtask
