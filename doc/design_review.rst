@@ -108,10 +108,13 @@ findings, their fixes and the test or run that covers each are listed below.
      - serious
      - Each reset is synchronized into the other domain and flushes both
        sides of both FIFOs. ``cmd_ready`` and ``cpl_valid`` stay low until
-       both domains are out of reset. Both credit links start empty and
-       grant credits by pulses, the first after a start-up time counted from
-       the release of the core reset (second review, case 6).
-     - test=core_reset, test=cmd_reset
+       both domains are out of reset. A reading side opens only after a
+       synchronizer has shown it the writing side held in the same reset and
+       released, so a short reset cannot leave an old pointer on one side.
+       Both credit links start empty and grant credits by pulses, the first
+       after a start-up time counted from the release of the core reset
+       (second review, case 6).
+     - test=core_reset, test=cmd_reset, make cdc-reset-test
    * - R9
      - With synchronous resets, ``reqN_ready``, ``cmd_ready`` and
        ``fil_credit`` kept their values at the first edge after the reset

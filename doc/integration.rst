@@ -204,7 +204,10 @@ The same comparison of the SS model against the flat block at FF must fail
 ---------------------------
 
 The two clocks are listed below with their periods and uncertainties in each
-mode. They are asynchronous to each other in both modes.
+mode. They are asynchronous to each other in both modes. In mode func
+``cmd_clk`` may run at any frequency up to 800 MHz, the period given below,
+because the command FIFOs and their resets do not depend on the ratio of the
+clocks (section 4.2).
 
 =========  ==========  ========  ========  ==================  =================
 Clock      Port edge   func      shift     Setup uncertainty   Hold uncertainty
@@ -314,7 +317,8 @@ edge. The functional flops have synchronous resets, because the kit's scan
 flops have no asynchronous one, so they are reset at the clock edges that
 come while the synchronized reset is low. The release takes two edges, which
 resets all flops even after a short pulse, but the clock of the domain must
-run for it.
+run for it. After a core reset the core side of the command FIFO also waits
+for ``cmd_clk`` to run (section 4.2).
 
 The release is the rising edge at which the synchronizer lets the reset go,
 the second rising edge of the domain's clock after the port is deasserted.
@@ -331,6 +335,14 @@ both FIFOs, and each side opens only when the reset of its own domain and
 the other's, synchronized, are both released. ``cmd_ready`` and ``cpl_valid``
 therefore stay 0 until both domains are out of reset, so the command side
 waits for the core side.
+
+Each side clears its pointers at its own clock edges, so a reading side also
+waits for the writing side. After a core reset, the core side of the command
+FIFO opens only once a synchronizer has shown it the command side held in
+that reset and released again. After a command reset, the command side takes
+no completion until it has seen the same of the core side. No command from
+before a reset is therefore executed, whatever the pulse width, the delay of
+the reset tree between the two synchronizers and the ratio of the clocks.
 
 After each core release the block writes all four context copies to zero,
 which takes 256 ``core_clk`` cycles. ``reqN_ready`` stays 0 meanwhile, and

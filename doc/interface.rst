@@ -487,9 +487,12 @@ testbench must accept either order.
        install's marker has passed the merge port, even when an invalidation
        has cancelled the buffer.
    * - an output slot
-     - Each result has a slot reserved before it is computed. An output held
-       by ``rspN_ready`` low stops only the issue of its own lane, never a
-       bank or another lane.
+     - Each result has a slot reserved before it is computed, a miss's result
+       included, so a lane has at most eight requests in flight. An output
+       held by ``rspN_ready`` low stops only the issue of its own lane, never
+       a bank or another lane. It may still slow the other lanes while its
+       lane's misses wait for their fills, and it delays the completion of an
+       invalidation until its old results are taken (section 5.2).
    * - a word with an error and a later access
      - The way is cleared and the request resolves from a fresh fill. A
        request right behind it in the same set can read the same word and

@@ -161,19 +161,21 @@ carries its own entry and needs no reservation.
 3.2 Output slots
 ~~~~~~~~~~~~~~~~
 
-Each lane has eight output slots. A slot is reserved at the grant in IS, by a
-context fault when it is written from the window, or by a replay when it is
-selected. It is filled later and freed when the output is taken. A miss
-releases its slot one cycle after XR. Because every result has its slot before
-it is computed, a stalled output stops only its own lane's issue, never a
-bank.
+Each lane has eight output slots. A slot is reserved at the grant in IS or by
+a context fault when it is written from the window. It is filled later and
+freed when the output is taken. A miss keeps its slot, which is marked held
+one cycle after XR, and a replay of the lane writes its result into the
+lowest held slot. A retry frees the highest held slot of its lane when the
+tracker sends it, since the retried request reserves a new slot at its own
+grant. Because every result has its slot before it is computed, a lane has at
+most eight requests in flight, and a stalled output stops only its own
+lane's issue, never a bank, a replay or another lane.
 
-A lane requests banks only while at least two of its slots stay free after
-the reservations of the cycle, or three while a context fault waits for a
-slot. A replay selected in the same cycle therefore always finds a slot. A
-replay takes the first free slot, a context fault the next and an issue the
-one after. The output register takes the filled slots in round-robin order,
-so results of one lane may leave in any order.
+A lane requests banks only while at least one of its slots stays free after
+the reservations of the cycle, or two while a context fault waits for a
+slot. A context fault takes the first free slot and an issue the next. The
+output register takes the filled slots in round-robin order, so results of
+one lane may leave in any order.
 
 3.3 Lane front end
 ~~~~~~~~~~~~~~~~~~
@@ -348,15 +350,17 @@ miss uses its own entry. While the command unit arms an invalidation
 7.2 Fetch, replay and retry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One fetch issues per cycle when a fetch credit is held. It reads the
-region-table base again, from the context copy of its primary's lane at
-pasid[7:0], and sends the fetch word. The credit counter starts at zero after
-reset and counts ``fet_credit`` pulses.
+One fetch issues per cycle when a fetch credit is held. It takes the credit
+as it leaves the tracker, so a fetch that waits for a credit is still queued
+there. It then reads the region-table base again, from the context copy of
+its primary's lane at pasid[7:0], and sends the fetch word. The credit
+counter starts at zero after reset and counts ``fet_credit`` pulses.
 
 Each lane has a replay path that selects one ready entry of that lane per
-cycle, reserves an output slot, reads the payload SRAM and builds the resolved
-word from the fill buffer's word by the same rules as a hit. The entry is then
-freed, unless a stale fetch still holds it.
+cycle, takes a held output slot of the lane (section 3.2), reads the payload
+SRAM and builds the resolved word from the fill buffer's word by the same
+rules as a hit. The entry is then freed, unless a stale fetch still holds
+it. A replay never waits for the output.
 
 An entry marked retry by an invalidation is resent through its lane's ingress,
 with its payload read back and its key taken from the entry. The tracker picks
@@ -412,8 +416,9 @@ which covers status registered on either side.
 1. Stop. No request or retry enters CX in any lane.
 2. Drain. The unit waits four cycles until CX, the windows, the banks and
    the miss queues are empty and no retry of the previous command is
-   pending. Replays keep running meanwhile, so a full tracker cannot stop
-   the windows from draining.
+   pending. Replays keep running meanwhile, so a full tracker, or a lane
+   whose slots are all held by misses, stops the windows from draining only
+   until the fills of those misses return.
 3. Hold. Installs and replay selection stop. The unit waits four cycles until
    the banks, the miss queues and the replay paths are empty, so no install
    marker is in a bank or a miss queue when the fill buffers are cancelled.
@@ -470,9 +475,12 @@ cmd_clk    800 MHz    1.250 ns    command and completion ports, write side
                                   completion FIFO
 =========  =========  ==========  ==========================================
 
-The clocks are asynchronous. Only the two FIFOs of ``asr_cmd_cdc`` cross
-between them, with Gray-coded pointers passed through ``asr_sync``
-synchronizers, and each reset is synchronized into the other domain. Clock
+The clocks are asynchronous. In mode func ``cmd_clk`` may run at any
+frequency up to 800 MHz, because the FIFOs and their resets (section 11) do
+not depend on the ratio of the two clocks. Only the two FIFOs of
+``asr_cmd_cdc`` cross between them, with Gray-coded pointers passed through
+``asr_sync`` synchronizers, and each reset is synchronized into the other
+domain. Clock
 gates are ICG cells behind ``asr_clock_gate``, one for each pipeline register
 group and one for each tracker entry.
 
@@ -488,8 +496,22 @@ asynchronous reset. Every ready, valid and credit output is gated by the
 asynchronously asserted reset of its domain, so no port accepts a transfer
 while the logic behind it is in reset. Each reset is also synchronized into
 the other domain inside ``asr_cmd_cdc``, and either reset flushes both sides
-of both FIFOs, so a pointer never moves under the other side. What a reset of
-one domain alone does is given in *seim_asr Interface*, section 7.
+of both FIFOs. What a reset of one domain alone does is given in *seim_asr
+Interface*, section 7.
+
+A side clears its pointers only at its own clock edges, so the reading side
+of each FIFO waits for the writing side. After a core reset the core side of
+the command FIFO opens only once a synchronizer has shown it the command side
+held in that reset and then released. After a command reset the command side
+takes no completion until it has seen the core side held in that reset and
+released in the same way. The two synchronizers of this handshake run through
+the resets. A pointer therefore never moves under the other side, whatever
+the reset pulse, the delay of the reset tree and the ratio of the clocks.
+``cmd_ready`` follows the command side's own release, because an old read
+pointer seen there can only hold it at 0. The core side's handshake needs
+``cmd_clk`` to run, and at 800 MHz it ends a few ``core_clk`` cycles after the
+core release (six in the testbench), well inside the context
+initialization.
 
 ----------------
 12 Scan and test
@@ -662,9 +684,10 @@ with an input activity of 0.2 and the layout platform's RC values.
 A slot is reserved by the grant that ends at edge 3 and freed when the output
 is taken at edge 8 at the earliest, so it can serve the next grant at edge 9.
 One result per cycle on a lane therefore needs six slots. Eight slots leave
-two more, which the request rule of section 3.2 keeps for a replay and a
-context fault, so a replay never waits for an issue and short output stalls
-do not close the lane. Eight also fits the 3-bit slot index.
+two more for a context fault and for the misses in flight, each of which
+holds its slot until its replay (section 3.2). A lane with more misses in
+flight issues fewer requests, which bounds what its stalled output can hold.
+Eight also fits the 3-bit slot index.
 
 14.2 Issue window
 ~~~~~~~~~~~~~~~~~
