@@ -10,11 +10,11 @@ Protocol Models
 1 Design
 --------
 
-The rules of the replay tracker, the fill buffers, the bank installs and the
-invalidation sequence (*seim_asr Specification*, sections 7 to 9) are checked
-by two Murphi models in ``model/murphi``. The message model
-(``asr_messages.m``) takes every step of the protocol as one atomic rule and
-explores every interleaving of them. The pipeline model (``asr_pipeline.m``)
+The rules of the replay tracker, the fill buffers, the bank installs, the
+invalidation sequence and the output slots that misses hold (*seim_asr
+Specification*, sections 3.2 and 7 to 9) are checked by two Murphi models in
+``model/murphi``. The message model (``asr_messages.m``) takes every step of
+the protocol as one atomic rule and explores every interleaving of them. The pipeline model (``asr_pipeline.m``)
 has one rule per core_clk cycle, holds every table that the rules read and
 write, and has only the stalls and bypasses of the specification. Both are
 run by ``make model``, outside continuous integration.
@@ -29,8 +29,8 @@ acted must see the new descriptor. This is stronger than the requirement,
 which counts from the completion. At the act every result still in the block
 is marked old, and a completion while an old result remains is an error.
 
-Fields of a free entry, an empty buffer, a free slot or an invalid way are
-undefined, so that equal states are found equal and a read of a stale field
+Fields of a free entry, an empty buffer, a free or held slot or an invalid way
+are undefined, so that equal states are found equal and a read of a stale field
 stops the run.
 
 ----------------
@@ -40,10 +40,11 @@ stops the run.
 The message model exchanges the protocol's messages between the lanes, the
 tracker, the fill buffers, one bank set, the fabric and the command unit. A
 lookup reads the set and either fills the lane's slot or queues its miss in
-one step. A fill takes a buffer and wakes its waiters in one step, and the key
-clear is done at the act. Every receive rule checks the state it finds, and a
-message that state does not expect stops the run with an error. The sizes are
-listed below.
+one step. A miss keeps the slot, held until its replay writes the result there
+or its retry is taken into the lane. A fill takes a buffer and wakes its
+waiters in one step, and the key clear is done at the act. Every receive rule
+checks the state it finds, and a message that state does not expect stops the
+run with an error. The sizes are listed below.
 
 =============================  ==============================================
 Size                           Message model
@@ -89,8 +90,8 @@ Merge port      one record from the miss queue: a marker retires its buffer, a
                 miss parks by the three rules of *seim_asr Specification*,
                 section 7.1
 XR, EC          a clean hit fills its slot and returns its reservation or frees
-                its retried entry; a miss or an ECC error frees the slot and
-                joins the miss queue; a marker joins the miss queue
+                its retried entry; a miss or an ECC error keeps the slot as
+                held and joins the miss queue; a marker joins the miss queue
 TC              a lookup compares the word read at IS with the valid flops; an
                 install chooses its way and writes it; a key clear clears
                 its ways
@@ -98,10 +99,12 @@ Fetch           the lowest queued fetch issues when a credit is held, and
                 takes that lane's CX cycle
 Fill port       a stale fill is dropped, an outstanding one takes a buffer and
                 wakes its waiters, a merge of this edge included
-Replay          one write and one selection per lane
+Replay          one write and one selection per lane, which takes the slot that
+                the lane's miss holds
 IS              key clear, else install, else one lane in round robin
-Front end       ingress register to window through CX, then a retry or a new
-                request into the ingress register
+Front end       ingress register to window through CX, then a retry, which frees
+                the slot that its miss held, or a new request into the ingress
+                register
 Command unit    stop, hold, act, clear, reopen and complete
 ==============  ===============================================================
 
@@ -142,7 +145,9 @@ Ownership              a fetch is issued only on an idle id, and an id is out in
                        outstanding or stale; a new miss finds a free entry and a
                        reservation; a retried miss or hit finds its entry in
                        flight; reservations never exceed free entries; fetch and
-                       fill credits are conserved
+                       fill credits are conserved; a lane holds one slot for
+                       each miss in flight, and a replay or a retry finds it
+                       held
 Data                   no hit and no replay from a copy older than the request's
                        limit; no replay from a cancelled buffer or one of
                        another key
@@ -176,30 +181,31 @@ count of the final runs (a dash where the point is not in that model).
 =================================================  ==========  ==========
 Situation                                          Message     Pipeline
 =================================================  ==========  ==========
-miss parked on a live fill (after its install)     831,584     241,568
-merge woken in its fill cycle                      \-          38,470
-retried primary queued behind its stale fetch      227,136     544,268
-stale fill after the new fill of its key           4,578,864   1,162,596
-stale fill ahead of the new fetch of its key       737,664     239,460
-marker of a cancelled buffer                       362,600     \-
-fill written at the act edge                       \-          31,656
-retry granted past a new request                   \-          109,898
-ECC error turns a hit into a miss                  \-          253,776
-old result queued at the snapshot                  43,808      48,192
-epoch wrap clears the set                          14,288      12,466
+miss parked on a live fill (after its install)     85,696      57,032
+merge woken in its fill cycle                      \-          10,664
+retried primary queued behind its stale fetch      54,528      276,576
+stale fill after the new fill of its key           624,240     650,328
+stale fill ahead of the new fetch of its key       135,936     135,560
+marker of a cancelled buffer                       121,640     \-
+fill written at the act edge                       \-          19,440
+retry granted past a new request                   \-          40,752
+ECC error turns a hit into a miss                  \-          160,968
+drain waits for a replay                           29,952      105,396
+old result queued at the snapshot                  7,200       21,792
+epoch wrap clears the set                          4,720       5,920
 =================================================  ==========  ==========
 
 Every check was seen to fail with the rule it guards taken out of a copy of
 the model: the live-buffer match, the stale mark, the stale-queued hold, the
 buffer cancel, the retry of ready entries, the drain flags, the reservation
 check and the reservation held to XR, the IS stall after an install, the
-retries-first rule and each of the decisions F1 to F5. Two rules could not be
-seen to matter in the pipeline model. With two entries its miss queue never
-fills, so the install credit (F2) rests on the message model. The agreed act
-condition (bank pipeline and miss queues empty) also keeps any marker of a
-cancelled buffer and any lookup out of the bank at the act, so F1 and the
-drain of the bank pipeline show only in the message model or with that
-condition removed.
+retries-first rule, the slot that a miss keeps, the slot that a retry frees
+and each of the decisions F1 to F5. Two rules could not be seen to matter in
+the pipeline model. With two entries its miss queue never fills, so the
+install credit (F2) rests on the message model. The agreed act condition
+(bank pipeline and miss queues empty) also keeps any marker of a cancelled
+buffer and any lookup out of the bank at the act, so F1 and the drain of the
+bank pipeline show only in the message model or with that condition removed.
 
 -----------
 5 Results
@@ -212,8 +218,8 @@ listed below. Neither run found an error.
 ==================  ============  ==============  ===========  ==========  ========
 Model               States        Rules fired     Time (s)     State bits  Memory
 ==================  ============  ==============  ===========  ==========  ========
-Message model       9,389,416     46,904,432      163          203         0.45 GB
-Pipeline model      5,928,932     16,156,814      66           315         0.44 GB
+Message model       1,523,864     6,966,268       20           203         0.07 GB
+Pipeline model      2,921,760     8,176,948       26           317         0.22 GB
 ==================  ============  ==============  ===========  ==========  ========
 
 -----------
@@ -274,6 +280,9 @@ RTL must agree with each, or the models must change with it.
   queue's misses. A request held in the ingress register is outside it and
   passes CX after the reopen. The act comes one cycle after the front is seen
   empty at the earliest, and the snapshot and the broadcast share its edge.
+* A miss marks its slot held at the end of XR, a cycle earlier than the
+  specification. Neither its replay nor its retry can come before its record
+  has passed the merge port, so the slot serves nothing else in between.
 * Lowest index first wherever the specification leaves the pick open (free
   entry, queued fetch, ready entry, retry, empty buffer, pending install).
 * A stale fill holds a fill credit until it is dropped at the end of its

@@ -37,7 +37,8 @@ on the command line (``--window-depth``, ``--output-slots`` and so on).
    ==================  ==========  ==================================================
    Lanes, banks        4, 4
    Issue window        4           Per lane, counting the requests in CX and CK
-   Output slots        8           Per lane, held from the grant until the take
+   Output slots        8           Per lane, held from the grant until the take, for
+                                   a miss across its replay
    Miss queue          8           Records per bank
    Tracker entries     96          Default of ``TRACKER_ENTRIES``
    Fill buffers        4           One fill credit each
@@ -117,15 +118,15 @@ named is at its default.
    ==============================  =======  ==========================
    Figure                          Model    Limit
    ==============================  =======  ==========================
-   ``resolutions_per_cycle``       2.482    At least 2.4, 95% hits
+   ``resolutions_per_cycle``       2.481    At least 2.4, 95% hits
    ``peak_resolutions_per_cycle``  4.000    At least 4.0
    ``hit_latency_cycles``          8        At most 9
    ==============================  =======  ==========================
 
 The same run gave a mean hit latency of 11.0 cycles and a mean miss latency of
-58.8 cycles under the sustained workload. At most 27 of the 96 tracker entries
-were reserved or held, and all four fill buffers were in use at times. Seeds 2 to 5 gave
-2.475 to 2.484 resolutions per cycle.
+58.8 cycles under the sustained workload. At most 25 of the 96 tracker entries
+were reserved or held, and all four fill buffers were in use at times. Seeds 2
+to 5 gave 2.468 to 2.480 resolutions per cycle.
 
 The sustained figure is 3% above its limit. Bank conflicts cost more than the
 misses do, because the lanes meet at random banks with few requests to choose
@@ -136,7 +137,9 @@ At 2.48 resolutions per cycle and 5% misses, 0.124 fetches are issued per
 cycle and each holds its credit for about 43 cycles, so about 5 of the 16
 fetch credits are in use on average. The fabric must grant at least the miss
 rate times its round trip in credits. With 8 credits and an 80-cycle fill
-latency the tracker filled and the sustained figure fell to 1.955.
+latency the sustained figure fell to 1.943. The misses waiting for their fills
+then took up the output slots of the lanes, so at most 32 tracker entries were
+in use.
 
 4 Sensitivity
 =============
@@ -151,19 +154,21 @@ cycles.
    ============================  ==========================  =========  ======  ===============
    Change                        Option                      Sustained  Peak    Outputs at 70%
    ============================  ==========================  =========  ======  ===============
-   None                                                      2.482      4.000   2.453
-   4 output slots                ``--output-slots 4``        2.420      3.200   2.214
-   6 output slots                ``--output-slots 6``        2.484      4.000   2.403
-   3-entry window                ``--window-depth 3``        2.248      3.000   2.246
-   5-entry window                ``--window-depth 5``        2.614      4.000   2.538
-   Same-cycle ready              ``--ready-sees-issue 1``    2.591      4.000   2.524
+   None                                                      2.481      4.000   2.417
+   4 output slots                ``--output-slots 4``        1.993      3.200   1.835
+   6 output slots                ``--output-slots 6``        2.408      4.000   2.276
+   3-entry window                ``--window-depth 3``        2.250      3.000   2.240
+   5-entry window                ``--window-depth 5``        2.607      4.000   2.495
+   Same-cycle ready              ``--ready-sees-issue 1``    2.585      4.000   2.480
    ============================  ==========================  =========  ======  ===============
 
 A slot is held for at least five cycles, from the grant in cycle 3 to the take
 at edge 8, so four slots cap a lane at 0.8 resolutions per cycle and the peak
-at 3.2. Six slots meet both limits while every output is taken at once, but
-fall to 2.40 when outputs are taken in 70% of cycles. Eight slots keep 2.45
-there.
+at 3.2. A miss holds its slot from the grant until its replayed result is
+taken, about 53 cycles in the sustained workload, so misses hold about 1.6 of
+the slots of a lane on average and more while they bunch. Six slots still meet
+both limits while every output is taken at once, with 0.008 to spare, but give
+2.28 when outputs are taken in 70% of cycles. Eight slots give 2.42 there.
 
 The window counts the requests in CX and CK, and the ingress sees it from
 registers, so each entry can take a new request only every four cycles. Three
@@ -172,7 +177,7 @@ smallest window that meets both limits, and a fifth adds 0.13 to the sustained
 figure.
 
 The last row lets ``reqN_ready`` see the grant of its own lane in the same
-cycle, which frees the window entry one cycle earlier. It gains 0.11 per cycle
+cycle, which frees the window entry one cycle earlier. It gains 0.10 per cycle
 but puts the allocator on the path to a port, and is not assumed.
 
 5 Not modeled

@@ -105,6 +105,7 @@ class Lane:
         self.check = None
         self.window = []
         self.slots_used = 0
+        self.held = 0
         self.filled = deque()
         self.ready = deque()
         self.accept_pointer = 0
@@ -230,11 +231,14 @@ class Model:
     # Replay paths
     # ------------------------------------------------------------------
 
+    # A replay writes into the slot that a miss of its lane holds, so it
+    # never waits for the output.
     def select_replays(self, t):
         for lane in self.lanes:
-            if lane.ready and lane.slots_used < self.settings.output_slots:
+            if lane.ready:
                 entry = lane.ready.popleft()
-                lane.slots_used += 1
+                assert lane.held > 0
+                lane.held -= 1
                 self.at(t + self.settings.replay_latency, self.finish_replay, lane, entry)
 
     def finish_replay(self, lane, entry):
@@ -331,7 +335,7 @@ class Model:
             lane.filled.append(request)
             self.used -= 1
         else:
-            lane.slots_used -= 1
+            lane.held += 1
             bank.queue.append(request)
 
     # ------------------------------------------------------------------

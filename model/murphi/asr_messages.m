@@ -62,8 +62,9 @@ type
     age   : age_t;
   end;
 
-  -- old marks a result computed before the running invalidation took effect
-  slot_state_t : enum { FREE, FILLED };
+  -- old marks a result computed before the running invalidation took effect.
+  -- HELD is the slot of a miss, kept until its replay or its retry.
+  slot_state_t : enum { FREE, HELD, FILLED };
   slot_rec_t : record
     state : slot_state_t;
     old   : boolean;
@@ -209,6 +210,26 @@ begin
   return n;
 end;
 
+function misses_in_flight(l : lane_t) : 0..ENTRIES+QUEUE_DEPTH;
+var n : 0..ENTRIES+QUEUE_DEPTH;
+begin
+  n := 0;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].kind = MISS then
+        if queue[i].request.lane = l then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  for e : entry_t do
+    if entries[e].park = WAITING | entries[e].park = READY
+       | entries[e].park = RETRY then
+      if entries[e].lane = l then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function retry_pending(l : lane_t) : boolean;
 begin
   return exists e : entry_t do
@@ -242,10 +263,10 @@ begin
   endfor;
 end;
 
-procedure fill_slot(l : lane_t);
+procedure fill_slot(l : lane_t; expected : slot_state_t);
 begin
-  if slots[l].state != FREE then
-    error "result for an output slot that is taken";
+  if slots[l].state != expected then
+    error "result for an output slot in the wrong state";
   endif;
   slots[l].state := FILLED;
   slots[l].old := false;
@@ -434,6 +455,11 @@ ruleset e : entry_t do
   begin
     before := work();
     l := entries[e].lane;
+    if slots[l].state != HELD then
+      error "retry for a lane with no held slot";
+    endif;
+    undefine slots[l];
+    slots[l].state := FREE;
     front_valid[l] := true;
     undefine front[l];
     front[l].lane := l;
@@ -448,7 +474,8 @@ ruleset e : entry_t do
 end;
 
 -- The lookup reads the set and resolves in one step. A grant needs a free
--- output slot and a miss queue credit before hit or miss is known.
+-- output slot and a miss queue credit before hit or miss is known, and a
+-- miss keeps the slot for its replay.
 ruleset l : lane_t do
   rule "lane issues to the bank"
     front_valid[l] & slots[l].state = FREE
@@ -469,7 +496,7 @@ ruleset l : lane_t do
     endfor;
 
     if hit then
-      fill_slot(l);
+      fill_slot(l, FREE);
       if front[l].retried then
         if entries[front[l].entry].park != RESENT then
           error "hit for a retried entry that is not in flight";
@@ -480,6 +507,7 @@ ruleset l : lane_t do
       if !front[l].retried then
         reserved := reserved + 1;
       endif;
+      slots[l].state := HELD;
       undefine r;
       r.kind := MISS;
       r.request := front[l];
@@ -735,7 +763,7 @@ end;
 
 ruleset e : entry_t do
   rule "replay"
-    entries[e].park = READY & slots[entries[e].lane].state = FREE
+    entries[e].park = READY
   ==>
   var b : buffer_t; before : work_t;
   begin
@@ -744,7 +772,8 @@ ruleset e : entry_t do
     assert !buffers[b].cancelled "replay from a cancelled buffer";
     assert buffers[b].key = entries[e].key "replay from a buffer of another key";
     assert buffers[b].age <= entries[e].limit "replay of a descriptor older than its invalidation";
-    fill_slot(entries[e].lane);
+    cover "drain waits for a replay" unit = UNIT_DRAIN & front_valid[entries[e].lane];
+    fill_slot(entries[e].lane, HELD);
     release_request(e);
     release_buffers();
     progress(before);
@@ -1020,3 +1049,7 @@ invariant "waiters point at a current fetch"
 invariant "fill credits conserved"
   fill_credit + buffers_used() = BUFFERS;
 
+invariant "a lane holds one slot for each miss in flight"
+  forall l : lane_t do
+    misses_in_flight(l) = (slots[l].state = HELD ? 1 : 0)
+  endforall;

@@ -56,8 +56,9 @@ type
     entry   : entry_t;
   end;
 
-  -- old marks a result computed before the running invalidation took effect
-  slot_state_t : enum { FREE, RESERVED, FILLED };
+  -- old marks a result computed before the running invalidation took effect.
+  -- HELD is the slot of a miss, kept until its replay or its retry.
+  slot_state_t : enum { FREE, RESERVED, HELD, FILLED };
   lane_rec_t : record
     rq_valid     : boolean;
     rq           : request_t;
@@ -219,6 +220,26 @@ begin
   n := 0;
   for b : buffer_t do
     if s.buffers[b].phase = EMPTY then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function misses_in_flight(l : lane_t) : 0..ENTRIES+MQ_DEPTH;
+var n : 0..ENTRIES+MQ_DEPTH;
+begin
+  n := 0;
+  for i : 0..MQ_DEPTH-1 do
+    if i < s.mq_count then
+      if s.mq[i].kind = MISS then
+        if s.mq[i].request.lane = l then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  for e : entry_t do
+    if s.entries[e].park = WAITING | s.entries[e].park = READY
+       | s.entries[e].park = RETRY then
+      if s.entries[e].lane = l then n := n + 1; endif;
+    endif;
   endfor;
   return n;
 end;
@@ -518,7 +539,6 @@ var
   w          : way_t;
   found      : boolean;
   k          : key_t;
-  taken      : array [lane_t] of boolean;
   steal      : array [lane_t] of boolean;
   is_busy    : boolean;
   credit_ok  : boolean;
@@ -645,9 +665,9 @@ begin
           clear_way(n.ways[op.way]);
         endif;
         if s.lanes[l].slot != RESERVED then
-          error "slot release for a slot that is not reserved";
+          error "miss for a slot that is not reserved";
         endif;
-        free_slot(n.lanes[l]);
+        n.lanes[l].slot := HELD;
         undefine r;
         r.kind := MISS;
         r.request := op.request;
@@ -810,7 +830,6 @@ begin
 
   -- replay
   for i : lane_t do
-    taken[i] := false;
     if s.lanes[i].replay_valid then
       e := s.lanes[i].replay_entry;
       if s.entries[e].park != REPLAYING then
@@ -827,7 +846,7 @@ begin
       undefine n.lanes[i].replay_entry;
       undefine n.lanes[i].replay_old;
     endif;
-    if s.unit != UNIT_HOLD & s.lanes[i].slot = FREE then
+    if s.unit != UNIT_HOLD then
       found := false;
       for j : entry_t do
         if !found & s.entries[j].park = READY then
@@ -838,12 +857,16 @@ begin
         endif;
       endfor;
       if found then
+        if s.lanes[i].slot != HELD then
+          error "replay for a lane with no held slot";
+        endif;
+        cover "drain waits for a replay"
+          s.unit = UNIT_STOP & s.lanes[i].window_count > 0;
         n.entries[e].park := REPLAYING;
         n.lanes[i].slot := RESERVED;
         n.lanes[i].replay_valid := true;
         n.lanes[i].replay_entry := e;
         n.lanes[i].replay_old := false;
-        taken[i] := true;
       endif;
     endif;
   endfor;
@@ -879,8 +902,7 @@ begin
         -- request waiting for a reservation never blocks a retry behind it.
         for j : lane_t do
           l := (s.grant_pointer + j) % LANES;
-          if !found & s.lanes[l].slot = FREE & !taken[l]
-             & s.lanes[l].window_count > 0 then
+          if !found & s.lanes[l].slot = FREE & s.lanes[l].window_count > 0 then
             c := 0;
             for i : window_t do
               if i < s.lanes[l].window_count & !s.lanes[l].window[c].retried then
@@ -948,6 +970,10 @@ begin
         endif;
       endfor;
       if found then
+        if s.lanes[i].slot != HELD then
+          error "retry for a lane with no held slot";
+        endif;
+        free_slot(n.lanes[i]);
         n.lanes[i].rq_valid := true;
         undefine n.lanes[i].rq;
         n.lanes[i].rq.lane := i;
@@ -1147,4 +1173,9 @@ invariant "one valid way per tag"
 invariant "waiters point at a current fetch"
   forall e : entry_t do
     s.entries[e].park != WAITING | current_fetch(s.entries[e].wait)
+  endforall;
+
+invariant "a lane holds one slot for each miss in flight"
+  forall l : lane_t do
+    misses_in_flight(l) = (s.lanes[l].slot = HELD ? 1 : 0)
   endforall;
