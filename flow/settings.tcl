@@ -312,8 +312,12 @@ set groute_adjustments {
 }
 set groute_iterations     50
 # Estimate every net on the routes again after the SRAM clock pads are
-# legalized, ahead of the repair
-set groute_estimate_again 0
+# legalized, ahead of the repair. On stale placement estimates the repair
+# missed the lanes' output words, whose long paths the ECO then buffered
+# in the corner east of the south payload pair, where the router could not
+# close (717 violations on the part, build p14-1) and
+# the grade read -72.9 ps at the end of the stage (first grade build).
+set groute_estimate_again 1
 
 # ----------------------------------------------------------------------
 # Detailed route

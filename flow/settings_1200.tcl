@@ -33,15 +33,6 @@ set port_gate_window      30.0
 set port_gate_tree_buffer BUFx16f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------
-
-# The repair after the SRAM clock pads works on the routes' estimates. On
-# stale placement estimates it missed the lanes' output words, which then
-# read -72.9 ps at the end of the stage (first grade build).
-set groute_estimate_again 1
-
-# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
@@ -116,3 +107,22 @@ set leakage_batch_steps   {200 100 50 25 12 6 3 0}
 # 26 ps on the flow's extraction, which covers 18.4 ps and the 5 ps that
 # sign-off must keep, with 1.5 ps to spare.
 set sram_hold_uncertainty 21
+
+# ----------------------------------------------------------------------
+# Setup touch-up after the leakage recovery
+# ----------------------------------------------------------------------
+
+# The ECO's setup repair left a fill link data input 2.7 ps short at
+# sign-off (build g14-1), because its path from the port is mostly two hold
+# pads of 80 to 91 ps each at SS, which that repair keeps. Timed in mode
+# func at SS alone, as sign-off times it, cells on the paths under the
+# margin (ps) go to a lower Vt, the pairs below in order, for a few rounds
+# and cells at most, and each keeps the hold margin at FF in both modes.
+set touchup_setup_margin  10
+set touchup_rounds        8
+set touchup_limit         200
+#                         from  to
+set touchup_swaps {
+                          R     L
+                          L     SL
+}
