@@ -310,15 +310,26 @@ LEAKAGE_DIR    := $(BUILD)/leakage_checks
 $(BUILD)/leakage.inputs: $(BUILD)/eco.odb inputs-always
 	$(call hash_inputs,$(BUILD)/eco.inputs $(FLOW_COMMON) $(CELLS_DIR)/approved_cells.txt $(SPARES) \
 	  $(wildcard constraints/*.sdc) flow/leakage.tcl flow/leakage_timing.tcl flow/port_slacks.tcl \
-	  scripts/leakage_report.py scripts/cell_list.py)
+	  flow/touchup.tcl scripts/leakage_report.py scripts/cell_list.py)
 
-# Each mode is timed at each corner in a session of its own, on the ECO's
-# database and on the stage's, and the stage fails on a slack that fell
-# under its margin or on a netlist that the audit rejects.
+# After the recovery, flow/touchup.tcl lowers the Vt of cells on the paths
+# that still miss setup in mode func at SS alone, and takes back any swap
+# that misses hold at FF in either mode. Each mode is then timed at each
+# corner in a session of its own, on the ECO's database and on the stage's,
+# and the stage fails on a slack that fell under its margin or on a
+# netlist that the audit rejects.
 $(BUILD)/leakage.odb: export APPROVED := $(CELLS_DIR)/approved_cells.txt
 $(BUILD)/leakage.odb: $(BUILD)/leakage.inputs
 	$(call run_stage,leakage)
 	@grep -E "^leakage: (before|after|swapped|[0-9]+ .* ends fell)" $(BUILD)/logs/leakage.log
+	@rm -f $(BUILD)/touchup_swaps.txt
+	@for session in pick:func:ss hold:func:ff hold:shift:ff write:func:ss; do \
+	  IFS=: read step mode corner <<< "$$session"; \
+	  log=$(BUILD)/logs/touchup_$${step}_$$mode.log; \
+	  BUILD=$(BUILD) TOUCHUP_STEP=$$step MODE=$$mode CORNER=$$corner $(PNR) -threads $(THREADS) -exit \
+	    -log $$log flow/touchup.tcl > /dev/null || { tail -n 5 $$log; rm -f $@; exit 1; }; \
+	  grep -E "^touch-up: ([0-9]+ (of|cells)|setup)" $$log; \
+	done
 	@mkdir -p $(LEAKAGE_DIR)
 	@for stage in eco leakage; do for check in $(LEAKAGE_CHECKS); do \
 	  MODE=$${check%_*} CORNER=$${check#*_} TIMING_DB=$(BUILD)/$$stage.odb TIMING_SPEF=$(BUILD)/eco.spef \
