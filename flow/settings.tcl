@@ -341,9 +341,15 @@ set route_time_limit      2400
 # SRAM class gets its own by a hold uncertainty on the SRAM clock pins in
 # the ECO alone, which stands in place of the clocks' 8 ps there. Rounds
 # repeat until routed hold meets the margin less the slack. Slew reads
-# about 8% higher in sign-off.
+# about 8% higher in sign-off. The SRAM inputs read hold up to 18.4 ps
+# better on the flow's extraction than on sign-off's, 15.5 ps of it in the
+# clock wire of the longest feed (u_bank1.u_way3, make hold-correlation on
+# the grade's build g12), and 15 ps of uncertainty left that input at -8.5
+# ps at sign-off on the part (build p14-2). The ECO repairs them with 21 ps
+# of hold uncertainty in place of 8, to 26 ps on the flow's extraction,
+# which covers 18.4 ps and the 5 ps that sign-off must keep.
 set eco_hold_margin       13
-set sram_hold_uncertainty 15
+set sram_hold_uncertainty 21
 set eco_hold_slack        1
 set eco_rounds            4
 set eco_slew_margin       10

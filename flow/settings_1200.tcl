@@ -99,15 +99,6 @@ set leakage_static_ports  {core_clk cmd_clk core_rst_n cmd_rst_n scan_en test_mo
 # (ps), so the widest slack goes first.
 set leakage_batch_steps   {200 100 50 25 12 6 3 0}
 
-# The SRAM inputs read hold up to 18.4 ps better on the flow's extraction
-# than on sign-off's, 15.5 ps of it in the clock wire of the longest feed
-# (u_bank1.u_way3, make hold-correlation on build g12), past the 15 ps that
-# the part's SRAM margin allows, and one of them kept +4.2 ps at sign-off.
-# The ECO repairs them with 21 ps of hold uncertainty in place of 8, to
-# 26 ps on the flow's extraction, which covers 18.4 ps and the 5 ps that
-# sign-off must keep, with 1.5 ps to spare.
-set sram_hold_uncertainty 21
-
 # ----------------------------------------------------------------------
 # Setup touch-up after the leakage recovery
 # ----------------------------------------------------------------------
