@@ -341,15 +341,15 @@ set route_time_limit      2400
 # SRAM class gets its own by a hold uncertainty on the SRAM clock pins in
 # the ECO alone, which stands in place of the clocks' 8 ps there. Rounds
 # repeat until routed hold meets the margin less the slack. Slew reads
-# about 8% higher in sign-off. The SRAM inputs read hold up to 18.4 ps
-# better on the flow's extraction than on sign-off's, 15.5 ps of it in the
-# clock wire of the longest feed (u_bank1.u_way3, make hold-correlation on
-# the grade's build g12), and 15 ps of uncertainty left that input at -8.5
-# ps at sign-off on the part (build p14-2). The ECO repairs them with 21 ps
-# of hold uncertainty in place of 8, to 26 ps on the flow's extraction,
-# which covers 18.4 ps and the 5 ps that sign-off must keep.
+# about 8% higher in sign-off. The SRAM inputs of the longest clock feed,
+# u_bank1.u_way3, read hold 28.9 ps better on the flow's extraction than
+# on sign-off's, whose clock reaches that SRAM 34 ps later (build rel14-p1,
+# wd_in[1]), and 15 and 21 ps of uncertainty left them at -8.5 and -2.1 ps
+# at sign-off (builds p14-2 and rel14-p1). The ECO repairs the SRAM inputs
+# with 30 ps of hold uncertainty in place of 8, which covers 28.9 ps and
+# 3 ps more at sign-off.
 set eco_hold_margin       13
-set sram_hold_uncertainty 21
+set sram_hold_uncertainty 30
 set eco_hold_slack        1
 set eco_rounds            4
 set eco_slew_margin       10

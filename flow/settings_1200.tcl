@@ -99,6 +99,11 @@ set leakage_static_ports  {core_clk cmd_clk core_rst_n cmd_rst_n scan_en test_mo
 # (ps), so the widest slack goes first.
 set leakage_batch_steps   {200 100 50 25 12 6 3 0}
 
+# The grade's SRAM inputs read hold up to 18.4 ps better on the flow's
+# extraction than on sign-off's (make hold-correlation on build g12), and
+# 21 ps of uncertainty in the ECO kept +8.9 ps at sign-off (build g14-2).
+set sram_hold_uncertainty 21
+
 # ----------------------------------------------------------------------
 # Setup touch-up after the leakage recovery
 # ----------------------------------------------------------------------
