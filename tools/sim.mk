@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# sim.mk : scan shift, four-state and assertion runs on poppy
+# sim.mk : scan shift, four-state, assertion and reset runs on poppy
 # ----------------------------------------------------------------------
 
 SCAN_DIR    ?= $(BUILD)/scan_shift
