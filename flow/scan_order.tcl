@@ -249,7 +249,7 @@ proc scan_order::units_of {flops} {
   set units {}
   set prefix ""
   foreach inst $flops {
-    if {[regexp {^(.*)\.(meta_q|stage_q)\[} [plain [$inst getName]] -> name]} {
+    if {[regexp {^(.*)\.(meta_q|stage_q)(\[|\$)} [plain [$inst getName]] -> name]} {
       if {$name eq $prefix} {
         lset units end [concat [lindex $units end] [list $inst]]
         continue

@@ -154,7 +154,7 @@ dict for {clock insts} $flops_of {
   set units {}
   foreach inst $insts {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^(.*)\.(meta_q|stage_q)\[} $name -> prefix stage]} {
+    if {[regexp {^(.*)\.(meta_q|stage_q)(\[|\$)} $name -> prefix stage]} {
       dict lappend synchronizers $prefix [list [expr {$stage eq "meta_q" ? 0 : 1}] $name $inst]
     } else {
       lappend units [list $inst]

@@ -24,7 +24,7 @@ SCAN_ENABLE_FANOUT = 128
 # Spare cells carry this prefix. Their flops stay off the chains and are
 # counted apart.
 SPARE_PREFIX = "spare_"
-SYNCHRONIZER = re.compile(r"^(.*)\.(meta_q|stage_q)\[")
+SYNCHRONIZER = re.compile(r"^(.*)\.(meta_q|stage_q)(\[|\$)")
 
 PIN_SIDES = [
     ("west",        r"req\d+_(valid|data|ready)|core_clk|core_rst_n|scan_(en|in|out)|test_mode"),
@@ -421,7 +421,7 @@ def synchronizer_faults(chains, label):
             match = SYNCHRONIZER.match(flop)
             if match:
                 places.setdefault(match.group(1), []).append((index, position, match.group(2)))
-        if chain and ".meta_q[" in chain[-1]:
+        if chain and (match := SYNCHRONIZER.match(chain[-1])) and match.group(2) == "meta_q":
             faults.append(f"chain {index}{label} ends on the first stage {chain[-1]}")
     for prefix, members in sorted(places.items()):
         index, first, _ = members[0]

@@ -116,7 +116,7 @@ def place_of(chains, chain, word):
         return len(flops)
     if word == "meta_q":
         for position, flop in enumerate(flops):
-            if ".meta_q[" in flop:
+            if re.search(r"\.meta_q(\[|\$)", flop):
                 return position
         raise ValueError(f"chain {chain} holds no meta_q flop")
     return int(word)

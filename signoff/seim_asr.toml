@@ -86,7 +86,8 @@ scheme = "synchroniser"
 from   = ["u_cmd_cdc.command_read_gray", "u_cmd_cdc.command_write_gray",
           "u_cmd_cdc.completion_read_gray", "u_cmd_cdc.completion_write_gray",
           "u_cmd_cdc.core_reset_seen_cmd", "u_cmd_cdc.cmd_reset_seen_core"]
-reason = "Gray-coded FIFO pointers, each bit through an asr_sync synchroniser of the other domain, and the two reset handshake levels, each through an asr_sync synchroniser of the other domain"
+gated_by = ["u_cmd_cdc.core_open"]
+reason = "Gray-coded FIFO pointers, each bit through an asr_sync synchroniser of the other domain, and the two reset handshake levels, each through an asr_sync synchroniser of the other domain; the core side's synchronisers are cleared while it waits for the handshake (core_open low)"
 
 [[crossing]]
 scheme = "qualified"
