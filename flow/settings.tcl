@@ -351,7 +351,10 @@ set route_time_limit      2400
 set eco_hold_margin       13
 set sram_hold_uncertainty 30
 set eco_hold_slack        1
-set eco_rounds            4
+# On the grade at 6b055f8 the rounds added 4,836, 59, 28 and 7 cells and
+# hold read -30.7, -19.4, -32.8 and -2.5 ps, still short of the margin, so
+# up to six rounds may run; the part met it in its fourth.
+set eco_rounds            6
 set eco_slew_margin       10
 
 # Paths that global route left with slack on its estimates lose up to
