@@ -403,9 +403,8 @@ final layout is this tree order (``scan_chains_tree.txt``).
 ========  =========  =============================  ======================
 Chains    Clock      Ports                          Flops in each chain
 ========  =========  =============================  ======================
-0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,548, and 1,549 in
-                                                    chain 8
-16        cmd_clk    scan_in[16], scan_out[16]      313
+0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,551
+16        cmd_clk    scan_in[16], scan_out[16]      318
 ========  =========  =============================  ======================
 
 The chains shift at 100 MHz in both domains, with ``scan_en`` and

@@ -525,8 +525,8 @@ floorplan and stitched by location after the first global placement, so
 ========  =========  =============================  ======================
 Chains    Clock      Ports                          Flops in each chain
 ========  =========  =============================  ======================
-0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,548 or 1,549
-16        cmd_clk    scan_in[16], scan_out[16]      313
+0 to 15   core_clk   scan_in[15:0], scan_out[15:0]  1,551
+16        cmd_clk    scan_in[16], scan_out[16]      318
 ========  =========  =============================  ======================
 
 The kit's scan flop (SDFH) has only an inverted output, so a chain inverts at
@@ -558,10 +558,10 @@ The outline is an L. The coherence agent fills a notch at the north-east
 corner that covers about a quarter of the bounding box. Each arm is as wide
 as a row of eight way SRAMs with its channels (section 13.2). The heights of
 the south band and of the west arm are sized for 62% utilization
-(section 14.12) and step by 2.16 um, eight cell rows. The RTL is frozen at
-commit d001f05 (section 19), and the outline of that netlist, given below, is
-frozen with it. The flow settings hold its two heights, so a later netlist
-moves the utilization and not the outline. Its size follows from the 62% utilization target. Sign-off
+(section 14.12) and step by 2.16 um, eight cell rows. The outline was sized
+on the netlist of commit d001f05, given below, and is frozen. The flow
+settings hold its two heights, so a later netlist, such as that of the RTL
+of section 19, moves the utilization and not the outline. Its size follows from the 62% utilization target. Sign-off
 reports die_area_um2 as the bounding box of the die, so the figure to add to
 the limits is 78,397 um2, while the L itself covers 58,690 um2.
 
@@ -882,7 +882,7 @@ bench's workload run and the others by its peak and latency runs.
 =================================  ============  ===============  ===========
 Figure                             Limit         Reference model  Testbench
 =================================  ============  ===============  ===========
-Sustained resolutions per cycle    at least 2.4  2.482            2.593
+Sustained resolutions per cycle    at least 2.4  2.481            2.507
 Peak resolutions per cycle         at least 4.0  4.0              4.0
 Hit latency in cycles              at most 9     8                8
 =================================  ============  ===============  ===========
@@ -1094,6 +1094,7 @@ Final cells of release 1.1                  16,124.7   69.43%
 Final cells of spares-1, spares aside       16,134.0   69.47%
 Final cells of spares-1 with the spares     16,296.6   70.17%
 Final cells of release 1.2 with the spares  16,281.9   70.11%
+Netlist after the scan swap, release 1.4    14,339.5   61.75%
 ==========================================  =========  =====================
 
 Each drive must meet the slew limit of 320 ps over the pitch, driving
@@ -1354,11 +1355,10 @@ order of the clock-tree stage.
 19 RTL freeze
 --------------
 
-The RTL is frozen at commit d001f05, the last change under ``rtl/``. The
-routed timing and the sign-off checks that followed called for no further
-RTL change. The constraints and the sign-off configuration list
-what the layout needed instead, such as the crossings and the unread fields
-of the fill word. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit e4b6872, the last change under ``rtl/``. The
+constraints and the sign-off configuration list what the layout needed
+instead of RTL changes, such as the crossings and the unread fields of the
+fill word. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and the outline of section 13.1 is
 then sized again only if the cell area moves the utilization out of its
 tolerance.
@@ -1813,6 +1813,6 @@ hold kept +12.5 ps at sign-off (run signoff-8).
 21.7 RTL
 ~~~~~~~~
 
-The grade runs the RTL of the 1.05 GHz part, frozen at commit d001f05
+The grade runs the RTL of the 1.05 GHz part, frozen at commit e4b6872
 (section 19). No path of the grade's layout called for an RTL change, so the
 hit latency stays at 8 cycles.

@@ -11,9 +11,11 @@ Rehearsal ECOs
 
 Each rehearsal is a small functional fix to the RTL that is carried into
 the released layout as a metal-only ECO on the spare cells. The two
-rehearsals test the ECO flow and change no release: the RTL in rtl/ stays
-as released, each patch is applied to a copy in build/eco/NAME, and
-neither is built by ``make signoff``. Each rehearsal is listed below with
+rehearsals test the ECO flow and change no release: each patch is applied
+to a copy of the RTL in build/eco/NAME, and neither is built by ``make
+signoff`` or by CI. They were made on the layout of release 1.2 and run at
+commit 9045459. Their change lists name nets and gates of that layout, so
+they do not serve the layout of the RTL frozen at e4b6872. Each rehearsal is listed below with
 the register that it changes and the place of its logic in the layout.
 
 =======  ============================  ============================  ==========================  =========================

@@ -96,6 +96,19 @@ seed3-b    1f8c20d  timing chk  0.016        0.000       0.008       n/a       0
 rel13b-g   e9883e9  full run    0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
 rel13b-r   e9883e9  --release   0.008        0.000       0.008       n/a       0      16,525      release_1_3.rst
 rel13c-p   74ef651  full run    0.025        0.000       0.008       n/a       0      16,282      release_1_3.rst
+g14-1      e4b6872  timing chk  -0.003       -0.003      0.005       n/a       0      n/k         release_1_4.rst
+p14-1      e4b6872  ECO         n/a          n/a         n/a         n/a       717    n/k         release_1_4.rst
+exp1       e4b6872  ECO         0.000        0.000       0.013       n/a       0      n/k         release_1_4.rst
+g14-2      5e99526  timing chk  0.012        0.000       0.009       n/a       0      n/k         release_1_4.rst
+p14-2      5e99526  timing chk  0.027        0.000       -0.009      n/a       0      n/k         release_1_4.rst
+rel14-p1   a48fde8  timing chk  0.028        0.000       -0.002      n/a       0      n/k         release_1_4.rst
+rel14-p2   4ad575c  timing chk  0.027        0.000       0.007       n/a       0      n/k         release_1_4.rst
+rel14-g1   97abeba  full run    0.012        0.000       0.009       n/a       0      16,477      release_1_4.rst
+rel14-p3   6b055f8  timing chk  0.050        0.000       0.009       n/a       0      n/k         release_1_4.rst
+rel14-g3   6b055f8  timing chk  0.008        0.000       -0.007      n/a       0      n/k         release_1_4.rst
+rel14-g4   0755644  timing chk  0.012        0.000       0.007       n/a       0      n/k         release_1_4.rst
+rel14-p    396dd7f  full run    0.050        0.000       0.009       n/a       0      16,266      release_1_4.rst
+rel14-g    20ca3ed  full run    0.012        0.000       0.007       n/a       0      16,533      release_1_4.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed
@@ -135,3 +148,10 @@ flow's constraints, where subtree-2's worst end is the ``test_mode``
 bound. Subtree-1, seed2-b and seed3-b are the flow of 1f8c20d (the first
 two from the working tree that became it, whose later edits were comments)
 with placement seeds 1, 2 and 3; subtree-1's final DEF equals rel13b-g's.
+
+(r) Release 1.4, on the RTL of e4b6872: g14 and p14 rows are development
+builds of the grade and of the part, exp1 the part's build p14-1 rerun from
+the clock tree with estimates on the routes in the global route, whose
+hold is the flow's; rel14 rows are builds in a clean checkout, where the
+p rows are the part and the g rows the grade, and rel14-p and rel14-g are
+their whole ``make signoff`` runs. Rel14-g1 failed on crossings alone.

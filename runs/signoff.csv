@@ -1,22 +1,22 @@
 name,figure,value
 seim_asr,bench_hit_latency_cycles,8
 seim_asr,bench_peak_resolutions_per_cycle,4
-seim_asr,bench_resolutions_per_cycle,2.593
-seim_asr,bench_window_end_ns,2694.6
-seim_asr,bench_window_start_ns,1266.6
-seim_asr,cell_area_um2,16281.9
+seim_asr,bench_resolutions_per_cycle,2.507
+seim_asr,bench_window_end_ns,2695.6
+seim_asr,bench_window_start_ns,1267.6
+seim_asr,cell_area_um2,16265.8
 seim_asr,core_area_um2,77787.2
 seim_asr,die_area_um2,78396.5
-seim_asr,excepted_endpoints,21988
+seim_asr,excepted_endpoints,22186
 seim_asr,exceptions,18
-seim_asr,hold_slack_ns,0.007926
+seim_asr,hold_slack_ns,0.008685
 seim_asr,max_delays_ns,10.952
 seim_asr,period_ns,0.952
-seim_asr,power_mw,178.246
-seim_asr,setup_slack_ns,0.024762
-seim_asr,synth_cells,89432
-seim_asr,timed_endpoints,106862
-seim_asr,wire_length_um,1.02781e+06
+seim_asr,power_mw,177.701
+seim_asr,setup_slack_ns,0.049835
+seim_asr,synth_cells,89785
+seim_asr,timed_endpoints,107070
+seim_asr,wire_length_um,1.01258e+06
 seim_asr-eco_bank,bench_hit_latency_cycles,8
 seim_asr-eco_bank,bench_peak_resolutions_per_cycle,4
 seim_asr-eco_bank,bench_resolutions_per_cycle,2.593
@@ -55,19 +55,19 @@ seim_asr-eco_tracker,timed_endpoints,106862
 seim_asr-eco_tracker,wire_length_um,1.02794e+06
 seim_asr_1200,bench_hit_latency_cycles,8
 seim_asr_1200,bench_peak_resolutions_per_cycle,4
-seim_asr_1200,bench_resolutions_per_cycle,2.593
-seim_asr_1200,bench_window_end_ns,2360.6
-seim_asr_1200,bench_window_start_ns,1109.6
-seim_asr_1200,cell_area_um2,16524.8
+seim_asr_1200,bench_resolutions_per_cycle,2.507
+seim_asr_1200,bench_window_end_ns,2361.5
+seim_asr_1200,bench_window_start_ns,1110.5
+seim_asr_1200,cell_area_um2,16533.1
 seim_asr_1200,core_area_um2,77787.2
 seim_asr_1200,die_area_um2,78396.5
-seim_asr_1200,excepted_endpoints,21990
+seim_asr_1200,excepted_endpoints,22186
 seim_asr_1200,exceptions,18
-seim_asr_1200,hold_slack_ns,0.008463
+seim_asr_1200,hold_slack_ns,0.006989
 seim_asr_1200,max_delays_ns,10.833
 seim_asr_1200,period_ns,0.833
-seim_asr_1200,power_mw,203.356
-seim_asr_1200,setup_slack_ns,0.007731
-seim_asr_1200,synth_cells,89901
-seim_asr_1200,timed_endpoints,106863
-seim_asr_1200,wire_length_um,1.03186e+06
+seim_asr_1200,power_mw,203.285
+seim_asr_1200,setup_slack_ns,0.012092
+seim_asr_1200,synth_cells,88472
+seim_asr_1200,timed_endpoints,107070
+seim_asr_1200,wire_length_um,1.03301e+06
