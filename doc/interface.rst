@@ -277,7 +277,8 @@ of the rules below that applies.
 3. Otherwise the descriptor is fetched, or a fetch already under way for the
    key is shared. A fill with its error bit set gives fill error. A fill whose
    tag differs from the key's gives unmapped. Neither is installed. Any other
-   fill is installed and rule 4 applies to its word.
+   fill is installed and rule 4 applies to its word. A request whose output
+   stalls may resolve from a second fetch of its key (section 6).
 4. The descriptor is checked in this order. Home 3 gives descriptor fault. A
    page below lower or above upper gives bounds fault. A requested attr[2:0]
    bit that perm does not allow gives permission fault. Otherwise the status
@@ -479,7 +480,9 @@ testbench must accept either order.
    * - a tracker entry
      - A new miss takes an entry reserved at its issue, so it never finds the
        tracker full. A resent request keeps its own entry. An entry whose
-       fetch went stale is not reused until its stale fill has returned.
+       fetch went stale is not reused until its stale fill has returned. One
+       lane holds at most half the entries, counting its requests from issue
+       to result.
    * - a fill buffer
      - At most one buffer serves a key at a time. A buffer's credit returns
        only after its install is visible and its waiters have resolved. Once
@@ -487,12 +490,17 @@ testbench must accept either order.
        install's marker has passed the merge port, even when an invalidation
        has cancelled the buffer.
    * - an output slot
-     - Each result has a slot reserved before it is computed, a miss's result
-       included, so a lane has at most eight requests in flight. An output
-       held by ``rspN_ready`` low stops only the issue of its own lane, never
-       a bank or another lane. It may still slow the other lanes while its
-       lane's misses wait for their fills, and it delays the completion of an
-       invalidation until its old results are taken (section 5.2).
+     - Each result has a slot reserved before it is computed. An output held
+       by ``rspN_ready`` low stops only the issue of its own lane, never a
+       bank or another lane. Its lane's parked requests keep up to half the
+       tracker entries meanwhile, so the other lanes' misses then share the
+       other half, and it delays an invalidation until its old results are
+       taken (section 5.2).
+   * - a parked request of a stalled output
+     - While its lane has no free slot and every fill buffer is in use, it
+       gives up its buffer. Its key is fetched again under its own ID once
+       the output has moved, and that fill is not installed. The fabric sees
+       a second fetch of the key.
    * - a word with an error and a later access
      - The way is cleared and the request resolves from a fresh fill. A
        request right behind it in the same set can read the same word and

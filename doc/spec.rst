@@ -158,24 +158,33 @@ entries by three cycles, with the reservations of those cycles taken off, so
 an entry that is freed is counted three cycles later. A retried request
 carries its own entry and needs no reservation.
 
+Each lane also counts its own requests from the grant until the result is
+written into an output slot, whether by a hit, a replay or the context fault
+of a retry. While half the tracker entries (``TRACKER_ENTRIES`` / 2) are
+counted, the lane's new requests wait in the window and only its retries are
+offered. One lane can therefore use half the tracker, two or more lanes all
+of it, and a lane whose output stalls never holds more than half.
+
 3.2 Output slots
 ~~~~~~~~~~~~~~~~
 
-Each lane has eight output slots. A slot is reserved at the grant in IS or by
-a context fault when it is written from the window. It is filled later and
-freed when the output is taken. A miss keeps its slot, which is marked held
-one cycle after XR, and a replay of the lane writes its result into the
-lowest held slot. A retry frees the highest held slot of its lane when the
-tracker sends it, since the retried request reserves a new slot at its own
-grant. Because every result has its slot before it is computed, a lane has at
-most eight requests in flight, and a stalled output stops only its own
-lane's issue, never a bank, a replay or another lane.
+Each lane has eight output slots. A slot is reserved at the grant in IS, by a
+context fault when it is written from the window, or by a replay when it is
+selected. It is filled later and freed when the output is taken. A miss
+releases its slot one cycle after XR, so the number of misses in flight is
+set by the tracker (section 3.1) and not by the slots.
 
-A lane requests banks only while at least one of its slots stays free after
-the reservations of the cycle, or two while a context fault waits for a
-slot. A context fault takes the first free slot and an issue the next. The
-output register takes the filled slots in round-robin order, so results of
-one lane may leave in any order.
+A lane requests banks only while at least two of its slots stay free after
+the reservations of the cycle, or three while a context fault waits for a
+slot. A replay selected in the same cycle therefore finds a slot while the
+output moves. A replay takes the first free slot, a context fault the next
+and an issue the one after. The output register takes the filled slots in
+round-robin order, so results of one lane may leave in any order.
+
+A stalled output stops its own lane's issue, never a bank. Its lane's ready
+entries then find no slot and give up their fill buffers when the buffers are
+all in use (section 7.2), so the stalled lane holds no buffer that another
+lane needs and at most half the tracker entries.
 
 3.3 Lane front end
 ~~~~~~~~~~~~~~~~~~
@@ -357,10 +366,18 @@ its primary's lane at pasid[7:0], and sends the fetch word. The credit
 counter starts at zero after reset and counts ``fet_credit`` pulses.
 
 Each lane has a replay path that selects one ready entry of that lane per
-cycle, takes a held output slot of the lane (section 3.2), reads the payload
-SRAM and builds the resolved word from the fill buffer's word by the same
-rules as a hit. The entry is then freed, unless a stale fetch still holds
-it. A replay never waits for the output.
+cycle, reserves an output slot, reads the payload SRAM and builds the
+resolved word from the fill buffer's word by the same rules as a hit. The
+entry is then freed, unless a stale fetch still holds it.
+
+When the selected entry finds no free slot in its lane while all four fill
+buffers are in use, it gives up its buffer. It stays parked, not ready, and
+waits until its lane shows a free slot again. Its key is then fetched again
+under its own index, with the rule for a stale fetch of section 7.1. That
+fill is not installed, so it matches no other miss, and no miss merges onto
+that fetch. It wakes only its own entry, which replays as usual. Replay
+selection and these fetches stop while the command unit holds replays
+(section 9).
 
 An entry marked retry by an invalidation is resent through its lane's ingress,
 with its payload read back and its key taken from the entry. The tracker picks
@@ -394,8 +411,10 @@ its valid bit set as section 5 gives. It then continues down the pipeline as a
 marker into that bank's miss queue. Every request that read the set before the
 write is ahead of the marker in that queue.
 
-A buffer stops matching misses when its marker reaches the merge port, when an
-invalidation cancels it, or at once when it is not installed. Once a bank has
+A fill fetched again for an entry that gave up its buffer (section 7.2) is
+not installed either. A buffer stops matching
+misses when its marker reaches the merge port, when an invalidation cancels
+it, or at once when it is not installed. Once a bank has
 taken its install, the buffer is held until that install's marker has passed
 the merge port, cancelled or not, and the marker of a cancelled buffer has no
 effect. A buffer is freed, and a fill credit returned, once it has not matched
@@ -416,9 +435,9 @@ which covers status registered on either side.
 1. Stop. No request or retry enters CX in any lane.
 2. Drain. The unit waits four cycles until CX, the windows, the banks and
    the miss queues are empty and no retry of the previous command is
-   pending. Replays keep running meanwhile, so a full tracker, or a lane
-   whose slots are all held by misses, stops the windows from draining only
-   until the fills of those misses return.
+   pending. Replays keep running meanwhile, so a full tracker cannot stop
+   the windows from draining. A stalled output keeps its own lane's window
+   from draining until the output moves.
 3. Hold. Installs and replay selection stop. The unit waits four cycles until
    the banks, the miss queues and the replay paths are empty, so no install
    marker is in a bank or a miss queue when the fill buffers are cancelled.
@@ -684,10 +703,9 @@ with an input activity of 0.2 and the layout platform's RC values.
 A slot is reserved by the grant that ends at edge 3 and freed when the output
 is taken at edge 8 at the earliest, so it can serve the next grant at edge 9.
 One result per cycle on a lane therefore needs six slots. Eight slots leave
-two more for a context fault and for the misses in flight, each of which
-holds its slot until its replay (section 3.2). A lane with more misses in
-flight issues fewer requests, which bounds what its stalled output can hold.
-Eight also fits the 3-bit slot index.
+two more, which the request rule of section 3.2 keeps for a replay and a
+context fault, so a replay never waits for an issue and short output stalls
+do not close the lane. Eight also fits the 3-bit slot index.
 
 14.2 Issue window
 ~~~~~~~~~~~~~~~~~

@@ -21,6 +21,7 @@ module asr_fill_link
   input  key_t                  entry_key,
   input  logic [7:0]            entry_epoch,
   input  logic                  entry_fetch_stale,
+  input  logic                  entry_fetch_again,
 
   output logic                  fill_wake_valid,
   output logic [FETCH_ID_W-1:0] fill_wake_id,
@@ -33,6 +34,7 @@ module asr_fill_link
   output way_word_t             buf_word [FILL_BUFFERS],
   output status_t               buf_status [FILL_BUFFERS],
   input  logic [FILL_BUFFERS-1:0] buf_busy,
+  output logic                  buf_full,
   input  logic                  marker_seen_valid,
   input  logic [1:0]            marker_buf,
 
@@ -114,6 +116,7 @@ module asr_fill_link
   logic                    discard_fill;
 
   assign keep_fill = fill_valid & ~entry_fetch_stale;
+  assign buf_full = buf_used == '1;
   assign discard_fill = fill_valid & entry_fetch_stale;
 
   always_comb begin
@@ -210,10 +213,10 @@ module asr_fill_link
         buf_install[b] <= 1'b0;
       end else if (allocate[b]) begin
         buf_used[b] <= 1'b1;
-        live <= ~fill.error;
+        live <= ~fill.error & ~entry_fetch_again;
         marker_due <= 1'b0;
         quiet <= 2'd0;
-        buf_install[b] <= ~fill.error;
+        buf_install[b] <= ~fill.error & ~entry_fetch_again;
       end else begin
         if (installed) begin
           marker_due <= 1'b1;

@@ -4,7 +4,9 @@
 
 module asr_lane
   import asr_pkg::*;
-(
+#(
+  parameter int SHARE = 12
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_enable,
@@ -55,9 +57,9 @@ module asr_lane
   input  res_kind_t             res_kind,
   input  logic [2:0]            res_slot,
   input  logic [RSP_W-1:0]      res_word,
+  output logic                  slot_free,
   input  logic                  replay_take,
   output logic [2:0]            replay_slot,
-  input  logic                  retry_issued,
   input  logic                  replay_wr_valid,
   input  logic [2:0]            replay_wr_slot,
   input  logic [RSP_W-1:0]      replay_wr_word,
@@ -346,10 +348,8 @@ module asr_lane
   logic [OUT_SLOTS-1:0]            queued_q;
   logic [OUT_SLOTS-1:0]            drain_q;
   logic [RSP_W-1:0]                slot_word_q [OUT_SLOTS];
-  logic [OUT_SLOTS-1:0]            held_q;
-  logic [1:0][2:0]                 free_slot_q;
-  logic [2:0]                      held_first_q;
-  logic [2:0]                      held_last_q;
+  logic [2:0][2:0]                 free_slot_q;
+  logic                            slot_free_q;
 
   logic                  out_valid_q;
   logic [RSP_W-1:0]      out_word_q;
@@ -367,9 +367,6 @@ module asr_lane
   logic [OUT_SLOTS-1:0]  fill_any;
   logic [OUT_SLOTS-1:0]  release_slot;
   logic [OUT_SLOTS-1:0]  release_q;
-  logic [OUT_SLOTS-1:0]  replay_used;
-  logic [OUT_SLOTS-1:0]  retry_freed;
-  logic [OUT_SLOTS-1:0]  held_next;
   logic [OUT_SLOTS-1:0]  taken_slot;
   logic [OUT_SLOTS-1:0]  busy_kept;
   logic [OUT_SLOTS-1:0]  busy_next;
@@ -377,11 +374,19 @@ module asr_lane
   window_entry_t         fault_entry;
   rsp_word_t             fault_result;
 
-  // A replay writes the first slot held by a miss. A context fault takes the
-  // first free slot, an issue the next.
-  assign replay_slot = held_first_q;
-  assign fault_slot = free_slot_q[0];
-  assign issue_slot = fault_write_q ? free_slot_q[1] : free_slot_q[0];
+  // Replay takes the first free slot, a context fault the next, an issue the next
+  assign replay_slot = free_slot_q[0];
+  assign fault_slot = replay_take ? free_slot_q[1] : free_slot_q[0];
+
+  always_comb begin
+    if (replay_take && fault_write_q) begin
+      issue_slot = free_slot_q[2];
+    end else if (replay_take || fault_write_q) begin
+      issue_slot = free_slot_q[1];
+    end else begin
+      issue_slot = free_slot_q[0];
+    end
+  end
 
   assign take = rsp_valid && rsp_ready;
 
@@ -391,6 +396,9 @@ module asr_lane
     fill_result = '0;
     fill_replay = '0;
     fill_fault = '0;
+    if (replay_take) begin
+      reserve_early[replay_slot] = 1'b1;
+    end
     if (fault_write_q) begin
       reserve_early[fault_slot] = 1'b1;
       fill_fault[fault_slot] = 1'b1;
@@ -406,11 +414,8 @@ module asr_lane
 
   assign fill_any = fill_result | fill_replay | fill_fault;
 
-  // A miss keeps its slot, held for a replay of its lane, so a stalled
-  // output never keeps a parked request from replaying. The bank's release
-  // marks the slot held one cycle late, which keeps the crossing from the
-  // far banks out of the slot count. A retry frees the last held slot, since
-  // the retried request reserves a new one at its issue.
+  // A release from a bank frees its slot one cycle late, which keeps the
+  // crossing from the far banks out of the slot count
   always_comb begin
     release_slot = '0;
     if (res_valid && res_kind == RES_RELEASE) begin
@@ -418,30 +423,20 @@ module asr_lane
     end
   end
 
-  assign replay_used = replay_take ? OUT_SLOTS'(1) << held_first_q : '0;
-  assign retry_freed = retry_issued ? OUT_SLOTS'(1) << held_last_q : '0;
-  assign held_next = (held_q | release_q) & ~replay_used & ~retry_freed;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_q <= '0;
-      held_q <= '0;
-      held_first_q <= '0;
-      held_last_q <= '0;
     end else begin
       release_q <= release_slot;
-      held_q <= held_next;
-      held_first_q <= first_held(held_next);
-      held_last_q <= last_held(held_next);
     end
   end
 
   // The shown slot is freed when the output is taken. rsp_ready comes late,
   // so it enters each slot register last.
   assign taken_slot = shown_q & {OUT_SLOTS{rsp_ready}};
-  assign busy_kept = (busy_q | reserve_early) & ~retry_freed;
+  assign busy_kept = (busy_q | reserve_early) & ~release_q;
   assign busy_next = (busy_kept & ~taken_slot) | (reserve_issue & {OUT_SLOTS{acc_valid}});
-  assign filled_next = (filled_q | fill_any) & ~taken_slot;
+  assign filled_next = (filled_q | fill_any) & ~release_q & ~taken_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,10 +446,11 @@ module asr_lane
     end else begin
       busy_q <= busy_next;
       filled_q <= filled_next;
-      drain_q <= (drain_q | ({OUT_SLOTS{drain_mark}} & filled_next)) & ~taken_slot;
+      drain_q <= (drain_q | ({OUT_SLOTS{drain_mark}} & filled_next)) & ~release_q & ~taken_slot;
     end
   end
 
+  assign slot_free = slot_free_q;
   assign drain_pending = drain_q != '0;
 
   // Context fault word
@@ -602,14 +598,14 @@ module asr_lane
     return rank;
   endfunction
 
-  // The first two free slots
-  function automatic logic [1:0][2:0] first_free(logic [OUT_SLOTS-1:0] free);
+  // The first three free slots
+  function automatic logic [2:0][2:0] first_free(logic [OUT_SLOTS-1:0] free);
     logic [OUT_SLOTS-1:0][2:0] rank;
-    logic [1:0][2:0]           first;
+    logic [2:0][2:0]           first;
     rank = free_rank(free);
     first = '0;
     for (int s = 0; s < OUT_SLOTS; s++) begin
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         if (free[s] && rank[s] == 3'(k)) begin
           first[k] = 3'(s);
         end
@@ -618,14 +614,14 @@ module asr_lane
     return first;
   endfunction
 
-  // Bit k set: more than k slots are free, for k up to two
-  function automatic logic [2:0] more_free(logic [OUT_SLOTS-1:0] free);
+  // Bit k set: more than k slots are free, for k up to three
+  function automatic logic [3:0] more_free(logic [OUT_SLOTS-1:0] free);
     logic [OUT_SLOTS-1:0][2:0] rank;
-    logic [2:0]                more;
+    logic [3:0]                more;
     rank = free_rank(free);
     more = '0;
     for (int s = 0; s < OUT_SLOTS; s++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         if (free[s] && rank[s] == 3'(k)) begin
           more[k] = 1'b1;
         end
@@ -634,66 +630,98 @@ module asr_lane
     return more;
   endfunction
 
-  // Lowest and highest held slot
-  function automatic logic [2:0] first_held(logic [OUT_SLOTS-1:0] held);
-    logic [2:0] index;
-    index = '0;
-    for (int s = OUT_SLOTS - 1; s >= 0; s--) begin
-      if (held[s]) begin
-        index = 3'(s);
-      end
+  // --------------------------------------------------------------------
+  // Share of the tracker
+  // --------------------------------------------------------------------
+
+  // A request is counted from its grant until its result is written into a
+  // slot. New requests wait in the window while SHARE are counted, so a
+  // stalled output never holds more than SHARE tracker entries. Retries are
+  // counted already and always go.
+  logic [7:0] share_count_q;
+  logic [7:0] share_left;
+  logic [1:0] share_done;
+  logic       share_grant;
+  logic       share_open_next;
+
+  assign share_done = 2'(res_valid && res_kind == RES_RESULT) + 2'(replay_wr_valid)
+                    + 2'(fault_write_q && fault_entry.rec.is_retry);
+  assign share_left = share_count_q - 8'(share_done);
+  assign share_grant = acc_valid && !win_retry_q[acc_bank];
+
+  // acc_valid comes late, so both outcomes are compared first
+  assign share_open_next = share_grant ? share_left < 8'(SHARE - 1) : share_left < 8'(SHARE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      share_count_q <= '0;
+    end else begin
+      share_count_q <= share_left + 8'(share_grant);
     end
-    return index;
-  endfunction
+  end
 
-  function automatic logic [2:0] last_held(logic [OUT_SLOTS-1:0] held);
-    logic [2:0] index;
-    index = '0;
-    for (int s = 0; s < OUT_SLOTS; s++) begin
-      if (held[s]) begin
-        index = 3'(s);
-      end
-    end
-    return index;
-  endfunction
+  // Slot figures for the four outcomes of replay_take and rsp_ready, both
+  // late inputs, which pick among them at the registers. Case v has a
+  // replay when v[1] is set and the shown slot taken when v[0] is set.
+  logic [3:0][2:0][2:0] free_slot_next;
+  logic [3:0]           slot_free_next;
+  logic [3:0]           fault_write_next;
+  logic [3:0]           issue_allowed;
+  logic [1:0]           outcome;
 
-  // Slot figures for both outcomes of rsp_ready, a late input, which picks
-  // between them at the registers. Case v has the shown slot taken when v
-  // is 1.
-  logic [1:0][1:0][2:0] free_slot_next;
-  logic [1:0]           fault_write_next;
-  logic [1:0]           issue_allowed;
-
-  for (genvar v = 0; v < 2; v++) begin : g_outcome
-    localparam bit TAKEN = v == 1;
+  for (genvar v = 0; v < 4; v++) begin : g_outcome
+    localparam bit REPLAY = v >= 2;
+    localparam bit TAKEN  = v % 2 == 1;
 
     logic [OUT_SLOTS-1:0] reserved;
+    logic [OUT_SLOTS-1:0] freed;
     logic [OUT_SLOTS-1:0] free;
     logic [OUT_SLOTS-1:0] issue_mask;
-    logic [2:0]           more;
+    logic [2:0]           fault_at;
+    logic [2:0]           issue_at;
+    logic [3:0]           more;
     logic                 fault_if_idle;
     logic                 fault_if_issue;
+
+    assign fault_at = REPLAY ? free_slot_q[1] : free_slot_q[0];
+
+    always_comb begin
+      if (REPLAY && fault_write_q) begin
+        issue_at = free_slot_q[2];
+      end else if (REPLAY || fault_write_q) begin
+        issue_at = free_slot_q[1];
+      end else begin
+        issue_at = free_slot_q[0];
+      end
+    end
 
     always_comb begin
       reserved = '0;
       issue_mask = '0;
-      if (fault_write_q) begin
-        reserved[fault_slot] = 1'b1;
+      if (REPLAY) begin
+        reserved[free_slot_q[0]] = 1'b1;
       end
-      issue_mask[issue_slot] = 1'b1;
+      if (fault_write_q) begin
+        reserved[fault_at] = 1'b1;
+      end
+      issue_mask[issue_at] = 1'b1;
     end
 
-    assign free = TAKEN ? ~((busy_q | reserved) & ~shown_q) : ~(busy_q | reserved);
+    assign freed = TAKEN ? release_q | shown_q : release_q;
+    assign free = ~((busy_q | reserved) & ~freed);
     assign more = more_free(free);
     assign free_slot_next[v] = acc_valid ? first_free(free & ~issue_mask) : first_free(free);
+    assign slot_free_next[v] = acc_valid ? more[1] : more[0];
 
-    // One slot for the issue, and one more while a fault is written
-    assign fault_if_idle = fault_any && more[0];
-    assign fault_if_issue = fault_any && more[1];
+    // Keep one slot free for a replay in every cycle, and one for a fault
+    assign fault_if_idle = fault_any && more[1];
+    assign fault_if_issue = fault_any && more[2];
     assign fault_write_next[v] = acc_valid ? fault_if_issue : fault_if_idle;
-    assign issue_allowed[v] = acc_valid ? (fault_if_issue ? more[2] : more[1])
-                                        : (fault_if_idle ? more[1] : more[0]);
+    assign issue_allowed[v] = acc_valid ? (fault_if_issue ? more[3] : more[2])
+                                        : (fault_if_idle ? more[2] : more[1]);
   end
+
+  assign outcome = {replay_take, rsp_ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -707,17 +735,20 @@ module asr_lane
       fault_pick_q <= '0;
       front_space_q <= 1'b0;
       free_slot_q <= '0;
+      slot_free_q <= 1'b0;
     end else begin
       win_valid_q <= valid_next;
       older_q <= older_next;
       cand_q <= cand_next;
-      win_bank_req_q <= bank_any & {BANKS{issue_allowed[rsp_ready]}};
+      win_bank_req_q <= bank_any & {BANKS{issue_allowed[outcome]}}
+                      & (cand_retry_next | {BANKS{share_open_next}});
       win_retry_q <= cand_retry_next;
       win_set_q <= cand_set_next;
-      fault_write_q <= fault_write_next[rsp_ready];
+      fault_write_q <= fault_write_next[outcome];
       fault_pick_q <= fault_pick_next;
       front_space_q <= front_space_next;
-      free_slot_q <= free_slot_next[rsp_ready];
+      free_slot_q <= free_slot_next[outcome];
+      slot_free_q <= slot_free_next[outcome];
     end
   end
 
@@ -836,12 +867,13 @@ module asr_lane
   always_ff @(posedge clk) begin
     if (rst_n) begin
       accept_only_requested: assert (!acc_valid || win_bank_req_q[acc_bank]);
-      replay_only_with_slot: assert (!replay_take || held_q != '0);
-      retry_only_with_slot: assert (!retry_issued || held_q != '0);
+      replay_only_with_slot: assert (!replay_take || slot_free_q);
       window_never_overrun: assert (!cx_valid_q || win_valid_q != '1);
       result_into_reserved_slot: assert (!res_valid || (busy_q[res_slot] && !filled_q[res_slot]));
       replay_into_reserved_slot: assert (!replay_wr_valid || (busy_q[replay_wr_slot] && !filled_q[replay_wr_slot]));
       one_context_access: assert (!(ctx_wr_valid && ctx_rd_valid));
+      share_never_exceeded: assert (share_count_q <= 8'(SHARE));
+      share_never_below_zero: assert (share_count_q >= 8'(share_done));
     end
   end
 

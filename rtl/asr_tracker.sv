@@ -25,6 +25,7 @@ module asr_tracker
   input  logic [BANKS-1:0]        bank_done_valid,
   input  done_rec_t               bank_done [BANKS],
 
+  input  logic [LANES-1:0]        slot_free,
   output logic [LANES-1:0]        replay_take,
   input  logic [2:0]              replay_slot [LANES],
   output logic [LANES-1:0]        replay_wr_valid,
@@ -32,7 +33,6 @@ module asr_tracker
   output rsp_word_t               replay_wr_word [LANES],
 
   output logic [LANES-1:0]        retry_pending,
-  output logic [LANES-1:0]        retry_issued,
   output logic [LANES-1:0]        retry_valid,
   output req_word_t               retry_word [LANES],
   output logic [FETCH_ID_W-1:0]   retry_entry [LANES],
@@ -50,6 +50,7 @@ module asr_tracker
   output key_t                    entry_key,
   output logic [7:0]              entry_epoch,
   output logic                    entry_fetch_stale,
+  output logic                    entry_fetch_again,
   input  logic                    fill_wake_valid,
   input  logic [FETCH_ID_W-1:0]   fill_wake_id,
   input  logic [1:0]              fill_wake_buf,
@@ -60,6 +61,7 @@ module asr_tracker
   input  way_word_t               buf_word [FILL_BUFFERS],
   input  status_t                 buf_status [FILL_BUFFERS],
   output logic [FILL_BUFFERS-1:0] buf_busy,
+  input  logic                    buf_full,
   output logic                    marker_seen_valid,
   output logic [1:0]              marker_buf,
 
@@ -158,6 +160,8 @@ module asr_tracker
   vector_t      retry;
   vector_t      inflight;
   vector_t      refetch;
+  vector_t      gave_up;
+  vector_t      again;
   fetch_state_t fetch_state [E];
   id_t          wait_id [E];
   logic [1:0]   ready_buf [E];
@@ -175,7 +179,8 @@ module asr_tracker
     assign free[i] = !parked[i] && !retry[i] && !inflight[i] && fetch_state[i] == FETCH_NONE;
     assign queued[i] = fetch_state[i] == FETCH_QUEUED;
     assign stale[i] = fetch_state[i] == FETCH_STALE;
-    assign mergeable[i] = queued[i] || fetch_state[i] == FETCH_OUTSTANDING || (stale[i] && refetch[i]);
+    assign mergeable[i] = (queued[i] || fetch_state[i] == FETCH_OUTSTANDING || (stale[i] && refetch[i]))
+                       && !again[i];
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign lane_match[l][i] = lane[i] == 2'(l);
     end
@@ -701,10 +706,12 @@ module asr_tracker
     entry_key = '0;
     entry_epoch = '0;
     entry_fetch_stale = 1'b0;
+    entry_fetch_again = 1'b0;
     for (int i = 0; i < E; i++) begin
       entry_key = entry_key | ({$bits(key_t){fill_select[i]}} & key[i]);
       entry_epoch = entry_epoch | ({8{fill_select[i]}} & epoch[i]);
       entry_fetch_stale = entry_fetch_stale | (fill_select[i] & stale[i]);
+      entry_fetch_again = entry_fetch_again | (fill_select[i] & again[i]);
     end
   end
 
@@ -774,8 +781,13 @@ module asr_tracker
   // --------------------------------------------------------------------
 
   logic [LANES-1:0] replay_read;
+  logic [LANES-1:0] give_up;
   logic [1:0]       replay_buffer [LANES];
   vector_t          replay_vector [LANES];
+
+  // A ready entry that finds no free slot in its lane while every fill buffer
+  // is in use gives up its buffer, so that a stalled output never holds one.
+  // It is fetched again once its lane has a free slot (entry updates below).
 
   for (genvar l = 0; l < LANES; l++) begin : g_replay
     logic          pick_valid;
@@ -792,7 +804,8 @@ module asr_tracker
 
     assign select = onehot(replay_pick[l]);
     assign replay_vector[l] = ready & lane_match[l];
-    assign replay_take[l] = pick_valid && !replay_hold && !payload_write[l];
+    assign replay_take[l] = pick_valid && slot_free[l] && !replay_hold && !payload_write[l];
+    assign give_up[l] = pick_valid && !slot_free[l] && !replay_hold && buf_full;
     assign pick_next = find_next(replay_vector[l] & ~(pick_valid ? select : '0), replay_pick[l]);
 
     always_comb begin
@@ -809,7 +822,7 @@ module asr_tracker
         replay_read[l] <= 1'b0;
         replay_wr_valid[l] <= 1'b0;
       end else begin
-        if (replay_take[l] || !pick_valid || inv_valid) begin
+        if (replay_take[l] || give_up[l] || !pick_valid || inv_valid) begin
           pick_valid <= pick_next[ID_W] & ~inv_valid;
           replay_pick[l] <= pick_next[ID_W-1:0];
         end
@@ -919,7 +932,6 @@ module asr_tracker
     id_t       out_entry;
 
     assign retry_read[l] = retry_issue && retry_lane == 2'(l);
-    assign retry_issued[l] = retry_stage[l];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -975,7 +987,10 @@ module asr_tracker
   vector_t discard_owner;
   vector_t fetch_owner;
   vector_t replay_taken;
+  vector_t given_up;
   vector_t retry_done;
+  vector_t lane_slot_free;
+  vector_t fetch_again;
 
   assign inv_hit = !inv_valid ? '0 : inv_kind == INV_ALL ? '1 : cam_vector;
   assign discard_owner = fill_discard_valid ? onehot(fill_discard_id) : '0;
@@ -983,9 +998,13 @@ module asr_tracker
 
   always_comb begin
     replay_taken = '0;
+    given_up = '0;
     retry_done = '0;
+    lane_slot_free = '0;
     for (int l = 0; l < LANES; l++) begin
       replay_taken = replay_taken | (replay_take[l] ? onehot(replay_pick[l]) : '0);
+      given_up = given_up | (give_up[l] ? onehot(replay_pick[l]) : '0);
+      lane_slot_free = lane_slot_free | ({E{slot_free[l]}} & lane_match[l]);
       retry_done = retry_done | (ctx_fault_retry_valid[l] ? onehot(ctx_fault_retry_entry[l]) : '0);
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -1001,7 +1020,9 @@ module asr_tracker
     logic [7:0] entry_epoch_q;
     logic [1:0] entry_lane_q;
 
-    assign wake_hit[i] = fill_wake_valid && parked[i] && !ready[i] && wait_id[i] == fill_wake_id;
+    assign wake_hit[i] = fill_wake_valid && parked[i] && !ready[i] && !gave_up[i]
+                      && wait_id[i] == fill_wake_id;
+    assign fetch_again[i] = gave_up[i] && lane_slot_free[i] && !replay_hold;
 
     // Request side: an invalidation turns every parked request into a retry
     always_ff @(posedge clk) begin
@@ -1022,6 +1043,8 @@ module asr_tracker
         if (replay_taken[i]) begin
           parked[i] <= 1'b0;
           ready[i] <= 1'b0;
+        end else if (given_up[i]) begin
+          ready[i] <= 1'b0;
         end else if (wake_hit[i]) begin
           ready[i] <= 1'b1;
         end
@@ -1038,8 +1061,30 @@ module asr_tracker
       if (park_vector[i]) begin
         wait_id[i] <= outcome_kind == OUT_MERGE ? outcome_id : park_entry;
         ready_buf[i] <= outcome_buffer;
+      end else if (given_up[i]) begin
+        wait_id[i] <= id_t'(i);
       end else if (wake_hit[i]) begin
         ready_buf[i] <= fill_wake_buf;
+      end
+    end
+
+    // An entry that gave up its buffer waits for a free slot in its lane and
+    // is then fetched again under its own index. That fill is not installed,
+    // so it matches no other miss, and no other miss merges with it.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        gave_up[i] <= 1'b0;
+        again[i] <= 1'b0;
+      end else if ((inv_hit[i] && parked[i]) || park_vector[i]) begin
+        gave_up[i] <= 1'b0;
+        again[i] <= 1'b0;
+      end else if (given_up[i]) begin
+        gave_up[i] <= 1'b1;
+      end else if (fetch_again[i]) begin
+        gave_up[i] <= 1'b0;
+        again[i] <= 1'b1;
+      end else if (wake_owner[i]) begin
+        again[i] <= 1'b0;
       end
     end
 
@@ -1052,7 +1097,8 @@ module asr_tracker
       end else if (wake_owner[i]) begin
         fetch_state[i] <= FETCH_NONE;
       end else if (discard_owner[i]) begin
-        if ((refetch[i] || (park_vector[i] && outcome_kind == OUT_PRIMARY)) && !inv_hit[i]) begin
+        if ((refetch[i] || fetch_again[i] || (park_vector[i] && outcome_kind == OUT_PRIMARY))
+            && !inv_hit[i]) begin
           fetch_state[i] <= FETCH_QUEUED;
         end else begin
           fetch_state[i] <= FETCH_NONE;
@@ -1065,7 +1111,7 @@ module asr_tracker
           fetch_state[i] <= FETCH_STALE;
         end
         refetch[i] <= 1'b0;
-      end else if (park_vector[i] && outcome_kind == OUT_PRIMARY) begin
+      end else if ((park_vector[i] && outcome_kind == OUT_PRIMARY) || fetch_again[i]) begin
         if (stale[i]) begin
           refetch[i] <= 1'b1;
         end else begin

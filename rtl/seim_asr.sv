@@ -158,7 +158,7 @@ module seim_asr
   miss_rec_t                        miss [BANKS];
   logic [BANKS-1:0]                 mq_pop;
 
-  logic [LANES-1:0]                 retry_issued;
+  logic [LANES-1:0]                 slot_free;
   logic [LANES-1:0]                 replay_take;
   logic [2:0]                       replay_slot [LANES];
   logic [LANES-1:0]                 replay_wr_valid;
@@ -196,6 +196,7 @@ module seim_asr
   key_t                             entry_key;
   logic [7:0]                       entry_epoch;
   logic                             entry_fetch_stale;
+  logic                             entry_fetch_again;
   logic                             fill_wake_valid;
   logic [FETCH_ID_W-1:0]            fill_wake_id;
   logic [1:0]                       fill_wake_buf;
@@ -206,6 +207,7 @@ module seim_asr
   way_word_t                        buf_word [FILL_BUFFERS];
   status_t                          buf_status [FILL_BUFFERS];
   logic [FILL_BUFFERS-1:0]          buf_busy;
+  logic                             buf_full;
   logic                             marker_seen_valid;
   logic [1:0]                       marker_buf;
 
@@ -253,7 +255,9 @@ module seim_asr
   // Lanes
   // --------------------------------------------------------------------
 
-  asr_lane u_lane0 (
+  asr_lane #(
+    .SHARE (TRACKER_ENTRIES / 2)
+  ) u_lane0 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (test_enable),
@@ -292,9 +296,9 @@ module seim_asr
     .res_kind              (lane_res_kind[0]),
     .res_slot              (lane_res_slot[0]),
     .res_word              (lane_res_word[0]),
+    .slot_free             (slot_free[0]),
     .replay_take           (replay_take[0]),
     .replay_slot           (replay_slot[0]),
-    .retry_issued          (retry_issued[0]),
     .replay_wr_valid       (replay_wr_valid[0]),
     .replay_wr_slot        (replay_wr_slot[0]),
     .replay_wr_word        (replay_wr_word[0]),
@@ -303,7 +307,9 @@ module seim_asr
     .rsp_ready             (lane_rsp_ready[0])
   );
 
-  asr_lane u_lane1 (
+  asr_lane #(
+    .SHARE (TRACKER_ENTRIES / 2)
+  ) u_lane1 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (test_enable),
@@ -342,9 +348,9 @@ module seim_asr
     .res_kind              (lane_res_kind[1]),
     .res_slot              (lane_res_slot[1]),
     .res_word              (lane_res_word[1]),
+    .slot_free             (slot_free[1]),
     .replay_take           (replay_take[1]),
     .replay_slot           (replay_slot[1]),
-    .retry_issued          (retry_issued[1]),
     .replay_wr_valid       (replay_wr_valid[1]),
     .replay_wr_slot        (replay_wr_slot[1]),
     .replay_wr_word        (replay_wr_word[1]),
@@ -353,7 +359,9 @@ module seim_asr
     .rsp_ready             (lane_rsp_ready[1])
   );
 
-  asr_lane u_lane2 (
+  asr_lane #(
+    .SHARE (TRACKER_ENTRIES / 2)
+  ) u_lane2 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (test_enable),
@@ -392,9 +400,9 @@ module seim_asr
     .res_kind              (lane_res_kind[2]),
     .res_slot              (lane_res_slot[2]),
     .res_word              (lane_res_word[2]),
+    .slot_free             (slot_free[2]),
     .replay_take           (replay_take[2]),
     .replay_slot           (replay_slot[2]),
-    .retry_issued          (retry_issued[2]),
     .replay_wr_valid       (replay_wr_valid[2]),
     .replay_wr_slot        (replay_wr_slot[2]),
     .replay_wr_word        (replay_wr_word[2]),
@@ -403,7 +411,9 @@ module seim_asr
     .rsp_ready             (lane_rsp_ready[2])
   );
 
-  asr_lane u_lane3 (
+  asr_lane #(
+    .SHARE (TRACKER_ENTRIES / 2)
+  ) u_lane3 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (test_enable),
@@ -442,9 +452,9 @@ module seim_asr
     .res_kind              (lane_res_kind[3]),
     .res_slot              (lane_res_slot[3]),
     .res_word              (lane_res_word[3]),
+    .slot_free             (slot_free[3]),
     .replay_take           (replay_take[3]),
     .replay_slot           (replay_slot[3]),
-    .retry_issued          (retry_issued[3]),
     .replay_wr_valid       (replay_wr_valid[3]),
     .replay_wr_slot        (replay_wr_slot[3]),
     .replay_wr_word        (replay_wr_word[3]),
@@ -632,13 +642,13 @@ module seim_asr
     .mq_pop                (mq_pop),
     .bank_done_valid       (bank_done_valid),
     .bank_done             (bank_done),
+    .slot_free             (slot_free),
     .replay_take           (replay_take),
     .replay_slot           (replay_slot),
     .replay_wr_valid       (replay_wr_valid),
     .replay_wr_slot        (replay_wr_slot),
     .replay_wr_word        (replay_wr_word),
     .retry_pending         (retry_pending),
-    .retry_issued          (retry_issued),
     .retry_valid           (retry_valid),
     .retry_word            (retry_word),
     .retry_entry           (retry_entry),
@@ -654,6 +664,7 @@ module seim_asr
     .entry_key             (entry_key),
     .entry_epoch           (entry_epoch),
     .entry_fetch_stale     (entry_fetch_stale),
+    .entry_fetch_again     (entry_fetch_again),
     .fill_wake_valid       (fill_wake_valid),
     .fill_wake_id          (fill_wake_id),
     .fill_wake_buf         (fill_wake_buf),
@@ -664,6 +675,7 @@ module seim_asr
     .buf_word              (buf_word),
     .buf_status            (buf_status),
     .buf_busy              (buf_busy),
+    .buf_full              (buf_full),
     .marker_seen_valid     (marker_seen_valid),
     .marker_buf            (marker_buf),
     .inv_armed             (inv_armed),
@@ -706,6 +718,7 @@ module seim_asr
     .entry_key          (entry_key),
     .entry_epoch        (entry_epoch),
     .entry_fetch_stale  (entry_fetch_stale),
+    .entry_fetch_again  (entry_fetch_again),
     .fill_wake_valid    (fill_wake_valid),
     .fill_wake_id       (fill_wake_id),
     .fill_wake_buf      (fill_wake_buf),
@@ -716,6 +729,7 @@ module seim_asr
     .buf_word           (buf_word),
     .buf_status         (buf_status),
     .buf_busy           (buf_busy),
+    .buf_full           (buf_full),
     .marker_seen_valid  (marker_seen_valid),
     .marker_buf         (marker_buf),
     .inst_valid         (inst_valid),
