@@ -240,18 +240,16 @@ bench-assert: $(BENCH_ASSERT_RUNS)
 	test $$status -eq 0 || { tail -n 5 $(BENCH_ASSERT_DIR)/rtl.log; echo "bench assert: batch exited $$status"; }; \
 	test $$status -eq 0 && test $$checked -eq 0
 
-# The copy of the tracker tells a lane of a retry in every cycle that the
-# retry waits in the lane's register, so the lane frees more held slots than
-# it has retries, which retry_only_with_slot or replay_only_with_slot in the
-# lane must catch.
+# The copy of the tracker replays into a lane without asking for a free
+# slot, which replay_only_with_slot in the lane must catch.
 BENCH_BAD      := $(BENCH_ASSERT_DIR)/planted/asr_tracker.sv
 BENCH_BAD_RUN  := +test=random +seed=2
 BENCH_BAD_RUNS := $(BENCH_ASSERT_DIR)/bad_runs.txt
 
 $(BENCH_BAD): rtl/asr_tracker.sv
 	@mkdir -p $(@D)
-	sed 's/assign retry_issued\[l\] = retry_stage\[l\];/assign retry_issued[l] = retry_stage[l] | retry_valid[l];/' $< > $@
-	@! cmp -s $< $@ || { rm -f $@; echo "no retry notice changed in $<"; exit 1; }
+	sed 's/pick_valid && slot_free\[l\] && /pick_valid \&\& /' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "no slot check removed from $<"; exit 1; }
 
 bench-assert-bad: $(BENCH_BAD) $(BENCH_ASSERT_RUNS)
 	@test -f $(BENCH_ASSERT_CELLS) || { echo "no clock gate model $(BENCH_ASSERT_CELLS)"; exit 1; }
@@ -264,8 +262,8 @@ bench-assert-bad: $(BENCH_BAD) $(BENCH_ASSERT_RUNS)
 	checked=0; $(call bench_assert_check,$(BENCH_BAD_RUNS),$(BENCH_ASSERT_DIR)/bad) || checked=$$?; \
 	test $$status -eq 1 && test $$checked -ne 0 \
 	  && grep -A1 'assertion failed' $(BENCH_ASSERT_DIR)/bad/logs/*.log \
-	     | grep -q -E 'Scope: .*\.(retry|replay)_only_with_slot$$' \
-	  && echo "bench assert fails on a held-slot check with the tracker's retry notice repeated, as it must"
+	     | grep -q 'Scope: .*\.replay_only_with_slot$$' \
+	  && echo "bench assert fails on replay_only_with_slot with the tracker's slot check removed, as it must"
 
 # ----------------------------------------------------------------------
 # Command FIFO after a short core reset
