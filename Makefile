@@ -225,6 +225,7 @@ ci:
 	$(MAKE) x-check x-check-bad
 	$(MAKE) bench-assert bench-assert-bad
 	$(MAKE) cdc-reset-test
+	$(MAKE) tracker-depth-test
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks

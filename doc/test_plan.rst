@@ -56,6 +56,9 @@ The testbench is made of the units below.
    * - ``tb/asr_cdc_reset_tb.sv``
      - unit bench of ``asr_cmd_cdc`` under a skewed core reset (section 8),
        not part of the sign-off runs
+   * - ``tb/asr_tb_deep.sv``
+     - top that builds ``asr_tb`` with a deeper tracker (section 9), not
+       part of the sign-off runs
 
 The files are compiled in this order: the fault package, the three SRAM
 models (as macro models), the design, then ``asr_tb_pkg.sv``,
@@ -162,8 +165,8 @@ violation.
        reset on
      - 7.1
    * - fetch link
-     - no fetch without a credit, bits [63:55] zero, no fetch id sent again
-       while its fill is outstanding
+     - no fetch without a credit, bits [63:55] zero, fetch id below the
+       tracker depth, no fetch id sent again while its fill is outstanding
      - 3.7, 7.5
    * - fill link
      - no ``fil_credit`` pulse within 16 cycles of ``core_rst_n`` rising,
@@ -176,8 +179,8 @@ violation.
      - 7.1
    * - idle links at the end
      - once every request has resolved, 24 misses of new keys with their
-       fills held are fetched under the 24 distinct ids 0 to 23, then
-       resolve, and all 4 fill credits are back
+       fills held are fetched under 24 distinct ids below the tracker
+       depth, then resolve, and all 4 fill credits are back
      - 3.7, 4.3
    * - watchdog
      - no run goes past 60,000 core cycles, and every wait has its own limit
@@ -686,3 +689,52 @@ core_clk (ns)   cmd_clk (ns)   Skew d (ps)
 last line is ``BENCH PASS``. It prints one line for each setting with the
 trials that failed, and the first eight failures in full. CI runs it after
 ``make bench-assert``.
+
+--------------------
+9 Tracker depth runs
+--------------------
+
+The sign-off runs build the design at its default depth of 24 tracker
+entries. Two more tests check that a deeper tracker absorbs more misses, as
+*seim_asr Specification*, section 14.6, gives, and run at 112 entries, the
+top of the accepted range.
+
+The top ``asr_tb_deep`` instances ``asr_tb`` and sets ``TRACKER_ENTRIES`` of
+its ``dut`` by a defparam from its own parameter of the same name, because
+the simulator sets parameters of the top only. The ports do not show the
+depth, so the run gives it to the bench as ``+tracker_entries`` (24 when
+absent, 24 to 112 accepted). Every run checks each fetch id against that
+depth, so a run told less than the build fails as soon as the design uses a
+higher id.
+
+The two tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Test
+     - Stimulus
+     - Check
+   * - ``tracker_depth``
+     - A core reset with 200 fetch credits, four PASIDs with valid
+       contexts and every fill held. Each lane offers a new key in every
+       cycle for 300 cycles, and the fills are then released.
+     - One fetch for each tracker entry before the lanes stop, then every
+       accepted request resolves. The count follows the depth of the run.
+   * - ``deep_workload``
+     - A core reset with 255 fetch credits, then the 128 hot keys and the
+       traffic of the workload run (95% hits, 5% misses of new keys, every
+       output ready). The fabric returns each fill and its credit 224
+       cycles after the fetch.
+     - At least 2.4 resolutions per cycle over 40,000 cycles, taken from
+       1,000 cycles into the traffic and printed as
+       ``deep_resolutions_per_cycle``. At about 0.12 misses per cycle the
+       round trip keeps about 27 entries busy. Fails at any depth but 112.
+
+``make tracker-depth-test`` builds the bench at 112 entries with the RTL
+assertions on and runs each test on its own. It prints one line per test,
+with its time and either its figure or its first failure, and fails unless
+every run exits 0 with ``BENCH PASS`` last. CI runs it after ``make
+cdc-reset-test``. The tests are not sign-off runs, since sign-off builds the
+design at 24 entries.

@@ -237,6 +237,10 @@ module asr_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if ($value$plusargs("tracker_entries=%d", tracker_entries) &&
+        (tracker_entries < 24 || tracker_entries > 112)) begin
+      fail($sformatf("+tracker_entries=%0d is outside 24 to 112", tracker_entries));
+    end
     trace = $test$plusargs("trace");
     seed_random(seed);
     asr_tb_tests::run(test);

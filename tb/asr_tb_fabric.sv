@@ -78,6 +78,10 @@ module asr_tb_fabric (
     block_credits--;
     fill.id = fet_data[6:0];
     fill.address = fet_data[54:7];
+    if (fill.id >= tracker_entries) begin
+      fail($sformatf("fetch id %0d outside the %0d tracker entries (address %h)", fill.id,
+                     tracker_entries, fill.address));
+    end
     if (outstanding[fill.id]) begin
       fail($sformatf("fetch id %0d sent again while its fill is outstanding (address %h)",
                      fill.id, fill.address));

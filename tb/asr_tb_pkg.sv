@@ -54,6 +54,10 @@ package asr_tb_pkg;
   longint unsigned watchdog_cycles = 60000;
   longint unsigned core_release_cycle = 0;
 
+  // The ports do not show the tracker depth, so a build that sets
+  // TRACKER_ENTRIES gives it to the bench as +tracker_entries
+  int unsigned tracker_entries = 24;
+
   longint unsigned cycle = 0;
   int unsigned     errors = 0;
   int unsigned     max_errors = 20;

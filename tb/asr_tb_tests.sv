@@ -334,31 +334,26 @@ package asr_tb_tests_pkg;
     // Workload: 95% hits spread evenly over the banks
     // ====================================================================
 
-    static bit generating = 1'b0;
+    static bit   generating = 1'b0;
+    static key_t workload_hot [$];
 
-    static task test_workload();
-      key_t hot [$];
+    // 128 hot keys, 32 in each bank, warmed into the cache
+    static task warm_workload();
       key_t key;
-      int unsigned earlier;
-      longint unsigned start_cycle;
-      real start_ns;
-      real rate;
-      int window;
-
       configure_all(8);
+      workload_hot.delete();
       for (int bank = 0; bank < 4; bank++) begin
         for (int i = 0; i < 32; i++) begin
           key = new_key(pasids[i % 8], 2'(bank), 8'(i * 2));
           describe(key, plain_descriptor(key));
-          hot.push_back(key);
+          workload_hot.push_back(key);
         end
       end
-      warm(hot);
+      warm(workload_hot);
+    endtask
 
-      // Misses kept out of the hot sets
-      fill_delay_min = 30;
-      fill_delay_max = 60;
-      reorder_percent = 20;
+    // Misses kept out of the hot sets
+    static task offer_workload();
       generating = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         fork
@@ -369,7 +364,7 @@ package asr_tb_tests_pkg;
               @(posedge core_clk);
               while (request_queue[source].size() < 2) begin
                 if (chance(95)) begin
-                  request(source, hot[random_below(hot.size())]);
+                  request(source, workload_hot[random_below(workload_hot.size())]);
                 end else begin
                   fresh = new_key(pasids[random_below(8)], 2'(random_below(4)),
                                   8'(128 + random_below(128)));
@@ -381,14 +376,30 @@ package asr_tb_tests_pkg;
           end
         join_none
       end
+    endtask
 
-      window = 1500;
-      cycles(300);
+    static task measure_rate(int settle, int window, output real rate,
+                             output longint unsigned start_cycle, output real start_ns);
+      int unsigned earlier;
+      cycles(settle);
       earlier = resolved_total();
       start_cycle = cycle;
       start_ns = $realtime;
       cycles(window);
       rate = real'(resolved_total() - earlier) / real'(window);
+    endtask
+
+    static task test_workload();
+      longint unsigned start_cycle;
+      real start_ns;
+      real rate;
+
+      warm_workload();
+      fill_delay_min = 30;
+      fill_delay_max = 60;
+      reorder_percent = 20;
+      offer_workload();
+      measure_rate(300, 1500, rate, start_cycle, start_ns);
       $display("FIGURE window_start_ns %0.1f", start_ns);
       $display("FIGURE window_end_ns %0.1f", $realtime);
       generating = 1'b0;
@@ -399,6 +410,130 @@ package asr_tb_tests_pkg;
       if (rate < 2.4) begin
         fail($sformatf("sustained rate %0.3f below 2.4 resolutions per cycle", rate));
       end
+    endtask
+
+    // ====================================================================
+    // Tracker depth
+    // ====================================================================
+
+    // Every fill is held while the four lanes offer a new key in every
+    // cycle, so the misses park until each tracker entry holds a fetch.
+    // The 200 fetch credits cover every depth, so only the tracker and the
+    // lanes can stop the fetches.
+    static task test_tracker_depth();
+      key_t key;
+      int unsigned fetched;
+      int unsigned seen;
+      int unsigned taken [LANES];
+      longint unsigned started;
+      longint unsigned last_fetch;
+      longint unsigned last_ready;
+      string ready_text;
+
+      fetch_credits = 200;
+      core_reset_pulse(4);
+      configure_all(4);
+
+      // New keys with every fill held
+      hold_all = 1'b1;
+      foreach (taken[lane]) begin
+        taken[lane] = accepted[lane];
+      end
+      fetched = fetches_seen;
+      seen = fetches_seen;
+      started = cycle;
+      last_fetch = 0;
+      last_ready = cycle;
+      for (int step = 0; step < 300; step++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (request_queue[lane].size() < 2) begin
+            key = new_key(pasids[random_below(4)], 2'(random_below(4)), 8'(random_below(256)));
+            redescribe(key);
+            request(lane, key);
+          end
+        end
+        @(posedge core_clk);
+        if (fetches_seen != seen) begin
+          seen = fetches_seen;
+          last_fetch = cycle;
+        end
+        if (seen_req_ready != 4'b0) begin
+          last_ready = cycle;
+        end
+      end
+
+      fetched = fetches_seen - fetched;
+      foreach (taken[lane]) begin
+        taken[lane] = accepted[lane] - taken[lane];
+      end
+      if (last_ready == cycle) begin
+        ready_text = $sformatf("reqN_ready %b at the end", seen_req_ready);
+      end else begin
+        ready_text = $sformatf("every reqN_ready low from cycle %0d", last_ready + 1);
+      end
+      note($sformatf("tracker depth: %0d fetches from cycle %0d, the last at cycle %0d, %0d requests accepted, %s",
+                     fetched, started, last_fetch, taken[0] + taken[1] + taken[2] + taken[3],
+                     ready_text));
+      if (fetched != tracker_entries) begin
+        fail($sformatf("%0d tracker entries, every fill held and a new key offered on every lane in every cycle for 300 cycles from cycle %0d: %0d fetches sent, the last at cycle %0d, %0d requests accepted (%0d %0d %0d %0d by lane), %s; expected %0d fetches, one for each entry, before the lanes stop",
+                       tracker_entries, started, fetched, last_fetch,
+                       taken[0] + taken[1] + taken[2] + taken[3], taken[0], taken[1], taken[2],
+                       taken[3], ready_text, tracker_entries));
+      end
+
+      // Fills released
+      hold_all = 1'b0;
+      wait_requests(4000, "requests of a full tracker after its fills are released");
+
+      fetch_credits = 16;
+      core_reset_pulse(4);
+      configure_all(8);
+    endtask
+
+    // The workload's traffic against a fabric that returns each fill and
+    // its fetch credit 224 cycles after the fetch. At about 0.12 misses a
+    // cycle that round trip keeps about a quarter of 112 entries busy, so
+    // the sustained rate must hold as in the workload run.
+    static task test_deep_workload();
+      longint unsigned start_cycle;
+      real start_ns;
+      real rate;
+      int window;
+
+      if (tracker_entries != 112) begin
+        fail($sformatf("deep_workload is sized for 112 tracker entries, and this run has %0d (+tracker_entries)",
+                       tracker_entries));
+        return;
+      end
+
+      fetch_credits = 255;
+      core_reset_pulse(4);
+      warm_workload();
+
+      // Fixed round trip
+      fill_delay_min = 224;
+      fill_delay_max = 224;
+      credit_return_delay = 224;
+      reorder_percent = 0;
+      window = 40000;
+      offer_workload();
+      measure_rate(1000, window, rate, start_cycle, start_ns);
+      generating = 1'b0;
+      wait_quiet(3000, "deep workload drain");
+      note($sformatf("deep workload: %0d results in %0d cycles from cycle %0d, %0d fetches",
+                     resolved_total(), cycle, start_cycle, fetches_seen));
+      $display("FIGURE deep_resolutions_per_cycle %0.3f", rate);
+      if (rate < 2.4) begin
+        fail($sformatf("sustained rate %0.3f resolutions per cycle over %0d cycles, with 112 tracker entries, 255 fetch credits and each fill and its credit returned 224 cycles after the fetch; expected at least 2.4",
+                       rate, window));
+      end
+
+      fetch_credits = 16;
+      credit_return_delay = 2;
+      fill_delay_min = 10;
+      fill_delay_max = 20;
+      core_reset_pulse(4);
+      configure_all(8);
     endtask
 
     // ====================================================================
@@ -987,13 +1122,13 @@ package asr_tb_tests_pkg;
       end
     endtask
 
-    // The 24 keys were fetched once each under the 24 distinct ids
+    // The 24 keys were fetched once each under 24 distinct ids
     static function void check_every_id(key_t keys [24], string when);
       bit used [128];
       int unsigned id;
       foreach (keys[i]) begin
         id = fetch_ids[address_of(keys[i])][fetch_ids[address_of(keys[i])].size() - 1];
-        if (id >= 24 || used[id]) begin
+        if (id >= tracker_entries || used[id]) begin
           fail($sformatf("%s: fetch id %0d out of range or outstanding twice", when, id));
         end
         used[id] = 1'b1;
@@ -3139,6 +3274,8 @@ package asr_tb_tests_pkg;
         "fill_refetch":  test_fill_refetch();
         "queued_fetch":  test_queued_fetch();
         "reset_replay":  test_reset_replay();
+        "tracker_depth": test_tracker_depth();
+        "deep_workload": test_deep_workload();
         default:         fail($sformatf("unknown test %s", test));
       endcase
     endtask
