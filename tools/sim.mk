@@ -285,3 +285,48 @@ cdc-reset-test: tb/asr_cdc_reset_tb.sv
 	grep -e '^cdc reset:' -e '^BENCH FAIL ' $(CDC_RESET_DIR)/cdc_reset.log; \
 	cat $(CDC_RESET_DIR)/cdc_reset.time; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(CDC_RESET_DIR)/cdc_reset.log)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------
+# Tracker at 112 entries
+# ----------------------------------------------------------------------
+
+TRACKER_DEPTH       := 112
+TRACKER_DEPTH_DIR   ?= $(GRADE_BUILD)/tracker_depth
+TRACKER_DEPTH_TESTS := tracker_depth deep_workload
+TRACKER_DEPTH_LIMIT ?= 300
+TRACKER_DEPTH_SIM   := $(SIM) sim -nospecify --threads 1 --build-threads $(BENCH_ASSERT_JOBS) \
+                       --timescale 1ns/1ps --top asr_tb_deep -G TRACKER_ENTRIES=$(TRACKER_DEPTH)
+
+.PHONY: tracker-depth-test
+
+# The simulator's -G reaches only parameters of the top, so the wrapper top
+# passes the depth on to the design by a defparam. The bench is told the
+# same depth by +tracker_entries. A run passes when it exits 0 with BENCH
+# PASS last and no failed assertion.
+tracker-depth-test: tb/asr_tb_deep.sv
+	@test -f $(BENCH_ASSERT_CELLS) || { echo "no clock gate model $(BENCH_ASSERT_CELLS)"; exit 1; }
+	@mkdir -p $(TRACKER_DEPTH_DIR)
+	@echo "== tracker_depth"
+	@period=$$($(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])"); \
+	failed=0; \
+	for test in $(TRACKER_DEPTH_TESTS); do \
+	  log=$(TRACKER_DEPTH_DIR)/$$test.log; \
+	  status=0; $(TIMER) -o $(TRACKER_DEPTH_DIR)/$$test.time timeout $(TRACKER_DEPTH_LIMIT) \
+	    taskset -c $(BENCH_ASSERT_CPUS) $(TRACKER_DEPTH_SIM) $(BENCH_ASSERT_CELLS) $(SRAM_MODELS) \
+	    $(RTL_FILES) $(BENCH_FILES) tb/asr_tb_deep.sv \
+	    +test=$$test +tracker_entries=$(TRACKER_DEPTH) +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	  why=$$(sed -n 's/.*BENCH FAIL //p' $$log | head -n 1); \
+	  asserts=$$(grep -c 'assertion failed' $$log); \
+	  test $$asserts -eq 0 || why="$$asserts assertions failed$${why:+, $$why}"; \
+	  test $$status -eq 0 || why="$${why:-exit status $$status}"; \
+	  test "$$(tail -n 1 $$log)" = "BENCH PASS" || why="$${why:-no BENCH PASS}"; \
+	  seconds=$$(cut -d ' ' -f 1 $(TRACKER_DEPTH_DIR)/$$test.time | tail -n 1); \
+	  if [ -z "$$why" ]; then \
+	    printf '%-14s PASS in %s s: %s\n' $$test "$$seconds" \
+	      "$$(grep -m 1 -e 'tracker depth:' -e '^FIGURE deep_' $$log | sed 's/^\[[0-9]*\] //')"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf '%-14s FAIL in %s s: %s\n' $$test "$$seconds" "$$why"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
