@@ -63,6 +63,12 @@ if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # The model writer's settings, so that both sides are timed alike
+  if {[info exists ::env(MODEL_TIMER_SETTINGS)] && $::env(MODEL_TIMER_SETTINGS) ne ""} {
+    uplevel #0 $::env(MODEL_TIMER_SETTINGS)
+    puts "timer settings: $::env(MODEL_TIMER_SETTINGS)"
+  }
 }
 
 report_worst_slack -max

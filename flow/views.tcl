@@ -211,6 +211,13 @@ if {$step eq "extract"} {
 if {$step eq "model"} {
   set corner $::env(CORNER)
   time_corner $corner $::env(VIEWS_SDC)
+
+  # Timer settings that keep the model to flat timing depend on the timer,
+  # so they come from the make include.
+  if {[info exists ::env(MODEL_TIMER_SETTINGS)] && $::env(MODEL_TIMER_SETTINGS) ne ""} {
+    uplevel #0 $::env(MODEL_TIMER_SETTINGS)
+    puts "timer settings: $::env(MODEL_TIMER_SETTINGS)"
+  }
   report_worst_slack -max
   report_worst_slack -min
 
