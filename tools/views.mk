@@ -101,13 +101,26 @@ $(VIEWS)/seim_asr.gds: $(BUILD)/seim_asr.gds
 
 # Each corner's model is written with that corner's libraries alone,
 # because with several loaded the fast view got the slow clock-to-output.
+#
+# laypnr times inputs that carry one signal as switching together
+# (set_joint_inputs, on by default), and its model writer does so on paths
+# where its flat timing does not: the models read rsp3_ready's rising hold
+# more pessimistic than flat timing (0.96 ps at FF on the grade's layout of
+# 0755644). Sign-off's timer counts no such switching, and laypnr's flat hold
+# with the setting off lay within 0.15 ps of it at every port of the part at
+# TT. The models are therefore written, and the flat block timed for the
+# check, with it off.
+MODEL_TIMER_SETTINGS := set_joint_inputs 0
+
 $(VIEWS_WORK)/model_%.inputs: $(VIEWS_WORK)/extract.inputs inputs-always
 	@scripts/content_stamp.sh $@ "tool=$$($(PNR) --version)" "corner=$*" \
+	  "timer settings=$(MODEL_TIMER_SETTINGS)" \
 	  "header=$(call view_header,$* timing model,flow/views.tcl)" \
 	  -- $(VIEWS_WORK)/extract.inputs $(VIEW_TCL) $(MODEL_SDCS)
 
 $(VIEWS)/seim_asr_%.lib: $(VIEWS_WORK)/model_%.inputs $(VIEWS_WORK)/seim_asr.spef
 	$(call run_view,model,model_$*,CORNER=$* VIEWS_SDC=$(VIEWS_SDC) \
+	  MODEL_TIMER_SETTINGS="$(MODEL_TIMER_SETTINGS)" \
 	  VIEWS_HEADER="$(call view_header,$* timing model,flow/views.tcl)")
 	@grep -E "^ports on SRAM paths" $(VIEWS_WORK)/logs/model_$*.log
 
@@ -169,22 +182,21 @@ views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 # Every port's setup, hold and clock-to-output slack through each model,
 # less the flat netlist's on its parasitics under the port budgets of the
 # views SDC, must lie between -MODEL_TOLERANCE_PS (the model more
-# pessimistic) and +MODEL_OPTIMISM_PS. A pessimistic model costs the top
-# margin and hides nothing. The part's models of the layout of 4ad575c read
-# rsp3_ready's hold 9.3 ps (TT) and 8.2 ps (FF) more pessimistic than flat
-# timing, against 0.6 ps at most on earlier layouts, so 10 ps are allowed.
-MODEL_TOLERANCE_PS ?= 10
+# pessimistic) and +MODEL_OPTIMISM_PS.
+MODEL_TOLERANCE_PS ?= 6
 MODEL_OPTIMISM_PS  ?= 1
 MODEL_CHECK        := $(VIEWS_WORK)/model_check
 
+# The check's logs are named apart from the writer's model_CORNER.log,
+# which they would overwrite.
 $(MODEL_CHECK)/flat_%.csv: $(VIEWS)/seim_asr.v $(VIEWS_WORK)/seim_asr.spef $(VIEWS_SDC) flow/model_timing.tcl \
-                           flow/port_slacks.tcl
-	$(call time_ports,flat_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v \
-	  SPEF=$(VIEWS_WORK)/seim_asr.spef)
+                           flow/port_slacks.tcl tools/views.mk
+	$(call time_ports,check_flat_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v \
+	  SPEF=$(VIEWS_WORK)/seim_asr.spef MODEL_TIMER_SETTINGS="$(MODEL_TIMER_SETTINGS)")
 
 $(MODEL_CHECK)/model_%.csv: $(VIEWS)/seim_asr_%.lib $(VIEWS)/seim_asr.v $(VIEWS_SDC) flow/model_timing.tcl \
                             flow/port_slacks.tcl
-	$(call time_ports,model_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v MODEL=$<)
+	$(call time_ports,check_model_$*,CORNER=$* TIMING_SDC=$(VIEWS_SDC) NETLIST=$(VIEWS)/seim_asr.v MODEL=$<)
 
 model-check: $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK)/flat_$(corner).csv $(MODEL_CHECK)/model_$(corner).csv)
 	@status=0; for corner in $(VIEW_CORNERS); do \
