@@ -63,8 +63,8 @@
       "+test=peak,install_clear",
       "+test=latency,output_slot,stalled_lane",
       "+test=miss,fill_refetch",
-      "+test=invalidate,queued_fetch",
-      "+test=ecc,retry_window",
+      "+test=invalidate,queued_fetch,pending_retries",
+      "+test=ecc,retry_window,window_parked",
       "+test=context",
       "+test=pressure,full_tracker",
       "+test=core_reset,reset_replay",

@@ -225,15 +225,30 @@ Specification*, the others to *seim_asr Interface*.
      - invalidate
      - 6
    * - stalled output in an invalidation's drain
-     - a lane sends 14 to 21 requests of five keys with their fills held, so
-       misses hold all its slots and its window and ingress are full behind
-       them. Its output is stalled and a context clear is sent, and the
-       fills are released once the command is taken. For 200 cycles the
-       lane's ready stays low and the command does not complete. Once the
-       output runs again the command completes, and the next lane's ready
-       rises before the completion is seen.
+     - a lane sends 14 to 21 requests of five keys with their fills held.
+       It parks 12 of them, half the tracker, and the rest fill its window
+       and ingress or wait at its port. Its output is stalled and a context
+       clear is sent, and the fills are released once the command is taken,
+       so replays fill all eight slots. With 14 requests the two in the
+       window issue before the slots fill, and the retries of the act then
+       wait behind the output. With more, the window cannot issue and holds
+       the drain. For 200 cycles the lane's ready stays low and the command
+       does not complete. Once the output runs again the command completes,
+       and the next lane's ready rises before the completion is seen.
      - invalidate
-     - 5.2, S3.2, S9
+     - 5.2, S3.1, S3.2, S9
+   * - ``reqN_ready`` low while retries are pending
+     - a lane's stalled output holds k hit results (k from 1 to 6), and the
+       lane then parks 12 misses of new keys with their fills held. A
+       context clear follows. The free slots, window and ingress take 12 - k
+       of the faulting retries, so k stay in the tracker. For 200 cycles
+       the lane's ready stays low and the command does not complete, while
+       the next lane's ready falls at the stop and rises after the act.
+       Once the output runs, the command completes with every fill still
+       held. A copy of the lane whose ready ignores the retries left in the
+       tracker fails in every round.
+     - pending_retries
+     - 5.2, S3.3, S7.2, S9
    * - window candidate rule
      - the next lane parks seven misses of another PASID and the two lanes
        after it seven misses each, all with their fills held. The lane then
@@ -246,6 +261,21 @@ Specification*, the others to *seim_asr Interface*.
        and bank.
      - pressure
      - S3.3
+   * - window candidate rule with more misses than slots
+     - the next lane parks four misses of another PASID and the two lanes
+       after it six misses each, all with their fills held. The lane then
+       sends 14 misses to one bank, of which eight park, five fill its
+       window and ingress, and one waits at its port. A PASID invalidation
+       follows, and the next lane's four fills are released in the drain,
+       so the lane parks 12 misses, four more than its slots. With 24
+       fetches held, 12 of them the lane's, and one new request of the lane
+       in its ingress ahead of its retries, which the run checks, the
+       invalidation must complete with every fill still held. Every lane
+       and bank. A lane whose misses keep their slots until the replay
+       fails the set-up check, and one whose window takes retries oldest
+       first fails the completion.
+     - window_parked
+     - S3.1, S3.2, S3.3
    * - retries in the window by bank order
      - on each lane, 12 rounds of five misses parked with their fills held,
        so that the window fills with retries to banks B, B, C, B, for every
@@ -397,29 +427,32 @@ review, and F1 to F5 the findings of the protocol models.
        unmapped fill, which must be fetched again.
      - 4.1, 6
      - R2, R3
-   * - ``+test=invalidate,queued_fetch``
+   * - ``+test=invalidate,queued_fetch,pending_retries``
      - INV_KEY, INV_PASID and INV_ALL against hits held in stalled outputs
        (no completion while old results wait), ready tracker entries whose
        output is full, a stale fetch whose stale
        fill returns first, a stale fetch next to a new fetch with the new
        fill first and then last, a fill released 0 to 19 cycles after an
        INV_KEY or INV_PASID with and without the error bit, a stale fill of
-       every fetch id, a context clear held in its drain by a stalled lane
-       whose slots hold misses, three fill buffers held busy while a fourth
+       every fetch id, a context clear held by a stalled lane whose replays
+       fill its slots, three fill buffers held busy while a fourth
        serves an invalidated key at 12 offsets, INV_ALL with changed
        descriptors, unknown opcodes, and a burst of commands with traffic and
        a slow completion port. Then CTX_CLEAR and INV_PASID acting on a
-       fetch that waits for the only fetch credit.
+       fetch that waits for the only fetch credit, and a context clear
+       whose retries wait in the tracker behind a stalled output.
      - 5.1, 5.2, 6, 7.1
      - R6, R7, S1, S2, F1, F3
-   * - ``+test=ecc,retry_window``
+   * - ``+test=ecc,retry_window,window_parked``
      - Single flips in tag, epoch, data and check bits, double flips, two
        tag bits that turn a way into another key of the same set, an epoch
        flip that would make a stale way current, a stuck bit in every way of
        a set (one fetch per access, and an invalidation that still
        completes), and a word encoded with the specification's code forced
        into a way, which must hit without a fetch. Then retries of each
-       lane held in its window behind a stalled output, 12 rounds a lane.
+       lane held in its window behind a stalled output, 12 rounds a lane,
+       and the window candidate rule on every lane and bank with 12 misses
+       of the lane parked.
      - 3.4, 5.2, 6
      - R5, S4, F5
    * - ``+test=context``
@@ -573,10 +606,10 @@ run that exercises it.
        INV_ALL and timed once at the act of an epoch wrap
    * - F5
      - retries blocked behind a new request in the window
-     - pressure, retry_window, full_tracker
+     - pressure, window_parked, retry_window, full_tracker
      - the PASID invalidation with the tracker full completes on every lane
-       and bank, retries of every lane pass a window held full by a stalled
-       output
+       and bank, also with 12 misses of the lane parked, retries of every
+       lane pass a window held full by a stalled output
        without losing a request or a tracker reservation, and INV_ALL over
        a full tracker completes with the fills returned slowly
 

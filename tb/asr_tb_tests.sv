@@ -1222,6 +1222,117 @@ package asr_tb_tests_pkg;
       wait_commands(500);
     endtask
 
+    // A lane whose output is stalled cannot take back all of its retries
+    // after a context clear, and its reqN_ready must stay low while any of
+    // them wait in the tracker. A lane holds at most half the tracker, so
+    // 12 misses are parked, and the output first keeps ahead hit results
+    // in slots that the faulting retries would need. The free slots, the
+    // window and the ingress then take 12 - ahead of the retries.
+    static task pending_retries_round(int lane, int ahead);
+      key_t keys [$];
+      key_t hit;
+      key_t key;
+      logic [19:0] pasid;
+      int unsigned share;
+      int unsigned parked;
+      int unsigned seen;
+      bit stopped;
+      bit leaked;
+      bit others_open;
+
+      pasid = pasids[lane];
+      share = tracker_entries / 2;
+      hit = new_key(pasid, 2'(lane), 8'd228);
+      redescribe(hit);
+      request(lane, hit);
+      wait_requests(300, "hit key before the held retries");
+
+      // Hit results in the stalled output, then the misses
+      ready_percent[lane] = 0;
+      for (int i = 0; i < ahead; i++) begin
+        request(lane, hit);
+      end
+      settle_accepts(10, 200);
+      for (int i = 0; i < share; i++) begin
+        key = new_key(pasid, 2'(i % 4), 8'(230 + i));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(lane, key);
+        keys.push_back(key);
+      end
+      parked = 0;
+      for (int waited = 0; waited < 600 && parked < share; waited++) begin
+        @(posedge core_clk);
+        parked = 0;
+        foreach (keys[i]) begin
+          parked += fetches_of(keys[i]) > 0;
+        end
+      end
+      settle_accepts(10, 200);
+      if (parked != share || open_count[lane] != ahead + share) begin
+        fail($sformatf("held retries lane %0d set-up: %0d misses parked and %0d requests open, expected %0d and %0d",
+                       lane, parked, open_count[lane], share, ahead + share));
+        ready_percent[lane] = 100;
+        foreach (keys[i]) begin
+          hold(keys[i], 1'b0);
+        end
+        wait_quiet(1000, "held retries set-up");
+        return;
+      end
+      cycles(4);
+
+      void'(open_version());
+      set_context(pasid[7:0], 1'b0, 12'b0, 40'b0);
+      command(OP_CTX_CLEAR, pasid, 40'b0, 36'b0);
+      seen = completions_seen;
+      wait_handshake(commands_sent + 1, 200);
+
+      // The next lane stops with the others and must open after the act
+      stopped = 1'b0;
+      leaked = 1'b0;
+      others_open = 1'b0;
+      for (int waited = 0; waited < 200; waited++) begin
+        @(posedge core_clk);
+        if (seen_req_ready[lane] !== 1'b0 && waited > 12 && !leaked) begin
+          fail($sformatf("req%0d_ready high %0d cycles after the context clear was taken, %0d of its slots held by hit results and its output stalled; expected low while its retries wait",
+                         lane, waited, ahead));
+          leaked = 1'b1;
+        end
+        if (seen_req_ready[(lane + 1) % LANES] === 1'b0) begin
+          stopped = 1'b1;
+        end else if (stopped && seen_req_ready[(lane + 1) % LANES] === 1'b1) begin
+          others_open = 1'b1;
+        end
+      end
+      if (completions_seen != seen) begin
+        fail($sformatf("context clear completed while retries of lane %0d wait behind its stalled output",
+                       lane));
+      end
+      if (!others_open) begin
+        fail($sformatf("req%0d_ready did not rise after the context clear's act although the lane has no retries",
+                       (lane + 1) % LANES));
+      end
+
+      // The retries fault once the output runs, with every fill still held
+      ready_percent[lane] = 100;
+      wait_commands(600, "context clear with held retries");
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
+      wait_requests(600, "held retries");
+      configure(pasid, table_of[pasid]);
+      wait_commands(500);
+    endtask
+
+    static task test_pending_retries();
+      configure_all(8);
+      fill_delay_min = 15;
+      fill_delay_max = 30;
+      for (int ahead = 1; ahead <= 6; ahead++) begin
+        pending_retries_round(ahead % LANES, ahead);
+      end
+    endtask
+
     static task test_invalidate();
       key_t hot [$];
       key_t key;
@@ -1908,6 +2019,129 @@ package asr_tb_tests_pkg;
         hold(keys[i], 1'b0);
       end
       wait_quiet(2000, "window candidate rule");
+    endtask
+
+    // The window rule with more misses of the lane parked than it has
+    // slots. The lane may hold half the tracker, 12 entries. Four keepers
+    // of another PASID on the next lane and six misses on each of the two
+    // lanes after it leave the lane eight entries, so of its 14 misses to
+    // one bank eight park, five wait in the window and the ingress, and
+    // one stays at the port. The four keepers are freed in the drain, so
+    // the lane parks 12 and its new request in the ingress goes into the
+    // window ahead of its retries.
+    static task window_parked_round(int lane, logic [1:0] bank);
+      key_t keepers [4];
+      key_t keys [$];
+      key_t key;
+      logic [19:0] pasid;
+      int keeper_lane;
+      int unsigned base;
+      int unsigned others;
+      int unsigned fetched;
+      int unsigned seen;
+      int released;
+
+      pasid = pasids[lane];
+      keeper_lane = (lane + 1) % LANES;
+      foreach (keepers[i]) begin
+        keepers[i] = new_key(pasids[4 + lane], 2'(i), 8'(40 + i));
+        redescribe(keepers[i]);
+        hold(keepers[i], 1'b1);
+        request(keeper_lane, keepers[i]);
+        wait_fetch(keepers[i], 1, 300);
+      end
+      for (int other = 2; other < 4; other++) begin
+        for (int i = 0; i < 6; i++) begin
+          key = new_key(pasid, 2'(i), 8'(30 + 6 * other + i));
+          redescribe(key);
+          hold(key, 1'b1);
+          request((lane + other) % LANES, key);
+          wait_fetch(key, 1, 300);
+          keys.push_back(key);
+        end
+      end
+      others = keys.size();
+      base = accepted[lane];
+      for (int i = 0; i < 14; i++) begin
+        key = new_key(pasid, bank, 8'(60 + 7 * i));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(lane, key);
+        keys.push_back(key);
+      end
+      settle_accepts(30, 600);
+
+      seen = completions_seen;
+      invalidate_pasid(pasid);
+      wait_handshake(commands_sent + 1, 200);
+      cycles(12);
+
+      // Free keeper entries until only the request in the ingress is left
+      released = 0;
+      foreach (keepers[i]) begin
+        fetched = 0;
+        foreach (keys[k]) begin
+          fetched += fetches_of(keys[k]) > 0;
+        end
+        if (accepted[lane] - base + others <= fetched + 1) begin
+          break;
+        end
+        hold(keepers[i], 1'b0);
+        released++;
+        for (int waited = 0; waited < 100; waited++) begin
+          int unsigned now_fetched;
+          @(posedge core_clk);
+          now_fetched = 0;
+          foreach (keys[k]) begin
+            now_fetched += fetches_of(keys[k]) > 0;
+          end
+          if (now_fetched > fetched) begin
+            break;
+          end
+        end
+        cycles(4);
+      end
+      if (trace) begin
+        note($sformatf("window parked lane %0d bank %0d: %0d accepted, %0d keepers freed", lane, bank,
+                       accepted[lane] - base, released));
+      end
+
+      // 24 held fetches, 12 of them the lane's, and one request in its ingress
+      fetched = 0;
+      foreach (keys[k]) begin
+        fetched += fetches_of(keys[k]) > 0;
+      end
+      if (fills_in_flight != 24 || fetched - others != 12 || accepted[lane] - base + others != fetched + 1) begin
+        fail($sformatf("window parked lane %0d bank %0d set-up: %0d fetches held, %0d misses of the lane parked and %0d of its requests outside the tracker, expected 24, 12 and 1",
+                       lane, bank, fills_in_flight, fetched - others,
+                       accepted[lane] - base + others - fetched));
+      end else begin
+        for (int waited = 0; waited < 600 && completions_seen == seen; waited++) begin
+          @(posedge core_clk);
+        end
+        if (completions_seen == seen) begin
+          fail($sformatf("PASID invalidation with 12 misses of lane %0d parked and the tracker full did not complete: retries to bank %0d stuck behind a new request",
+                         lane, bank));
+        end
+      end
+      foreach (keepers[i]) begin
+        hold(keepers[i], 1'b0);
+      end
+      foreach (keys[i]) begin
+        hold(keys[i], 1'b0);
+      end
+      wait_quiet(2000, "window rule with parked misses");
+    endtask
+
+    static task test_window_parked();
+      configure_all(8);
+      fill_delay_min = 10;
+      fill_delay_max = 20;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          window_parked_round(lane, 2'(bank));
+        end
+      end
     endtask
 
     static task test_pressure();
@@ -3255,28 +3489,30 @@ package asr_tb_tests_pkg;
 
     static task run_one(string test);
       case (test)
-        "workload":      test_workload();
-        "peak":          test_peak();
-        "latency":       test_latency();
-        "miss":          test_miss();
-        "invalidate":    test_invalidate();
-        "ecc":           test_ecc();
-        "context":       test_context();
-        "pressure":      test_pressure();
-        "core_reset":    test_core_reset();
-        "cmd_reset":     test_cmd_reset();
-        "random":        test_random();
-        "install_clear": test_install_clear();
-        "output_slot":   test_output_slot();
-        "retry_window":  test_retry_window();
-        "full_tracker":  test_full_tracker();
-        "stalled_lane":  test_stalled_lane();
-        "fill_refetch":  test_fill_refetch();
-        "queued_fetch":  test_queued_fetch();
-        "reset_replay":  test_reset_replay();
-        "tracker_depth": test_tracker_depth();
-        "deep_workload": test_deep_workload();
-        default:         fail($sformatf("unknown test %s", test));
+        "workload":        test_workload();
+        "peak":            test_peak();
+        "latency":         test_latency();
+        "miss":            test_miss();
+        "invalidate":      test_invalidate();
+        "ecc":             test_ecc();
+        "context":         test_context();
+        "pressure":        test_pressure();
+        "core_reset":      test_core_reset();
+        "cmd_reset":       test_cmd_reset();
+        "random":          test_random();
+        "install_clear":   test_install_clear();
+        "output_slot":     test_output_slot();
+        "retry_window":    test_retry_window();
+        "full_tracker":    test_full_tracker();
+        "stalled_lane":    test_stalled_lane();
+        "fill_refetch":    test_fill_refetch();
+        "queued_fetch":    test_queued_fetch();
+        "reset_replay":    test_reset_replay();
+        "tracker_depth":   test_tracker_depth();
+        "deep_workload":   test_deep_workload();
+        "pending_retries": test_pending_retries();
+        "window_parked":   test_window_parked();
+        default:           fail($sformatf("unknown test %s", test));
       endcase
     endtask
 
