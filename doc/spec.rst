@@ -927,9 +927,15 @@ Write, register to SRAM input, hold at FF   u_bank3.u_way0         +3.1
 ==========================================  =====================  =========
 
 The branch of each SRAM is built in three steps. The clock-tree stage hangs
-the branch on the tree buffer whose arrival plus the measured branch delay
-comes nearest the target less an early margin of 50 ps, searching within
-120 um of the SRAM's clock buffer and then within 240 um. The margin covers
+the branch on the tree buffer whose arrival plus the branch delay comes
+nearest the target less an early margin of 50 ps, searching within 120 um
+of the SRAM's clock buffer and then within 240 um. The feed buffer stands
+beside its tap, so the branch delay grows with the tap's distance from the
+SRAM's clock buffer. The stage therefore times every branch again after
+each choice, in up to four passes, and takes the delay of a branch from a
+tap at another distance from the SRAM's own measurements. Each tree buffer
+feeds at most one SRAM, because each feed delays the buffer's own
+registers by 3 to 5 ps on a BUFx4. The margin covers
 the placement estimate of the long branch wire, which differed from the
 routes by up to 58 ps (``u_bank1.u_way3`` on the first build with spare
 cells, whose branch then landed 22.5 ps late with the earlier margin of
@@ -1763,6 +1769,14 @@ registers for the port budgets than sign-off's mode ``func`` at SS alone;
 on placement seed 2 the recovery took ``req1_ready`` from +57.7 to
 -2.9 ps in mode ``func`` at SS while the flow read it above its margin.
 Every swap keeps its footprint, so no wire moves.
+A higher Vt also slows the cell's edges where its paths keep their slack.
+On the release 1.4 layout the RVT twin of an SLVT INVx3 that drives 268 um
+to four SRAM write-data inputs read 329.7 ps at SS at sign-off, over the
+limit of 320 ps. The step therefore holds every pin to its slew limit less
+the ECO's slew margin of 10%, unless the pin read higher before the step,
+and takes back the swapped cells on a net whose slew rose over that, or
+else the swapped drivers of its driver's inputs. It fails where it finds
+none.
 The step then times each mode at SS, TT and FF with the mode constraints in
 a session of its own, and fails where setup at SS or hold at FF fell below
 the lower of its margin and its slack before.

@@ -18,13 +18,6 @@ set_propagated_clock [all_clocks]
 
 # A routed stage is timed on its extraction, an earlier one on estimates.
 set routed [file exists $build/$stage.spef]
-
-# On the routed extraction of the part's layout of 396dd7f the register
-# skew of core_clk read 61.1 ps at SS, where sign-off's own clock check
-# read 56.1 ps and passed, so a routed table allows 65 ps.
-if {$routed} {
-  set clock_skew_limit 65
-}
 if {$routed} {
   foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build/$stage.spef

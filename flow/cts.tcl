@@ -133,6 +133,61 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------
+# Spacing of long tree nets
+# ----------------------------------------------------------------------
+
+# The tree builder gives its rule of double spacing to the nets of its
+# upper levels alone. Below a clock gate, the net from the subtree's root
+# buffer to its next buffers can span most of a band of registers, and at
+# minimum spacing half its capacitance on the routes was coupling, which
+# the estimate that the tree is balanced on leaves out. Below the lanes'
+# slot gates that stage read 10 to 16 ps slower on the routes than built,
+# and those registers set the register skew. Each tree net that drives no register and spans more than
+# clock_spacing_span (um) takes the tree's own rule, which the router
+# keeps. A rule of twice the width and spacing made here was written as
+# taper on all its wire.
+set tree_rule ""
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    set tree_rule [$net getNonDefaultRule]
+    break
+  }
+}
+if {$tree_rule eq ""} {
+  error "the clock tree has no net with a non-default rule"
+}
+set spaced 0
+set spaced_span 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set at_register 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [$inst findITerm ENA] eq "NULL"} {
+      set at_register 1
+    }
+    lassign [centre [$inst getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$at_register || [llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $clock_spacing_span} {
+    $net setNonDefaultRule $tree_rule
+    incr spaced
+    set spaced_span [expr {$spaced_span + $span}]
+  }
+}
+puts [format "clock nets given the rule %s: %d, spanning %.0f um" [$tree_rule getName] $spaced $spaced_span]
+
+# ----------------------------------------------------------------------
 # Clock gates on port paths
 # ----------------------------------------------------------------------
 
@@ -234,13 +289,39 @@ foreach entry $sram_clocks {
 global_connect
 detailed_placement
 
-# The tap is then chosen again by arrival. The branch delay from the feed
-# to the SRAM pin is measured on the first tap, and the new tap is the one
-# whose arrival plus that branch comes nearest the SRAM target less the
-# early margin, so that the branch lands early on the routes too. The
-# search starts within the reach of the buffer and widens until a tap lies
-# within the tap tolerance or the widest reach is searched. The global-route
-# stage pads each branch up to its target.
+# The tap is then chosen again by arrival, in passes. The feed stands at
+# its tap, so the branch from the feed to the SRAM pin grows with the
+# tap's distance from the SRAM buffer: taken from the first tap alone, it
+# read 52 ps for a tap 221 um away whose branch was 131 ps, and that SRAM
+# came 91 ps after its aim. Each pass therefore measures every branch where it
+# stands, and a tap's branch is read off the SRAM's own measurements by
+# its distance, between them or along the line through the two nearest.
+# The new tap is the one whose arrival plus that branch comes nearest the
+# SRAM target less the early margin, so that the branch lands early on the
+# routes too. The search starts within the reach of the buffer and widens
+# until a tap lies within the tap tolerance or the widest reach is
+# searched. An SRAM whose pin arrives within the tolerance keeps its tap.
+# The global-route stage pads each branch up to its target.
+#
+# Each feed on a tap delays that tap's own sinks: six feeds on one BUFx4
+# leaf made the 103 registers behind its clock gate the latest of the
+# block, 30 ps later than without them. A tap therefore takes at most
+# sram_tap_feeds feeds, where the search finds a free one.
+proc branch_at {samples distance} {
+  set samples [lsort -real -index 0 $samples]
+  if {[llength $samples] == 1} {
+    return [lindex $samples 0 1]
+  }
+  set index 1
+  while {$index < [llength $samples] - 1 && [lindex $samples $index 0] < $distance} {
+    incr index
+  }
+  lassign [lindex $samples [expr {$index - 1}]] near_distance near_branch
+  lassign [lindex $samples $index] far_distance far_branch
+  set slope [expr {max(0.0, ($far_branch - $near_branch) / double($far_distance - $near_distance))}]
+  expr {max(0.0, $near_branch + $slope * ($distance - $near_distance))}
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -251,45 +332,95 @@ foreach clock [all_clocks] {
   dict set target [get_name $clock] \
     [expr {[register_mean_arrival $clock] - $sram_clock_lead - $sram_clock_early}]
 }
-set tap_arrival {}
-foreach clock [dict keys $taps] {
-  foreach tap [dict get $taps $clock] {
-    dict set tap_arrival [$tap getName] [late_arrival [$tap getName]/Y]
-  }
-}
 
-puts [format "%-42s %-32s %8s %8s %8s %8s" SRAM tap branch target expected "reach um"]
-foreach entry $sram_buffers {
-  lassign $entry inst feed clock spot
-  set branch [expr {[late_arrival [$inst getName]/$sram_clock_pin] - [late_arrival [$feed getName]/A]}]
-  set goal [dict get $target $clock]
-  set chosen ""
-  set best 0
-  set limit $reach
-  while {1} {
-    foreach tap [dict get $taps $clock] {
-      set distance [manhattan [centre [$tap getBBox]] $spot]
-      if {$distance > $limit} {
-        continue
-      }
-      set miss [expr {abs([dict get $tap_arrival [$tap getName]] + $branch - $goal)}]
-      if {$chosen eq "" || $miss < $best} {
-        set chosen $tap
-        set best $miss
-      }
-    }
-    if {$chosen ne "" && ($best <= $sram_tap_tolerance || $limit >= $widest)} {
-      break
-    }
-    set limit [expr {2 * $limit}]
+set samples {}
+set feeds_on {}
+set settled {}
+for {set pass 1} {1} {incr pass} {
+  if {$pass > 1} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
   }
-  set input [$feed findITerm A]
-  $input disconnect
-  $input connect [[$chosen findITerm Y] getNet]
-  $feed setLocation {*}[centre [$chosen getBBox]]
-  puts [format "%-42s %-32s %8.1f %8.1f %8.1f %8.0f" [$inst getName] [$chosen getName] $branch $goal \
-    [expr {[dict get $tap_arrival [$chosen getName]] + $branch}] [expr {double($limit) / $dbu}]]
+  set tap_arrival {}
+  foreach clock [dict keys $taps] {
+    foreach tap [dict get $taps $clock] {
+      dict set tap_arrival [$tap getName] [late_arrival [$tap getName]/Y]
+    }
+  }
+
+  puts "SRAM taps, pass $pass"
+  puts [format "%-42s %-32s %8s %8s %8s %8s %8s" SRAM tap "tap um" branch target arrival miss]
+  set open {}
+  foreach entry $sram_buffers {
+    lassign $entry inst feed clock spot
+    set name [$inst getName]
+    set tap [[driver_of [[$feed findITerm A] getNet]] getInst]
+    set distance [expr {[manhattan [centre [$tap getBBox]] $spot] / double($dbu)}]
+    set arrival [late_arrival $name/$sram_clock_pin]
+    set branch [expr {$arrival - [late_arrival [$feed getName]/A]}]
+    set kept [lmap sample [expr {[dict exists $samples $name] ? [dict get $samples $name] : {}}] {
+      expr {abs([lindex $sample 0] - $distance) < 1.0 ? [continue] : $sample}
+    }]
+    dict set samples $name [linsert $kept end [list $distance $branch]]
+    set miss [expr {$arrival - [dict get $target $clock]}]
+    puts [format "%-42s %-32s %8.0f %8.1f %8.1f %8.1f %+8.1f" $name [$tap getName] $distance $branch \
+      [dict get $target $clock] $arrival $miss]
+    if {$pass > 1 && abs($miss) <= $sram_tap_tolerance} {
+      dict set settled $name 1
+    } else {
+      lappend open $entry
+    }
+  }
+  if {![llength $open] || $pass >= $sram_tap_passes} {
+    break
+  }
+
+  foreach entry $open {
+    lassign $entry inst feed clock spot
+    set name [$inst getName]
+    set current [[[$feed findITerm A] getNet] getName]
+    if {[dict exists $feeds_on $current]} {
+      dict incr feeds_on $current -1
+    }
+    set goal [dict get $target $clock]
+    set chosen ""
+    foreach take_full {0 1} {
+      set best 0
+      set limit $reach
+      while {1} {
+        foreach tap [dict get $taps $clock] {
+          set distance [manhattan [centre [$tap getBBox]] $spot]
+          set net [[[$tap findITerm Y] getNet] getName]
+          set full [expr {[dict exists $feeds_on $net] && [dict get $feeds_on $net] >= $sram_tap_feeds}]
+          if {$distance > $limit || ($full && !$take_full)} {
+            continue
+          }
+          set expected [expr {[dict get $tap_arrival [$tap getName]] \
+            + [branch_at [dict get $samples $name] [expr {$distance / double($dbu)}]]}]
+          set miss [expr {abs($expected - $goal)}]
+          if {$chosen eq "" || $miss < $best} {
+            set chosen $tap
+            set best $miss
+          }
+        }
+        if {($chosen ne "" && $best <= $sram_tap_tolerance) || $limit >= $widest} {
+          break
+        }
+        set limit [expr {min(2 * $limit, $widest)}]
+      }
+      if {$chosen ne ""} {
+        break
+      }
+    }
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect [[$chosen findITerm Y] getNet]
+    dict incr feeds_on [[[$chosen findITerm Y] getNet] getName]
+    $feed setLocation {*}[centre [$chosen getBBox]]
+  }
 }
+puts "SRAM taps: [dict size $settled] of [llength $sram_buffers] within $sram_tap_tolerance ps after $pass passes"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -207,6 +207,40 @@ proc failing_ends {kind margin} {
 set ends_before(max) [dict map {end path} [failing_ends max $leakage_setup_margin] {get_property $path slack}]
 set ends_before(min) [dict map {end path} [failing_ends min $hold_margin] {get_property $path slack}]
 
+# Pins whose slew is over their limit less the margin (percent), with
+# that slew. The timer lists pins worst first, met or not.
+proc slew_faults {margin} {
+  set faults {}
+  for {set count 500} {1} {set count [expr {4 * $count}]} {
+    with_output_to_variable text {report_check_types -max_slew -max_count $count}
+    set rows 0
+    set under 0
+    foreach line [split $text \n] {
+      if {[scan $line "%s %f %f" pin limit slew] != 3} {
+        continue
+      }
+      incr rows
+      if {$slew <= $limit * (1.0 - $margin / 100.0)} {
+        set under 1
+      } elseif {![dict exists $faults $pin] || $slew > [dict get $faults $pin]} {
+        dict set faults $pin $slew
+      }
+    }
+    if {$under || $rows < $count} {
+      return $faults
+    }
+  }
+}
+
+# A higher Vt slows the cell's edges, and setup and hold do not show it
+# where the path has slack: the RVT twin of an SLVT INVx3 that drives
+# 268 um to four SRAM inputs read 328.8 ps at SS against the limit of
+# 320 ps. Every pin is held to its limit less the ECO's slew margin, as
+# far as it read under that before the stage.
+set slews_before [slew_faults $eco_slew_margin]
+set slew_reverted 0
+puts "leakage: [dict size $slews_before] pins over the slew limit less $eco_slew_margin% before"
+
 proc set_master {inst master_name} {
   $inst swapMaster [$::db findMaster $master_name]
 }
@@ -333,6 +367,61 @@ proc revert_fallen {kind margin} {
   return $reverted
 }
 
+# A pin whose slew fell over the limit less the margin takes back the
+# swapped cells on its net, and failing those, the swapped drivers of the
+# inputs of its net's driver.
+proc revert_slew {margin} {
+  global swapped slews_before
+  set reverted 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set culprits {}
+    set unexplained 0
+    dict for {name slew} [slew_faults $margin] {
+      if {[dict exists $slews_before $name] && $slew <= [dict get $slews_before $name] + 0.05} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set cells [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+      set found [lmap cell $cells {expr {[dict exists $swapped $cell] ? $cell : [continue]}}]
+      set driver [driver_of $net]
+      if {![llength $found] && $driver ne ""} {
+        foreach iterm [[$driver getInst] getITerms] {
+          set input [$iterm getNet]
+          if {![$iterm isInputSignal] || $input eq "NULL" || [driver_of $input] eq ""} {
+            continue
+          }
+          set cell [[[driver_of $input] getInst] getName]
+          if {[dict exists $swapped $cell]} {
+            lappend found $cell
+          }
+        }
+      }
+      foreach cell $found {
+        dict set culprits $cell 1
+      }
+      if {![llength $found]} {
+        incr unexplained
+      }
+    }
+    if {![dict size $culprits]} {
+      break
+    }
+    foreach cell [dict keys $culprits] {
+      set_master [$::block findInst $cell] [lindex [dict get $swapped $cell] 0]
+      dict unset swapped $cell
+      dict set ::tried $cell 1
+    }
+    incr reverted [dict size $culprits]
+  }
+  incr ::slew_reverted $reverted
+  set ::unexplained(slew) $unexplained
+  if {$unexplained} {
+    puts "leakage: $unexplained pins fell over the slew limit with no swapped cell near them"
+  }
+  return $reverted
+}
+
 # ----------------------------------------------------------------------
 # Swaps in batches
 # ----------------------------------------------------------------------
@@ -367,6 +456,7 @@ foreach {from to} $leakage_swaps {
     }
     set reverted [revert_fallen max $leakage_setup_margin]
     incr reverted [revert_fallen min $hold_margin]
+    incr reverted [revert_slew $eco_slew_margin]
     puts [format "leakage: %s to %s, step %3d ps: %5d swapped, %4d reverted, setup %.2f ps, hold %.2f ps" \
       $from $to $step $batch $reverted [sta::worst_slack -max] [sta::worst_slack -min]]
   }
@@ -376,14 +466,15 @@ foreach {from to} $leakage_swaps {
 # with no swapped cell in its fan-in was moved by something that the
 # stage does not control, and the stage fails on it.
 for {set pass 1} {$pass <= 10} {incr pass} {
-  set reverted [expr {[revert_fallen max $leakage_setup_margin] + [revert_fallen min $hold_margin]}]
+  set reverted [expr {[revert_fallen max $leakage_setup_margin] + [revert_fallen min $hold_margin] \
+                      + [revert_slew $eco_slew_margin]}]
   if {!$reverted} {
     break
   }
   puts "leakage: final pass $pass, $reverted reverted"
 }
-if {$reverted || $unexplained(max) || $unexplained(min)} {
-  error "leakage: ends still fall under the margins after $pass final passes"
+if {$reverted || $unexplained(max) || $unexplained(min) || $unexplained(slew)} {
+  error "leakage: ends or slews still fall under the margins after $pass final passes"
 }
 
 dict for {key count} [lsort -stride 2 -index 0 $revert_levels] {
@@ -395,6 +486,8 @@ dict for {key count} [lsort -stride 2 -index 0 $revert_levels] {
 set setup_after [sta::worst_slack -max]
 set hold_after  [sta::worst_slack -min]
 puts [format "leakage: after, setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
+puts "leakage: [dict size [slew_faults $eco_slew_margin]] pins over the slew limit less $eco_slew_margin% after,\
+  $slew_reverted swaps taken back for slew"
 
 # ----------------------------------------------------------------------
 # Swap list and databases

@@ -221,6 +221,10 @@ set clock_root_buffer     BUFx24_ASAP7_75t_L
 set clock_max_skew        40
 set clock_cluster_size    24
 set clock_min_registers   10
+# Tree nets that drive no register and span more than this (um) take the
+# tree builder's rule of double spacing. Shorter nets matched the routes
+# within 3 ps on the release 1.4 layout of the part.
+set clock_spacing_span    150
 # Clock gates whose enable an input port drives, and the master that they
 # take before the tree. Empty keeps them as synthesized.
 set port_gate_master      {}
@@ -247,13 +251,18 @@ set port_gate_tree_buffer {}
 # stage aims the early margin further ahead, since estimates of the long
 # branch wires ran up to 58 ps off the routes, and takes a tap within the
 # tap tolerance of that aim, searching from the first reach (um) out to the
-# second. The global-route stage and the ECO pad each branch up to its
-# target with buffers of about the pad delay on the routes.
+# second. It measures the branches again after each choice, up to the
+# passes below, and hangs at most one feed on a tap, because each feed
+# delays the tap's own registers (3 to 5 ps on a BUFx4 leaf). The
+# global-route stage and the ECO pad each branch up to its target with
+# buffers of about the pad delay on the routes.
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx12f_ASAP7_75t_L
 set sram_tap_reach        120.0
 set sram_tap_reach_max    240.0
 set sram_tap_tolerance    10
+set sram_tap_feeds        1
+set sram_tap_passes       4
 set sram_clock_lead       20
 set sram_clock_early      50
 set sram_clock_tolerance  15
