@@ -748,10 +748,36 @@ the 128-row payload SRAM is addressed by the same index.
 14.6 Tracker depth
 ~~~~~~~~~~~~~~~~~~
 
-An entry is held for the fetch round trip and its replay, so E entries
-absorb a miss rate m for a round trip of about E/m cycles before the
-allocator stalls. At 0.12 misses per cycle, 96 entries cover about 800 cycles
-and 24 entries about 200. Only this stall depends on the depth.
+Every new request, hit or miss, holds a reservation from its grant in IS to
+XR, three cycles. A miss then holds its entry for the fetch round trip, its
+replay and the three cycles by which the free count lags (section 3.1). At r
+resolutions per cycle, m of them misses, the tracker therefore holds about
+3r + m(T + 12) entries for a fill round trip of T cycles, and the allocator
+stalls once that reaches E. At 2.6 resolutions and 0.13 misses per cycle the
+stall comes at a round trip of about 110 cycles for 24 entries, 700 for 96
+and 790 for 112. One lane holds at most E/2 entries (section 3.1), so misses
+of one lane alone stall at about half that round trip. Only this stall
+depends on the depth.
+
+The sustained rates measured with the testbench's deep_workload run (95% hits
+on 128 keys, 5% new keys, every lane offering in every cycle, each fill and
+its credit returned a fixed T cycles after the fetch) are given below. The
+point at 112 entries and 224 cycles is ``make tracker-depth-test`` on the RTL
+of section 19. The others were run on the same RTL in a simulator build
+outside the repository, with the depth and the round trip set by hand.
+
+===============  ==================  =========================
+Tracker entries  Round trip, cycles  Resolutions per cycle
+===============  ==================  =========================
+24               64                  2.510
+24               100                 2.260
+24               150                 1.889
+24               200                 1.589
+112              224                 2.596
+112              400                 2.601
+112              600                 2.598
+112              800                 2.379
+===============  ==================  =========================
 
 The plan estimated about 390 cells per entry and set the rule below. With N
 the count of the first synthesis at 96 entries and P the planned size of
@@ -1379,7 +1405,7 @@ order of the clock-tree stage.
 19 RTL freeze
 --------------
 
-The RTL is frozen at commit e4b6872, the last change under ``rtl/``. The
+The RTL is frozen at commit 98c2dbf, the last change under ``rtl/``. The
 constraints and the sign-off configuration list what the layout needed
 instead of RTL changes, such as the crossings and the unread fields of the
 fill word. A later RTL change needs a reason from a report, a review
@@ -1845,6 +1871,6 @@ hold kept +12.5 ps at sign-off (run signoff-8).
 21.7 RTL
 ~~~~~~~~
 
-The grade runs the RTL of the 1.05 GHz part, frozen at commit e4b6872
+The grade runs the RTL of the 1.05 GHz part, frozen at commit 98c2dbf
 (section 19). No path of the grade's layout called for an RTL change, so the
 hit latency stays at 8 cycles.
