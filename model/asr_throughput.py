@@ -31,7 +31,7 @@ class Settings:
     window_depth:     int   = 4
     output_slots:     int   = 8
     mq_depth:         int   = 8
-    tracker_entries:  int   = 96
+    tracker_entries:  int   = 24
     fill_buffers:     int   = 4
     fetch_credits:    int   = 16
     fill_latency:     int   = 40
@@ -39,6 +39,7 @@ class Settings:
     hit_rate:         float = 0.95
     output_ready:     float = 1.0
     ready_sees_issue: int   = 0
+    stalled_lane:     int   = -1
     warmup:           int   = 2000
     cycles:           int   = 60000
     seed:             int   = 1
@@ -82,12 +83,13 @@ class Request:
 
 
 class Entry:
-    __slots__ = ("index", "request", "buffer")
+    __slots__ = ("index", "request", "buffer", "refetch")
 
     def __init__(self, index, request):
         self.index = index
         self.request = request
         self.buffer = None
+        self.refetch = False
 
 
 class FillBuffer:
@@ -105,9 +107,11 @@ class Lane:
         self.check = None
         self.window = []
         self.slots_used = 0
-        self.held = 0
+        self.shown_free = 0
+        self.in_flight = 0
         self.filled = deque()
         self.ready = deque()
+        self.yielded = deque()
         self.accept_pointer = 0
         self.stolen = False
         self.issued = 0
@@ -131,6 +135,8 @@ class Result:
     miss_latency_mean:     float
     tracker_peak:          int
     fill_buffers_peak:     int
+    lane_peak:             int
+    yields:                int
 
 
 # ----------------------------------------------------------------------
@@ -166,6 +172,8 @@ class Model:
         self.miss_latency = []
         self.tracker_peak = 0
         self.fill_buffers_peak = 0
+        self.lane_peak = 0
+        self.yields = 0
 
         # Both links start empty and are filled by one pulse per cycle.
         for k in range(settings.fetch_credits):
@@ -186,7 +194,9 @@ class Model:
                       hit_latency_max=max(hits),
                       miss_latency_mean=sum(misses) / len(misses),
                       tracker_peak=self.tracker_peak,
-                      fill_buffers_peak=self.fill_buffers_peak)
+                      fill_buffers_peak=self.fill_buffers_peak,
+                      lane_peak=self.lane_peak,
+                      yields=self.yields)
 
     # Events due at cycle t are the register updates of edge t. The
     # calls after them are the logic of cycle t, which sees those
@@ -196,8 +206,14 @@ class Model:
         for action, args in self.events.pop(t, ()):
             action(*args)
 
+        # The lane shows its free slots from registers, so the replay
+        # and the grant of one cycle both see the count at its start.
+        for lane in self.lanes:
+            lane.shown_free = self.settings.output_slots - lane.slots_used
+
         self.take_outputs(t)
         self.select_replays(t)
+        self.queue_refetches()
         self.issue_fetch(t)
         self.start_installs(t)
         self.allocate(t)
@@ -207,6 +223,7 @@ class Model:
 
         self.tracker_peak = max(self.tracker_peak, self.used)
         self.fill_buffers_peak = max(self.fill_buffers_peak, self.buffers_in_use)
+        self.lane_peak = max(self.lane_peak, max(lane.in_flight for lane in self.lanes))
 
     # ------------------------------------------------------------------
     # Output queues
@@ -214,8 +231,10 @@ class Model:
 
     def take_outputs(self, t):
         measuring = self.measure_from <= t < self.measure_to
-        for lane in self.lanes:
+        for l, lane in enumerate(self.lanes):
             if not lane.filled or self.sink.random() >= self.settings.output_ready:
+                continue
+            if l == self.settings.stalled_lane:
                 continue
             request = lane.filled.popleft()
             self.at(t + 1, self.free_slot, lane)
@@ -231,22 +250,43 @@ class Model:
     # Replay paths
     # ------------------------------------------------------------------
 
-    # A replay writes into the slot that a miss of its lane holds, so it
-    # never waits for the output.
     def select_replays(self, t):
         for lane in self.lanes:
-            if lane.ready:
+            if not lane.ready:
+                continue
+            if lane.shown_free > 0:
                 entry = lane.ready.popleft()
-                assert lane.held > 0
-                lane.held -= 1
+                lane.slots_used += 1
                 self.at(t + self.settings.replay_latency, self.finish_replay, lane, entry)
+
+            # An entry that cannot replay while every fill buffer is in use
+            # lets its buffer go, so a stalled output never holds all four.
+            elif self.buffers_in_use == self.settings.fill_buffers:
+                entry = lane.ready.popleft()
+                self.drop_buffer(entry, t)
+                lane.yielded.append(entry)
+                self.yields += 1
 
     def finish_replay(self, lane, entry):
         lane.filled.append(entry.request)
-        entry.buffer.waiters -= 1
-        self.release_buffer(entry.buffer, self.cycle)
+        lane.in_flight -= 1
+        self.drop_buffer(entry, self.cycle)
         heapq.heappush(self.free_indices, entry.index)
         self.used -= 1
+
+    def drop_buffer(self, entry, edge):
+        entry.buffer.waiters -= 1
+        self.release_buffer(entry.buffer, edge)
+        entry.buffer = None
+
+    # A yielded entry fetches its descriptor again under its own ID once
+    # its lane shows a free slot.
+    def queue_refetches(self):
+        for lane in self.lanes:
+            if lane.yielded and lane.shown_free > 0:
+                entry = lane.yielded.popleft()
+                entry.refetch = True
+                self.at(self.cycle + 1, self.queued.__setitem__, entry.index, entry)
 
     # ------------------------------------------------------------------
     # Fetch link
@@ -291,7 +331,13 @@ class Model:
         self.buffers_in_use += 1
         assert self.buffers_in_use <= self.settings.fill_buffers
         self.at(cycle + FILL_TO_READY, self.wake, entry)
-        self.banks[entry.request.bank].installs.append((cycle + FILL_TO_INSTALL, buffer))
+
+        # A refetch is not installed and serves its own entry alone.
+        if entry.refetch:
+            buffer.matching = False
+            entry.refetch = False
+        else:
+            self.banks[entry.request.bank].installs.append((cycle + FILL_TO_INSTALL, buffer))
 
     def wake(self, entry):
         self.lanes[entry.request.lane].ready.append(entry)
@@ -330,12 +376,14 @@ class Model:
             bank.pipeline.append(t)
             self.at(t + INSTALL_MARKER, bank.queue.append, buffer)
 
+    # A miss gives its slot back one cycle after XR.
     def finish_lookup(self, lane, bank, request):
         if request.hit:
             lane.filled.append(request)
+            lane.in_flight -= 1
             self.used -= 1
         else:
-            lane.held += 1
+            self.at(self.cycle + 1, self.free_slot, lane)
             bank.queue.append(request)
 
     # ------------------------------------------------------------------
@@ -346,11 +394,12 @@ class Model:
         settings = self.settings
         free_new = min(SATURATION, settings.tracker_entries - self.used)
 
-        # Request
+        # Request: one slot is kept for a replay of the same cycle, and a
+        # lane holds at most half of the tracker.
         candidates = []
         for lane in self.lanes:
             oldest = {}
-            if lane.slots_used < settings.output_slots:
+            if lane.shown_free >= 2 and 2 * lane.in_flight < settings.tracker_entries:
                 for request in lane.window:
                     oldest.setdefault(request.bank, request)
             candidates.append(oldest)
@@ -390,6 +439,7 @@ class Model:
             lane.window.remove(request)
             lane.issued = 1
             lane.slots_used += 1
+            lane.in_flight += 1
             self.used += 1
             bank.grant_pointer = (l + 1) % LANES
             lane.accept_pointer = (b + 1) % BANKS
@@ -485,6 +535,8 @@ def main():
     print(f"{'miss_latency_mean':<22} {load.miss_latency_mean:.2f}")
     print(f"{'tracker_peak':<22} {load.tracker_peak}")
     print(f"{'fill_buffers_peak':<22} {load.fill_buffers_peak}")
+    print(f"{'lane_peak':<22} {load.lane_peak}")
+    print(f"{'yields':<22} {load.yields}")
     print(f"resolutions_per_cycle {load.resolutions_per_cycle:.3f}")
     print(f"peak_resolutions_per_cycle {best.resolutions_per_cycle:.3f}")
     print(f"hit_latency_cycles {quiet.hit_latency_max}")

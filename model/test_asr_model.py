@@ -438,6 +438,12 @@ class ThroughputTest(unittest.TestCase):
     def test_hit_latency(self):
         self.assertLessEqual(cycle_model.latency(self.settings).hit_latency_max, 9)
 
+    # Largest tracker and a slow fabric that grants enough fetch credits
+    def test_sustained_deep(self):
+        settings = cycle_model.Settings(cycles=30000, tracker_entries=112, fill_latency=224,
+                                        fetch_credits=32)
+        self.assertGreaterEqual(cycle_model.sustained(settings).resolutions_per_cycle, 2.4)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -8,8 +8,9 @@
 
 const
   LANES         : 2;
+  SLOTS         : 2;
   ENTRIES       : 3;
-  BUFFERS       : 2;
+  BUFFERS       : 1;
   KEYS          : 1;
   WAYS          : 2;
   FETCH_CREDITS : 2;
@@ -17,7 +18,10 @@ const
   EPOCHS        : 2;
   COMMAND_DEPTH : 1;
   AGE_CAP       : 2;
-  UNIT_WORK     : 64;
+
+  -- weights of the progress measure
+  RESULT_WORK   : 64;
+  UNIT_WORK     : 2048;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -26,14 +30,16 @@ const
 type
   lane_t    : scalarset(LANES);
   key_t     : scalarset(KEYS);
-  entry_t   : 0..ENTRIES-1;
+  entry_t   : scalarset(ENTRIES);
   buffer_t  : 0..BUFFERS-1;
   way_t     : 0..WAYS-1;
   epoch_t   : 0..EPOCHS-1;
   age_t     : 0..AGE_CAP;
+  slot_t    : 0..SLOTS;
+  count_t   : 0..ENTRIES;
   seq_t     : 0..1;
   pending_t : 0..1;
-  work_t    : 0..1023;
+  work_t    : 0..65535;
 
   -- Descriptor data are timed by age, the number of memory writes to the key
   -- since the copy was read (saturating). A request may be resolved from a copy
@@ -62,20 +68,14 @@ type
     age   : age_t;
   end;
 
-  -- old marks a result computed before the running invalidation took effect.
-  -- HELD is the slot of a miss, kept until its replay or its retry.
-  slot_state_t : enum { FREE, HELD, FILLED };
-  slot_rec_t : record
-    state : slot_state_t;
-    old   : boolean;
-    drain : boolean;
-  end;
-
-  park_t  : enum { IDLE, WAITING, READY, RETRY, RESENT };
+  -- YIELDED: parked without a buffer until its lane shows a free slot. own
+  -- marks a current fetch that fetches again for its entry alone.
+  park_t  : enum { IDLE, WAITING, READY, YIELDED, RETRY, RESENT };
   fetch_t : enum { NONE, QUEUED, OUTSTANDING, STALE, STALE_QUEUED };
   entry_rec_t : record
     park   : park_t;
     fetch  : fetch_t;
+    own    : boolean;
     lane   : lane_t;
     key    : key_t;
     epoch  : epoch_t;
@@ -84,7 +84,8 @@ type
     buffer : buffer_t;
   end;
 
-  phase_t : enum { EMPTY, INSTALL, MARKED, PASSED };
+  -- OWN: the fill of a fetch again, never installed and matched by no miss
+  phase_t : enum { EMPTY, INSTALL, MARKED, PASSED, OWN };
   buffer_rec_t : record
     phase     : phase_t;
     cancelled : boolean;
@@ -106,10 +107,14 @@ type
 -- State
 -- -----------------------------------------------------------------------------
 
+-- A lane's slots are counted. Results queued at the act carry the drain flag
+-- and are old, and no other result is old in this model.
 var
   front_valid   : array [lane_t] of boolean;
   front         : array [lane_t] of request_t;
-  slots         : array [lane_t] of slot_rec_t;
+  filled        : array [lane_t] of slot_t;
+  drained       : array [lane_t] of slot_t;
+  in_flight     : array [lane_t] of count_t;
   stopped       : boolean;
   context_epoch : epoch_t;
 
@@ -135,6 +140,7 @@ var
   next_seq      : seq_t;
   expected      : seq_t;
   closing       : boolean;
+  stalled       : array [lane_t] of boolean;
 
 -- -----------------------------------------------------------------------------
 -- Procedures
@@ -182,6 +188,12 @@ begin
        | entries[e].fetch = STALE_QUEUED;
 end;
 
+-- a current fetch that other misses may merge onto
+function shared_fetch(e : entry_t) : boolean;
+begin
+  return current_fetch(e) & !entries[e].own;
+end;
+
 function matchable(b : buffer_t) : boolean;
 begin
   return (buffers[b].phase = INSTALL | buffers[b].phase = MARKED)
@@ -210,20 +222,27 @@ begin
   return n;
 end;
 
-function misses_in_flight(l : lane_t) : 0..ENTRIES+QUEUE_DEPTH;
+function free_slots(l : lane_t) : slot_t;
+begin
+  return SLOTS - filled[l] - drained[l];
+end;
+
+-- requests of the lane from the grant until their result is in a slot
+function requests_in_flight(l : lane_t) : 0..ENTRIES+QUEUE_DEPTH;
 var n : 0..ENTRIES+QUEUE_DEPTH;
 begin
   n := 0;
   for i : 0..QUEUE_DEPTH-1 do
     if i < queue_count then
       if queue[i].kind = MISS then
-        if queue[i].request.lane = l then n := n + 1; endif;
+        if queue[i].request.lane = l & !queue[i].request.retried then
+          n := n + 1;
+        endif;
       endif;
     endif;
   endfor;
   for e : entry_t do
-    if entries[e].park = WAITING | entries[e].park = READY
-       | entries[e].park = RETRY then
+    if has_request(e) then
       if entries[e].lane = l then n := n + 1; endif;
     endif;
   endfor;
@@ -248,6 +267,12 @@ begin
   undefine entries[e].buffer;
 end;
 
+procedure end_fetch(e : entry_t; f : fetch_t);
+begin
+  entries[e].fetch := f;
+  if f = NONE | f = STALE then undefine entries[e].own; endif;
+end;
+
 -- A cancelled buffer is held until its install marker has passed the merge
 -- port, because a marker that outlives its buffer would retire the next fill
 -- placed there before that fill is installed.
@@ -263,14 +288,18 @@ begin
   endfor;
 end;
 
-procedure fill_slot(l : lane_t; expected : slot_state_t);
+procedure write_result(l : lane_t);
 begin
-  if slots[l].state != expected then
-    error "result for an output slot in the wrong state";
+  if free_slots(l) = 0 then
+    error "result for a lane with no free slot";
   endif;
-  slots[l].state := FILLED;
-  slots[l].old := false;
-  slots[l].drain := false;
+  filled[l] := filled[l] + 1;
+end;
+
+procedure result_in_flight(l : lane_t);
+begin
+  assert in_flight[l] > 0 "result of a request that is not in flight";
+  in_flight[l] := in_flight[l] - 1;
 end;
 
 -- Every key belongs to one PASID, so an index invalidation matches them all.
@@ -283,7 +312,7 @@ begin
   endif;
 end;
 
-function drained() : boolean;
+function drained_front() : boolean;
 begin
   return (forall l : lane_t do !front_valid[l] endforall)
        & (forall i : 0..QUEUE_DEPTH-1 do
@@ -297,7 +326,7 @@ end;
 function quiescent() : boolean;
 begin
   return (forall l : lane_t do
-            !front_valid[l] & slots[l].state = FREE
+            !front_valid[l] & free_slots(l) = SLOTS
           endforall)
        & queue_count = 0
        & (forall e : entry_t do
@@ -307,13 +336,33 @@ begin
        & unit = UNIT_IDLE & command_count = 0;
 end;
 
+-- With one output stalled, every other lane must resolve and hand out all of
+-- its work, and the stalled lane may keep no fill buffer.
+function stall_settled() : boolean;
+begin
+  return (exists l : lane_t do
+            stalled[l]
+            & forall m : lane_t do
+                m = l | (!front_valid[m] & free_slots(m) = SLOTS & in_flight[m] = 0)
+              endforall
+          endexists)
+       & queue_count = 0
+       & (forall e : entry_t do
+            !links[e] & entries[e].fetch = NONE
+            & entries[e].park != WAITING & entries[e].park != READY
+          endforall)
+       & (forall b : buffer_t do buffers[b].phase = EMPTY endforall);
+end;
+
 -- -----------------------------------------------------------------------------
 -- Progress measure
 -- -----------------------------------------------------------------------------
 
 -- Once the inputs stop, every step must lower this measure, so no cycle can
 -- keep a request or a command from resolving. A command step outweighs all
--- request work because the act sends parked requests back to retry.
+-- request work because the act sends parked requests back to retry. A result
+-- that is written or taken outweighs the steps of a request, because taking
+-- an output lets yielded entries of that lane fetch again.
 function work() : work_t;
 var n : work_t;
 begin
@@ -326,8 +375,11 @@ begin
   endswitch;
 
   for l : lane_t do
-    if front_valid[l] then n := n + 12; endif;
-    if slots[l].state = FILLED then n := n + 1; endif;
+    n := n + RESULT_WORK * (2 * in_flight[l] + filled[l] + drained[l]);
+    if front_valid[l] then
+      n := n + 12;
+      if !front[l].retried then n := n + 2 * RESULT_WORK; endif;
+    endif;
   endfor;
   for i : 0..QUEUE_DEPTH-1 do
     if i < queue_count then
@@ -339,6 +391,8 @@ begin
     switch entries[e].park
     case RETRY: n := n + 13;
     case READY: n := n + 2;
+    case YIELDED:
+      if free_slots(entries[e].lane) > 0 then n := n + 12; else n := n + 1; endif;
     case WAITING:
       switch entries[entries[e].wait].fetch
       case OUTSTANDING:  n := n + 3;
@@ -385,8 +439,10 @@ begin
   for l : lane_t do
     front_valid[l] := false;
     undefine front[l];
-    undefine slots[l];
-    slots[l].state := FREE;
+    filled[l] := 0;
+    drained[l] := 0;
+    in_flight[l] := 0;
+    stalled[l] := false;
   endfor;
   stopped := false;
   context_epoch := 0;
@@ -455,11 +511,6 @@ ruleset e : entry_t do
   begin
     before := work();
     l := entries[e].lane;
-    if slots[l].state != HELD then
-      error "retry for a lane with no held slot";
-    endif;
-    undefine slots[l];
-    slots[l].state := FREE;
     front_valid[l] := true;
     undefine front[l];
     front[l].lane := l;
@@ -473,18 +524,24 @@ ruleset e : entry_t do
   end;
 end;
 
--- The lookup reads the set and resolves in one step. A grant needs a free
--- output slot and a miss queue credit before hit or miss is known, and a
--- miss keeps the slot for its replay.
+-- The lookup reads the set and resolves in one step. A lane requests a bank
+-- only while two slots are free, so one stays for a replay, and a new request
+-- only while fewer than half of the entries hold its lane's requests. A miss
+-- gives its slot back.
 ruleset l : lane_t do
   rule "lane issues to the bank"
-    front_valid[l] & slots[l].state = FREE
-    & (front[l].retried | free_entries() > reserved)
+    front_valid[l] & free_slots(l) >= 2
+    & (front[l].retried
+       | (free_entries() > reserved & 2 * in_flight[l] < ENTRIES))
     & queue_count < QUEUE_DEPTH
   ==>
   var hit : boolean; r : queue_rec_t; before : work_t;
   begin
     before := work();
+    if !front[l].retried then
+      in_flight[l] := in_flight[l] + 1;
+    endif;
+
     hit := false;
     for w : way_t do
       if ways[w].valid then
@@ -496,18 +553,18 @@ ruleset l : lane_t do
     endfor;
 
     if hit then
-      fill_slot(l, FREE);
+      write_result(l);
       if front[l].retried then
         if entries[front[l].entry].park != RESENT then
           error "hit for a retried entry that is not in flight";
         endif;
         release_request(front[l].entry);
       endif;
+      result_in_flight(l);
     else
       if !front[l].retried then
         reserved := reserved + 1;
       endif;
-      slots[l].state := HELD;
       undefine r;
       r.kind := MISS;
       r.request := front[l];
@@ -522,13 +579,22 @@ end;
 
 ruleset l : lane_t do
   rule "output taken"
-    slots[l].state = FILLED
+    filled[l] > 0 & !stalled[l]
   ==>
   var before : work_t;
   begin
     before := work();
-    undefine slots[l];
-    slots[l].state := FREE;
+    filled[l] := filled[l] - 1;
+    progress(before);
+  end;
+
+  rule "drained output taken"
+    drained[l] > 0 & !stalled[l]
+  ==>
+  var before : work_t;
+  begin
+    before := work();
+    drained[l] := drained[l] - 1;
     progress(before);
   end;
 end;
@@ -592,7 +658,7 @@ begin
     endfor;
 
     for p : entry_t do
-      if !found & p != e & current_fetch(p) then
+      if !found & p != e & shared_fetch(p) then
         if entries[p].key = k then
           entries[e].park := WAITING;
           entries[e].wait := p;
@@ -619,6 +685,7 @@ begin
       else
         error "primary already owns a current fetch";
       endswitch;
+      entries[e].own := false;
     endif;
 
   else
@@ -662,10 +729,6 @@ ruleset id : entry_t do
     before := work();
     switch entries[id].fetch
     case STALE:
-      cover "stale fill after the new fill of its key"
-        exists j : buffer_t do
-          buffers[j].phase != EMPTY & !buffers[j].cancelled
-        endexists;
       cover "stale fill ahead of the new fetch of its key"
         exists j : entry_t do entries[j].fetch = OUTSTANDING endexists;
       entries[id].fetch := NONE;
@@ -688,8 +751,16 @@ ruleset id : entry_t do
       buffers[b].cancelled := false;
       buffers[b].key := entries[id].key;
       buffers[b].epoch := entries[id].epoch;
-      buffers[b].phase := INSTALL;
       buffers[b].age := link_age[id];
+      if entries[id].own then
+        if entries[id].park != WAITING | entries[id].wait != id then
+          error "fetch again for an entry that does not wait on it";
+        endif;
+        cover "fill of a fetch again wakes its entry" true;
+        buffers[b].phase := OWN;
+      else
+        buffers[b].phase := INSTALL;
+      endif;
       for w : entry_t do
         if entries[w].park = WAITING then
           if entries[w].wait = id then
@@ -699,7 +770,7 @@ ruleset id : entry_t do
           endif;
         endif;
       endfor;
-      entries[id].fetch := NONE;
+      end_fetch(id, NONE);
 
     else
       error "fill for an id with no fetch outstanding";
@@ -763,19 +834,64 @@ end;
 
 ruleset e : entry_t do
   rule "replay"
-    entries[e].park = READY
+    entries[e].park = READY & free_slots(entries[e].lane) > 0
   ==>
-  var b : buffer_t; before : work_t;
+  var b : buffer_t; l : lane_t; before : work_t;
   begin
     before := work();
     b := entries[e].buffer;
+    l := entries[e].lane;
     assert !buffers[b].cancelled "replay from a cancelled buffer";
     assert buffers[b].key = entries[e].key "replay from a buffer of another key";
     assert buffers[b].age <= entries[e].limit "replay of a descriptor older than its invalidation";
-    cover "drain waits for a replay" unit = UNIT_DRAIN & front_valid[entries[e].lane];
-    fill_slot(entries[e].lane, HELD);
+    cover "drain waits for a replay" unit = UNIT_DRAIN & front_valid[l];
+    write_result(l);
+    result_in_flight(l);
     release_request(e);
     release_buffers();
+    progress(before);
+  end;
+end;
+
+-- An entry that cannot replay while every buffer is in use lets its buffer
+-- go, so a stalled output cannot hold the fills of every other lane.
+ruleset e : entry_t do
+  rule "entry yields its buffer"
+    entries[e].park = READY & free_slots(entries[e].lane) = 0
+    & buffers_used() = BUFFERS
+  ==>
+  var before : work_t;
+  begin
+    before := work();
+    cover "entry of a stalled lane yields its buffer" stalled[entries[e].lane];
+    entries[e].park := YIELDED;
+    undefine entries[e].buffer;
+    release_buffers();
+    progress(before);
+  end;
+end;
+
+-- The fetch is queued under the entry's own id like a primary, behind a
+-- stale fetch of that id if there is one.
+ruleset e : entry_t do
+  rule "yielded entry fetched again"
+    entries[e].park = YIELDED & free_slots(entries[e].lane) > 0
+  ==>
+  var before : work_t;
+  begin
+    before := work();
+    entries[e].park := WAITING;
+    entries[e].wait := e;
+    switch entries[e].fetch
+    case NONE:
+      entries[e].fetch := QUEUED;
+    case STALE:
+      cover "fetch again queued behind a stale fetch" true;
+      entries[e].fetch := STALE_QUEUED;
+    else
+      error "yielded entry already owns a current fetch";
+    endswitch;
+    entries[e].own := true;
     progress(before);
   end;
 end;
@@ -891,21 +1007,21 @@ end;
 -- The key clear is taken at the act. The lanes stay stopped until it is done,
 -- and nothing else of that key can enter the bank meanwhile.
 rule "command unit acts"
-  unit = UNIT_DRAIN & drained()
+  unit = UNIT_DRAIN & drained_front()
 ==>
 var before : work_t;
 begin
   before := work();
   -- snapshot
   for l : lane_t do
-    if slots[l].state = FILLED then
+    if filled[l] > 0 then
       cover "old result queued at the snapshot" true;
-      slots[l].drain := true;
-      slots[l].old := true;
+      drained[l] := drained[l] + filled[l];
+      filled[l] := 0;
     endif;
   endfor;
 
-  -- banks
+  -- banks and context
   switch current.kind
   case INV_KEY:
     for w : way_t do
@@ -928,15 +1044,20 @@ begin
   for e : entry_t do
     if has_request(e) then
       if matches(current, entries[e].key) then
-        if entries[e].park = WAITING | entries[e].park = READY then
+        if entries[e].park = WAITING | entries[e].park = READY
+           | entries[e].park = YIELDED then
+          cover "yielded entry sent to retry" entries[e].park = YIELDED;
           entries[e].park := RETRY;
           undefine entries[e].wait;
           undefine entries[e].buffer;
         endif;
+        if entries[e].fetch = OUTSTANDING then
+          cover "fetch again made stale by the act" entries[e].own;
+        endif;
         switch entries[e].fetch
-        case QUEUED:       entries[e].fetch := NONE;
-        case OUTSTANDING:  entries[e].fetch := STALE;
-        case STALE_QUEUED: entries[e].fetch := STALE;
+        case QUEUED:       end_fetch(e, NONE);
+        case OUTSTANDING:  end_fetch(e, STALE);
+        case STALE_QUEUED: end_fetch(e, STALE);
         else
         endswitch;
       endif;
@@ -964,7 +1085,7 @@ end;
 
 rule "command completes"
   unit = UNIT_RETRY
-  & (forall l : lane_t do slots[l].state != FILLED | !slots[l].drain endforall)
+  & (forall l : lane_t do drained[l] = 0 endforall)
   & (forall e : entry_t do
        entries[e].park != RETRY & entries[e].park != RESENT
      endforall)
@@ -972,11 +1093,6 @@ rule "command completes"
 var before : work_t;
 begin
   before := work();
-  for l : lane_t do
-    if slots[l].state = FILLED then
-      assert !slots[l].old "old result still queued at completion";
-    endif;
-  endfor;
   unit := UNIT_DONE;
   progress(before);
 end;
@@ -997,7 +1113,11 @@ begin
 end;
 
 -- From any state the environment can stop sending, and the block must then
--- run down to quiescence.
+-- run down to quiescence. It may also stop taking the outputs of one lane for
+-- good, and the other lanes must then still run down. The last request of a
+-- lane may be of a PASID without a context. Its fault goes from the front
+-- into a slot, keeping one free for a replay as an issue does, and so may
+-- leave a lane with fewer free slots than parked requests.
 rule "inputs stop"
   !closing
 ==>
@@ -1005,10 +1125,24 @@ begin
   closing := true;
 end;
 
+ruleset l : lane_t; fault : boolean; stall : boolean do
+  rule "inputs stop on a lane"
+    !closing & (fault | stall)
+    & (!fault | (!stopped & !front_valid[l] & !retry_pending(l) & free_slots(l) >= 2))
+  ==>
+  begin
+    closing := true;
+    if fault then filled[l] := filled[l] + 1; endif;
+    stalled[l] := stall;
+  end;
+end;
+
 rule "rest"
-  quiescent()
+  quiescent() | stall_settled()
 ==>
 begin
+  cover "stalled lane at rest with a yielded entry"
+    exists e : entry_t do entries[e].park = YIELDED endexists;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1027,13 +1161,13 @@ invariant "fetch id owned once"
 
 invariant "one current fetch per key"
   forall p : entry_t do forall q : entry_t do
-    p = q | !current_fetch(p) | !current_fetch(q)
+    p = q | !shared_fetch(p) | !shared_fetch(q)
     | entries[p].key != entries[q].key
   endforall endforall;
 
 invariant "no fetch beside a live fill of its key"
   forall p : entry_t do forall b : buffer_t do
-    !current_fetch(p) | !matchable(b) | entries[p].key != buffers[b].key
+    !shared_fetch(p) | !matchable(b) | entries[p].key != buffers[b].key
   endforall endforall;
 
 invariant "one valid way per tag"
@@ -1049,7 +1183,12 @@ invariant "waiters point at a current fetch"
 invariant "fill credits conserved"
   fill_credit + buffers_used() = BUFFERS;
 
-invariant "a lane holds one slot for each miss in flight"
+invariant "a lane counts each request in flight once"
   forall l : lane_t do
-    misses_in_flight(l) = (slots[l].state = HELD ? 1 : 0)
+    in_flight[l] = requests_in_flight(l)
+  endforall;
+
+invariant "a lane keeps to its share of the tracker"
+  forall l : lane_t do
+    in_flight[l] <= (ENTRIES + 1) / 2
   endforall;

@@ -8,6 +8,7 @@
 
 const
   LANES         : 2;
+  SLOTS         : 2;
   ENTRIES       : 2;
   BUFFERS       : 2;
   KEYS          : 1;
@@ -22,7 +23,7 @@ const
   EV_NONE       : 0;
   EV_ARRIVE     : 1;
   EV_TAKE       : EV_ARRIVE + LANES * KEYS;
-  EV_FILL       : EV_TAKE + LANES;
+  EV_FILL       : EV_TAKE + LANES * SLOTS;
   EV_KEY        : EV_FILL + ENTRIES;
   EV_INDEX      : EV_KEY + KEYS;
   EV_ALL        : EV_INDEX + 1;
@@ -36,6 +37,7 @@ const
 
 type
   lane_t   : 0..LANES-1;
+  slot_t   : 0..SLOTS-1;
   entry_t  : 0..ENTRIES-1;
   buffer_t : 0..BUFFERS-1;
   key_t    : 0..KEYS-1;
@@ -54,21 +56,28 @@ type
     limit   : age_t;
     retried : boolean;
     entry   : entry_t;
+    slot    : slot_t;
   end;
 
   -- old marks a result computed before the running invalidation took effect.
-  -- HELD is the slot of a miss, kept until its replay or its retry.
-  slot_state_t : enum { FREE, RESERVED, HELD, FILLED };
+  -- RELEASE is the slot of a miss in the cycle after XR.
+  slot_state_t : enum { FREE, RESERVED, RELEASE, FILLED };
+  slot_rec_t : record
+    state : slot_state_t;
+    old   : boolean;
+    drain : boolean;
+  end;
+
   lane_rec_t : record
     rq_valid     : boolean;
     rq           : request_t;
     window       : array [window_t] of request_t;
     window_count : 0..WINDOW;
-    slot         : slot_state_t;
-    old          : boolean;
-    drain        : boolean;
+    slots        : array [slot_t] of slot_rec_t;
+    in_flight    : 0..ENTRIES;
     replay_valid : boolean;
     replay_entry : entry_t;
+    replay_slot  : slot_t;
     replay_old   : boolean;
   end;
 
@@ -169,6 +178,7 @@ type
 var
   s       : state_t;
   closing : boolean;
+  stalled : array [lane_t] of boolean;
 
 -- -----------------------------------------------------------------------------
 -- State queries
@@ -224,20 +234,38 @@ begin
   return n;
 end;
 
-function misses_in_flight(l : lane_t) : 0..ENTRIES+MQ_DEPTH;
-var n : 0..ENTRIES+MQ_DEPTH;
+function free_slots(l : lane_t) : 0..SLOTS;
+var n : 0..SLOTS;
 begin
   n := 0;
+  for i : slot_t do
+    if s.lanes[l].slots[i].state = FREE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function granted(op : op_t; l : lane_t) : boolean;
+begin
+  return op.valid & op.kind = LOOKUP & op.request.lane = l & !op.request.retried;
+end;
+
+-- requests of the lane from the grant until their result is in a slot
+function requests_in_flight(l : lane_t) : 0..ENTRIES+MQ_DEPTH+3;
+var n : 0..ENTRIES+MQ_DEPTH+3;
+begin
+  n := 0;
+  if granted(s.tc, l) then n := n + 1; endif;
+  if granted(s.ec, l) then n := n + 1; endif;
+  if granted(s.xr, l) then n := n + 1; endif;
   for i : 0..MQ_DEPTH-1 do
     if i < s.mq_count then
       if s.mq[i].kind = MISS then
-        if s.mq[i].request.lane = l then n := n + 1; endif;
+        if s.mq[i].request.lane = l & !s.mq[i].request.retried then n := n + 1; endif;
       endif;
     endif;
   endfor;
   for e : entry_t do
-    if s.entries[e].park = WAITING | s.entries[e].park = READY
-       | s.entries[e].park = RETRY then
+    if s.entries[e].park != IDLE then
       if s.entries[e].lane = l then n := n + 1; endif;
     endif;
   endfor;
@@ -305,12 +333,37 @@ function quiescent() : boolean;
 begin
   return (forall l : lane_t do
             !s.lanes[l].rq_valid & s.lanes[l].window_count = 0
-            & s.lanes[l].slot = FREE & !s.lanes[l].replay_valid
+            & free_slots(l) = SLOTS & !s.lanes[l].replay_valid
           endforall)
        & !s.tc.valid & !s.ec.valid & !s.xr.valid & s.mq_count = 0
        & (forall e : entry_t do entry_free(e) & !s.links[e] endforall)
        & (forall b : buffer_t do s.buffers[b].phase = EMPTY endforall)
        & !s.fill.valid & s.unit = UNIT_IDLE;
+end;
+
+-- With one output stalled, every other lane must resolve and hand out all of
+-- its work, and no fill buffer may stay in use. A drain waits for the window
+-- of the stalled lane too, so a request may wait in an ingress register while
+-- the lanes are stopped.
+function stall_settled() : boolean;
+begin
+  return (exists l : lane_t do
+            stalled[l]
+            & forall m : lane_t do
+                m = l | ((!s.lanes[m].rq_valid | stopped(s.unit))
+                         & s.lanes[m].window_count = 0
+                         & free_slots(m) = SLOTS & !s.lanes[m].replay_valid
+                         & s.lanes[m].in_flight = 0)
+              endforall
+          endexists)
+       & !s.tc.valid & !s.ec.valid & !s.xr.valid & s.mq_count = 0
+       & (forall e : entry_t do
+            !s.links[e] & s.entries[e].fetch = NONE
+            & s.entries[e].park != WAITING & s.entries[e].park != READY
+            & s.entries[e].park != REPLAYING
+          endforall)
+       & (forall b : buffer_t do s.buffers[b].phase = EMPTY endforall)
+       & !s.fill.valid;
 end;
 
 -- Every key belongs to one PASID, so an index invalidation matches them all.
@@ -324,9 +377,11 @@ begin
   return ev >= EV_ARRIVE + l * KEYS & ev < EV_ARRIVE + (l + 1) * KEYS;
 end;
 
-function takes(ev : event_t; l : lane_t) : boolean;
+-- Once the inputs stop, every output that is not stalled is taken.
+function takes(ev : event_t; l : lane_t; i : slot_t) : boolean;
 begin
-  return closing | ev = EV_TAKE + l;
+  if closing then return !stalled[l]; endif;
+  return ev = EV_TAKE + l * SLOTS + i;
 end;
 
 function fills(ev : event_t) : boolean;
@@ -343,21 +398,39 @@ end;
 -- Next-state procedures
 -- -----------------------------------------------------------------------------
 
-procedure free_slot(var lane : lane_rec_t);
+procedure free_slot(var slot : slot_rec_t);
 begin
-  lane.slot := FREE;
-  undefine lane.old;
-  undefine lane.drain;
+  undefine slot;
+  slot.state := FREE;
 end;
 
-procedure fill_slot(var lane : lane_rec_t);
+procedure fill_slot(var lane : lane_rec_t; i : slot_t; old : boolean);
 begin
-  if lane.slot != RESERVED then
+  if lane.slots[i].state != RESERVED then
     error "result for an output slot that is not reserved";
   endif;
-  lane.slot := FILLED;
-  lane.old := false;
-  lane.drain := false;
+  lane.slots[i].state := FILLED;
+  lane.slots[i].old := old;
+  lane.slots[i].drain := false;
+  assert lane.in_flight > 0 "result of a request that is not in flight";
+  lane.in_flight := lane.in_flight - 1;
+end;
+
+-- the first slot free at the start of the cycle and not yet reserved in it
+procedure reserve_slot(var lane : lane_rec_t; l : lane_t; var i : slot_t);
+var found : boolean;
+begin
+  found := false;
+  for j : slot_t do
+    if !found & s.lanes[l].slots[j].state = FREE & lane.slots[j].state = FREE then
+      i := j;
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    error "reservation finds no free slot";
+  endif;
+  lane.slots[i].state := RESERVED;
 end;
 
 procedure release_request(var entry : entry_rec_t);
@@ -457,8 +530,12 @@ begin
   for l : lane_t do
     s.lanes[l].rq_valid := false;
     s.lanes[l].window_count := 0;
-    s.lanes[l].slot := FREE;
+    for i : slot_t do
+      s.lanes[l].slots[i].state := FREE;
+    endfor;
+    s.lanes[l].in_flight := 0;
     s.lanes[l].replay_valid := false;
+    stalled[l] := false;
   endfor;
   s.grant_pointer := 0;
   s.context_epoch := 0;
@@ -514,7 +591,7 @@ begin
   elsif ev < EV_TAKE then
     return ingress_ready((ev - EV_ARRIVE) / KEYS);
   elsif ev < EV_FILL then
-    return s.lanes[ev - EV_TAKE].slot = FILLED;
+    return s.lanes[(ev - EV_TAKE) / SLOTS].slots[(ev - EV_TAKE) % SLOTS].state = FILLED;
   elsif ev < EV_KEY then
     return s.links[ev - EV_FILL] & fabric_credit();
   elsif ev < EV_ECC then
@@ -547,11 +624,16 @@ var
 begin
   n := s;
 
-  -- output
+  -- output, and the release of a miss's slot one cycle after XR
   for i : lane_t do
-    if s.lanes[i].slot = FILLED & takes(event, i) then
-      free_slot(n.lanes[i]);
-    endif;
+    for j : slot_t do
+      if s.lanes[i].slots[j].state = FILLED & takes(event, i, j) then
+        free_slot(n.lanes[i].slots[j]);
+      endif;
+      if s.lanes[i].slots[j].state = RELEASE then
+        free_slot(n.lanes[i].slots[j]);
+      endif;
+    endfor;
   endfor;
 
   -- merge port (EV_PORT: it serves another bank this cycle)
@@ -649,8 +731,7 @@ begin
     case LOOKUP:
       l := op.request.lane;
       if op.hit & !op.ecc then
-        fill_slot(n.lanes[l]);
-        n.lanes[l].old := op.old;
+        fill_slot(n.lanes[l], op.request.slot, op.old);
         if op.request.retried then
           if s.entries[op.request.entry].park != RESENT then
             error "hit for a retried entry that is not in flight";
@@ -664,10 +745,10 @@ begin
           cover "ECC error turns a hit into a miss" true;
           clear_way(n.ways[op.way]);
         endif;
-        if s.lanes[l].slot != RESERVED then
+        if s.lanes[l].slots[op.request.slot].state != RESERVED then
           error "miss for a slot that is not reserved";
         endif;
-        n.lanes[l].slot := HELD;
+        n.lanes[l].slots[op.request.slot].state := RELEASE;
         undefine r;
         r.kind := MISS;
         r.request := op.request;
@@ -839,14 +920,15 @@ begin
       assert !s.buffers[b].cancelled "replay from a cancelled buffer";
       assert s.buffers[b].key = s.entries[e].key "replay from a buffer of another key";
       assert s.buffers[b].age <= s.entries[e].limit "replay of a descriptor older than its invalidation";
-      fill_slot(n.lanes[i]);
-      n.lanes[i].old := s.lanes[i].replay_old;
+      fill_slot(n.lanes[i], s.lanes[i].replay_slot, s.lanes[i].replay_old);
       release_request(n.entries[e]);
       n.lanes[i].replay_valid := false;
       undefine n.lanes[i].replay_entry;
+      undefine n.lanes[i].replay_slot;
       undefine n.lanes[i].replay_old;
     endif;
-    if s.unit != UNIT_HOLD then
+    -- only while the lane shows a free slot
+    if s.unit != UNIT_HOLD & free_slots(i) > 0 then
       found := false;
       for j : entry_t do
         if !found & s.entries[j].park = READY then
@@ -857,13 +939,10 @@ begin
         endif;
       endfor;
       if found then
-        if s.lanes[i].slot != HELD then
-          error "replay for a lane with no held slot";
-        endif;
         cover "drain waits for a replay"
           s.unit = UNIT_STOP & s.lanes[i].window_count > 0;
         n.entries[e].park := REPLAYING;
-        n.lanes[i].slot := RESERVED;
+        reserve_slot(n.lanes[i], i, n.lanes[i].replay_slot);
         n.lanes[i].replay_valid := true;
         n.lanes[i].replay_entry := e;
         n.lanes[i].replay_old := false;
@@ -899,17 +978,21 @@ begin
         n.buffers[b].phase := FLIGHT;
       elsif credit_ok then
         -- A lane offers its oldest retry, else its oldest new request, so a new
-        -- request waiting for a reservation never blocks a retry behind it.
+        -- request waiting for a reservation never blocks a retry behind it. It
+        -- requests only while two slots are free, so one stays for a replay in
+        -- the same cycle, and a new request only while fewer than half of the
+        -- entries hold its lane's requests.
         for j : lane_t do
           l := (s.grant_pointer + j) % LANES;
-          if !found & s.lanes[l].slot = FREE & s.lanes[l].window_count > 0 then
+          if !found & free_slots(l) >= 2 & s.lanes[l].window_count > 0 then
             c := 0;
             for i : window_t do
               if i < s.lanes[l].window_count & !s.lanes[l].window[c].retried then
                 if s.lanes[l].window[i].retried then c := i; endif;
               endif;
             endfor;
-            found := s.lanes[l].window[c].retried | free_entries() > s.reserved;
+            found := s.lanes[l].window[c].retried
+                   | (free_entries() > s.reserved & 2 * s.lanes[l].in_flight < ENTRIES);
             if found then
               cover "retry granted past a new request" c > 0;
               n.tc.valid := true;
@@ -928,9 +1011,10 @@ begin
                   endif;
                 endif;
               endfor;
-              n.lanes[l].slot := RESERVED;
+              reserve_slot(n.lanes[l], l, n.tc.request.slot);
               if !s.lanes[l].window[c].retried then
                 n.reserved := n.reserved + 1;
+                n.lanes[l].in_flight := n.lanes[l].in_flight + 1;
               endif;
               for i : window_t do
                 if i > c then n.lanes[l].window[i - 1] := s.lanes[l].window[i]; endif;
@@ -970,10 +1054,6 @@ begin
         endif;
       endfor;
       if found then
-        if s.lanes[i].slot != HELD then
-          error "retry for a lane with no held slot";
-        endif;
-        free_slot(n.lanes[i]);
         n.lanes[i].rq_valid := true;
         undefine n.lanes[i].rq;
         n.lanes[i].rq.lane := i;
@@ -1031,11 +1111,13 @@ begin
 
       -- snapshot (old also marks results still on their way to a slot)
       for i : lane_t do
-        if n.lanes[i].slot = FILLED then
-          cover "old result queued at the snapshot" true;
-          n.lanes[i].drain := true;
-          n.lanes[i].old := true;
-        endif;
+        for j : slot_t do
+          if n.lanes[i].slots[j].state = FILLED then
+            cover "old result queued at the snapshot" true;
+            n.lanes[i].slots[j].drain := true;
+            n.lanes[i].slots[j].old := true;
+          endif;
+        endfor;
         if n.lanes[i].replay_valid then n.lanes[i].replay_old := true; endif;
       endfor;
       if n.tc.valid & n.tc.kind = LOOKUP then n.tc.old := true; endif;
@@ -1097,14 +1179,18 @@ begin
     endif;
 
   case UNIT_OPEN:
-    if (forall i : lane_t do s.lanes[i].slot != FILLED | !s.lanes[i].drain endforall)
+    if (forall i : lane_t do forall j : slot_t do
+          s.lanes[i].slots[j].state != FILLED | !s.lanes[i].slots[j].drain
+        endforall endforall)
        & (forall i : entry_t do
             s.entries[i].park != RETRY & s.entries[i].park != RESENT
           endforall) then
       for i : lane_t do
-        if s.lanes[i].slot = FILLED then
-          assert !s.lanes[i].old "old result still queued at completion";
-        endif;
+        for j : slot_t do
+          if s.lanes[i].slots[j].state = FILLED then
+            assert !s.lanes[i].slots[j].old "old result still queued at completion";
+          endif;
+        endfor;
         assert !s.lanes[i].replay_valid | !s.lanes[i].replay_old
           "old replay in flight at completion";
       endfor;
@@ -1122,11 +1208,29 @@ begin
 end;
 end;
 
-rule "inputs stop"
-  !closing
+-- The environment may also stop taking the outputs of one lane, until the
+-- other lane has run down.
+ruleset l : lane_t; stall : boolean do
+  rule "inputs stop"
+    !closing & (stall | l = 0)
+  ==>
+  begin
+    closing := true;
+    stalled[l] := stall;
+  end;
+end;
+
+rule "stalled output resumes"
+  closing & stall_settled()
 ==>
 begin
-  closing := true;
+  cover "stalled lane settled with a filled slot"
+    exists l : lane_t do
+      stalled[l] & exists j : slot_t do s.lanes[l].slots[j].state = FILLED endexists
+    endexists;
+  for l : lane_t do
+    stalled[l] := false;
+  endfor;
 end;
 
 rule "inputs resume"
@@ -1134,6 +1238,9 @@ rule "inputs resume"
 ==>
 begin
   closing := false;
+  for l : lane_t do
+    stalled[l] := false;
+  endfor;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1175,7 +1282,12 @@ invariant "waiters point at a current fetch"
     s.entries[e].park != WAITING | current_fetch(s.entries[e].wait)
   endforall;
 
-invariant "a lane holds one slot for each miss in flight"
+invariant "a lane counts each request in flight once"
   forall l : lane_t do
-    misses_in_flight(l) = (s.lanes[l].slot = HELD ? 1 : 0)
+    s.lanes[l].in_flight = requests_in_flight(l)
+  endforall;
+
+invariant "a lane keeps to its share of the tracker"
+  forall l : lane_t do
+    s.lanes[l].in_flight <= (ENTRIES + 1) / 2
   endforall;
