@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------
+.. release_1_5.rst : tracker depth, the grade's misses, release 1.5
+.. ----------------------------------------------------------------------
+
+====================================================================
+Run record: tracker depth and the misses of release 1.4, release 1.5
+====================================================================
+
+1 Setting
+=========
+
+Release 1.4 made a miss keep its output slot until its replay, so a lane
+had at most eight requests in flight and the tracker never held more than
+32 entries. At 112 entries the lanes stopped after 32 fetches with every
+fill held, and the sustained rate at a 224-cycle round trip was 1.713
+resolutions per cycle (limit 2.4). The RTL of 98c2dbf frees the slot after
+XR again and adds two rules: a lane offers new requests only while fewer
+than ``TRACKER_ENTRIES`` / 2 of its requests are counted from grant to
+result, and a ready entry that finds no free slot while all four fill
+buffers are in use gives up its buffer and is fetched again, not
+installed, once its lane has a free slot.
+
+Sending such an entry back through the lane as a retry was weighed first
+and not taken, by reasoning only: new requests that wait in a full window
+for a reservation can keep those retries out of the lane while the retries
+hold every entry.
+
+2 Tests
+=======
+
+The runs below were made on the RTL of 98c2dbf unless a row says
+otherwise. deep_workload at depths and round trips other than 112 and 224
+was run in a simulator build outside the repository, with both set by
+hand.
+
+===============================  ===============================  ===========================
+Run                              On e4b6872                       On 98c2dbf
+===============================  ===============================  ===========================
+tracker_depth, 112 entries       32 fetches, ready low from       112 fetches, every request
+                                 cycle 667                        resolved after release
+deep_workload, 112 entries,      1.713                            2.596
+224-cycle round trip
+sign-off bench (12 runs)         2.507 / 4 / 8                    2.516 / 4 / 8
+make bench-assert                0 of 12 failed                   0 of 12 failed
+pending_retries, window_parked   fail in set-up (8 and 7 misses   pass
+                                 parked)
+===============================  ===============================  ===========================
+
+In a debug build the stalled_lane, pressure and random runs gave up 16, 12
+and 2 buffers and fetched those entries again. With the lane's share gate
+removed, the assertion share_never_exceeded fired in the pressure run; with
+the tracker's slot check removed, make bench-assert-bad failed on
+replay_only_with_slot (19 assertions in run random seed 2).
+
+The sustained rate of deep_workload at other depths and round trips is
+given in the specification, section 14.6.
+
+3 Flow
+======
+
+The three misses of release 1.4 were read on its layouts and mended in
+e2e48ce, built first on the release 1.4 netlists in a separate build:
+
+- Grade, payload SRAMs 2 and 3 clocked 15.8 and 24.9 ps from target: the
+  tree stage chose taps on a branch delay measured at one distance, and two
+  feeds on one BUFx4 tap delayed it. Branches are now timed again after
+  each choice (up to four passes) and a tap takes one SRAM feed.
+- Part, register skew 61.1 ps on the routed extraction: long tree nets
+  that drive no register (over 150 um) take double spacing.
+- Grade, slew of rebuffer10886/Y (329.7 ps at SS): the leakage stage had
+  taken its SLVT INVx3 to RVT. The stage now holds every pin to its slew
+  limit less 10%.
+
+On the first layouts of 98c2dbf with the flow of release 1.4 (build
+build-rtl15, runs g15-1 and p15-1, ``signoff run --only
+slack,electrical,clocks``), the part passed slack and electrical and the
+grade passed slack and found 8 pins over the slew limit, worst _109179_/Y
+at 344.2 ps, every one on a cell that the leakage stage had taken to RVT.
+The routed clock tables passed (register skew 54.0 and 59.1 ps).
+
+On the layouts with the flow of e2e48ce (runs g15-3 and p15-3): router
+violations 0 on both; the grade's leakage stage ended at +1.75 ps of setup
+and +12.00 ps of hold on the flow's constraints, and its touch-up took
+func at SS from -0.99 to +7.15 ps with 29 swaps; model-check passed on both
+grades at the 6 ps bar.
+
+4 Not run
+=========
+
+The whole sign-off of the grade (run rel15-g) was started on that build at
+a8d347e and had not ended when this record was written. The part's whole
+sign-off was not run on its new layout. A CI trial on a clean clone of
+a8d347e with an empty HOME was started at the same time and had not ended.

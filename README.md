@@ -26,6 +26,53 @@ edge of the west arm and under the notch, each row with its clock strip
 above it, context SRAMs beside the lanes on the west edge, payload SRAMs at
 the south edge and the mouth of the south arm.
 
+## Release 1.5
+
+Release 1.5 lifts the cap that release 1.4's output-slot rule put on the
+tracker. A miss kept its slot until its replay, so a lane had at most eight
+requests in flight and the tracker never held more than 32 entries at any
+depth. In the RTL of 98c2dbf, frozen there (specification, section 19), a
+miss frees its slot after XR again, and two rules keep a stalled output from
+holding what other lanes need: each lane offers new requests only while
+fewer than half the tracker entries hold its requests, and a ready entry
+that finds no free slot while all four fill buffers are in use gives up its
+buffer and is fetched again, without an install, once its lane has a free
+slot (specification 3.1, 3.2, 7.2 and 14.6; interface 4.1 and 6). The runs
+are recorded in [runs/release_1_5.rst](runs/release_1_5.rst).
+
+| Figure (RTL of 98c2dbf) | Result | Run |
+|---|---|---|
+| Sustained resolutions per cycle, 24 entries | 2.516 (limit 2.4) | sign-off bench, build-rtl15 |
+| Peak, hit latency | 4.0, 8 cycles | sign-off bench |
+| Fetches before the lanes stop, 112 entries, fills held | 112 (32 on e4b6872) | `make tracker-depth-test` |
+| Sustained, 112 entries, 224-cycle round trip | 2.596 (1.713 on e4b6872) | `make tracker-depth-test` |
+
+New tests: `tracker_depth` and `deep_workload` at 112 entries (`make
+tracker-depth-test`, in CI), and `pending_retries` and `window_parked` in
+the bench runs, which check again that a lane's ready stays low while its
+retries wait behind a stalled output and that a lane can park more misses
+than it has slots. The models follow the new rule (e115897 to 845c02d).
+
+The flow changed at the causes of three misses of release 1.4 (e2e48ce):
+the tree stage times each SRAM branch again after each tap choice and hangs
+one SRAM feed on a tap; tree nets longer than 150 um that drive no register
+take double spacing; the leakage stage holds every pin to its slew limit
+less 10%. The routed clock table is back at 60 ps of register skew, and the
+model check at 6 ps of model pessimism, now that the models and the flat
+side of the check are timed with the same timer settings (82c2f0b).
+
+State of the sign-off at the commit of this text: both grades were laid out
+again on the RTL of 98c2dbf with the flow of e2e48ce and their views
+rebuilt (5057029); model-check passed on both at 6 ps. `make signoff
+GRADE=1200` was started on that build (run rel15-g) and had not ended when
+this text was written; its result is not recorded here. The part's whole
+sign-off was not run on the new layout. On the first layouts of the new RTL,
+with the flow of release 1.4, sign-off's electrical and slack checks passed
+on the part and found 8 pins over the slew limit on the grade (worst
+344.2 ps against 320), which the leakage stage's slew hold of e2e48ce
+addresses; the routed clock tables passed (register skew 54.0 ps on the
+part, 59.1 ps on the grade).
+
 ## Release 1.4
 
 Release 1.4 mends five faults that directed tests showed at the ports of
@@ -284,7 +331,7 @@ checkout of 396dd7f and 20ca3ed (see Release 1.4), each with the whole
 
 ## Status
 
-The RTL is frozen at commit e4b6872 (see the specification, section 19).
+The RTL is frozen at commit 98c2dbf (see the specification, section 19).
 The outline of section 13.1, sized on the netlist of d001f05, stays: a
 bounding box of 321.192 x 244.080 um with a notch of 160.056 x 123.120 um,
 an L of 58,690 um2, and die_area_um2 = 78,397 as sign-off reports it.
@@ -300,13 +347,14 @@ built to a stated arrival, scan chains re-ordered on the clock tree, global
 and detailed route, the ECO on the routed block in rounds, fill, the GDS,
 the hand-off views, the integration notes, the metal-only ECO stage, and
 the 1.2 GHz grade with its own design file, views, leakage recovery and
-setup touch-up. The final netlists of both grades are proved equal to the RTL. The part's whole sign-off ends in SIGNOFF PASS (rel14-p).
+setup touch-up.
 
-Open: the grade's whole sign-off on the layout of 0755644 (rel14-g) failed on one pin's slew (rebuffer10886/Y, 329.7 ps at SS against 320 ps), listed in signoff/pending, and its routed clock table on the clock arrival of payload SRAMs 2 and 3 (15.8 and 24.9 ps from the target, over 15 ps); neither was mended in this release. The rows left in
+Open: the whole sign-off of both grades on the layouts of the RTL of
+98c2dbf (see Release 1.5); until it has passed with every own check,
+neither grade is signed off at this commit. The rows left in
 [signoff/pending](signoff/pending) are the project's own and list the
-known weaknesses of the testbench (mutants 20 and 94, windows that the
-ports cannot show, and the ready of a lane whose retries wait behind a
-stalled output, which no run now checks) and the grade's other placement
+known weaknesses of the testbench (mutants 20 and 94, and windows that the
+ports cannot show) and the grade's other placement
 seeds. What sign-off leaves out is written in its notes, of which these
 matter most: the SRAM timing views are typical only, so paths through the
 SRAMs are estimates; DRC runs on sampled windows; some compare points of
@@ -316,7 +364,7 @@ verified, and the reset handshake of the FIFOs that the reason rests on is
 tested by the reset unit bench and the core_reset run. The findings that
 stay open are these:
 
-- On the RTL of e4b6872 the grade was built with placement seed 1 only.
+- On the RTL of 98c2dbf the grade was built with placement seed 1 only.
   Seeds 2 and 3 passed sign-off's timing on release 1.3's RTL, where the
   flow's own `test_mode` bound to the gated outputs (specification,
   section 17), which sign-off does not time, read -30.3 ps on seed 2
@@ -349,13 +397,17 @@ stay open are these:
   register's pin (678f4ca).
 - A metal-only change routes each touched net anew, so joining a long net
   takes all its old layers.
-- The part's register skew of core_clk rose to 56.1 ps at sign-off (37.7 ps
-  in release 1.2) and to 61.1 ps on the flow's extraction, over the routed
-  clock table's former 60 ps; the table now allows 65 ps. Which registers
-  set it was not read.
-- The part's TT and FF models read the hold of rsp3_ready up to 9.3 ps more
-  pessimistic than flat timing; the model check now allows 10 ps of
-  pessimism (6 before). The cause in the model's hold table was not found.
+- The 9.3 ps of model pessimism at rsp3_ready on the layout of 4ad575c
+  was not reproduced, that layout being gone; the cause found on the
+  release 1.4 layouts (82c2f0b) is of the same port, edge and direction.
+- The models cannot show two rules of the new slot scheme (the two free
+  slots that a request needs, and that a fetch again is neither merged
+  nor installed); the protocol models document lists them.
+- At 112 entries and a 224-cycle round trip the throughput model needs at
+  least 28 fetch credits for 2.4 resolutions per cycle; the fabric's credit
+  count is not a stated requirement. While a command drains, a stalled
+  output with a request in its window keeps every lane stopped until it
+  moves.
 - Six mutants of the release 1.4 draw survive within the bars
   (signoff/pending, bench_survivors_1_4); two of them, in the command
   side's reset handshake, cannot be seen by a bench whose resets reach both
