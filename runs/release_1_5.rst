@@ -84,10 +84,27 @@ and +12.00 ps of hold on the flow's constraints, and its touch-up took
 func at SS from -0.99 to +7.15 ps with 29 swaps; model-check passed on both
 grades at the 6 ps bar.
 
-4 Not run
-=========
+On the part's layout with the flow of e2e48ce, ``signoff run --only
+slack,electrical`` (run p15-3q, 3 threads) passed both groups: setup at SS
++9.9 ps, its worst end the port path from core_rst_n to req0_ready, and hold
++9.0 ps. The part's setup at SS had read +49.8 ps in release 1.4; the
+cause of the drop was not studied.
 
-The whole sign-off of the grade (run rel15-g) was started on that build at
-a8d347e and had not ended when this record was written. The part's whole
-sign-off was not run on its new layout. A CI trial on a clean clone of
-a8d347e with an empty HOME was started at the same time and had not ended.
+4 Sign-off
+==========
+
+``make signoff GRADE=1200`` on the build above at ef71be4 (run rel15-g,
+49 minutes on 8 threads, layout and views of e2e48ce and 5057029):
+SIGNOFF PASS, 29 passed, and every own check passed (design-check,
+scan-shift-routed, scan-chains-routed, spares-check, x-check,
+audit-netlists, floorplan-check, clock-table-routed, bumps-check,
+model-check). Figures: setup +8.6 ps, hold +8.9 ps, cell area 16,896 um2,
+power 204.53 mW, bench 2.516 resolutions per cycle and peak 4. The
+electrical check passed with no pending row.
+
+A CI trial on a clean clone of a8d347e with an empty HOME passed .ci/run in
+44 minutes; the later commits change models, documents and records.
+
+The part's whole sign-off was not run on its new layout, for lack of time;
+only its slack and electrical groups were (section 3). The part is not
+signed off on the RTL of 98c2dbf.

@@ -61,17 +61,13 @@ less 10%. The routed clock table is back at 60 ps of register skew, and the
 model check at 6 ps of model pessimism, now that the models and the flat
 side of the check are timed with the same timer settings (82c2f0b).
 
-State of the sign-off at the commit of this text: both grades were laid out
-again on the RTL of 98c2dbf with the flow of e2e48ce and their views
-rebuilt (5057029); model-check passed on both at 6 ps. `make signoff
-GRADE=1200` was started on that build (run rel15-g) and had not ended when
-this text was written; its result is not recorded here. The part's whole
-sign-off was not run on the new layout. On the first layouts of the new RTL,
-with the flow of release 1.4, sign-off's electrical and slack checks passed
-on the part and found 8 pins over the slew limit on the grade (worst
-344.2 ps against 320), which the leakage stage's slew hold of e2e48ce
-addresses; the routed clock tables passed (register skew 54.0 ps on the
-part, 59.1 ps on the grade).
+Sign-off on the RTL of 98c2dbf, layouts of e2e48ce, views of 5057029:
+`make signoff GRADE=1200` (run rel15-g, 49 minutes on 8 threads) ended in
+SIGNOFF PASS (29 passed) with every own check passing: setup +8.6 ps, hold
++8.9 ps, cell area 16,896 um2, power 204.53 mW. The part's whole sign-off
+was not run on its new layout; its slack and electrical groups passed
+(setup +9.9 ps at SS, worst at the port path from core_rst_n to
+req0_ready, hold +9.0 ps), so the part is not signed off at this commit.
 
 ## Release 1.4
 
@@ -349,9 +345,12 @@ the hand-off views, the integration notes, the metal-only ECO stage, and
 the 1.2 GHz grade with its own design file, views, leakage recovery and
 setup touch-up.
 
-Open: the whole sign-off of both grades on the layouts of the RTL of
-98c2dbf (see Release 1.5); until it has passed with every own check,
-neither grade is signed off at this commit. The rows left in
+The 1.2 GHz grade's whole sign-off ends in SIGNOFF PASS with every own
+check (rel15-g, at ef71be4).
+
+Open: the 1.05 GHz part's whole sign-off on its layout of the RTL of
+98c2dbf was not run; until it passes with every own check, the part is not
+signed off at this commit. The rows left in
 [signoff/pending](signoff/pending) are the project's own and list the
 known weaknesses of the testbench (mutants 20 and 94, and windows that the
 ports cannot show) and the grade's other placement
