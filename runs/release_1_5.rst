@@ -75,7 +75,12 @@ On the first layouts of 98c2dbf with the flow of release 1.4 (build
 build-rtl15, runs g15-1 and p15-1, ``signoff run --only
 slack,electrical,clocks``), the part passed slack and electrical and the
 grade passed slack and found 8 pins over the slew limit, worst _109179_/Y
-at 344.2 ps, every one on a cell that the leakage stage had taken to RVT.
+at 344.2 ps, every one on a cell that the leakage stage had taken to RVT
+(g15-1 and p15-1 in the runs table; their slack figures were not read).
+From the grade's report::
+
+  _109179_/Y           0.320000    0.344186   -0.024186 (VIOLATED)
+  load_slew30883/A     0.320000    0.340530   -0.020530 (VIOLATED)
 The routed clock tables passed (register skew 54.0 and 59.1 ps).
 
 On the layouts with the flow of e2e48ce (runs g15-3 and p15-3): router

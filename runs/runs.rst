@@ -109,6 +109,10 @@ rel14-g3   6b055f8  timing chk  0.008        0.000       -0.007      n/a       0
 rel14-g4   0755644  timing chk  0.012        0.000       0.007       n/a       0      n/k         release_1_4.rst
 rel14-p    396dd7f  full run    0.050        0.000       0.009       n/a       0      16,266      release_1_4.rst
 rel14-g    20ca3ed  full run    0.012        0.000       0.007       n/a       0      16,533      release_1_4.rst
+g15-1      98c2dbf  timing chk  n/k          n/k         n/k         n/a       0      n/k         release_1_5.rst
+p15-1      98c2dbf  timing chk  n/k          n/k         n/k         n/a       0      n/k         release_1_5.rst
+p15-3q     e2e48ce  timing chk  0.010        n/k         0.009       n/a       0      n/k         release_1_5.rst
+rel15-g    ef71be4  full run    0.009        n/k         0.009       n/a       0      16,896      release_1_5.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

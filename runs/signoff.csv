@@ -55,19 +55,19 @@ seim_asr-eco_tracker,timed_endpoints,106862
 seim_asr-eco_tracker,wire_length_um,1.02794e+06
 seim_asr_1200,bench_hit_latency_cycles,8
 seim_asr_1200,bench_peak_resolutions_per_cycle,4
-seim_asr_1200,bench_resolutions_per_cycle,2.507
+seim_asr_1200,bench_resolutions_per_cycle,2.516
 seim_asr_1200,bench_window_end_ns,2361.5
 seim_asr_1200,bench_window_start_ns,1110.5
-seim_asr_1200,cell_area_um2,16533.1
+seim_asr_1200,cell_area_um2,16895.7
 seim_asr_1200,core_area_um2,77787.2
 seim_asr_1200,die_area_um2,78396.5
-seim_asr_1200,excepted_endpoints,22186
+seim_asr_1200,excepted_endpoints,22348
 seim_asr_1200,exceptions,18
-seim_asr_1200,hold_slack_ns,0.006989
+seim_asr_1200,hold_slack_ns,0.008904
 seim_asr_1200,max_delays_ns,10.833
 seim_asr_1200,period_ns,0.833
-seim_asr_1200,power_mw,203.285
-seim_asr_1200,setup_slack_ns,0.012092
-seim_asr_1200,synth_cells,88472
-seim_asr_1200,timed_endpoints,107070
-seim_asr_1200,wire_length_um,1.03301e+06
+seim_asr_1200,power_mw,204.526
+seim_asr_1200,setup_slack_ns,0.008643
+seim_asr_1200,synth_cells,91569
+seim_asr_1200,timed_endpoints,107231
+seim_asr_1200,wire_length_um,1.03665e+06

@@ -301,29 +301,33 @@ Each figure names the run that made it. Runs are recorded in
 Rel14-p and rel14-g are `make signoff` of the part and of the grade on a
 checkout of 396dd7f and 20ca3ed (see Release 1.4), each with the whole
 `signoff run --record` and the project's own checks on the same build.
+Rel15-g is `make signoff GRADE=1200` on ef71be4, the RTL of 98c2dbf (see
+Release 1.5); "passed" there means the check passed and its figure was not
+read into this table. The part has no whole run on the RTL of 98c2dbf, so
+its column is release 1.4's and does not describe the current RTL.
 
-| Target | Limit | 1.05 GHz part (rel14-p) | 1.2 GHz grade (rel14-g) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF FAIL (28 passed; electrical: one pin at 329.7 ps of slew at SS against 320) |
-| Sign-off slack, func, SS / TT / FF setup | not negative | +49.8 / +156.5 / +208.1 ps | +12.1 / +82.9 / +123.6 ps |
-| Hold at SS / TT / FF, both modes | not negative (ECO aims at +5 ps at FF) | +22.4 / +18.5 / +8.7 ps | +20.5 / +16.5 / +7.0 ps |
-| Sustained throughput at 95% hits (bench, test=workload) | at least 2.4 per cycle | 2.507 | 2.507 |
-| Peak throughput (test=peak,install_clear) | 4.0 per cycle | 4.0 | 4.0 |
-| Hit latency (test=latency,output_slot) | at most 9 cycles | 8 | 8 |
-| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | the same |
-| Standard-cell instances | about 85,000 | 89,785 synthesized, 109,857 placed in the final layout | 88,472 synthesized, 110,075 placed in the final layout |
-| Cell area of the final netlist | none beyond the utilization | 16,266 um2 | 16,533 um2 |
-| Utilization of the scan netlist | 62 +- 1.5% | 61.75% | see the release run's floorplan check |
-| Line and branch coverage | at least 90% | 99.0% lines, 98.0% branches | 99.0% lines, 98.0% branches |
-| Mutants caught | at least 85% of all, 70% of control | 86.7% of all, 95% of control | 86.7% of all, 90% of control |
-| Router violations, DRC markers judged | 0 | 0, 0 | 0, 0 |
-| Workload power at TT, leakage | none | 177.7 mW, leakage 3.18 mW | 203.3 mW, leakage 3.19 mW |
-| Static IR drop | within 3% | 1.65% (11.6 mV) | 1.88% (13.2 mV) |
-| Clock insertion at SS, skew, port skew, clock slew | slew at most 60 ps | 0.380 ns, 56.1 ps, 24.5 ps, 36.4 ps | 0.367 ns, 46.0 ps, 26.5 ps, 27.8 ps |
-| Scan chains | 16 core_clk chains, one cmd_clk chain, spare flops off them | 1,551 and 318 flops, shifted on the routed netlist | the same |
-| Timing models against flat timing | within -10 and +1 ps a port | passed at SS, TT and FF | passed at SS, TT and FF |
-| Committed views | equal to the rebuilt | equal (rebuilt pass) | equal (rebuilt pass) |
-| Own checks of the release run | all pass | all passed but the routed clock table, whose register skew of 61.1 ps at SS on the flow's extraction exceeded its 60 ps; the table allows 65 ps since a55138e | all passed but the routed clock table: payload SRAMs 2 and 3 clocked 15.8 and 24.9 ps from their target at SS, over 15 ps |
+| Target | Limit | 1.05 GHz part (rel14-p) | 1.2 GHz grade (rel14-g) | 1.2 GHz grade (rel15-g) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF FAIL (28 passed; electrical: one pin at 329.7 ps of slew at SS against 320) | SIGNOFF PASS (29 passed) |
+| Sign-off slack, func, SS / TT / FF setup | not negative | +49.8 / +156.5 / +208.1 ps | +12.1 / +82.9 / +123.6 ps | +8.6 ps (worst; per corner not read) |
+| Hold at SS / TT / FF, both modes | not negative (ECO aims at +5 ps at FF) | +22.4 / +18.5 / +8.7 ps | +20.5 / +16.5 / +7.0 ps | +8.9 ps (worst; per corner not read) |
+| Sustained throughput at 95% hits (bench, test=workload) | at least 2.4 per cycle | 2.507 | 2.507 | 2.516 |
+| Peak throughput (test=peak,install_clear) | 4.0 per cycle | 4.0 | 4.0 | 4.0 |
+| Hit latency (test=latency,output_slot) | at most 9 cycles | 8 | 8 | 8 |
+| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | the same | 78,397 |
+| Standard-cell instances | about 85,000 | 89,785 synthesized, 109,857 placed in the final layout | 88,472 synthesized, 110,075 placed in the final layout | 91,569 synthesized |
+| Cell area of the final netlist | none beyond the utilization | 16,266 um2 | 16,533 um2 | 16,896 um2 |
+| Utilization of the scan netlist | 62 +- 1.5% | 61.75% | see the release run's floorplan check | 62.15% (outline sizing) |
+| Line and branch coverage | at least 90% | 99.0% lines, 98.0% branches | 99.0% lines, 98.0% branches | passed |
+| Mutants caught | at least 85% of all, 70% of control | 86.7% of all, 95% of control | 86.7% of all, 90% of control | passed |
+| Router violations, DRC markers judged | 0 | 0, 0 | 0, 0 | routing and drc passed |
+| Workload power at TT, leakage | none | 177.7 mW, leakage 3.18 mW | 203.3 mW, leakage 3.19 mW | 204.53 mW |
+| Static IR drop | within 3% | 1.65% (11.6 mV) | 1.88% (13.2 mV) | passed |
+| Clock insertion at SS, skew, port skew, clock slew | slew at most 60 ps | 0.380 ns, 56.1 ps, 24.5 ps, 36.4 ps | 0.367 ns, 46.0 ps, 26.5 ps, 27.8 ps | clocks passed; routed clock table passed at 60 ps |
+| Scan chains | 16 core_clk chains, one cmd_clk chain, spare flops off them | 1,551 and 318 flops, shifted on the routed netlist | the same | shifted on the routed netlist (passed) |
+| Timing models against flat timing | within -6 and +1 ps a port (-10 in release 1.4) | passed at SS, TT and FF | passed at SS, TT and FF | passed within -6 and +1 ps |
+| Committed views | equal to the rebuilt | equal (rebuilt pass) | equal (rebuilt pass) | equal (rebuilt pass) |
+| Own checks of the release run | all pass | all passed but the routed clock table, whose register skew of 61.1 ps at SS on the flow's extraction exceeded its 60 ps; the table allows 65 ps since a55138e | all passed but the routed clock table: payload SRAMs 2 and 3 clocked 15.8 and 24.9 ps from their target at SS, over 15 ps | all passed |
 
 ## Status
 
