@@ -110,6 +110,34 @@ electrical check passed with no pending row.
 A CI trial on a clean clone of a8d347e with an empty HOME passed .ci/run in
 44 minutes; the later commits change models, documents and records.
 
-The part's whole sign-off was not run on its new layout, for lack of time;
-only its slack and electrical groups were (section 3). The part is not
-signed off on the RTL of 98c2dbf.
+``make signoff`` of the part on 3fa8650 (run rel15-p, 52 minutes on 8
+threads, reusing the build of p15-3 and p15-3q, whose stages' inputs were
+unchanged): SIGNOFF PASS, 29 passed, and every own check passed, the routed
+clock table at the 60 ps bar and model-check at the 6 ps bar. Figures from
+its report and own checks:
+
+=========================================  ==========================
+Figure                                     rel15-p
+=========================================  ==========================
+Setup, func, SS / TT / FF                  +9.9 / +141.1 / +202.6 ps
+Hold, both modes, SS / TT / FF             +18.8 / +16.4 / +9.0 ps
+Cell area, placed cells                    16,683 um2, 115,037
+Power at TT, leakage                       179.2 mW, 3.17 mW
+Static IR drop                             1.65% (11.5 mV)
+Clock skew, port skew, clock slew          48.4 ps, 16.8 ps, 35.0 ps
+Routed clock table, register skew SS / FF  49.2 / 39.7 ps
+Model against flat, largest difference     -0.80 ps (TT, req1_ready)
+Mutants, of all and of control             96.7%, 85%
+=========================================  ==========================
+
+The worst setup end is the same as in p15-3q::
+
+  Startpoint: core_rst_n (input port clocked by core_clk)
+  Endpoint: req0_ready (output port clocked by core_clk)
+                                        0.5621   data arrival time
+                                        0.5720   data required time
+                                        0.0099   slack (MET)
+
+Of its 0.562 ns, 0.21 ns lie in six buffers of the reset stem ahead of the
+ready logic. Release 1.4 did not keep this path's arrival, so the drop
+from +49.8 ps was not explained.

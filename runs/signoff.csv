@@ -1,22 +1,22 @@
 name,figure,value
 seim_asr,bench_hit_latency_cycles,8
 seim_asr,bench_peak_resolutions_per_cycle,4
-seim_asr,bench_resolutions_per_cycle,2.507
+seim_asr,bench_resolutions_per_cycle,2.516
 seim_asr,bench_window_end_ns,2695.6
 seim_asr,bench_window_start_ns,1267.6
-seim_asr,cell_area_um2,16265.8
+seim_asr,cell_area_um2,16682.6
 seim_asr,core_area_um2,77787.2
 seim_asr,die_area_um2,78396.5
-seim_asr,excepted_endpoints,22186
+seim_asr,excepted_endpoints,22346
 seim_asr,exceptions,18
-seim_asr,hold_slack_ns,0.008685
+seim_asr,hold_slack_ns,0.00898
 seim_asr,max_delays_ns,10.952
 seim_asr,period_ns,0.952
-seim_asr,power_mw,177.701
-seim_asr,setup_slack_ns,0.049835
-seim_asr,synth_cells,89785
-seim_asr,timed_endpoints,107070
-seim_asr,wire_length_um,1.01258e+06
+seim_asr,power_mw,179.241
+seim_asr,setup_slack_ns,0.009943
+seim_asr,synth_cells,92492
+seim_asr,timed_endpoints,107230
+seim_asr,wire_length_um,1.09513e+06
 seim_asr-eco_bank,bench_hit_latency_cycles,8
 seim_asr-eco_bank,bench_peak_resolutions_per_cycle,4
 seim_asr-eco_bank,bench_resolutions_per_cycle,2.593

@@ -20,7 +20,8 @@ RTL, outline and pins: the 1.05 GHz part (core_clk 0.952 ns) and the
 <img src="doc/layout_routed.png" alt="routed seim_asr, 1.05 GHz" width="400"> <img src="doc/layout_routed_1200.png" alt="routed seim_asr, 1.2 GHz" width="400">
 
 The pictures are the routed block after the ECO stage, both grades built
-from commit 4ad575c (`make routed-image` and `make routed-image
+on the RTL of 98c2dbf with the flow of e2e48ce, the layouts of runs
+rel15-p and rel15-g (`make routed-image` and `make routed-image
 GRADE=1200`): way SRAMs along the north
 edge of the west arm and under the notch, each row with its clock strip
 above it, context SRAMs beside the lanes on the west edge, payload SRAMs at
@@ -62,12 +63,11 @@ model check at 6 ps of model pessimism, now that the models and the flat
 side of the check are timed with the same timer settings (82c2f0b).
 
 Sign-off on the RTL of 98c2dbf, layouts of e2e48ce, views of 5057029:
-`make signoff GRADE=1200` (run rel15-g, 49 minutes on 8 threads) ended in
-SIGNOFF PASS (29 passed) with every own check passing: setup +8.6 ps, hold
-+8.9 ps, cell area 16,896 um2, power 204.53 mW. The part's whole sign-off
-was not run on its new layout; its slack and electrical groups passed
-(setup +9.9 ps at SS, worst at the port path from core_rst_n to
-req0_ready, hold +9.0 ps), so the part is not signed off at this commit.
+both grades end in SIGNOFF PASS (29 passed) with every own check passing.
+`make signoff` of the part (run rel15-p, on 3fa8650, 52 minutes on 8
+threads): setup +9.9 ps, hold +9.0 ps, cell area 16,683 um2, power
+179.2 mW. `make signoff GRADE=1200` (run rel15-g, on ef71be4, 49 minutes):
+setup +8.6 ps, hold +8.9 ps, cell area 16,896 um2, power 204.5 mW.
 
 ## Release 1.4
 
@@ -297,37 +297,36 @@ on the grades).
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst) and [runs/release_1_4.rst](runs/release_1_4.rst).
-Rel14-p and rel14-g are `make signoff` of the part and of the grade on a
-checkout of 396dd7f and 20ca3ed (see Release 1.4), each with the whole
-`signoff run --record` and the project's own checks on the same build.
-Rel15-g is `make signoff GRADE=1200` on ef71be4, the RTL of 98c2dbf (see
-Release 1.5); "passed" there means the check passed and its figure was not
-read into this table. The part has no whole run on the RTL of 98c2dbf, so
-its column is release 1.4's and does not describe the current RTL.
+[runs/runs.rst](runs/runs.rst) and [runs/release_1_5.rst](runs/release_1_5.rst).
+Rel15-p and rel15-g are `make signoff` of the part on 3fa8650 and `make
+signoff GRADE=1200` of the grade on ef71be4, both on the RTL of 98c2dbf and
+the flow of e2e48ce, each with the whole `signoff run` and the project's own
+checks on the same build. The figures of release 1.4 (rel14-p, rel14-g) are
+in [runs/release_1_4.rst](runs/release_1_4.rst).
 
-| Target | Limit | 1.05 GHz part (rel14-p) | 1.2 GHz grade (rel14-g) | 1.2 GHz grade (rel15-g) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF FAIL (28 passed; electrical: one pin at 329.7 ps of slew at SS against 320) | SIGNOFF PASS (29 passed) |
-| Sign-off slack, func, SS / TT / FF setup | not negative | +49.8 / +156.5 / +208.1 ps | +12.1 / +82.9 / +123.6 ps | +8.6 ps (worst; per corner not read) |
-| Hold at SS / TT / FF, both modes | not negative (ECO aims at +5 ps at FF) | +22.4 / +18.5 / +8.7 ps | +20.5 / +16.5 / +7.0 ps | +8.9 ps (worst; per corner not read) |
-| Sustained throughput at 95% hits (bench, test=workload) | at least 2.4 per cycle | 2.507 | 2.507 | 2.516 |
-| Peak throughput (test=peak,install_clear) | 4.0 per cycle | 4.0 | 4.0 | 4.0 |
-| Hit latency (test=latency,output_slot) | at most 9 cycles | 8 | 8 | 8 |
-| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | the same | 78,397 |
-| Standard-cell instances | about 85,000 | 89,785 synthesized, 109,857 placed in the final layout | 88,472 synthesized, 110,075 placed in the final layout | 91,569 synthesized |
-| Cell area of the final netlist | none beyond the utilization | 16,266 um2 | 16,533 um2 | 16,896 um2 |
-| Utilization of the scan netlist | 62 +- 1.5% | 61.75% | see the release run's floorplan check | 62.15% (outline sizing) |
-| Line and branch coverage | at least 90% | 99.0% lines, 98.0% branches | 99.0% lines, 98.0% branches | passed |
-| Mutants caught | at least 85% of all, 70% of control | 86.7% of all, 95% of control | 86.7% of all, 90% of control | passed |
-| Router violations, DRC markers judged | 0 | 0, 0 | 0, 0 | routing and drc passed |
-| Workload power at TT, leakage | none | 177.7 mW, leakage 3.18 mW | 203.3 mW, leakage 3.19 mW | 204.53 mW |
-| Static IR drop | within 3% | 1.65% (11.6 mV) | 1.88% (13.2 mV) | passed |
-| Clock insertion at SS, skew, port skew, clock slew | slew at most 60 ps | 0.380 ns, 56.1 ps, 24.5 ps, 36.4 ps | 0.367 ns, 46.0 ps, 26.5 ps, 27.8 ps | clocks passed; routed clock table passed at 60 ps |
-| Scan chains | 16 core_clk chains, one cmd_clk chain, spare flops off them | 1,551 and 318 flops, shifted on the routed netlist | the same | shifted on the routed netlist (passed) |
-| Timing models against flat timing | within -6 and +1 ps a port (-10 in release 1.4) | passed at SS, TT and FF | passed at SS, TT and FF | passed within -6 and +1 ps |
-| Committed views | equal to the rebuilt | equal (rebuilt pass) | equal (rebuilt pass) | equal (rebuilt pass) |
-| Own checks of the release run | all pass | all passed but the routed clock table, whose register skew of 61.1 ps at SS on the flow's extraction exceeded its 60 ps; the table allows 65 ps since a55138e | all passed but the routed clock table: payload SRAMs 2 and 3 clocked 15.8 and 24.9 ps from their target at SS, over 15 ps | all passed |
+| Target | Limit | 1.05 GHz part (rel15-p) | 1.2 GHz grade (rel15-g) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| Sign-off slack, func, SS / TT / FF setup | not negative | +9.9 / +141.1 / +202.6 ps | +8.6 / +86.9 / +126.0 ps |
+| Hold at SS / TT / FF, both modes | not negative (ECO aims at +5 ps at FF) | +18.8 / +16.4 / +9.0 ps | +14.4 / +16.2 / +8.9 ps |
+| Sustained throughput at 95% hits (bench, test=workload) | at least 2.4 per cycle | 2.516 | 2.516 |
+| Peak throughput (test=peak,install_clear) | 4.0 per cycle | 4.0 | 4.0 |
+| Hit latency (test=latency,output_slot) | at most 9 cycles | 8 | 8 |
+| Die area (bounding box of the L) | at most 78,400 um2 | 78,397 (321.192 x 244.080 um, frozen outline) | the same |
+| Standard-cell instances | about 85,000 | 92,492 synthesized, 115,037 placed in the final layout | 91,569 synthesized, 113,833 placed in the final layout |
+| Cell area of the final netlist | none beyond the utilization | 16,683 um2 | 16,896 um2 |
+| Utilization of the scan netlist | 62 +- 1.5% | 62.59% | 62.36% |
+| Line and branch coverage | at least 90% | 99.0% lines, 98.1% branches | 99.0% lines, 98.1% branches |
+| Mutants caught | at least 85% of all, 70% of control | 96.7% of all, 85% of control | 96.7% of all, 80% of control |
+| Router violations, DRC markers judged | 0 | 0, 0 | 0, 0 |
+| Workload power at TT, leakage | none | 179.2 mW, leakage 3.17 mW | 204.5 mW, leakage 3.21 mW |
+| Static IR drop | within 3% | 1.65% (11.5 mV) | 1.90% (13.3 mV) |
+| Clock insertion at SS, skew, port skew, clock slew | slew at most 60 ps | 0.381 ns, 48.4 ps, 16.8 ps, 35.0 ps | 0.395 ns, 57.9 ps, 31.6 ps, 44.8 ps |
+| Routed clock table, register skew at SS / FF, SRAMs from their target | at most 60 ps, 15 ps | 49.2 / 39.7 ps, within 15 ps | 59.0 / 49.3 ps, within 15 ps |
+| Scan chains | 16 core_clk chains, one cmd_clk chain, spare flops off them | shifted on the routed netlist (passed) | the same |
+| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF, largest difference -0.80 ps | passed at SS, TT and FF |
+| Committed views | equal to the rebuilt | equal (rebuilt pass) | equal (rebuilt pass) |
+| Own checks of the release run | all pass | all passed | all passed |
 
 ## Status
 
@@ -349,12 +348,11 @@ the hand-off views, the integration notes, the metal-only ECO stage, and
 the 1.2 GHz grade with its own design file, views, leakage recovery and
 setup touch-up.
 
-The 1.2 GHz grade's whole sign-off ends in SIGNOFF PASS with every own
-check (rel15-g, at ef71be4).
+Both grades' whole sign-off ends in SIGNOFF PASS with every own check:
+the 1.05 GHz part in rel15-p (at 3fa8650) and the 1.2 GHz grade in rel15-g
+(at ef71be4).
 
-Open: the 1.05 GHz part's whole sign-off on its layout of the RTL of
-98c2dbf was not run; until it passes with every own check, the part is not
-signed off at this commit. The rows left in
+Open: the rows left in
 [signoff/pending](signoff/pending) are the project's own and list the
 known weaknesses of the testbench (mutants 20 and 94, and windows that the
 ports cannot show) and the grade's other placement
@@ -391,6 +389,11 @@ stay open are these:
   long and crowd the corner east of the south payload pair. Estimating
   them on the routes before the global-route repair closed the route of
   both grades; moving the slot words nearer their outputs was not tried.
+- The part's setup at SS fell from +49.8 ps in release 1.4 to +9.9 ps
+  (rel15-p). Its worst end is the reset path from core_rst_n to
+  req0_ready under its one-period bound, with 0.21 ns in six buffers of the
+  reset stem; the 1.4 arrival of that path was not kept, and the cause of
+  the drop was not studied.
 - The leakage recovery leaves registers and clock gates at their Vt; the
   SRAMs hold most of the leakage.
 - The grade's metal-only test cases, the leakage test's case and the
@@ -417,8 +420,8 @@ stay open are these:
   synchronizers at once.
 - Mutant 94 still survives the shorter mutant run of CI, so its row stays.
 
-The figures of this README come from rel14-p (part, 396dd7f) and rel14-g
-(grade, 20ca3ed) unless a row names another run; the figures of earlier
+The figures of this README come from rel15-p (part, 3fa8650) and rel15-g
+(grade, ef71be4) unless a row names another run; the figures of earlier
 releases are kept in their sections and in the run records.
 
 ## Building and testing
