@@ -277,8 +277,9 @@ of the rules below that applies.
 3. Otherwise the descriptor is fetched, or a fetch already under way for the
    key is shared. A fill with its error bit set gives fill error. A fill whose
    tag differs from the key's gives unmapped. Neither is installed. Any other
-   fill is installed and rule 4 applies to its word. A request whose output
-   stalls may resolve from a second fetch of its key (section 6).
+   fill is installed and rule 4 applies to its word. A parked request may
+   instead resolve from a later fetch of its key, made after it gave up its
+   fill buffer (section 6).
 4. The descriptor is checked in this order. Home 3 gives descriptor fault. A
    page below lower or above upper gives bounds fault. A requested attr[2:0]
    bit that perm does not allow gives permission fault. Otherwise the status
@@ -304,13 +305,35 @@ and the request resolves from a fresh fill.
 4.2 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit without a bank conflict, on a lane whose output is ready, while the
-tracker has an unreserved entry, is offered on ``rspN_valid`` after the
-seventh edge following the edge that accepted it, and is taken at the eighth.
-The limit is 9. While every tracker entry is reserved, new requests wait in
-their windows, hits included. Each lane accepts at most one request per
-cycle, so the peak is four results per cycle when the four lanes' hits go to
-four different banks.
+A hit is offered on ``rspN_valid`` after the seventh edge following the
+edge that accepted it at the earliest, and is taken at the eighth when it
+meets no conflict. The limit is 9. Counted from the edge that accepted it, a
+hit meets no conflict when all of the following hold.
+
+1. Its lane's output is ready at each of the eight edges, and no other
+   result of the lane waits for it in the cycle after the hit's result is
+   written into its slot.
+2. No earlier request of its lane waits in the lane's window, and the
+   lane's output slots let it issue (*seim_asr Specification*, section 3.2).
+3. In the cycle after that edge, no fetch for a miss of its lane reads the
+   lane's context entry.
+4. In the second cycle after that edge, no other lane requests its bank,
+   and no install, key clear or full miss queue holds the bank.
+5. At that edge, no command is outstanding, accepted and not yet completed.
+6. At that edge, the requests in flight on all lanes, other than those
+   accepted at that edge, together with the fetches made stale by an
+   invalidation whose fills are outstanding or were taken at the third edge
+   before it or later, number at most ``TRACKER_ENTRIES`` - 4.
+7. At that edge, fewer than ``TRACKER_ENTRIES`` / 2, rounded down, other
+   requests of its lane are in flight.
+
+Here a request is in flight from its acceptance up to and including the
+edge that takes its result. Conditions 5 to 7 can be seen at the ports.
+Otherwise a new request, a hit included, may wait in its window. While every
+tracker entry is reserved, or its lane has half of them, it waits until an
+entry is freed or a result of its lane is written. Each lane accepts at most
+one request per cycle, so the peak is four results per cycle when the four
+lanes' hits go to four different banks.
 
 Results of a miss leave when its fill has returned, with no bound set by the
 block. A parked request whose lane has no other request in flight, and whose
@@ -343,7 +366,8 @@ The outcome of every transfer is given below.
        credits granted and not yet used.
    * - fill taken
      - Uses one fill credit. The fill wakes every request waiting on its ID
-       in the next cycle, and is installed when its status is ok. A fill
+       in the next cycle, and is installed when its status is ok, unless it
+       was fetched again for a request that gave up its buffer. A fill
        whose fetch was made stale by an invalidation is discarded, resolves
        nothing and returns its credit.
    * - fil_credit
@@ -484,8 +508,10 @@ testbench must accept either order.
        lane holds at most half the entries, counting its requests from issue
        to result.
    * - a fill buffer
-     - At most one buffer serves a key at a time. A buffer's credit returns
-       only after its install is visible and its waiters have resolved. Once
+     - At most one buffer serves a key's new misses at a time. A fill fetched
+       again for a request that gave up its buffer serves only that request.
+       A buffer's credit returns only after its install, if it has one, is
+       visible and its waiters have resolved or given it up. Once
        a bank has taken its install, the buffer is not reused until the
        install's marker has passed the merge port, even when an invalidation
        has cancelled the buffer.
@@ -496,11 +522,15 @@ testbench must accept either order.
        tracker entries meanwhile, so the other lanes' misses then share the
        other half, and it delays an invalidation until its old results are
        taken (section 5.2).
-   * - a parked request of a stalled output
-     - While its lane has no free slot and every fill buffer is in use, it
-       gives up its buffer. Its key is fetched again under its own ID once
-       the output has moved, and that fill is not installed. The fabric sees
-       a second fetch of the key.
+   * - a parked request whose lane has no free slot
+     - When its fill has returned and its lane has no free output slot while
+       every fill buffer is in use, it gives up its buffer. A stalled or slow
+       output causes this, and so can, for a cycle, a lane whose new requests
+       and replays hold all eight slots while its output has nothing to
+       offer. Its key is fetched again under its own ID once the lane has a
+       free slot, which a taken result or a miss leaving its slot makes, and
+       again each time it gives up its buffer. No other miss shares that
+       fetch, and its fill is not installed.
    * - a word with an error and a later access
      - The way is cleared and the request resolves from a fresh fill. A
        request right behind it in the same set can read the same word and

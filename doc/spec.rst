@@ -160,9 +160,9 @@ carries its own entry and needs no reservation.
 
 Each lane also counts its own requests from the grant until the result is
 written into an output slot, whether by a hit, a replay or the context fault
-of a retry. While half the tracker entries (``TRACKER_ENTRIES`` / 2) are
-counted, the lane's new requests wait in the window and only its retries are
-offered. One lane can therefore use half the tracker, two or more lanes all
+of a retry. While half the tracker entries (``TRACKER_ENTRIES`` / 2, rounded
+down) are counted, the lane's new requests wait in the window and only its
+retries are offered. One lane can therefore use half the tracker, two or more lanes all
 of it, and a lane whose output stalls never holds more than half.
 
 3.2 Output slots
@@ -176,10 +176,12 @@ set by the tracker (section 3.1) and not by the slots.
 
 A lane requests banks only while at least two of its slots stay free after
 the reservations of the cycle, or three while a context fault waits for a
-slot. A replay selected in the same cycle therefore finds a slot while the
-output moves. A replay takes the first free slot, a context fault the next
-and an issue the one after. The output register takes the filled slots in
-round-robin order, so results of one lane may leave in any order.
+slot. A replay therefore finds a slot, unless the lane's grant and replay of
+the cycle before took the last two while no slot was freed, as when its
+output had nothing to offer. A replay takes the first free slot, a context
+fault the next and an issue the one after. The output register takes the
+filled slots in round-robin order, so results of one lane may leave in any
+order.
 
 A stalled output stops its own lane's issue, never a bank. Its lane's ready
 entries then find no slot and give up their fill buffers when the buffers are
