@@ -141,3 +141,35 @@ The worst setup end is the same as in p15-3q::
 Of its 0.562 ns, 0.21 ns lie in six buffers of the reset stem ahead of the
 ready logic. Release 1.4 did not keep this path's arrival, so the drop
 from +49.8 ps was not explained.
+
+5 Interface wording
+===================
+
+The interface's sentence on hit latency (section 4.2) and its rows on the
+second fetch after a give-up (sections 4.1, 4.3 and 6, specification 3.2)
+were written again against the RTL of 98c2dbf, with no RTL or layout
+change. Two testbenches were written for this around ``seim_asr`` alone
+and run with the simulator at 24, 25 and 112 entries; they are not kept
+in the tree.
+
+- Directed runs found the exact gates: the lane's share gate counts after
+  the second edge from acceptance, and the tracker limit of the grant
+  cycle uses the free entries of two cycles before acceptance. Four hits
+  at one edge are all taken at the eighth edge with ``TRACKER_ENTRIES`` - 4
+  entries in use, and one of them at the twelfth with one entry more, at
+  every size run. A lane with ``TRACKER_ENTRIES`` / 2 (rounded down) other
+  requests counted holds its hit until a fill returns (113 edges in the
+  case with fills returned 100 cycles after the last fetch).
+- A random run set (28 seeds of 80,000 cycles over the three sizes) checked
+  every hit against the written conditions: of 60,435 hits that met all of
+  them, none was late. Of the hits that met the first proposal (counts at
+  the accepting edge, a request counted until its result is offered) about
+  one in five was late, from a stale fill or retried context fault just
+  past, from a fetch reading the lane's context, from the lane's own
+  earlier requests, installs and commands. Loosening the tracker bound to
+  ``TRACKER_ENTRIES`` - 3, or the lane bound by one, was reported late in
+  the directed boundary cases.
+
+Not run: SEC-DED errors, resets during traffic, other clock ratios and
+give-ups during the random runs; the conditions that rest on internal state
+(items 1 to 4 of the section) were checked from internal signals.

@@ -38,7 +38,7 @@ holding what other lanes need: each lane offers new requests only while
 fewer than half the tracker entries hold its requests, and a ready entry
 that finds no free slot while all four fill buffers are in use gives up its
 buffer and is fetched again, without an install, once its lane has a free
-slot (specification 3.1, 3.2, 7.2 and 14.6; interface 4.1 and 6). The runs
+slot (specification 3.1, 3.2, 7.2 and 14.6; interface 4.1 to 4.3 and 6). The runs
 are recorded in [runs/release_1_5.rst](runs/release_1_5.rst).
 
 | Figure (RTL of 98c2dbf) | Result | Run |
@@ -52,7 +52,11 @@ New tests: `tracker_depth` and `deep_workload` at 112 entries (`make
 tracker-depth-test`, in CI), and `pending_retries` and `window_parked` in
 the bench runs, which check again that a lane's ready stays low while its
 retries wait behind a stalled output and that a lane can park more misses
-than it has slots. The models follow the new rule (e115897 to 845c02d).
+than it has slots. The models follow the new rule (e115897 to 845c02d). Interface 4.2 lists
+the conditions under which a hit is taken at the eighth edge, among them at
+most `TRACKER_ENTRIES` - 4 requests in flight on all lanes and fewer than
+`TRACKER_ENTRIES` / 2 on its own lane; they were checked by directed and
+random runs recorded in the run record, section 5.
 
 The flow changed at the causes of three misses of release 1.4 (e2e48ce):
 the tree stage times each SRAM branch again after each tap choice and hangs
