@@ -81,6 +81,7 @@ From the grade's report::
 
   _109179_/Y           0.320000    0.344186   -0.024186 (VIOLATED)
   load_slew30883/A     0.320000    0.340530   -0.020530 (VIOLATED)
+
 The routed clock tables passed (register skew 54.0 and 59.1 ps).
 
 On the layouts with the flow of e2e48ce (runs g15-3 and p15-3): router
@@ -138,9 +139,21 @@ The worst setup end is the same as in p15-3q::
                                         0.5720   data required time
                                         0.0099   slack (MET)
 
-Of its 0.562 ns, 0.21 ns lie in six buffers of the reset stem ahead of the
-ready logic. Release 1.4 did not keep this path's arrival, so the drop
-from +49.8 ps was not explained.
+The same path in the sign-off report of rel14-p, read again for this
+comparison, against rel15-p:
+
+=================================  ==================  ==================
+core_rst_n to req0_ready, SS       rel14-p             rel15-p
+=================================  ==================  ==================
+Reset stem                         5 buffers, 152 ps   6 buffers, 210 ps
+Ready logic and output buffer      9 cells, 335 ps     12 cells, 352 ps
+Arrival, slack                     487 ps, +84.6 ps    562 ps, +9.9 ps
+=================================  ==================  ==================
+
+Most of the 75 ps lies in the reset stem ahead of the ready logic. Why the
+stem grew, whether by the placement of the ready logic or by the repair's
+buffering, was not studied. In release 1.4 the worst setup end of the part
+was another group's, at +49.8 ps.
 
 5 Interface wording
 ===================

@@ -395,9 +395,9 @@ stay open are these:
   both grades; moving the slot words nearer their outputs was not tried.
 - The part's setup at SS fell from +49.8 ps in release 1.4 to +9.9 ps
   (rel15-p). Its worst end is the reset path from core_rst_n to
-  req0_ready under its one-period bound, with 0.21 ns in six buffers of the
-  reset stem; the 1.4 arrival of that path was not kept, and the cause of
-  the drop was not studied.
+  req0_ready under its one-period bound, which arrives 75 ps later than in
+  release 1.4 (rel14-p): 58 ps more in the reset stem's buffers and 17 ps
+  more in the ready logic behind it. Why the stem grew was not studied.
 - The leakage recovery leaves registers and clock gates at their Vt; the
   SRAMs hold most of the leakage.
 - The grade's metal-only test cases, the leakage test's case and the
