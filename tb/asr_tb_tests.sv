@@ -3146,7 +3146,9 @@ package asr_tb_tests_pkg;
     // bank and takes one result a cycle when nothing else holds it back,
     // and lane 0's installs never reach those banks. The bound of 0.9 a
     // cycle fails a block in which the stalled lane's misses keep the
-    // tracker entries that the hits of the other lanes need.
+    // tracker entries that the hits of the other lanes need. Last, lane 0's
+    // parked misses are made to give up their fill buffers in rounds placed
+    // across the tracker entries.
     static task test_stalled_lane();
       key_t hits [4];
       key_t key;
@@ -3155,6 +3157,7 @@ package asr_tb_tests_pkg;
       longint unsigned last_miss;
       longint unsigned sent_cycle;
       int unsigned done;
+      string ids_text;
 
       configure_all(8);
       hot_keys(hits, 8'd24);
@@ -3199,6 +3202,182 @@ package asr_tb_tests_pkg;
       end
       ready_percent[0] = 100;
       wait_requests(2000, "stalled lane 0 released");
+
+      // Give-ups at shifted tracker entries
+      gave_up_ids.delete();
+      give_up_round(0, 1'b0);
+      give_up_round(0, 1'b1);
+      give_up_round(12, 1'b0);
+      give_up_round(12, 1'b1);
+      ids_text = "";
+      foreach (gave_up_ids[i]) begin
+        ids_text = {ids_text, $sformatf(" %0d", gave_up_ids[i])};
+      end
+      note($sformatf("stalled lane: %0d requests gave up their fill buffer, under fetch ids%s",
+                     gave_up_ids.size(), ids_text));
+    endtask
+
+    // ====================================================================
+    // Fill buffers given up by a stalled lane
+    // ====================================================================
+
+    static bit              stamping = 1'b0;
+    static longint unsigned taken_cycles [$];
+    static int unsigned     gave_up_ids [$];
+
+    // Stamps each logged result with the cycle in which it is seen
+    static task stamp_results();
+      stamping = 1'b1;
+      taken_cycles.delete();
+      fork
+        begin
+          while (stamping) begin
+            @(posedge core_clk);
+            while (taken_cycles.size() < result_log.size()) begin
+              taken_cycles.push_back(cycle);
+            end
+          end
+        end
+      join_none
+    endtask
+
+    // Blocker misses of lanes 1 to 3, their fills held, take the lowest
+    // tracker entries, and twelve misses of the stalled lane 0 park in the
+    // entries above them with their fills held too. Context faults then
+    // take lane 0's output slots, so its fills find no slot and hold the
+    // fill buffers. The first fill released can still take a slot, so the
+    // order of release is reversed in every other round. The tracker takes
+    // the lowest free entry, and a give-up shows at the ports as a second
+    // fetch of the key under the same id.
+    static task give_up_round(int blockers, bit reverse);
+      key_t blocking [$];
+      key_t misses [$];
+      key_t key;
+      logic [47:0] address;
+      longint unsigned sent_cycle;
+      longint unsigned last_fill;
+      int unsigned done;
+      int unsigned given;
+      int unsigned filled;
+      int found;
+
+      // Blockers
+      for (int i = 0; i < blockers; i++) begin
+        key = new_key(pasids[i % 8], 2'(i % 4), 8'(128 + random_below(128)));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(1 + i % 3, key);
+        blocking.push_back(key);
+      end
+      foreach (blocking[i]) begin
+        wait_fetch(blocking[i], 1, 300);
+      end
+
+      // Lane 0's misses, then its slots taken by faults
+      ready_percent[0] = 0;
+      for (int i = 0; i < 12; i++) begin
+        key = new_key(pasids[4 + i % 4], 2'(i % 4), 8'(128 + random_below(128)));
+        redescribe(key);
+        hold(key, 1'b1);
+        request(0, key);
+        misses.push_back(key);
+      end
+      foreach (misses[i]) begin
+        wait_fetch(misses[i], 1, 400);
+      end
+      for (int i = 0; i < 8; i++) begin
+        send(0, 20'h99977, 36'(i + 1), 21'h0, 7'h01);
+      end
+      cycles(40);
+
+      // Lane 0's fills
+      for (int i = 0; i < 12; i++) begin
+        hold(misses[reverse ? 11 - i : i], 1'b0);
+        @(posedge core_clk);
+      end
+      for (int waited = 0; waited < 300; waited++) begin
+        filled = 0;
+        foreach (misses[i]) begin
+          filled += fill_cycles_of.exists(address_of(misses[i]));
+        end
+        if (filled == misses.size()) begin
+          break;
+        end
+        @(posedge core_clk);
+      end
+      cycles(20);
+
+      // Blockers released while lane 0 still stalls
+      foreach (blocking[i]) begin
+        hold(blocking[i], 1'b0);
+      end
+      for (int waited = 0; open_count[1] + open_count[2] + open_count[3] != 0; waited++) begin
+        if (waited == 600) begin
+          fail($sformatf("%0d misses of lanes 1 to 3 still open 600 cycles after their fills were released, with rsp0_ready low and 12 misses of lane 0 parked",
+                         open_count[1] + open_count[2] + open_count[3]));
+          break;
+        end
+        @(posedge core_clk);
+      end
+
+      // A miss of lane 1 while lane 0 still stalls. Its fetch, the 20-cycle fill
+      // and the 8 cycles from fill to result take about 40, so 100 leaves a margin.
+      key = new_key(pasids[5], 2'd1, 8'(128 + random_below(128)));
+      redescribe(key);
+      done = resolved[1];
+      request(1, key);
+      sent_cycle = cycle;
+      while (resolved[1] == done && cycle < sent_cycle + 100) begin
+        @(posedge core_clk);
+      end
+      if (resolved[1] == done) begin
+        fail($sformatf("lane 1's miss not resolved 100 cycles after it was sent, with rsp0_ready low, 12 misses of lane 0 parked and %0d fetches of its key; expected it to resolve, because a ready entry with no free slot gives up its buffer when all four are in use",
+                       fetches_of(key)));
+      end
+
+      // Lane 0 released
+      result_log.delete();
+      log_results = 1'b1;
+      stamp_results();
+      ready_percent[0] = 100;
+      wait_requests(2000, "stalled lane 0 released after its give-ups");
+      cycles(2);
+      stamping = 1'b0;
+      log_results = 1'b0;
+
+      // Give-ups, each resolved from its own later fetch
+      given = 0;
+      foreach (misses[i]) begin
+        address = address_of(misses[i]);
+        if (fetches_of(misses[i]) < 2) begin
+          continue;
+        end
+        given++;
+        gave_up_ids.push_back(fetch_ids[address][0]);
+        foreach (fetch_ids[address][j]) begin
+          if (fetch_ids[address][j] != fetch_ids[address][0]) begin
+            fail($sformatf("lane 0's key of fetch id %0d fetched again under id %0d after it gave up its buffer; expected its own id",
+                           fetch_ids[address][0], fetch_ids[address][j]));
+          end
+        end
+        last_fill = fill_cycles_of[address][fill_cycles_of[address].size() - 1];
+        found = -1;
+        foreach (result_log[j]) begin
+          if (result_log[j].pasid == misses[i].pasid && result_log[j].granule == misses[i].granule) begin
+            found = j;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("no result logged for lane 0's key of fetch id %0d", fetch_ids[address][0]));
+        end else if (taken_cycles[found] <= last_fill) begin
+          fail($sformatf("lane 0's request of fetch id %0d, which gave up its fill buffer, was taken by cycle %0d, before the fill of its fetch %0d at cycle %0d; expected it to wait for that fill, which otherwise wakes no request",
+                         fetch_ids[address][0], taken_cycles[found], fetches_of(misses[i]), last_fill));
+        end
+      end
+      if (given == 0) begin
+        fail($sformatf("no request of the stalled lane 0 gave up its fill buffer (entries from %0d), so the give-up was not checked",
+                       blockers));
+      end
     endtask
 
     // ====================================================================
