@@ -351,7 +351,14 @@ Specification*, the others to *seim_asr Interface*.
        each streaming hits to its own bank, keep at least 0.9 results a
        cycle against 1.0 with the output ready. Lane 0's installs stay out
        of those banks, so only something shared with the stalled lane can
-       slow them.
+       slow them. Last, in four rounds, misses of lanes 1 to 3 with held
+       fills shift the entries of 12 parked misses of a stalled lane 0,
+       context faults take its slots, and its fills, released in forward or
+       reverse order, hold all four buffers until they are given up. Every
+       entry gives up at least once. The other lanes' misses resolve while
+       lane 0 stalls, a new miss of lane 1 within 100 cycles, and each key
+       given up is fetched again under its own ID and resolves only after
+       that fill.
      - stalled_lane
      - 6, S3.2
    * - misses after an errored or unmapped fill
@@ -408,8 +415,9 @@ review, and F1 to F5 the findings of the protocol models.
      - Single hits on each lane, then four lanes at once on four banks.
        Prints ``hit_latency_cycles``, the longest count from the accepting
        edge to the edge where the output is taken. Fails above 9. Then
-       context faults next to issues and replays on every lane, and misses
-       and hits of other lanes beside a stalled output.
+       context faults next to issues and replays on every lane, misses
+       and hits of other lanes beside a stalled output, and fill buffers
+       given up behind it.
      - 4.2, 4.3, 6
      -
    * - ``+test=miss,fill_refetch``
