@@ -186,3 +186,37 @@ in the tree.
 Not run: SEC-DED errors, resets during traffic, other clock ratios and
 give-ups during the random runs; the conditions that rest on internal state
 (items 1 to 4 of the section) were checked from internal signals.
+
+6 Mutant 106 and the sign-off again
+===================================
+
+Mutant 106 of the sign-off's draw makes an entry that gives up its fill
+buffer stay ready. The draw plants it in tracker entry 19 alone, and it
+survived rel15-p and rel15-g: stalled_lane made only entries 0 to 2 and 8
+to 12 give up, and no check compared a given-up request's result with its
+second fetch. The test now ends with four rounds that make every entry
+from 0 to 23 give up (44 give-ups) and checks that the other lanes' misses
+resolve while lane 0 stalls, that each key given up is fetched again under
+its own ID, and that its result is taken only after that later fill
+(2431e0c). On the sign-off's mutated netlist with mutant 106 selected the
+run fails::
+
+  BENCH FAIL cycle 9190: lane 0's request of fetch id 19, which gave up its
+  fill buffer, was taken by cycle 9136, before the fill of its fetch 2 at
+  cycle 9168; expected it to wait for that fill, which otherwise wakes no
+  request
+
+Both grades were signed off again on 2a52511 with the layouts unchanged:
+
+=======================  ====================  ====================
+Figure                   rel15-p2 (part)       rel15-g2 (grade)
+=======================  ====================  ====================
+Verdict                  SIGNOFF PASS, 29      SIGNOFF PASS, 29
+Own checks               all passed            all passed
+Setup, hold              +9.9, +9.0 ps         +8.6, +8.9 ps
+Mutants, all / control   96.7% / 90%           96.7% / 85%
+Survivors                20, 90, 94            20, 90, 94, 102
+=======================  ====================  ====================
+
+Mutant 106 is caught in both. The survivors are listed in signoff/pending
+(bench_survivors_1_5); the row of release 1.4's draw is removed.

@@ -114,6 +114,8 @@ p15-1      98c2dbf  timing chk  n/k          n/k         n/k         n/a       0
 p15-3q     e2e48ce  timing chk  0.010        n/k         0.009       n/a       0      n/k         release_1_5.rst
 rel15-g    ef71be4  full run    0.009        n/k         0.009       n/a       0      16,896      release_1_5.rst
 rel15-p    3fa8650  full run    0.010        n/k         0.009       n/a       0      16,683      release_1_5.rst
+rel15-p2   2a52511  full run    0.010        n/k         0.009       n/a       0      16,683      release_1_5.rst
+rel15-g2   2a52511  full run    0.009        n/k         0.009       n/a       0      16,896      release_1_5.rst
 =========  =======  ==========  ===========  ==========  ==========  ========  =====  ==========  ======================
 
 (*) Cell area after the scan swap, before placement repair; the placed

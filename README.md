@@ -21,7 +21,7 @@ RTL, outline and pins: the 1.05 GHz part (core_clk 0.952 ns) and the
 
 The pictures are the routed block after the ECO stage, both grades built
 on the RTL of 98c2dbf with the flow of e2e48ce, the layouts of runs
-rel15-p and rel15-g (`make routed-image` and `make routed-image
+rel15-p2 and rel15-g2 (`make routed-image` and `make routed-image
 GRADE=1200`): way SRAMs along the north
 edge of the west arm and under the notch, each row with its clock strip
 above it, context SRAMs beside the lanes on the west edge, payload SRAMs at
@@ -67,11 +67,16 @@ model check at 6 ps of model pessimism, now that the models and the flat
 side of the check are timed with the same timer settings (82c2f0b).
 
 Sign-off on the RTL of 98c2dbf, layouts of e2e48ce, views of 5057029:
-both grades end in SIGNOFF PASS (29 passed) with every own check passing.
-`make signoff` of the part (run rel15-p, on 3fa8650, 52 minutes on 8
-threads): setup +9.9 ps, hold +9.0 ps, cell area 16,683 um2, power
-179.2 mW. `make signoff GRADE=1200` (run rel15-g, on ef71be4, 49 minutes):
-setup +8.6 ps, hold +8.9 ps, cell area 16,896 um2, power 204.5 mW.
+both grades end in SIGNOFF PASS (29 passed) with every own check passing
+on 2a52511, each run in about 50 minutes on 8 threads. `make signoff` of
+the part (run rel15-p2): setup +9.9 ps, hold +9.0 ps, cell area
+16,683 um2, power 179.2 mW. `make signoff GRADE=1200` (run rel15-g2):
+setup +8.6 ps, hold +8.9 ps, cell area 16,896 um2, power 204.5 mW. The
+layouts are those of the earlier whole runs rel15-p (3fa8650) and rel15-g
+(ef71be4), which also passed. The RTL and the flow did not change between
+those runs and these; the testbench's stalled_lane did, to catch a mutant
+that had survived both (a given-up entry that stays ready, 2431e0c), and
+the documents and records did.
 
 ## Release 1.4
 
@@ -302,13 +307,13 @@ on the grades).
 
 Each figure names the run that made it. Runs are recorded in
 [runs/runs.rst](runs/runs.rst) and [runs/release_1_5.rst](runs/release_1_5.rst).
-Rel15-p and rel15-g are `make signoff` of the part on 3fa8650 and `make
-signoff GRADE=1200` of the grade on ef71be4, both on the RTL of 98c2dbf and
-the flow of e2e48ce, each with the whole `signoff run` and the project's own
+Rel15-p2 and rel15-g2 are `make signoff` of the part and `make signoff
+GRADE=1200` of the grade on 2a52511, both on the RTL of 98c2dbf and the
+flow of e2e48ce, each with the whole `signoff run` and the project's own
 checks on the same build. The figures of release 1.4 (rel14-p, rel14-g) are
 in [runs/release_1_4.rst](runs/release_1_4.rst).
 
-| Target | Limit | 1.05 GHz part (rel15-p) | 1.2 GHz grade (rel15-g) |
+| Target | Limit | 1.05 GHz part (rel15-p2) | 1.2 GHz grade (rel15-g2) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
 | Sign-off slack, func, SS / TT / FF setup | not negative | +9.9 / +141.1 / +202.6 ps | +8.6 / +86.9 / +126.0 ps |
@@ -321,14 +326,14 @@ in [runs/release_1_4.rst](runs/release_1_4.rst).
 | Cell area of the final netlist | none beyond the utilization | 16,683 um2 | 16,896 um2 |
 | Utilization of the scan netlist | 62 +- 1.5% | 62.59% | 62.36% |
 | Line and branch coverage | at least 90% | 99.0% lines, 98.1% branches | 99.0% lines, 98.1% branches |
-| Mutants caught | at least 85% of all, 70% of control | 96.7% of all, 85% of control | 96.7% of all, 80% of control |
+| Mutants caught | at least 85% of all, 70% of control | 96.7% of all, 90% of control | 96.7% of all, 85% of control |
 | Router violations, DRC markers judged | 0 | 0, 0 | 0, 0 |
 | Workload power at TT, leakage | none | 179.2 mW, leakage 3.17 mW | 204.5 mW, leakage 3.21 mW |
 | Static IR drop | within 3% | 1.65% (11.5 mV) | 1.90% (13.3 mV) |
 | Clock insertion at SS, skew, port skew, clock slew | slew at most 60 ps | 0.381 ns, 48.4 ps, 16.8 ps, 35.0 ps | 0.395 ns, 57.9 ps, 31.6 ps, 44.8 ps |
 | Routed clock table, register skew at SS / FF, SRAMs from their target | at most 60 ps, 15 ps | 49.2 / 39.7 ps, within 15 ps | 59.0 / 49.3 ps, within 15 ps |
 | Scan chains | 16 core_clk chains, one cmd_clk chain, spare flops off them | shifted on the routed netlist (passed) | the same |
-| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF, largest difference -0.80 ps | passed at SS, TT and FF |
+| Timing models against flat timing | within -6 and +1 ps a port | passed at SS, TT and FF, largest difference -0.80 ps | passed at SS, TT and FF, largest difference -0.79 ps |
 | Committed views | equal to the rebuilt | equal (rebuilt pass) | equal (rebuilt pass) |
 | Own checks of the release run | all pass | all passed | all passed |
 
@@ -352,9 +357,8 @@ the hand-off views, the integration notes, the metal-only ECO stage, and
 the 1.2 GHz grade with its own design file, views, leakage recovery and
 setup touch-up.
 
-Both grades' whole sign-off ends in SIGNOFF PASS with every own check:
-the 1.05 GHz part in rel15-p (at 3fa8650) and the 1.2 GHz grade in rel15-g
-(at ef71be4).
+Both grades' whole sign-off ends in SIGNOFF PASS with every own check at
+2a52511: the 1.05 GHz part in rel15-p2 and the 1.2 GHz grade in rel15-g2.
 
 Open: the rows left in
 [signoff/pending](signoff/pending) are the project's own and list the
@@ -394,7 +398,7 @@ stay open are these:
   them on the routes before the global-route repair closed the route of
   both grades; moving the slot words nearer their outputs was not tried.
 - The part's setup at SS fell from +49.8 ps in release 1.4 to +9.9 ps
-  (rel15-p). Its worst end is the reset path from core_rst_n to
+  (rel15-p2). Its worst end is the reset path from core_rst_n to
   req0_ready under its one-period bound, which arrives 75 ps later than in
   release 1.4 (rel14-p): 58 ps more in the reset stem's buffers and 17 ps
   more in the ready logic behind it. Why the stem grew was not studied.
@@ -418,14 +422,14 @@ stay open are these:
   count is not a stated requirement. While a command drains, a stalled
   output with a request in its window keeps every lane stopped until it
   moves.
-- Six mutants of the release 1.4 draw survive within the bars
-  (signoff/pending, bench_survivors_1_4); two of them, in the command
+- Mutants 20, 90 and 94, and 102 in the grade's run, survive within the
+  bars (signoff/pending, bench_survivors_1_5); 90 and 102, in the command
   side's reset handshake, cannot be seen by a bench whose resets reach both
   synchronizers at once.
 - Mutant 94 still survives the shorter mutant run of CI, so its row stays.
 
-The figures of this README come from rel15-p (part, 3fa8650) and rel15-g
-(grade, ef71be4) unless a row names another run; the figures of earlier
+The figures of this README come from rel15-p2 and rel15-g2 (part and
+grade, 2a52511) unless a row names another run; the figures of earlier
 releases are kept in their sections and in the run records.
 
 ## Building and testing
