@@ -311,8 +311,8 @@ meets no conflict. The limit is 9. Counted from the edge that accepted it, a
 hit meets no conflict when all of the following hold.
 
 1. Its lane's output is ready at each of the eight edges, and no other
-   result of the lane waits for it in the cycle after the hit's result is
-   written into its slot.
+   result of the lane waits for the output in the cycle after the hit's
+   result is written into its slot.
 2. No earlier request of its lane waits in the lane's window, and the
    lane's output slots let it issue (*seim_asr Specification*, section 3.2).
 3. In the cycle after that edge, no fetch for a miss of its lane reads the

@@ -162,8 +162,9 @@ Each lane also counts its own requests from the grant until the result is
 written into an output slot, whether by a hit, a replay or the context fault
 of a retry. While half the tracker entries (``TRACKER_ENTRIES`` / 2, rounded
 down) are counted, the lane's new requests wait in the window and only its
-retries are offered. One lane can therefore use half the tracker, two or more lanes all
-of it, and a lane whose output stalls never holds more than half.
+retries are offered. One lane can therefore use half the tracker, two or
+more lanes all of it, and a lane whose output stalls never holds more than
+half.
 
 3.2 Output slots
 ~~~~~~~~~~~~~~~~

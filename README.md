@@ -423,9 +423,9 @@ stay open are these:
   output with a request in its window keeps every lane stopped until it
   moves.
 - Mutants 20, 90 and 94, and 102 in the grade's run, survive within the
-  bars (signoff/pending, bench_survivors_1_5); 90 and 102, in the command
-  side's reset handshake, cannot be seen by a bench whose resets reach both
-  synchronizers at once.
+  bars (signoff/pending, bench_survivors_1_5). 90, in the command side's
+  reset handshake, cannot be seen by a bench whose resets reach both
+  synchronizers at once; 102, in the same handshake, was not analysed.
 - Mutant 94 still survives the shorter mutant run of CI, so its row stays.
 
 The figures of this README come from rel15-p2 and rel15-g2 (part and
